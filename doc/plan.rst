@@ -1,0 +1,977 @@
+Artesian-SEQ plan
+=================
+
+Artesian-SEQ puts the messages of each producer stream back into sequence
+order, between the feed-handler and NIC clusters of the processor and its
+strategy tiles. Producer tiles stamp every 256-bit message with a stream
+number and a 32-bit sequence number, and the NoC delivers the messages out of
+order on three credit-based ingress links. The block stores each message in
+its stream's window and releases every stream in order on three valid/ready
+egress links. When a gap in a stream lasts longer than its timeout, the block
+asks the NIC for the missing range on a 64-bit retransmit link. It runs at
+850 MHz in ASAP7 and sustains three messages a cycle each way, or 2.55 Gmsg/s.
+
+The block is built as six identical hardened slices (``seq_slice``, instances
+``u_slice_0`` to ``u_slice_5``) and a top level (``seq_top``). Each slice owns
+a fixed set of streams and holds their windows in four 64x256 SRAM banks. The
+top steers the ingress links to the slices, merges the slices in pairs onto
+the egress links, arbitrates the retransmit requests and holds the APB3
+registers. What you see at the ports and registers, and the outcome of every
+case in which two requests meet, is given in the interface specification.
+This plan describes the pipelines, sizes, floorplan and clocking behind it.
+
+Sizes
+-----
+
+You set the size with ``STREAMS``, the number of streams per slice, in the
+package ``seq_pkg``. It can be 8, 16 or 32, and a stream then has
+``SLOTS = 256 / STREAMS`` slots. The plan uses 16. A slice always holds 256
+slots of 256 bits, so only the per-stream flops and the release arbiter change
+with ``STREAMS``. Synthesis counts the cells at each value before the outline
+is frozen, and you choose the value whose counts come nearest the estimates of
+25,000 cells a slice and about 20,000 at the top (design review, R11), or about
+170,000 placed cells in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``STREAMS``
+     - ``SLOTS``
+     - slice cells
+     - top cells
+     - placed total
+   * - 8
+     - 32
+     -
+     -
+     -
+   * - 16
+     - 16
+     -
+     -
+     -
+   * - 32
+     - 8
+     -
+     -
+     -
+
+The counts of each trial synthesis are recorded in the runs record.
+
+Function
+--------
+
+Bits 31:0 of a message hold its sequence number, bits 39:32 its global stream
+number and bits 255:40 a payload that the block carries unchanged. Slice ``k``
+owns global streams ``k*STREAMS`` to ``k*STREAMS + STREAMS - 1``. The top drops
+and counts a message for an unknown stream and returns its credit.
+
+The slice judges each message by its offset from the stream's expected
+sequence number, modulo 2^32. It accepts the message, or drops and counts it
+as a duplicate, a window drop or a late drop, as the interface specification
+gives in its section Normal operation. Accepted messages leave in sequence
+order, one stream after another, on the egress link of the slice's pair.
+
+Slice pipeline
+--------------
+
+A message passes the slice in the stages below. The cycle numbers are those of
+the latency table further down, which counts from the ingress pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycle
+     - work
+   * - port register
+     - 3
+     - captures ``ins_valid`` and ``ins_data`` at the pins
+   * - input queue
+     - (none when empty)
+     - six entries, fall-through, issues the oldest message unless the write
+       buffer holds six or more entries
+   * - window check (W)
+     - 4
+     - offset against the forwarded expected number, forwarded slot valid,
+       outcome, record of drops beyond the window
+   * - commit (C)
+     - 5
+     - sets the valid bit and ``head_ready``, writes the bank or the write
+       buffer
+   * - release
+     - 6
+     - round-robin grant over ``head_ready``, bank address to the SRAM, valid
+       bit cleared, expected number advanced
+   * - output
+     - 7
+     - read mux of the four banks and the bypasses into the output FIFO,
+       whose head register drives ``rel_valid`` and ``rel_data``
+
+The window check takes the local stream from ``ins_data[32+LOCAL_BITS-1:32]``.
+It forwards the release of the current cycle into the stream's expected number
+and the accepted insert in C into the slot's valid bit, and it judges against
+an empty window when a restart of the stream is applied in the same cycle. A
+copy one or two cycles behind its original is therefore judged as if the
+original had completed, and no insert is ever written into a slot that is
+valid or was released in the same cycle (design review, R2). A window drop
+updates the stream's highest sequence number dropped beyond the window and
+sets its drop flag.
+
+Slots are interleaved on the low sequence bits. The bank is ``seq[1:0]`` and
+the bank address is ``{local stream, seq[SLOT_BITS-1:2]}``, which is 6 bits
+for every value of ``STREAMS``. Each bank is single-ported. In every cycle a
+bank serves the release read first, then the oldest write-buffer entry for
+that bank, then the insert in C. Several banks can be written in one cycle,
+and writes to one bank keep their order. An insert whose bank is taken waits
+in the write buffer, whose entries hold bank, bank address, local stream and
+data. The valid bit is set in C whatever the bank does.
+
+The release loop closes in one cycle. Each stream has a registered
+``head_ready`` bit. Its next value is selected by the stream's grant from two
+bits computed in parallel from registers, the validity of the next slot and
+of the current head slot. Both include the insert in C and exclude the slot
+released in this cycle. The round-robin arbiter and this 2:1 select are the
+whole loop. The granted stream's bank address (bank ``expected[1:0]``) goes
+to its SRAM in the same cycle. The arbiter grants only while the output FIFO
+has room for every release in flight. When the released slot's data still
+waits in the write buffer, the newest matching entry is captured into a
+bypass register and the bank can stay idle.
+
+Each stream has a 16-bit gap timer. It counts while the head slot is empty and
+either a later slot of the window is valid or the drop flag is set with a
+dropped sequence number that the stream has not yet released. A release does
+not clear the drop record, so a stream whose last message was dropped while
+its window was still draining recovers (design review, R12). When the timer
+reaches ``cfg_timeout`` it marks the stream's request as pending and starts
+again. A request sender picks pending streams round-robin while the slice
+holds its request credit, computes the count over a few cycles off the release
+loop, and sends ``rtq_valid`` for one cycle. The sender drops a request whose
+stream is restarted while the request is being prepared.
+
+A restart is registered at the pins and applied in the next cycle, cycle R of
+the interface specification (section Restart). It discards the stream's insert
+in C and its write-buffer entries, clears its valid bits, ``head_ready``,
+timer, drop flag and pending request, and sets its expected number.
+
+The slice registers ``rst_n`` once and resets its control state from that
+register. The 256-bit entries have no reset.
+
+Top pipeline
+------------
+
+Each ingress link writes its messages straight from the pins into a buffer of
+ten entries. The dispatcher matches links to slices in every cycle. It gives
+each slice at most one message and takes at most one from each link, and the
+links take turns at first choice. A link sends its oldest message for a slice
+that has an insert credit and is not taken in this cycle, so a busy slice
+never blocks messages for the others, and messages of one link for one slice
+keep their order. The top holds six insert credits for each slice from reset
+on. It returns one ingress credit, as a one-cycle pulse from a flop, for each
+message that leaves a buffer and for each unknown-stream message, and keeps a
+count when two fall due in one cycle. After reset it sends the ten initial
+credits in ten consecutive cycles.
+
+The chosen messages drive a registered 768-bit broadcast bus. At each slice a
+3:1 select, driven by the dispatcher's registered grant, feeds the slice's
+port register.
+
+The two slices of a column form a pair (0 and 3, 1 and 4, 2 and 5), and pair
+``j`` drives egress link ``j``. The merge stage sits in the spine between the
+two slices' pins. It takes one message a cycle from either slice, alternately
+when both have one, and passes it through one relay stage to a two-entry skid
+buffer at the east pins, which registers ``egrN_ready``.
+
+Each slice's retransmit request enters a holding register of its own, where
+the top adds ``k*STREAMS`` to bits 39:32. A round-robin arbiter moves one
+request a cycle into a two-entry skid buffer at the north pins, and the top
+returns ``rtq_credit`` to the slice in the cycle after its request leaves the
+holding register.
+
+The APB3 front end runs on ``pclk``. It samples ``paddr``, ``pwrite`` and
+``pwdata`` into holding registers and raises a request, which the core domain
+sees through a two-flop synchronizer. The core performs the access once,
+stores read data and error, and raises an acknowledge, which returns through a
+second synchronizer. The front end then completes the access with ``pready``,
+drops its request, and starts no new one until it sees the acknowledge low.
+The registers live in the core domain. ``GAP_TIMEOUT`` reaches every slice
+through register stages of equal depth, and a restart goes only to the slice
+that owns the stream. The slices' event pulses are registered once in the top
+before they are counted.
+
+Latency
+-------
+
+An in-order message must leave the egress pins at most 13 core cycles after it
+enters, as the interface specification counts it (section Latency). The plan
+uses 10 and leaves 3 for timing fixes. Each row names the register that is
+loaded at the end of the cycle, and the edge that ends cycle 1 samples
+``ingN_valid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - place
+     - stage
+   * - 1
+     - west port region
+     - ingress buffer entry, written from the pins
+   * - 2
+     - west port region
+     - dispatch and buffer read, broadcast bus register
+   * - 3
+     - spine and slice
+     - broadcast wire, 3:1 select, slice port register
+   * - 4
+     - slice
+     - window check
+   * - 5
+     - slice
+     - bank write, valid bit and ``head_ready``
+   * - 6
+     - slice
+     - arbitration and SRAM read
+   * - 7
+     - slice
+     - read mux, output register and FIFO
+   * - 8
+     - spine
+     - merge register
+   * - 9
+     - spine
+     - relay register
+   * - 10
+     - east port region
+     - egress skid buffer, which drives ``egrN_valid``
+
+With ``egrN_ready`` high, the message moves at the end of cycle 11, which is
+10 cycles after the edge that sampled it. An in-order message whose slot is
+the head flows from C straight to a grant in the next cycle, because C sets
+``head_ready``.
+
+Buffer depths
+-------------
+
+Every buffer is sized from the loop that fills it while its stop signal
+travels back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - buffer
+     - entries
+     - loop that sets it
+   * - slice input queue
+     - 6
+     - insert credit loop of about 5 cycles
+   * - write buffer
+     - 8, stops the queue at 6
+     - two inserts past the credit point, bank-conflict bursts
+   * - output FIFO
+     - 3
+     - releases in flight while the arbiter decides
+   * - ingress buffer, each link
+     - 10
+     - about 4 credits in transit, 6 candidates
+   * - merge, relay and egress skid buffer
+     - 2 each
+     - registered ready
+   * - retransmit holding register
+     - 1 per slice
+     - one request credit per slice
+   * - retransmit skid buffer
+     - 2
+     - registered ``rtx_ready``
+   * - APB holding registers
+     - 1 access
+     - four-phase handshake
+
+Slice input queue
+~~~~~~~~~~~~~~~~~
+
+The top spends an insert credit when it dispatches a message in cycle 2. The
+message reaches the port register in cycle 3, and leaves for the window check
+in cycle 4 at the earliest, when the slice registers its credit pulse. The
+pulse crosses the spine into the dispatcher's register in cycle 5 and is
+counted in cycle 6, so the credit can be spent again in cycle 7, five cycles
+after it was spent. Five credits keep a slice busy in every cycle, and the
+sixth allows for one more register on the return path across the spine. Every
+message between the dispatcher and the window check holds a credit, so the six
+entries never overflow (design review, R4).
+
+Write buffer
+~~~~~~~~~~~~
+
+The queue issues from the registered count of the write buffer. When the count
+reaches six, two inserts that were already issued can still arrive, one in W
+and one in C. Eight entries hold them, and the stopped queue returns no more
+credits, so nothing else arrives. A full buffer therefore stalls the top and
+never loses a message (design review, R3).
+
+The stop point sets the throughput. With one insert and one release in every
+cycle and random banks, an insert meets the release's bank in a quarter of
+the cycles, and the buffer drains into the three free banks. A buffer of four
+entries that stops at two loses over 2% of insert cycles, against the 0.04%
+that 2.55 Gmsg/s allows (design review, R14). A simulation of the buffer
+alone, with random banks, finds the eight-entry buffer at two entries or fewer
+in 99% of cycles and at six about once in 100,000 cycles, so the stop at six
+costs far less than the allowance. Any entry whose bank is free is written,
+oldest first within a bank.
+
+Output FIFO
+~~~~~~~~~~~
+
+A release granted in cycle 6 reaches the FIFO at the end of cycle 7. The
+arbiter sees the FIFO's registered count and not the ``rel_ready`` of the
+current cycle, which would lengthen the release loop. A grant therefore needs
+room for itself, for the release granted in the cycle before, and for the head
+entry that may not leave. With three entries the slice releases in every
+cycle while ``rel_ready`` stays high. With two it would release every other
+cycle.
+
+Ingress buffers
+~~~~~~~~~~~~~~~
+
+An entry freed by the dispatcher is refilled only after the credit pulse,
+the sender's count and output register, and the write into the buffer, so
+about four of a link's credits are in transit at full rate and ten entries
+leave about six candidates for the dispatcher (design review, R5).
+
+The target leaves 3 - 2.55 x 1.176 = 0.0012 messages a cycle for losses. With
+streams spread at random, the link that chooses last finds all six candidates
+on the two slices already taken in about (1/3)^6 = 0.14% of cycles, which
+costs about 0.0014 messages a cycle. The margin therefore rests on the
+sender's credit loop. A simulation of the dispatcher alone, with random
+streams, loses about 0.0016 messages a cycle with four credits in transit
+(2.5496 Gmsg/s, just short of the target), 0.0006 with three (2.5505 Gmsg/s)
+and 0.005 with five. The workload run measures it with the testbench's own
+sender, and counts the cycles in which a link held a message and sent none.
+
+Egress stages
+~~~~~~~~~~~~~
+
+A valid/ready stage whose ready is driven from a flop must take the message
+that the stage behind launched before it saw ready fall. The merge stage, the
+relay and the skid buffer at the pins each register the ready that they pass
+back, so each holds two entries. With one entry such a stage would accept only
+every other cycle. ``rel_ready`` to each slice comes from the merge stage's
+flop.
+
+Retransmit requests
+~~~~~~~~~~~~~~~~~~~
+
+A slice sends a request as a one-cycle ``rtq_valid`` only while it holds its
+single request credit, and the credit returns only after the request has left
+its holding register. One holding register per slice is therefore enough, and
+a request is never sent twice or lost (design review, R6). The skid buffer at
+the north pins holds two entries because it registers ``rtx_ready``.
+
+APB handshake
+~~~~~~~~~~~~~
+
+The master cannot start an access before the previous one has completed, and
+the front end raises no new request until the acknowledge has returned low.
+One holding register for address, data and direction, and one for read data
+and error on the core side, are therefore enough. The holding registers keep
+their value from the sample until the acknowledge returns. The core reads
+them only after the request has passed its synchronizer, so they have settled
+within the one-period bound of the crossing. They have no reset (design
+review, R15).
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is a rectangle of about 1.4:1 at 50% utilization, macros included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells (25,000)
+     - about 3,500 um2
+   * - SRAM, 4 x 33.25 x 46.8 um
+     - 6,224 um2
+   * - core area at 50%
+     - about 19,450 um2
+   * - width, sqrt(19,450 x 1.4)
+     - about 165 um
+   * - height, 165 / 1.4
+     - about 118 um
+
+The fakeram macro has all its pins on one 46.8 um edge, on M4. The read data
+pins fill the 12.3 um nearest one corner, the write data pins lie 19.5 to
+31.8 um from it, and the address and control pins near the far end. The banks
+stand in two stacks of two, against the west and east edges, with their pin
+edges facing a central datapath column 98.5 um wide. Each stack is centred on
+the slice's mid-height, and its lower macro is mirrored so that the read
+fields of both macros meet at the joint. The four read fields then lie side by
+side around the centre of the slice, where the read mux and the output
+register are placed, and the write-data register fans out from the same
+column. Positions below are in um from the slice's south-west corner, as
+drawn for the south row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - x
+     - y
+     - orientation
+   * - west stack, upper
+     - 0 to 33.25
+     - 59.0 to 105.8
+     - FN
+   * - west stack, lower
+     - 0 to 33.25
+     - 12.2 to 59.0
+     - S
+   * - east stack, upper
+     - 131.75 to 165
+     - 59.0 to 105.8
+     - N
+   * - east stack, lower
+     - 131.75 to 165
+     - 12.2 to 59.0
+     - FS
+
+The read fields then span 46.7 to 71.3 um, the write fields 27.2 to 39.5 um
+and 78.5 to 90.8 um, all symmetric about the mid-height of 59 um. The port
+registers lie along the north edge, in the 12.2 um band above the stacks and
+at the top of the central column.
+
+The slice routes on M1 to M6. One third of its M6 tracks is blocked for the
+top's ingress bus, in two bands symmetric about mid-height so that both
+orientations leave the top the same tracks. The bands avoid the read and write
+fields, where the macro pins fill every M4 track and the slice needs M6 for
+its own horizontal wiring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M6 band
+     - y
+     - tracks (64 nm)
+   * - lower
+     - 7.55 to 27.2
+     - 307
+   * - upper
+     - 90.8 to 110.45
+     - 307
+   * - total
+     - 39.3 um of 118 um
+     - 614 of 1,843
+
+The slice has 651 pins, all on the north edge on M5 (48 nm, 3,437 tracks over
+165 um). They stand on every fourth track (0.192 um) over about 125 um, in the
+order of the interface specification's Slice ports table from west to east,
+so the ingress pins face their 3:1 select and the release pins face the merge
+in the spine. The north row uses the slice mirrored about the x axis, which
+keeps that order and puts its pins on the edge that faces the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice pins
+     - count
+   * - ``clk``, ``rst_n``
+     - 2
+   * - insert, ``ins_*``
+     - 258
+   * - release, ``rel_*``
+     - 258
+   * - retransmit, ``rtq_*``
+     - 66
+   * - configuration, ``cfg_*``
+     - 54
+   * - events, ``evt_*``
+     - 4
+   * - test, ``scan_*``
+     - 9
+   * - total
+     - 651
+
+Top
+~~~
+
+The top places two rows of three slices around a horizontal spine, which holds
+the top's logic. The spine widens at the west end into a port region for the
+ingress pins, buffers and bus register, and at the east end into one for the
+egress skid buffers. Slices 0, 1 and 2 form the north row from west to east,
+and slices 3, 4 and 5 the south row, so each pair shares a column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x (um)
+     - y (um)
+   * - west port region
+     - 0 to 20
+     - 0 to 275
+   * - south row, slices 3, 4 and 5, as drawn
+     - 20 to 185, 196.5 to 361.5, 373 to 538
+     - 1.5 to 119.5
+   * - spine
+     - 20 to 538
+     - 119.5 to 155.5
+   * - north row, slices 0, 1 and 2, mirrored
+     - 20 to 185, 196.5 to 361.5, 373 to 538
+     - 155.5 to 273.5
+   * - channels
+     - 185 to 196.5, 361.5 to 373
+     - 1.5 to 119.5, 155.5 to 273.5
+   * - east port region
+     - 538 to 550
+     - 0 to 275
+
+The die is about 550 x 275 um (20 + 3 x 165 + 2 x 11.5 + 12 across, and
+2 x 118 + 36 with 1.5 um margins up). The top routes to M7. Both outlines are
+fixed from the trial layout.
+
+The spine is sized by the egress buses. East of the last merge it carries all
+three (3 x 258 = 774 wires). M4 (48 nm) and M6 (64 nm) give 36.5 tracks per um
+of spine height, so 774 wires at 75% use need 774 / (0.75 x 36.5) = 28.3 um.
+The 36 um spine (1,312 tracks, 984 at 75%) leaves the rest for the credit,
+request, configuration and event wires, the top's own logic and the power
+straps. West of the last merge the egress load falls to 516 and then 258
+wires (design review, R9).
+
+The ingress bus (771 nets with the links' valid bits) runs over both rows on
+the slices' free M6 tracks, 1,228 in the four bands of a column, which it uses
+at 63%. At each column it drops to the spine on M7, 385 wires for each row out
+of 2,578 M7 tracks over a slice. The top can place no repeater over a slice,
+so the bus is repeated in the channels and the spine.
+
+The west port region holds the three ingress buffers (7,680 flops, about
+2,800 um2 as SDFHx1), their selects and the bus register, about 3,500 um2 in
+all, laid out bit by bit down the full height. That is 64% of a 20 um region,
+which is dense for a top, and the trial layout either confirms it or widens
+the region. The east port region (12 um) holds the three skid buffers (1,536
+flops with their selects, about 700 um2, 21% of the region). There the egress
+wires fan out from the spine to their pins over M3, M5 and M7, which give 770
+vertical tracks, so the 387 wires that turn north and as many turning south
+use about half. The channels are 11.5 um wide, within the 12 um that the
+specification allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top edge
+     - pins
+     - layer
+     - tracks on the edge
+     - placement
+   * - west
+     - 774 (ingress)
+     - M4
+     - 5,729
+     - over the full edge, about every seventh track, beside their buffers
+   * - east
+     - 774 (egress)
+     - M4
+     - 5,729
+     - every fourth track over about 150 um, centred on the spine
+   * - north
+     - 171 (retransmit 66, APB 81, clocks and resets 4, test 20)
+     - M5
+     - 11,458
+     - above the channels, through which they reach the spine
+   * - south
+     - 0
+     -
+     -
+     -
+
+The retransmit arbiter and the APB front end and registers sit in the middle
+of the spine, by column 1, so that the configuration wires to the farthest
+slice stay under 300 um.
+
+Slice port budgets
+------------------
+
+The slice's port budgets follow from the top's floorplan. Each budget is the
+time outside the slice, counted from the mean clock arrival at the slice's
+registers, as sign-off counts port budgets. It adds the top's launch or
+capture time, the repeated wire between the top's register and the slice pin,
+any select on the way, and 100 ps for the skew that the specification allows
+between top and slice flops, and it is rounded up to the next 50 ps.
+
+The figures are for the slow corner with LVT cells. A scan flop (SDFHx1) has
+about 80 ps from clock to output and 25 ps of setup. A 3:1 select (AO222)
+costs about 70 ps and a 2:1 select (AO22) about 50 ps. A wire on M6 or M7
+repeated with BUFx8 to BUFx12f costs about 0.4 to 0.5 ps/um with the
+platform's layer resistance and capacitance. The budgets take 0.55 ps/um,
+which covers the 5% derate and the spans over the slices, where the top can
+place no repeater.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - dir
+     - far end at the top
+     - wire
+     - outside (ps)
+     - budget (ns)
+     - left in the slice (ns)
+   * - ``ins_valid``, ``ins_data``
+     - in
+     - bus register, west port region
+     - 600 um
+     - 80 + 330 + 70 + 100 = 580
+     - 0.60
+     - 0.541
+   * - ``ins_credit``
+     - out
+     - credit register at the dispatcher
+     - 480 um
+     - 264 + 25 + 100 = 389
+     - 0.40
+     - 0.741
+   * - ``rel_valid``, ``rel_data``
+     - out
+     - merge register
+     - 100 um
+     - 55 + 50 + 25 + 100 = 230
+     - 0.25
+     - 0.891
+   * - ``rel_ready``
+     - in
+     - merge register
+     - 100 um
+     - 80 + 55 + 100 = 235
+     - 0.25
+     - 0.891
+   * - ``rtq_valid``, ``rtq_data``
+     - out
+     - holding register
+     - 100 um
+     - 55 + 30 + 25 + 100 = 210
+     - 0.25
+     - 0.891
+   * - ``rtq_credit``
+     - in
+     - holding register
+     - 100 um
+     - 80 + 55 + 100 = 235
+     - 0.25
+     - 0.891
+   * - ``cfg_*``
+     - in
+     - configuration register, mid-spine
+     - 300 um
+     - 80 + 165 + 100 = 345
+     - 0.35
+     - 0.791
+   * - ``evt_*``
+     - out
+     - event register at the counters
+     - 300 um
+     - 165 + 25 + 100 = 290
+     - 0.30
+     - 0.841
+   * - ``rst_n``
+     - in
+     - the slice's reset register in the spine
+     - 50 um
+     - 80 + 28 + 100 = 208
+     - 0.25
+     - 0.891
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, out
+     - shift mode only
+     -
+     -
+     - 3.0
+     - 6.965
+
+The slice keeps the period less the budget and the 35 ps setup uncertainty.
+The 600 um of the ingress path are the bus from the west port region to the
+ingress pins of column 2 (about 420 um), the drop on M7 from the farther band
+(110 um), the way into the spine and an allowance for detours. The 30 ps on the request path is the addition of ``k*STREAMS``.
+Every minimum delay is 0 ns. The scan ports are timed only in shift mode,
+where the 10 ns period leaves both levels ample time.
+
+Power
+-----
+
+The limit on static drop is 3% per rail, 21 mV at the typical corner's 0.7 V.
+The drops of the two levels add, so the limit is split into 0.75% (5.25 mV)
+inside a slice and 2.25% (15.75 mV) at the top, which carries the whole die's
+current to the slices' pins. Each SRAM counts 5 mW at full load, or 7.1 mA,
+which gives 28.6 mA of bank current per slice and 171 mA for the 24 banks.
+
+The slice grid uses M1 rails and M5 and M6 straps, with its supply pins on M6.
+Its M6 straps stay outside the reservation bands. The top adds M7, M8 and M9
+straps, connects M7 to the slices' M6 pins, and is fed at points on M9 that
+stand for the chip's bumps. M9 is thin, so each bump is modelled by several
+points on the straps under its pad, not by one.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - ``func``
+     - ``shift``
+   * - ``core_clk``
+     - ``clk``
+     - 1.176 ns
+     - 10 ns
+   * - ``apb_clk``
+     - ``pclk``
+     - 10 ns, asynchronous to ``core_clk``
+     - 10 ns
+
+The two modes hold ``scan_en`` by case analysis, at 0 in ``func`` and at 1 in
+``shift``. ``test_mode`` is 0 in ``func`` and 1 in ``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - A0
+     - B0
+   * - setup uncertainty
+     - 35 ps
+     - 35 ps
+   * - hold uncertainty
+     - 5 ps
+     - 10 ps
+   * - OCV, cells and nets, early and late
+     - 5%
+     - 5%
+   * - setup corner
+     - SS, 0.63 V, 100 C
+     - SS
+   * - hold corners
+     - SS and FF (0.77 V, 0 C)
+     - SS and FF
+   * - maximum transition, data nets
+     - 120 ps
+     - 90 ps
+   * - clock skew within a slice
+     - 80 ps
+     - frozen
+   * - clock skew between top and slice flops
+     - 100 ps
+     - frozen
+   * - SLVT share of cells
+     - at most 25%
+     - at most 25%
+   * - hold buffers, share of cell area per level
+     - under 10%
+     - under 10%
+
+The top's I/O delays apply in ``func`` mode, in and out, with a minimum of 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - delay
+   * - ``ing*``
+     - 530 ps
+   * - ``egr*``
+     - 470 ps
+   * - ``rtx_*``
+     - 590 ps
+   * - APB3
+     - 4.0 ns
+
+The slice's tree balances its flops and the SRAM clock pins together, with no
+separate tree for the macros, because the banks' read data meets the bypass
+registers at the output register. The top's tree brings its own flops to the
+slices' insertion delay, so that top and slice flops stay within 100 ps.
+
+Every path between the two clocks passes a two-flop synchronizer or is
+sampled only after a synchronized request or acknowledge. These crossings, and
+``rst_n`` and ``presetn`` into their synchronizers, are bounded by
+``set_max_delay -ignore_clock_latency`` of one core period (1.176 ns) with
+``set_false_path -hold``. The bound keeps the APB holding registers, the
+request and acknowledge and the read data within a cycle of their receiver,
+well inside the two cycles that the synchronizer adds.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Both edges of
+each reset pass through a two-flop synchronizer in its own domain before they
+drive any synchronous reset. An asynchronous assertion driving synchronous
+resets could reach some flops of an APB write in one cycle and others in the
+next, so that the request flop misses the reset while the address or data
+flops see it (design review, R15). ``test_mode`` bypasses both synchronizers.
+
+The core reset leaves its synchronizer into one register per slice in the
+top, and the slice registers it once more. The top's own core logic takes its
+reset from two registers in series after the same synchronizer. Every core
+flop therefore enters and leaves reset in the same cycle, four cycles after
+the edge that samples the pin, and a configuration write performed in the
+first cycle after reset reaches a slice that is already running (design
+review, R8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - synchronizer
+     - distribution stages
+     - held with the pin low
+     - minimum length
+   * - ``rst_n``
+     - 2
+     - 2
+     - 4
+     - 8 ``clk`` cycles
+   * - ``presetn``
+     - 2
+     - 0
+     - 2
+     - 4 ``pclk`` cycles
+
+For the first four cycles of a core reset the block still sends messages and
+returns credits, because the reset has not yet reached its flops. The pin must
+then stay low for four more cycles, the time that a credit pulse or a message
+takes on an ingress link (the four credits in transit of the ingress buffer),
+so that everything the block sent before it entered reset reaches a sender
+that is still in reset. The core-side synchronizers of the APB crossing, which
+have no reset, are flushed in the same cycles. Every control flop clears in
+the first cycle of reset, so the pipelines need no more. The 256-bit entries
+keep their data and lose their valid bits. The insert credits of the slices
+are in flight for up to five cycles, but both ends clear in the same cycle.
+
+For the APB reset, the synchronizer takes two ``pclk`` cycles, counting one for
+a first sample that resolves high. The front end then stays in reset for two
+more cycles. That holds its request low for at least 20 ns (17 core cycles),
+so the core sees the request withdrawn and drops its acknowledge, and it
+flushes the front end's acknowledge synchronizer, which has no reset.
+
+A reset of one domain alone leaves the other running. A core reset makes a
+waiting APB access hold ``pready`` low until the core leaves reset, and an
+APB reset lets the core finish an access that it has seen, once and with the
+master's address and data. The interface specification gives the full rules
+in its section Clocks, resets and reset behaviour.
+
+The ingress senders must clear their credit counts with ``rst_n``, because the
+top clears its buffers and returns the ten initial credits again. A sender
+that keeps its credits across the block's reset overflows the ten-entry
+buffer. The first initial credit comes at least 8 cycles after the first
+``clk`` edge that samples ``rst_n`` high, so that a sender that leaves reset
+late does not miss a pulse (design review, R13). The integration notes connect
+each sender's reset to ``rst_n``.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop except the synchronizers, which no chain contains.
+Each slice has four chains. The top has nine. Top chain ``c`` of 0 to 3
+threads chain ``c`` of slices 0, 1 and 2, top chain ``c`` of 4 to 7 threads
+chain ``c - 4`` of slices 3, 4 and 5, and each of the eight takes a segment of
+the top's own core flops. The slice's
+four chains are stitched to equal length, so the top balances the eight core
+chains, within 10% of each other, by the lengths of its segments. The ninth
+chain (``scan_in[8]``, ``scan_out[8]``) holds the APB domain's flops alone
+(design review, R7). Chains never cross a clock domain, so no lockup latch is
+needed. The RTL connects the slice chains and ties ``scan_out[8]`` low, and
+the layout stitches the top's flops by location. ASAP7's scan flop has only an
+inverted output, so every stage inverts the shifted data.
+
+Clock gates are ``ICGx1`` cells behind the wrapper ``seq_clock_gate``, with
+the test enable on ``scan_en`` so that every gated flop shifts. Every 256-bit
+storage entry is gated by its write condition. In the slice these are the
+port register, the queue entries, the write-buffer entries, the bypass
+register and the output FIFO entries. In the top they are the ingress buffer
+entries, the bus register and the merge, relay and skid entries.
+
+B0 preparation
+--------------
+
+B0 is a timing ECO on the routed A0 slice and top. It raises the hold
+uncertainty to 10 ps and lowers the limit on data-net transition to 90 ps. The
+clock tree, macros, pins and outlines stay frozen, at most 5% of the instances
+of a level may change, setup stays met at 850 MHz and SLVT stays within its
+cap. Each B0 database is proved equivalent to the A0 netlist and signed off
+again. A0 prepares for it as follows.
+
+- A0's layout scripts repair data nets to 90 ps while its SDC and sign-off
+  stay at 120 ps. The 771 broadcast nets are about 440 um long and have slack
+  to spare, so A0's repair would leave them near 120 ps, and each would need
+  one more repeater in B0, about 770 changes against a cap of about 725 to
+  1,000 instances at the top (design review, R10).
+- The A0 record counts, at each level, the nets over 90 ps and the hold
+  endpoints with less than 10 ps of slack, so that the size of B0 is known
+  before it starts.
+- A0 aims to keep SLVT at 15% of cells or less, well below the cap, so that
+  B0 can resize without crossing it.
+- A0 leaves placement room next to the release loop's endpoints (the
+  ``head_ready``, valid and expected-number registers and the bank address),
+  where B0's hold buffers will go, because short paths share those endpoints
+  with the loop.
+
+Verification
+------------
+
+A reference model, written from this specification before the RTL, gives the
+expected outcome of every message. Two Murphi models come before the slice
+RTL, at the smallest size at which requests collide. The message model checks
+producers, window, drops, gap timer, retransmit and replay for order, no loss,
+no duplicate and no deadlock. The slice pipeline model follows the slice cycle
+by cycle with its input queue and credits, bitmap, head state, write buffer,
+bypasses and the window check's forwarding, and lets the NoC duplicate
+messages. ``make model`` runs both, outside CI.
+
+The self-checking testbench drives the top and tests the slices where they
+stand. Its runs are below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it drives and checks
+   * - ``+test=workload``
+     - all three links busy, streams over all six slices, prints
+       ``FIGURE ingress_msgs``, ``FIGURE egress_msgs`` and
+       ``FIGURE window_cycles``, and must reach 2.55 Gmsg/s each way
+   * - ``+test=pairs``
+     - traffic to one slice of each pair only, an insert every cycle in each
+       loaded slice, random banks
+   * - ``+test=latency``
+     - prints ``FIGURE latency_cycles`` for in-order messages without
+       contention, which must be 13 or less
+   * - ``+test=window``
+     - offsets in and beyond the window, late messages, copies 0, 1 and 2
+       cycles apart on two links, random banks
+   * - ``+test=gaps``
+     - gap timeouts and request ranges, drops beyond a draining window,
+       requests that meet in one slice and in consecutive slices
+   * - ``+test=restart``
+     - restarts meeting inserts and releases of the same stream
+   * - ``+test=backpressure``
+     - egress and retransmit ready held low for long stretches and toggled at
+       random
+   * - ``+test=apb``
+     - register map, refused accesses, counters against events
+   * - ``+test=reset_core``
+     - ``rst_n`` alone at its minimum length in mid-traffic, an APB write
+       waiting across its release in each phase of the two clocks, initial
+       credits, an access in the first cycle after reset
+   * - ``+test=reset_apb``
+     - ``presetn`` alone at its minimum length, in each cycle of an access
+   * - ``+test=reset_both``
+     - both resets together, from a random start state
+
+The sign-off command then checks the testbench on RTL and netlists, coverage
+and mutants, equivalence, crossings, timing in both modes at both corners,
+the physical checks and static drop for each level, and ``make signoff``
+rebuilds every level from a clean checkout and runs it. The project's own
+scripts cover the scan shift simulation through every chain, a four-state
+simulation in which no control output is unknown after reset, flat timing
+across the hierarchy, and the targets that the command does not measure.
