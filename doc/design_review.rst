@@ -1,0 +1,149 @@
+Artesian-SEQ design review
+==========================
+
+The plan was checked against the requirements before any design work by
+working concrete cases through it, and rows R12 to R15 come from a second
+reading after the first fixes. Every row is a fault shown with its failing
+case, and the plan has been fixed for each without easing any target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - With 16 slots and egress stalled for 100 cycles, a stream sending every
+       cycle loses messages e+16 to e+99 beyond the window. Once the window
+       drains, the bitmap is empty, the timer never starts, and every later
+       message is again beyond the window, so the stream stops for good.
+     - serious
+     - A drop beyond the window also runs the gap timer, and with no valid
+       slot the request covers the whole window.
+     - the message model, ``+test=gaps``, ``+test=backpressure``
+   * - R2
+     - The window check read the bitmap before the insert one cycle ahead had
+       set its bit and before the release of the same slot had cleared it. A
+       copy of message E one cycle behind it was accepted and, after E's
+       release, written into the slot that then stood for E+SLOTS. The stale
+       payload left as E+SLOTS and the real one was dropped as a duplicate.
+     - serious
+     - The check forwards every insert ahead of it and the release of the
+       current cycle, and no insert lands on a valid or just-released slot.
+     - the slice pipeline model, ``+test=window``
+   * - R3
+     - Three releases from one bank in a row, against three inserts to the
+       same bank, fill a two-entry write buffer. The third insert has already
+       left the input stage, so credits cannot hold it back. This happens
+       about once in a thousand cycles at full rate.
+     - serious
+     - The buffer holds every insert past the credit point, and the input
+       queue stops issuing before it is full (eight entries, stop at six,
+       see R14).
+     - the slice pipeline model, ``+test=pairs``
+   * - R4
+     - Two insert credits against a credit loop of about five cycles let a
+       slice take only 0.4 to 0.5 inserts a cycle, so traffic for one slice
+       of each pair reached 1.2 to 1.5 messages a cycle.
+     - serious
+     - A fall-through input queue of six entries with six credits per slice.
+     - ``+test=pairs``, ``+test=workload``
+   * - R5
+     - With six-entry ingress buffers about four credits are in transit,
+       leaving three candidates. The third link finds them all on slices
+       already taken in about 4% of cycles, for 2.96 messages a cycle
+       (2.51 Gmsg/s).
+     - serious
+     - Ten entries per link, and a dispatcher that matches links to slices
+       with rotating first choice and sends a link's oldest message for a
+       free slice.
+     - ``+test=workload``
+   * - R6
+     - A request granted in one cycle with an acknowledge registered for the
+       next is granted twice, and the second acknowledge pops the following
+       request, which is never sent.
+     - serious
+     - One request credit per slice, a one-cycle ``rtq_valid``, a holding
+       register per slice, and ``rtq_credit`` once the request has left it.
+     - ``+test=gaps``
+   * - R7
+     - With eight chains each holding three core-domain slice chains, the APB
+       front end's flops sit in no chain, or share one with core flops, where
+       shift hold between the two trees fails by about 230 ps.
+     - serious
+     - A ninth chain for the APB domain, and the 10% balance taken over the
+       eight core chains only.
+     - the scan shift simulation and the shift-mode hold report
+   * - R8
+     - An APB restart waiting across the end of the core reset is performed
+       in the first cycle after it, while the slice, whose reset has more
+       register stages, is still in reset. The command is lost and the access
+       completes.
+     - serious
+     - The top's core logic takes its reset from a stage of the same depth as
+       the slices', so every core flop leaves reset in the same cycle.
+     - ``+test=reset_core``, ``+test=reset_both``
+   * - R9
+     - East of the last merge the spine carries 774 egress wires. A 24 um
+       spine has 500 M4 and 375 M6 tracks, about 656 after the router's usual
+       adjustment, before power straps.
+     - serious
+     - A spine of about 36 um and a die of about 550 x 275 um.
+     - the top's global route with the slice abstracts
+   * - R10
+     - The 771 broadcast nets are about 440 um long with slack to spare, so
+       A0's repair leaves them near 120 ps. At B0's 90 ps each needs about
+       one more repeater, some 770 changes against a cap of about 725 to 1,000
+       instances at the top, before any hold buffer.
+     - serious
+     - A0's layout scripts repair data nets to 90 ps while its SDC and
+       sign-off stay at 120 ps, and A0's record counts what B0 will face.
+     - the A0 counts of nets over 90 ps and hold endpoints under 10 ps
+   * - R11
+     - The top's flops and data muxes alone come to about 14,600 cells, above
+       its estimate of 14,500, before the dispatcher, APB logic, crossings and
+       repeaters.
+     - minor
+     - The top is re-estimated at about 20,000 cells, every 256-bit entry is
+       clock-gated, and the first synthesis gives the real count.
+     - the trial synthesis counts in the runs record
+   * - R12
+     - The record of a drop beyond the window is forgotten at the next
+       release. A stream whose last message is dropped while its full window
+       is still draining then has an empty window and no reason to run its
+       timer, and stops for good.
+     - serious
+     - Each stream keeps its highest sequence number dropped beyond the
+       window, and the timer runs while that number is not yet released. Only
+       a restart clears it.
+     - ``+test=gaps``, the message model
+   * - R13
+     - When the block and the NoC are not reset together, the initial ingress
+       credits go wrong. A sender that keeps its credits across ``rst_n``
+       overflows the ten-entry buffer, and one that leaves reset late misses
+       credit pulses.
+     - serious
+     - ``rst_n`` also clears the senders' credit counts, as an integration
+       rule, and the first initial credit comes at least 8 cycles after
+       ``rst_n`` rises.
+     - ``+test=reset_core``
+   * - R14
+     - A write buffer of four entries that stops the queue at two loses over
+       2% of insert cycles at one insert a cycle with random banks, where
+       2.55 Gmsg/s allows 0.04%.
+     - serious
+     - Eight entries, stop at six, and any entry whose bank is free is
+       written, oldest first within a bank.
+     - ``+test=pairs``, ``+test=window``, the slice pipeline model
+   * - R15
+     - An asynchronous reset assertion that drives synchronous resets can
+       corrupt an APB write, because the request flop can miss the reset
+       while the address or data flops see it.
+     - serious
+     - Both edges of each reset pass through a two-flop synchronizer before
+       they drive any synchronous reset, and the APB holding registers have
+       no reset.
+     - ``+test=reset_apb``
