@@ -560,7 +560,8 @@ FIFO's and the request sender's control.
    * - ``rtq_data``
      - out
      - 64
-     - the request, in the retransmit link's format
+     - the request, in the retransmit link's format, with the local stream
+       number in bits 39:32; the top adds ``k*STREAMS``
    * - ``rtq_credit``
      - in
      - 1
