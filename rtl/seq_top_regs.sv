@@ -110,11 +110,11 @@ module seq_top_regs
         refused = apb_write;
       end
       default: begin
-        if (counter_word) begin
-          read_value = slice_count[counter_slice[2:0]][counter_index];
-          refused = apb_write;
-        end else begin
-          refused = 1'b1;
+        refused = ~counter_word | apb_write;
+        for (int k = 0; k < SLICES; k++) begin
+          if (counter_slice == 4'(k)) begin
+            read_value = slice_count[k][counter_index];
+          end
         end
       end
     endcase
