@@ -111,7 +111,7 @@ module seq_slice_gap
       chosen_stream <= pick_stream;
   end
 
-  // Capture the stream's window; a restart drops the request
+  // Capture the stream's window, or drop the request on a restart
   always_ff @(posedge clk) begin
     if (reset)
       captured_valid <= 1'b0;

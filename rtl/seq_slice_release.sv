@@ -45,7 +45,7 @@ module seq_slice_release
     end
   end
 
-  // Arbitrate among the ready heads; a restarted stream waits
+  // Arbitrate among the ready heads, leaving out a stream that restarts
   assign request = head_ready & ~restart;
 
   seq_slice_arbiter u_arbiter (
