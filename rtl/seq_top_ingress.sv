@@ -77,9 +77,13 @@ module seq_top_ingress
       .gated_clk(entry_clk[i])
     );
 
+    logic [MSG_BITS-1:0] data_q;
+
     always_ff @(posedge entry_clk[i]) begin
-      entry_data[i] <= link_data;
+      data_q <= link_data;
     end
+
+    assign entry_data[i] = data_q;
 
     assign entry_busy[i] = entry_slice[i] != '0;
   end
