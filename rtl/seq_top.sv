@@ -349,7 +349,7 @@ module seq_top
 
   // Checks
   for (genvar k = 0; k < SLICES; k++) begin : g_check
-    quiet_slice_in_reset : assert property (@(posedge clk) !slice_rst_n[k] |-> !(ins_valid[k] || cfg_restart_valid[k]));
+    quiet_slice_in_reset : assert property (@(posedge clk) !(slice_rst_n[k] === 1'b0 && (ins_valid[k] !== 1'b0 || cfg_restart_valid[k] !== 1'b0)));
   end
 
 endmodule

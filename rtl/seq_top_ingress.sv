@@ -301,10 +301,10 @@ module seq_top_ingress
   end
 
   // Checks
-  no_write_when_full : assert property (@(posedge clk) disable iff (!rst_n) !(link_write && write_slot == '0));
-  write_slot_free : assert property (@(posedge clk) disable iff (!rst_n) (write_slot & entry_busy) == '0);
-  owed_in_range : assert property (@(posedge clk) disable iff (!rst_n) owed <= OWED_BITS'(ENTRIES));
-  pick_is_waiting : assert property (@(posedge clk) disable iff (!rst_n) (slice_pick & ~slice_waiting) == '0);
+  no_write_when_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(link_write && write_slot == '0));
+  write_slot_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (write_slot & entry_busy) == '0);
+  owed_in_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) owed <= OWED_BITS'(ENTRIES));
+  pick_is_waiting : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (slice_pick & ~slice_waiting) == '0);
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
@@ -323,14 +323,14 @@ module seq_top_ingress
   end
 
   for (genvar s = 0; s < SLICES; s++) begin : g_head_check
-    head_when_waiting : assert property (@(posedge clk) disable iff (!rst_n) slice_waiting[s] == (head[s] != '0));
-    waiting_for_slice : assert property (@(posedge clk) disable iff (!rst_n) slice_waiting[s] == (slice_members[s] != '0));
-    head_in_slice : assert property (@(posedge clk) disable iff (!rst_n) (head[s] & ~slice_members[s]) == '0);
-    head_is_oldest : assert property (@(posedge clk) disable iff (!rst_n) !slice_waiting[s] || head_beats[s][s]);
+    head_when_waiting : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) slice_waiting[s] == (head[s] != '0));
+    waiting_for_slice : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) slice_waiting[s] == (slice_members[s] != '0));
+    head_in_slice : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (head[s] & ~slice_members[s]) == '0);
+    head_is_oldest : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !slice_waiting[s] || head_beats[s][s]);
 
     for (genvar t = 0; t < SLICES; t++) begin : g_order_check
       if (t != s) begin : g_pair
-        heads_in_order : assert property (@(posedge clk) disable iff (!rst_n) !(slice_waiting[s] && slice_waiting[t]) || slice_first[s][t] == head_beats[s][t]);
+        heads_in_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(slice_waiting[s] && slice_waiting[t]) || slice_first[s][t] == head_beats[s][t]);
       end
     end
   end

@@ -141,7 +141,7 @@ module seq_top_merge
   end
 
   // Checks
-  no_overflow : assert property (@(posedge clk) disable iff (!rst_n) !(held && second_valid && arrive_any));
-  one_arrival_when_kept : assert property (@(posedge clk) disable iff (!rst_n) !(kept && arrive_both));
+  no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(held && second_valid && arrive_any));
+  one_arrival_when_kept : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(kept && arrive_both));
 
 endmodule

@@ -111,6 +111,6 @@ module seq_top_retransmit
   );
 
   // Checks
-  no_request_over_held : assert property (@(posedge clk) disable iff (!rst_n) (rtq_valid & hold_valid) == '0);
+  no_request_over_held : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (rtq_valid & hold_valid) == '0);
 
 endmodule

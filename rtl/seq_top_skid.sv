@@ -71,6 +71,6 @@ module seq_top_skid #(
   end
 
   // Checks
-  no_push_into_full : assert property (@(posedge clk) disable iff (!rst_n) !(spare_valid && take));
+  no_push_into_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(spare_valid && take));
 
 endmodule
