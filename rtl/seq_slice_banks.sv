@@ -96,7 +96,7 @@ module seq_slice_banks
   end
 
   // Check that the bank order rules hold
-  bypass_only_on_release: assert property (@(posedge clk) disable iff (reset) !bypass_hit || |read_bank);
-  one_release_read: assert property (@(posedge clk) disable iff (reset) (read_bank & (read_bank - 1'b1)) == '0);
+  bypass_only_on_release: assert property (@(posedge clk) disable iff (reset !== 1'b0) !bypass_hit || |read_bank);
+  one_release_read: assert property (@(posedge clk) disable iff (reset !== 1'b0) (read_bank & (read_bank - 1'b1)) == '0);
 
 endmodule

@@ -75,7 +75,7 @@ module seq_slice_fifo
   assign head_data = data[0];
 
   // Check the producer's flow control
-  fifo_no_overflow: assert property (@(posedge clk) disable iff (reset) !push || pop || !valid[DEPTH - 1]);
-  fifo_no_underflow: assert property (@(posedge clk) disable iff (reset) !pop || valid[0]);
+  fifo_no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !push || pop || !valid[DEPTH - 1]);
+  fifo_no_underflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !pop || valid[0]);
 
 endmodule

@@ -172,7 +172,7 @@ module seq_slice_gap
       credit <= (credit & ~send) | rtq_credit;
   end
 
-  request_needs_credit: assert property (@(posedge clk) disable iff (reset) !send || credit);
-  credit_returns_once: assert property (@(posedge clk) disable iff (reset) !rtq_credit || !credit);
+  request_needs_credit: assert property (@(posedge clk) disable iff (reset !== 1'b0) !send || credit);
+  credit_returns_once: assert property (@(posedge clk) disable iff (reset !== 1'b0) !rtq_credit || !credit);
 
 endmodule

@@ -111,9 +111,9 @@ module seq_slice_release
       head_consistent[s] = head_ready[s] == slot_valid[s][head_slot[s]];
   end
 
-  head_ready_matches_bitmap: assert property (@(posedge clk) disable iff (reset) &head_consistent);
-  commit_slot_is_free: assert property (@(posedge clk) disable iff (reset)
+  head_ready_matches_bitmap: assert property (@(posedge clk) disable iff (reset !== 1'b0) &head_consistent);
+  commit_slot_is_free: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !commit_valid || restart[commit_stream] || !slot_valid[commit_stream][commit_slot]);
-  grant_is_one_hot: assert property (@(posedge clk) disable iff (reset) (grant & (grant - 1'b1)) == '0);
+  grant_is_one_hot: assert property (@(posedge clk) disable iff (reset !== 1'b0) (grant & (grant - 1'b1)) == '0);
 
 endmodule

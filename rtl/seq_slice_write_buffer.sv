@@ -202,8 +202,8 @@ module seq_slice_write_buffer
     end
   end
 
-  write_buffer_no_overflow: assert property (@(posedge clk) disable iff (reset) !push || |first_free);
-  write_buffer_one_entry_per_slot: assert property (@(posedge clk) disable iff (reset) &unique_slot);
-  bypass_at_most_one: assert property (@(posedge clk) disable iff (reset) (match & (match - 1'b1)) == '0);
+  write_buffer_no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !push || |first_free);
+  write_buffer_one_entry_per_slot: assert property (@(posedge clk) disable iff (reset !== 1'b0) &unique_slot);
+  bypass_at_most_one: assert property (@(posedge clk) disable iff (reset !== 1'b0) (match & (match - 1'b1)) == '0);
 
 endmodule
