@@ -1,0 +1,1956 @@
+// Sequencer top-level testbench
+
+`timescale 1ns/1ps
+
+module seq_tb;
+
+  import seq_model_pkg::*;
+
+  // Register map
+  localparam bit [11:0] ID = 12'h000;
+  localparam bit [11:0] CTRL = 12'h004;
+  localparam bit [11:0] GAP_TIMEOUT = 12'h008;
+  localparam bit [11:0] RESTART_SEQ = 12'h00C;
+  localparam bit [11:0] RESTART = 12'h010;
+  localparam bit [11:0] UNKNOWN_DROPS = 12'h014;
+  localparam bit [11:0] WINDOW_DROPS = 12'h100;
+  localparam bit [11:0] LATE_DROPS = 12'h104;
+  localparam bit [11:0] DUPLICATES = 12'h108;
+  localparam bit [11:0] RETRANSMITS = 12'h10C;
+
+  localparam int LINK_CREDITS = 10;
+  localparam int LATENCY_LIMIT = 13;
+
+  // Traffic kinds
+  localparam int IDLE = 0;
+  localparam int WORKLOAD = 1;
+  localparam int PAIRS = 2;
+  localparam int ONE_SLICE = 3;
+  localparam int MIXED = 4;
+
+  // Run options
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 1.176;
+  real pclk_phase_ns;
+
+  // Clocks and resets
+  logic clk = 0;
+  logic pclk = 0;
+  logic rst_n = 0;
+  logic presetn = 0;
+
+  // Pins
+  logic ing_valid [3];
+  logic [255:0] ing_data [3];
+  wire ing_credit [3];
+  wire egr_valid [3];
+  wire [255:0] egr_data [3];
+  logic egr_ready [3];
+  wire rtx_valid;
+  wire [63:0] rtx_data;
+  logic rtx_ready = 1;
+  logic psel = 0;
+  logic penable = 0;
+  logic pwrite = 0;
+  logic [11:0] paddr = 0;
+  logic [31:0] pwdata = 0;
+  wire [31:0] prdata;
+  wire pready;
+  wire pslverr;
+  logic scan_en = 0;
+  logic test_mode = 0;
+  logic [8:0] scan_in = 0;
+  wire [8:0] scan_out;
+
+  seq_top dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .ing0_valid  (ing_valid[0]),
+    .ing1_valid  (ing_valid[1]),
+    .ing2_valid  (ing_valid[2]),
+    .ing0_data   (ing_data[0]),
+    .ing1_data   (ing_data[1]),
+    .ing2_data   (ing_data[2]),
+    .ing0_credit (ing_credit[0]),
+    .ing1_credit (ing_credit[1]),
+    .ing2_credit (ing_credit[2]),
+    .egr0_valid  (egr_valid[0]),
+    .egr1_valid  (egr_valid[1]),
+    .egr2_valid  (egr_valid[2]),
+    .egr0_data   (egr_data[0]),
+    .egr1_data   (egr_data[1]),
+    .egr2_data   (egr_data[2]),
+    .egr0_ready  (egr_ready[0]),
+    .egr1_ready  (egr_ready[1]),
+    .egr2_ready  (egr_ready[2]),
+    .rtx_valid   (rtx_valid),
+    .rtx_data    (rtx_data),
+    .rtx_ready   (rtx_ready),
+    .psel        (psel),
+    .penable     (penable),
+    .pwrite      (pwrite),
+    .paddr       (paddr),
+    .pwdata      (pwdata),
+    .prdata      (prdata),
+    .pready      (pready),
+    .pslverr     (pslverr),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // Bench state
+  seq_model model;
+  seq_random rng;
+  int streams;
+  int slots;
+  int global_streams;
+  int errors;
+  int shown;
+  longint cycle;
+  longint pcycle;
+  longint watchdog_cycles = 200000;
+
+  // Core reset timing, in clk edges
+  longint first_low = -100;
+  longint first_high = 1;
+  longint quiet_from = -1;
+  longint quiet_to = -1;
+  longint protocol_off_to = 12;
+  longint monitor_from = 12;
+
+  // APB reset timing, in pclk edges
+  longint pfirst_low = 1;
+  longint pfirst_high = 1;
+
+  // Senders
+  bit [255:0] link_queue [][$];
+  int credit [3];
+  longint credit_pulses [][$];
+  bit sender_hold = 1;
+  longint sent_total [3];
+  int next_link;
+
+  // Traffic
+  int traffic = IDLE;
+  int reorder = 4;
+  int lose_percent;
+  int copy_percent;
+  int unknown_percent;
+  int hot_slice;
+  int pair_slices [3] = '{0, 4, 2};
+  int slice_plan [][$];
+  int stream_turn [6];
+  bit [31:0] producer_next [256];
+  bit [31:0] producer_pool [][$];
+  bit sent_set [longint unsigned];
+
+  // Consumers
+  int ready_percent [3] = '{100, 100, 100};
+  longint stall_until [3];
+  bit stall_random;
+  bit last_valid [3];
+  bit last_ready [3];
+  bit [255:0] last_data [3];
+  longint egress_total [3];
+  longint last_activity;
+
+  // Retransmit link
+  int rtx_ready_percent = 100;
+  bit nic_replay = 1;
+  bit settle_requests [256];
+  int nic_delay = 6;
+  bit rtx_last_valid;
+  bit rtx_last_ready;
+  bit [63:0] rtx_last_data;
+
+  typedef struct {
+    longint due;
+    bit [255:0] data;
+  } later_t;
+  later_t later [$];
+
+  // Figures
+  longint window_from = -1;
+  longint window_to = -1;
+  longint ingress_in_window;
+  longint egress_in_window;
+  longint egress_idle [3];
+  longint egress_idle_held [3];
+  longint ingress_starved [3];
+  bit track_latency;
+  longint sent_cycle [longint unsigned];
+  longint worst_latency;
+  longint latency_samples;
+
+  // APB master
+  longint apb_start_cycle;
+  longint apb_end_cycle;
+
+  function automatic void fail(string text);
+    errors++;
+    if (shown < 40) begin
+      shown++;
+      $display("ERROR: cycle %0d: %s", cycle, text);
+    end
+  endfunction
+
+  function automatic string choose(bit condition, string when_true, string when_false);
+    return condition ? when_true : when_false;
+  endfunction
+
+  function automatic longint unsigned sent_key(int stream, bit [31:0] seq);
+    return {16'(model.generation[stream]), 16'(stream), seq};
+  endfunction
+
+  function automatic int stream_of(int slice, int local_stream);
+    return slice * streams + local_stream;
+  endfunction
+
+  // Queue one message of a stream on a link
+  function automatic void push_message(int link, int stream, bit [31:0] seq);
+    link_queue[link].push_back(model.message(stream, seq));
+    sent_set[sent_key(stream, seq)] = 1;
+  endfunction
+
+  // Sent by the producer and lost in the network, so the NIC can replay it
+  function automatic void lose_message(int stream, bit [31:0] seq);
+    sent_set[sent_key(stream, seq)] = 1;
+  endfunction
+
+  function automatic void push_unknown(int link);
+    bit [255:0] data;
+    int stream = global_streams + rng.below(256 - global_streams);
+    data = make_message(stream, rng.next(), 0, seed);
+    link_queue[link].push_back(data);
+  endfunction
+
+  // Take the next sequence number of a stream, within its window and mostly in order
+  function automatic bit produce(int stream, output bit [31:0] seq);
+    int pick;
+
+    // A stream that directed sends moved on starts where it stands
+    if (producer_pool[stream].size() == 0 && producer_next[stream] - model.view[stream].next_out >= HALF)
+      producer_next[stream] = model.view[stream].next_out;
+    while (producer_pool[stream].size() < reorder && producer_next[stream] - model.view[stream].next_out < slots) begin
+      producer_pool[stream].push_back(producer_next[stream]);
+      producer_next[stream]++;
+    end
+    if (producer_pool[stream].size() == 0)
+      return 0;
+    pick = rng.chance(70) ? 0 : rng.below(producer_pool[stream].size());
+    seq = producer_pool[stream][pick];
+    producer_pool[stream].delete(pick);
+    return 1;
+  endfunction
+
+  function automatic int plan_slice(int link);
+    int order [6];
+    int swap;
+    int other;
+    case (traffic)
+      PAIRS:
+        return pair_slices[(link + cycle) % 3];
+      ONE_SLICE:
+        return hot_slice;
+      WORKLOAD:
+        // Each cycle the three links feed the three pairs, either slice of a pair at random
+        return (link + cycle) % 3 + 3 * rng.below(2);
+      default: begin
+        if (slice_plan[link].size() == 0) begin
+          foreach (order[index])
+            order[index] = index;
+          for (int index = 5; index > 0; index--) begin
+            other = rng.below(index + 1);
+            swap = order[index];
+            order[index] = order[other];
+            order[other] = swap;
+          end
+          foreach (order[index])
+            slice_plan[link].push_back(order[index]);
+        end
+        return slice_plan[link].pop_front();
+      end
+    endcase
+  endfunction
+
+  // Fill an empty link queue from the producers
+  function automatic void generate_message(int link);
+    int slice;
+    int stream;
+    bit [31:0] seq;
+    later_t copy;
+
+    if (unknown_percent > 0 && rng.chance(unknown_percent)) begin
+      push_unknown(link);
+      return;
+    end
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      slice = plan_slice(link);
+      for (int turn = 0; turn < streams; turn++) begin
+        stream = stream_of(slice, (stream_turn[slice] + turn) % streams);
+        if (produce(stream, seq)) begin
+          stream_turn[slice] = (stream_turn[slice] + turn + 1) % streams;
+
+          // Lost in the network: only a retransmission brings it
+          if (lose_percent > 0 && rng.chance(lose_percent)) begin
+            sent_set[sent_key(stream, seq)] = 1;
+            return;
+          end
+          push_message(link, stream, seq);
+
+          // Duplicated in the network
+          if (copy_percent > 0 && rng.chance(copy_percent)) begin
+            copy.due = cycle + 1 + rng.below(40);
+            copy.data = model.message(stream, seq);
+            later.push_back(copy);
+          end
+          return;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void reset_producers();
+    for (int stream = 0; stream < 256; stream++) begin
+      producer_next[stream] = 0;
+      producer_pool[stream].delete();
+    end
+    sent_set.delete();
+    later.delete();
+    foreach (link_queue[link])
+      link_queue[link].delete();
+  endfunction
+
+  // Check the credit pulses that follow a core reset
+  task automatic check_initial_credits();
+    while (cycle < first_high + 40)
+      @(posedge clk);
+    foreach (credit[link]) begin
+      if (credit_pulses[link].size() != LINK_CREDITS)
+        fail($sformatf("link %0d: %0d credit pulses after the core reset (edge %0d), expected %0d, in cycles %p", link,
+                       credit_pulses[link].size(), first_high, LINK_CREDITS, credit_pulses[link]));
+      else if (credit_pulses[link][0] < first_high + 8)
+        fail($sformatf("link %0d: first credit pulse in cycle %0d, %0d cycles after the first edge with rst_n high", link,
+                       credit_pulses[link][0], credit_pulses[link][0] - first_high));
+      else
+        foreach (credit_pulses[link][index])
+          if (credit_pulses[link][index] != credit_pulses[link][0] + index)
+            fail($sformatf("link %0d: initial credit pulses are not in consecutive cycles", link));
+    end
+  endtask
+
+  // Core-domain bench: monitors, senders and the retransmit link, in this order every cycle
+  always @(negedge clk) begin
+    bit ready_now;
+    bit send;
+    bit [255:0] data;
+    longint latency;
+    int stream;
+
+    cycle++;
+    if (cycle == watchdog_cycles) begin
+      fail($sformatf("watchdog: run '%s' did not end within %0d cycles", test_name, watchdog_cycles));
+      $display("BENCH FAIL: watchdog");
+      $finish;
+    end
+
+    // Outputs while the core is in reset
+    if (cycle >= quiet_from && cycle <= quiet_to)
+      for (int link = 0; link < 3; link++) begin
+        if (egr_valid[link] !== 1'b0)
+          fail($sformatf("egr%0d_valid is not low while the core is in reset", link));
+        if (ing_credit[link] !== 1'b0)
+          fail($sformatf("ing%0d_credit is not low while the core is in reset", link));
+        if (link == 0 && rtx_valid !== 1'b0)
+          fail("rtx_valid is not low while the core is in reset");
+      end
+
+    // Egress consumers
+    for (int link = 0; link < 3; link++) begin
+      if (cycle < stall_until[link])
+        ready_now = 0;
+      else if (ready_percent[link] >= 100)
+        ready_now = 1;
+      else
+        ready_now = rng.chance(ready_percent[link]);
+      if (stall_random && rng.below(2000) == 0)
+        stall_until[link] = cycle + 20 + rng.below(300);
+      egr_ready[link] <= ready_now;
+
+      if (cycle >= monitor_from) begin
+        if (cycle > protocol_off_to && last_valid[link] && !last_ready[link]
+            && (egr_valid[link] !== 1'b1 || egr_data[link] !== last_data[link]))
+          fail($sformatf("egr%0d: valid fell or data changed before the message moved", link));
+        if (egr_valid[link] === 1'b1 && ready_now) begin
+          if (model == null)
+            fail($sformatf("egr%0d: a message left before any was sent", link));
+          else
+            model.egress(link, egr_data[link], cycle);
+          egress_total[link]++;
+          last_activity = cycle;
+          if (cycle >= window_from && cycle < window_to)
+            egress_in_window++;
+          if (track_latency && sent_cycle.exists({egr_data[link][39:32], egr_data[link][31:0]})) begin
+            latency = cycle - sent_cycle[{egr_data[link][39:32], egr_data[link][31:0]}];
+            latency_samples++;
+            if (latency > worst_latency)
+              worst_latency = latency;
+          end
+        end
+        if (egr_valid[link] !== 1'b1 && ready_now && cycle >= window_from && cycle < window_to) begin
+          egress_idle[link]++;
+          if (model.oldest_head(link, cycle) > 3 * LATENCY_LIMIT)
+            egress_idle_held[link]++;
+        end
+        last_valid[link] = egr_valid[link] === 1'b1;
+        last_ready[link] = ready_now;
+        last_data[link] = egr_data[link];
+      end
+    end
+
+    // Retransmit link
+    ready_now = rtx_ready_percent >= 100 ? 1 : rng.chance(rtx_ready_percent);
+    rtx_ready <= ready_now;
+    if (cycle >= monitor_from) begin
+      if (cycle > protocol_off_to && rtx_last_valid && !rtx_last_ready && (rtx_valid !== 1'b1 || rtx_data !== rtx_last_data))
+        fail("rtx: valid fell or data changed before the request moved");
+      if (rtx_valid === 1'b1 && ready_now) begin
+        last_activity = cycle;
+        if (model == null) begin
+          fail("rtx: a request left before any message was sent");
+        end else begin
+          model.request(rtx_data, cycle);
+          stream = rtx_data[39:32];
+
+          // A stream with nothing in flight: the requested slots were empty
+          if (stream < global_streams && settle_requests[stream]) begin
+            if (rtx_data[31:0] != model.view[stream].next_out)
+              fail($sformatf("stream %0d requested 0x%08h while it waited for 0x%08h", stream, rtx_data[31:0],
+                             model.view[stream].next_out));
+            model.settle_range(stream, rtx_data[31:0], rtx_data[47:40]);
+          end
+          if (nic_replay && stream < global_streams)
+            for (int offset = 0; offset < int'(rtx_data[47:40]); offset++)
+              if (sent_set.exists(sent_key(stream, rtx_data[31:0] + offset))) begin
+                later_t copy;
+                copy.due = cycle + nic_delay + offset;
+                copy.data = model.message(stream, rtx_data[31:0] + offset);
+                later.push_back(copy);
+              end
+        end
+      end
+      rtx_last_valid = rtx_valid === 1'b1;
+      rtx_last_ready = ready_now;
+      rtx_last_data = rtx_data;
+    end
+
+    // Replays and network copies that are due
+    for (int index = 0; index < later.size(); index++)
+      if (later[index].due <= cycle) begin
+        link_queue[next_link].push_back(later[index].data);
+        next_link = (next_link + 1) % 3;
+        later.delete(index);
+        index--;
+      end
+
+    // Ingress senders
+    for (int link = 0; link < 3; link++) begin
+      if (!rst_n) begin
+        credit[link] = 0;
+        credit_pulses[link].delete();
+        ing_valid[link] <= 0;
+        continue;
+      end
+
+      send = 0;
+      if (credit[link] == 0 && traffic != IDLE && cycle >= window_from && cycle < window_to)
+        ingress_starved[link]++;
+      if (!sender_hold && credit[link] > 0) begin
+        if (link_queue[link].size() == 0 && traffic != IDLE)
+          generate_message(link);
+        if (link_queue[link].size() > 0) begin
+          data = link_queue[link].pop_front();
+          send = 1;
+        end
+      end
+      ing_valid[link] <= send;
+      ing_data[link] <= send ? data : {rng.next(), rng.next(), rng.next(), rng.next(), rng.next(), rng.next(), rng.next(), rng.next()};
+      if (send) begin
+        credit[link]--;
+        sent_total[link]++;
+        last_activity = cycle;
+        if (cycle >= window_from && cycle < window_to)
+          ingress_in_window++;
+        if (track_latency)
+          sent_cycle[{data[39:32], data[31:0]}] = cycle;
+        void'(model.judge(data[39:32], data, cycle, link));
+      end
+
+      // A credit returned in this cycle is used from the next one
+      if (ing_credit[link] === 1'b1) begin
+        credit[link]++;
+        if (credit_pulses[link].size() < 2 * LINK_CREDITS)
+          credit_pulses[link].push_back(cycle);
+        if (credit[link] > LINK_CREDITS)
+          fail($sformatf("link %0d: %0d credits, more than the buffer holds", link, credit[link]));
+      end
+    end
+  end
+
+  // APB-domain checks
+  always @(negedge pclk) begin
+    pcycle++;
+    if (pcycle >= pfirst_low + 3 && pcycle <= pfirst_high + 1)
+      if (pready !== 1'b0 || pslverr !== 1'b0 || prdata !== 32'h0)
+        fail($sformatf("APB outputs are not quiet in APB reset (pready %b pslverr %b prdata 0x%08h)", pready, pslverr, prdata));
+  end
+
+  // One APB3 access; done is 0 when an APB reset ended it
+  task automatic apb_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit error, output bit done);
+    int waited = 0;
+
+    done = 0;
+    rdata = 0;
+    error = 0;
+    @(negedge pclk);
+    while (!presetn)
+      @(negedge pclk);
+
+    // Setup phase
+    psel <= 1;
+    penable <= 0;
+    pwrite <= write;
+    paddr <= addr;
+    pwdata <= wdata;
+    apb_start_cycle = cycle;
+
+    // Access phase until pready
+    @(negedge pclk);
+    if (!presetn) begin
+      psel <= 0;
+      return;
+    end
+    penable <= 1;
+    while (pready !== 1'b1) begin
+      @(negedge pclk);
+      if (!presetn) begin
+        psel <= 0;
+        penable <= 0;
+        return;
+      end
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("APB access to 0x%03h did not complete in 400 pclk cycles", addr));
+        psel <= 0;
+        penable <= 0;
+        return;
+      end
+    end
+    rdata = prdata;
+    error = pslverr === 1'b1;
+    done = 1;
+    apb_end_cycle = cycle;
+
+    @(negedge pclk);
+    psel <= 0;
+    penable <= 0;
+    paddr <= rng.next();
+    pwdata <= rng.next();
+    if (pready !== 1'b0 && presetn)
+      fail($sformatf("pready stays high after the access to 0x%03h", addr));
+  endtask
+
+  task automatic reg_write(bit [11:0] addr, bit [31:0] data);
+    bit [31:0] unused;
+    bit error;
+    bit done;
+    apb_access(1, addr, data, unused, error, done);
+    if (!done)
+      fail($sformatf("write of 0x%03h did not complete", addr));
+    else if (error)
+      fail($sformatf("write of 0x%08h to 0x%03h was refused", data, addr));
+  endtask
+
+  task automatic reg_read(bit [11:0] addr, output bit [31:0] data);
+    bit error;
+    bit done;
+    apb_access(0, addr, 0, data, error, done);
+    if (!done)
+      fail($sformatf("read of 0x%03h did not complete", addr));
+    else if (error)
+      fail($sformatf("read of 0x%03h was refused", addr));
+  endtask
+
+  task automatic reg_expect(bit [11:0] addr, bit [31:0] expected, bit [31:0] care = 32'hFFFF_FFFF);
+    bit [31:0] data;
+    reg_read(addr, data);
+    if ((data & care) != (expected & care))
+      fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h", addr, data, expected));
+  endtask
+
+  // Refused access: pslverr, and a read returns 0
+  task automatic reg_refused(bit write, bit [11:0] addr, bit [31:0] data);
+    bit [31:0] rdata;
+    bit error;
+    bit done;
+    apb_access(write, addr, data, rdata, error, done);
+    if (!done || !error)
+      fail($sformatf("%s of 0x%03h was not refused", choose(write, "write", "read"), addr));
+    if (!write && rdata != 0)
+      fail($sformatf("refused read of 0x%03h returned 0x%08h", addr, rdata));
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(posedge clk);
+  endtask
+
+  function automatic bit busy();
+    if (later.size() > 0 || sender_hold)
+      return 1;
+    foreach (credit[link])
+      if (link_queue[link].size() > 0 || credit[link] != LINK_CREDITS)
+        return 1;
+    return cycle - last_activity < 48;
+  endfunction
+
+  // Wait until the block is idle with every link ready, then settle the model
+  task automatic quiesce(string where);
+    longint start = cycle;
+    int saved_rtx = rtx_ready_percent;
+
+    traffic = IDLE;
+    stall_random = 0;
+    foreach (ready_percent[link]) begin
+      ready_percent[link] = 100;
+      stall_until[link] = 0;
+    end
+    rtx_ready_percent = 100;
+    wait_cycles(2);
+    while (busy()) begin
+      wait_cycles(1);
+      if (cycle - start > 30000) begin
+        fail($sformatf("%s: the block did not become idle (credits %0d %0d %0d)", where, credit[0], credit[1], credit[2]));
+        break;
+      end
+    end
+    model.settle();
+    rtx_ready_percent = saved_rtx;
+  endtask
+
+  // Send what the producers hold back and resend what is missing, until every stream is complete
+  task automatic drain(string where);
+    bit missing;
+
+    traffic = IDLE;
+    for (int stream = 0; stream < global_streams; stream++)
+      while (producer_pool[stream].size() > 0)
+        push_message(stream % 3, stream, producer_pool[stream].pop_front());
+    quiesce(where);
+    for (int round = 0; round < 4; round++) begin
+      missing = 0;
+      for (int stream = 0; stream < global_streams; stream++)
+        for (bit [31:0] seq = model.view[stream].next_out; producer_next[stream] - seq - 1 < HALF; seq++)
+          if (model.view[stream].state_of(seq) != STORED) begin
+            push_message((stream + round) % 3, stream, seq);
+            missing = 1;
+          end
+      if (!missing)
+        break;
+      quiesce(where);
+    end
+    for (int stream = 0; stream < global_streams; stream++)
+      if (producer_next[stream] - model.view[stream].next_out - 1 < HALF)
+        fail($sformatf("%s: stream %0d released up to 0x%08h of 0x%08h", where, stream, model.view[stream].next_out,
+                       producer_next[stream]));
+  endtask
+
+  // Read every counter and compare it with what the copies allow
+  task automatic check_counters(string where);
+    bit [31:0] window_drops;
+    bit [31:0] late_drops;
+    bit [31:0] duplicates;
+    bit [31:0] retransmits;
+    bit [31:0] unknown;
+
+    $display("%s: reading the counters", where);
+    for (int slice = 0; slice < 6; slice++) begin
+      reg_read(WINDOW_DROPS + 12'(slice * 16), window_drops);
+      reg_read(LATE_DROPS + 12'(slice * 16), late_drops);
+      reg_read(DUPLICATES + 12'(slice * 16), duplicates);
+      reg_read(RETRANSMITS + 12'(slice * 16), retransmits);
+      void'(model.check_drops(slice, window_drops, late_drops, duplicates, where));
+      if (retransmits != model.requests_of(slice))
+        fail($sformatf("%s: RETRANSMITS_%0d reads %0d, %0d requests left the block", where, slice, retransmits,
+                       model.requests_of(slice)));
+    end
+    reg_read(UNKNOWN_DROPS, unknown);
+    if (unknown != model.unknown_count)
+      fail($sformatf("%s: UNKNOWN_DROPS reads %0d, %0d unknown-stream messages were sent", where, unknown, model.unknown_count));
+  endtask
+
+  task automatic read_drops(int slice, output longint window_drops, output longint late_drops, output longint duplicates);
+    bit [31:0] data;
+    reg_read(WINDOW_DROPS + 12'(slice * 16), data);
+    window_drops = data;
+    reg_read(LATE_DROPS + 12'(slice * 16), data);
+    late_drops = data;
+    reg_read(DUPLICATES + 12'(slice * 16), data);
+    duplicates = data;
+  endtask
+
+  // Expect exact counter changes of one slice since the last read
+  task automatic expect_drops(int slice, string where, longint window_drops, longint late_drops, longint duplicates,
+                              ref longint base [3]);
+    longint now [3];
+    read_drops(slice, now[0], now[1], now[2]);
+    if (now[0] - base[0] != window_drops || now[1] - base[1] != late_drops || now[2] - base[2] != duplicates)
+      fail($sformatf("%s: slice %0d counted window %0d late %0d duplicate %0d, expected %0d %0d %0d", where, slice,
+                     now[0] - base[0], now[1] - base[1], now[2] - base[2], window_drops, late_drops, duplicates));
+    base = now;
+  endtask
+
+  // Restart a stream through RESTART_SEQ and RESTART with nothing else in flight
+  task automatic restart_stream(int stream, bit [31:0] start);
+    reg_write(RESTART_SEQ, start);
+    model.restart_begin(stream, start, cycle);
+    reg_write(RESTART, stream);
+    model.restart_end(stream);
+    quiesce("restart");
+  endtask
+
+  // Assert rst_n for the minimum length
+  task automatic core_reset_pulse();
+    @(posedge clk);
+    rst_n <= 0;
+    sender_hold = 1;
+    first_low = cycle + 2;
+    quiet_from = first_low + 6;
+    quiet_to = first_low + 8 + 3;
+    protocol_off_to = first_low + 8 + 4;
+    repeat (8)
+      @(posedge clk);
+    rst_n <= 1;
+    first_high = cycle + 2;
+  endtask
+
+  // Core reset in any state; the bench forgets what the block held
+  task automatic core_reset(string where);
+    int saved = traffic;
+
+    traffic = IDLE;
+    core_reset_pulse();
+    model.core_reset();
+    reset_producers();
+    check_initial_credits();
+    sender_hold = 0;
+    traffic = saved;
+    $display("%s: core reset done at cycle %0d", where, cycle);
+  endtask
+
+  // Assert presetn for the minimum length
+  task automatic apb_reset_pulse();
+    @(posedge pclk);
+    presetn <= 0;
+    pfirst_low = pcycle + 2;
+    repeat (4)
+      @(posedge pclk);
+    presetn <= 1;
+    pfirst_high = pcycle + 2;
+  endtask
+
+  // Wait for one stream's next release at the pins
+  task automatic wait_release(int stream, bit [31:0] seq, int limit, string where);
+    longint start = cycle;
+    while (model.view[stream].next_out - seq - 1 >= HALF) begin
+      wait_cycles(1);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: stream %0d seq 0x%08h did not leave within %0d cycles", where, stream, seq, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Send consecutive messages of a stream, each once it is surely inside the window
+  task automatic send_in_order(int stream, bit [31:0] first, int count);
+    for (int offset = 0; offset < count; offset++) begin
+      while (first + offset - model.view[stream].next_out >= slots)
+        @(posedge clk);
+      push_message(offset % 3, stream, first + offset);
+      @(posedge clk);
+    end
+  endtask
+
+  //==========================================================================
+  // workload
+  //==========================================================================
+  task automatic run_workload();
+    int length = 6000;
+    int pause = 150;
+    void'($value$plusargs("window_cycles=%d", length));
+    void'($value$plusargs("pause_cycles=%d", pause));
+    traffic = WORKLOAD;
+    reorder = 4;
+    $display("workload: warming up");
+    wait_cycles(600);
+
+    // Pause egress once so that every pair enters the window with a standing backlog. At an offered load equal to
+    // the egress capacity, a cycle lost to reordering is never made up, so without a backlog the window measures
+    // the traffic rather than the block.
+    foreach (stall_until[link])
+      stall_until[link] = cycle + pause;
+    wait_cycles(pause + 400);
+    window_from = cycle + 1;
+    window_to = window_from + length;
+    $display("workload: steady-state window from cycle %0d to %0d", window_from, window_to);
+    while (cycle < window_to)
+      wait_cycles(100);
+    drain("workload");
+    check_counters("workload");
+    $display("FIGURE ingress_msgs %0d", ingress_in_window);
+    $display("FIGURE egress_msgs %0d", egress_in_window);
+    $display("FIGURE window_cycles %0d", window_to - window_from);
+    $display("workload: %.4f messages per cycle in, %.4f out", real'(ingress_in_window) / (window_to - window_from),
+             real'(egress_in_window) / (window_to - window_from));
+    $display("workload: cycles without a credit on links 0 to 2: %0d %0d %0d", ingress_starved[0], ingress_starved[1],
+             ingress_starved[2]);
+    $display("workload: egress links ready and idle: %0d %0d %0d, of which %0d %0d %0d while the pair held a message at a stream head for over 39 cycles",
+             egress_idle[0], egress_idle[1], egress_idle[2], egress_idle_held[0], egress_idle_held[1], egress_idle_held[2]);
+  endtask
+
+  //==========================================================================
+  // pairs
+  //==========================================================================
+  task automatic run_pairs();
+    longint from;
+    longint sent_before;
+    longint out_before;
+
+    traffic = PAIRS;
+    reorder = 4;
+    $display("pairs: slices %0d %0d %0d take every message", pair_slices[0], pair_slices[1], pair_slices[2]);
+    wait_cycles(400);
+    foreach (stall_until[link])
+      stall_until[link] = cycle + 150;
+    wait_cycles(550);
+    from = cycle;
+    sent_before = sent_total[0] + sent_total[1] + sent_total[2];
+    out_before = egress_total[0] + egress_total[1] + egress_total[2];
+    wait_cycles(2500);
+    $display("pairs: %.4f messages per cycle in, %.4f out over %0d cycles",
+             real'(sent_total[0] + sent_total[1] + sent_total[2] - sent_before) / (cycle - from),
+             real'(egress_total[0] + egress_total[1] + egress_total[2] - out_before) / (cycle - from), cycle - from);
+
+    // Alternate the row of each pair
+    pair_slices = '{3, 1, 5};
+    $display("pairs: slices %0d %0d %0d take every message", pair_slices[0], pair_slices[1], pair_slices[2]);
+    wait_cycles(1500);
+    drain("pairs");
+    check_counters("pairs");
+  endtask
+
+  //==========================================================================
+  // latency
+  //==========================================================================
+  task automatic run_latency();
+    int stream;
+    bit [31:0] seq;
+
+    track_latency = 1;
+    for (int round = 0; round < 2; round++)
+      for (int link = 0; link < 3; link++)
+        for (int slice = 0; slice < 6; slice++) begin
+          stream = stream_of(slice, (link + 3 * round) % streams);
+          seq = model.view[stream].next_out;
+          @(posedge clk);
+          push_message(link, stream, seq);
+          wait_release(stream, seq, 200, "latency");
+          wait_cycles(4 + rng.below(6));
+        end
+
+    // Several slices at once, on separate egress links
+    for (int round = 0; round < 8; round++) begin
+      @(posedge clk);
+      for (int link = 0; link < 3; link++) begin
+        stream = stream_of((link + round) % 3 + 3 * (round % 2), 7);
+        push_message(link, stream, model.view[stream].next_out);
+      end
+      wait_cycles(40);
+    end
+    quiesce("latency");
+    if (latency_samples != 60)
+      fail($sformatf("latency: %0d messages measured, expected 60", latency_samples));
+    $display("FIGURE latency_cycles %0d", worst_latency);
+    if (worst_latency > LATENCY_LIMIT)
+      fail($sformatf("latency: worst in-order latency %0d cycles exceeds %0d", worst_latency, LATENCY_LIMIT));
+    check_counters("latency");
+  endtask
+
+  //==========================================================================
+  // window
+  //==========================================================================
+  task automatic send_directed(int link, int stream, bit [31:0] seq, bit [4:0] expected, string where);
+    int index = model.copies.size();
+    @(posedge clk);
+    push_message(link, stream, seq);
+    wait_cycles(1);
+    quiesce(where);
+    if (model.copies.size() != index + 1 || model.copies[index].mask != expected)
+      fail($sformatf("%s: the bench expected outcome mask %05b for stream %0d seq 0x%08h and the model gives %05b", where,
+                     expected, stream, seq, model.copies.size() > index ? model.copies[index].mask : 5'b0));
+  endtask
+
+  typedef struct {
+    int first_link;
+    int second_link;
+    int spacing;
+    bit exact;
+  } copy_case_t;
+
+  // Same-cycle copies on two links and one-cycle copies on one link are one cycle apart at the slice
+  copy_case_t copy_cases [8] = '{
+    '{0, 1, 0, 1}, '{1, 2, 0, 1}, '{0, 1, 1, 0}, '{2, 0, 1, 0},
+    '{1, 2, 2, 0}, '{0, 0, 1, 1}, '{2, 2, 2, 0}, '{1, 0, 2, 0}
+  };
+
+  task automatic run_window();
+    longint base [3];
+    longint now [3];
+    int stream;
+    int order [$];
+    bit [31:0] start;
+    bit [31:0] seq;
+
+    // Offsets at the window edges
+    stream = stream_of(1, 0);
+    read_drops(1, base[0], base[1], base[2]);
+    $display("window: offsets SLOTS-1, SLOTS, 2^31-1, 2^31 and -1");
+    send_directed(0, stream, slots - 1, ACCEPT, "window edge");
+    send_directed(1, stream, slots, WINDOW, "window edge");
+    send_directed(2, stream, HALF - 1, WINDOW, "window edge");
+    send_directed(0, stream, HALF, LATE, "window edge");
+    send_directed(1, stream, 32'hFFFF_FFFF, LATE, "window edge");
+    expect_drops(1, "window edges", 2, 2, 0, base);
+    for (int index = slots - 2; index >= 0; index--)
+      push_message(index % 3, stream, index);
+    quiesce("window edge");
+    if (model.view[stream].next_out != slots)
+      fail($sformatf("window: stream %0d released up to %0d, expected %0d", stream, model.view[stream].next_out, slots));
+    expect_drops(1, "window fill", 0, 0, 0, base);
+
+    // Sequence numbers across 2^32
+    stream = stream_of(1, 1);
+    start = 32'hFFFF_FFFF - (slots / 2) + 1;
+    $display("window: stream %0d restarted at 0x%08h, across the wrap", stream, start);
+    restart_stream(stream, start);
+    send_directed(0, stream, start + slots - 1, ACCEPT, "wrap");
+    send_directed(1, stream, start + slots, WINDOW, "wrap");
+    send_directed(2, stream, start - 1, LATE, "wrap");
+    send_directed(0, stream, start + HALF - 1, WINDOW, "wrap");
+    send_directed(1, stream, start + HALF, LATE, "wrap");
+    expect_drops(1, "wrap edges", 2, 2, 0, base);
+    for (int offset = 0; offset < slots - 1; offset++)
+      order.push_back(offset);
+    for (int index = order.size() - 1; index > 0; index--) begin
+      int other = rng.below(index + 1);
+      int swap = order[index];
+      order[index] = order[other];
+      order[other] = swap;
+    end
+    foreach (order[index])
+      push_message(index % 3, stream, start + order[index]);
+    quiesce("wrap");
+    send_in_order(stream, start + slots, 2 * slots);
+    quiesce("wrap");
+    if (model.view[stream].next_out != start + 3 * slots)
+      fail($sformatf("window: stream %0d released up to 0x%08h across the wrap", stream, model.view[stream].next_out));
+    expect_drops(1, "wrap fill", 0, 0, 0, base);
+
+    // Copies behind a stored original, on two links or one
+    stream = stream_of(2, 0);
+    read_drops(2, base[0], base[1], base[2]);
+    $display("window: copies 0, 1 and 2 cycles behind a stored original");
+    foreach (copy_cases[index]) begin
+      seq = 3 + index;
+      @(posedge clk);
+      push_message(copy_cases[index].first_link, stream, seq);
+      wait_cycles(copy_cases[index].spacing);
+      push_message(copy_cases[index].second_link, stream, seq);
+      wait_cycles(1);
+      quiesce("stored copies");
+      expect_drops(2, $sformatf("copy %0d cycles behind a stored original, links %0d and %0d", copy_cases[index].spacing,
+                                copy_cases[index].first_link, copy_cases[index].second_link), 0, 0, 1, base);
+    end
+    push_message(0, stream, 2);
+    push_message(1, stream, 1);
+    push_message(2, stream, 0);
+    quiesce("stored copies");
+    if (model.view[stream].next_out != 3 + $size(copy_cases))
+      fail($sformatf("window: stream %0d released up to %0d after the stored copies", stream, model.view[stream].next_out));
+
+    // Copies behind an original that is released at once; two cycles apart either outcome is allowed
+    $display("window: copies 0, 1 and 2 cycles behind an original at the head");
+    foreach (copy_cases[index]) begin
+      seq = model.view[stream].next_out;
+      @(posedge clk);
+      push_message(copy_cases[index].first_link, stream, seq);
+      wait_cycles(copy_cases[index].spacing);
+      push_message(copy_cases[index].second_link, stream, seq);
+      wait_cycles(1);
+      quiesce("head copies");
+      read_drops(2, now[0], now[1], now[2]);
+      if (now[0] != base[0] || now[1] + now[2] != base[1] + base[2] + 1)
+        fail($sformatf("head copy case %0d: counted window %0d late %0d duplicate %0d, expected one late or duplicate", index,
+                       now[0] - base[0], now[1] - base[1], now[2] - base[2]));
+      else if (copy_cases[index].exact && now[2] != base[2] + 1)
+        fail($sformatf("head copy %0d cycles behind, links %0d and %0d: a late drop, expected a duplicate", copy_cases[index].spacing,
+                       copy_cases[index].first_link, copy_cases[index].second_link));
+      else
+        $display("window: copy %0d cycles behind at the head, links %0d and %0d: %s", copy_cases[index].spacing,
+                 copy_cases[index].first_link, copy_cases[index].second_link, choose(now[2] != base[2], "duplicate", "late drop"));
+      base = now;
+    end
+
+    // Reuse every slot of the stream after the copies
+    send_in_order(stream, model.view[stream].next_out, 4 * slots);
+    quiesce("slot reuse");
+    expect_drops(2, "slot reuse", 0, 0, 0, base);
+
+    // Copies at full rate while the stream releases
+    $display("window: copies at full rate");
+    start = model.view[stream].next_out;
+    for (int index = 0; index < 3 * slots; index++) begin
+      seq = start + index;
+      @(posedge clk);
+      while (seq - model.view[stream].next_out >= slots)
+        @(posedge clk);
+      push_message(0, stream, seq);
+      push_message(1 + index % 2, stream, seq);
+    end
+    quiesce("copies at full rate");
+
+    // Bank conflicts: one slice takes an insert every cycle while it releases
+    $display("window: one slice with random banks, an insert every cycle");
+    traffic = ONE_SLICE;
+    hot_slice = 5;
+    reorder = 12;
+    wait_cycles(2500);
+    drain("bank conflicts");
+    check_counters("window");
+  endtask
+
+  //==========================================================================
+  // gaps
+  //==========================================================================
+  typedef struct {
+    int stream;
+    bit [31:0] first;
+    int count;
+  } range_t;
+
+  // Requests of the listed ranges, each exactly once, and none other
+  task automatic expect_requests(ref range_t ranges [$], input int from_request, input string where);
+    int seen;
+    for (int index = from_request; index < model.requests.size(); index++) begin
+      seen = 0;
+      foreach (ranges[position])
+        if (ranges[position].stream == model.requests[index].stream && ranges[position].first == model.requests[index].first
+            && ranges[position].count == model.requests[index].count)
+          seen = 1;
+      if (!seen)
+        fail($sformatf("%s: unexpected request stream %0d first 0x%08h count %0d", where, model.requests[index].stream,
+                       model.requests[index].first, model.requests[index].count));
+    end
+    foreach (ranges[position]) begin
+      seen = 0;
+      for (int index = from_request; index < model.requests.size(); index++)
+        if (ranges[position].stream == model.requests[index].stream && ranges[position].first == model.requests[index].first
+            && ranges[position].count == model.requests[index].count)
+          seen++;
+      if (seen != 1)
+        fail($sformatf("%s: request stream %0d first 0x%08h count %0d seen %0d times", where, ranges[position].stream,
+                       ranges[position].first, ranges[position].count, seen));
+    end
+  endtask
+
+  // Record the request that each listed stream must send
+  function automatic void predict(int stream, ref range_t ranges [$]);
+    range_t range;
+    bit certain;
+    range.stream = stream;
+    if (!model.expected_request(stream, range.first, range.count, certain) || !certain)
+      fail($sformatf("gaps: no certain request predicted for stream %0d", stream));
+    ranges.push_back(range);
+  endfunction
+
+  task automatic request_times(int from_request, longint earliest, longint latest, string where);
+    for (int index = from_request; index < model.requests.size(); index++)
+      if (model.requests[index].cycle < earliest || model.requests[index].cycle > latest)
+        fail($sformatf("%s: request of stream %0d in cycle %0d, outside %0d to %0d", where, model.requests[index].stream,
+                       model.requests[index].cycle, earliest, latest));
+  endtask
+
+  task automatic run_gaps();
+    range_t ranges [$];
+    int first_request;
+    int timeout;
+    longint sent;
+    longint earliest;
+    longint latest;
+    int stream;
+    int probe;
+    int stall_stream;
+    bit [31:0] dropped;
+    bit [31:0] seq;
+    longint base [3];
+    longint now [3];
+    longint stall_base [3];
+    bit [31:0] value;
+    longint stall_start;
+    int stall_count;
+    bit [31:0] stall_released;
+
+    nic_replay = 1;
+
+    // One gap in each of two streams
+    timeout = 100;
+    reg_write(GAP_TIMEOUT, timeout);
+    $display("gaps: two streams with a gap, timeout %0d", timeout);
+    first_request = model.requests.size();
+    ranges.delete();
+    @(posedge clk);
+    push_message(0, stream_of(0, 2), 1);
+    push_message(1, stream_of(0, 2), 2);
+    push_message(2, stream_of(2, 5), 5);
+    lose_message(stream_of(0, 2), 0);
+    for (int seq = 0; seq < 5; seq++)
+      lose_message(stream_of(2, 5), seq);
+    sent = cycle + 1;
+    wait_cycles(1);
+    push_message(0, stream_of(0, 2), 3);
+    quiesce("gaps");
+    predict(stream_of(0, 2), ranges);
+    predict(stream_of(2, 5), ranges);
+    wait_cycles(timeout + 150);
+    quiesce("gaps");
+    expect_requests(ranges, first_request, "two gaps");
+    request_times(first_request, sent + timeout, sent + timeout + 40, "two gaps");
+
+    // Timers that start together when the timeout is written
+    reg_write(GAP_TIMEOUT, 0);
+    $display("gaps: five streams time out in the same cycle");
+    first_request = model.requests.size();
+    ranges.delete();
+    push_message(0, stream_of(1, 3), 1);
+    push_message(1, stream_of(1, 7), 3);
+    push_message(1, stream_of(1, 7), 4);
+    push_message(2, stream_of(4, 0), 4);
+    push_message(0, stream_of(5, 9), slots - 1);
+    push_message(1, stream_of(3, 1), 2);
+    lose_message(stream_of(1, 3), 0);
+    for (int seq = 0; seq < 3; seq++)
+      lose_message(stream_of(1, 7), seq);
+    for (int seq = 0; seq < 4; seq++)
+      lose_message(stream_of(4, 0), seq);
+    for (int seq = 0; seq < slots - 1; seq++)
+      lose_message(stream_of(5, 9), seq);
+    for (int seq = 0; seq < 2; seq++)
+      lose_message(stream_of(3, 1), seq);
+    quiesce("same cycle");
+    predict(stream_of(1, 3), ranges);
+    predict(stream_of(1, 7), ranges);
+    predict(stream_of(4, 0), ranges);
+    predict(stream_of(5, 9), ranges);
+    predict(stream_of(3, 1), ranges);
+    timeout = 60;
+    reg_write(GAP_TIMEOUT, timeout);
+    earliest = apb_start_cycle + timeout;
+    latest = apb_end_cycle + timeout + 40;
+    wait_cycles(timeout + 200);
+    quiesce("same cycle");
+    expect_requests(ranges, first_request, "same cycle");
+    request_times(first_request, earliest, latest, "same cycle");
+
+    // Two slices time out in consecutive cycles
+    $display("gaps: two slices time out in consecutive cycles");
+    first_request = model.requests.size();
+    ranges.delete();
+    @(posedge clk);
+    push_message(0, stream_of(0, 4), 1);
+    @(posedge clk);
+    push_message(1, stream_of(5, 4), 1);
+    lose_message(stream_of(0, 4), 0);
+    lose_message(stream_of(5, 4), 0);
+    sent = cycle + 1;
+    wait_cycles(1);
+    quiesce("consecutive");
+    predict(stream_of(0, 4), ranges);
+    predict(stream_of(5, 4), ranges);
+    wait_cycles(timeout + 150);
+    quiesce("consecutive");
+    expect_requests(ranges, first_request, "consecutive");
+    request_times(first_request, sent - 1 + timeout, sent + timeout + 40, "consecutive");
+
+    // Egress stall of 2,000 cycles while one stream overruns its window and another drops exactly one message
+    timeout = 150;
+    reg_write(GAP_TIMEOUT, timeout);
+    stream = stream_of(1, 2);
+    stall_stream = stream_of(3, 5);
+    read_drops(1, base[0], base[1], base[2]);
+    read_drops(3, stall_base[0], stall_base[1], stall_base[2]);
+    $display("gaps: egress stalled for 2000 cycles, stream %0d sends 100 messages, stream %0d stops at its first drop", stream,
+             stall_stream);
+    first_request = model.requests.size();
+    stall_start = cycle;
+    foreach (stall_until[link])
+      stall_until[link] = cycle + 1000000;
+    for (int index = 0; index < 100; index++)
+      push_message(0, stream, index);
+    dropped = 32'hFFFF_FFFF;
+    for (probe = 0; probe < 4 * slots + 16; probe++) begin
+      @(posedge clk);
+      push_message(2, stall_stream, probe);
+      wait_cycles(16);
+      reg_read(WINDOW_DROPS + 12'(3 * 16), value);
+      if (value != stall_base[0]) begin
+        dropped = probe;
+        break;
+      end
+    end
+    if (dropped == 32'hFFFF_FFFF)
+      fail("gaps: stream of slice 3 never dropped a message beyond its window during the stall");
+    else
+      $display("gaps: stream %0d dropped seq %0d beyond its window after %0d cycles of stall", stall_stream, dropped,
+               cycle - stall_start);
+    if (model.requests.size() != first_request)
+      fail("gaps: a request left while the egress links were stalled");
+    while (cycle < stall_start + 2000)
+      wait_cycles(10);
+    settle_requests[stream] = 1;
+    settle_requests[stall_stream] = 1;
+    wait_cycles(timeout);
+    stall_released = model.view[stream].next_out;
+    foreach (stall_until[link])
+      stall_until[link] = 0;
+
+    // Each request covers the window after the released messages; no copy is in flight when it arrives
+    for (int wait_round = 0; wait_round < 400; wait_round++) begin
+      wait_cycles(20);
+      if (model.view[stream].next_out == 100 && dropped != 32'hFFFF_FFFF && model.view[stall_stream].next_out == dropped + 1)
+        break;
+    end
+    quiesce("stall");
+    settle_requests[stream] = 0;
+    settle_requests[stall_stream] = 0;
+    if (model.view[stream].next_out != 100)
+      fail($sformatf("gaps: stream %0d released up to %0d of 100 after the stall", stream, model.view[stream].next_out));
+    if (dropped != 32'hFFFF_FFFF && model.view[stall_stream].next_out != dropped + 1)
+      fail($sformatf("gaps: stream %0d released up to %0d after the stall, expected %0d", stall_stream,
+                     model.view[stall_stream].next_out, dropped + 1));
+
+    // Every range once; the stream that stopped asks for its one dropped message over a whole window
+    for (int index = first_request; index < model.requests.size(); index++)
+      for (int other = first_request; other < index; other++)
+        if (model.requests[index].stream == model.requests[other].stream && model.requests[index].first == model.requests[other].first)
+          fail($sformatf("gaps: stream %0d requested 0x%08h twice", model.requests[index].stream, model.requests[index].first));
+    ranges.delete();
+    for (int index = first_request; index < model.requests.size(); index++)
+      if (model.requests[index].stream == stall_stream)
+        ranges.push_back('{stall_stream, model.requests[index].first, model.requests[index].count});
+    if (ranges.size() != 1 || ranges[0].first != dropped || ranges[0].count != slots)
+      fail($sformatf("gaps: stream %0d sent %0d requests after the stall, expected one for 0x%08h count %0d", stall_stream,
+                     ranges.size(), dropped, slots));
+    stall_count = 0;
+    for (int index = first_request; index < model.requests.size(); index++)
+      if (model.requests[index].stream == stream)
+        stall_count++;
+    $display("gaps: stream %0d recovered with %0d requests after releasing %0d messages", stream, stall_count, stall_released);
+    read_drops(3, now[0], now[1], now[2]);
+    if (dropped != 32'hFFFF_FFFF && (now[0] - stall_base[0] != 1 || now[1] != stall_base[1] || now[2] != stall_base[2]))
+      fail($sformatf("gaps: slice 3 counted window %0d late %0d duplicate %0d in the stall, expected 1 0 0",
+                     now[0] - stall_base[0], now[1] - stall_base[1], now[2] - stall_base[2]));
+
+    reg_write(GAP_TIMEOUT, 0);
+    check_counters("gaps");
+  endtask
+
+  //==========================================================================
+  // restart
+  //==========================================================================
+  task automatic run_restart();
+    int stream;
+    bit [31:0] start;
+    bit [31:0] old_next;
+    bit [31:0] late_before;
+    bit [31:0] late_after;
+    longint delivered_before;
+    int first_request;
+    int outcome [4][3];
+    int outcome_index;
+    int delay;
+    int slice;
+    int kind;
+    longint access_start;
+    longint access_end;
+    bit restart_done;
+    string names [4] = '{"insert", "release", "buffered write", "pending request"};
+
+    nic_replay = 0;
+    for (kind = 0; kind < 4; kind++) begin
+      $display("restart: against %s", names[kind]);
+      if (kind == 3)
+        reg_write(GAP_TIMEOUT, 30);
+      for (int trial = 0; trial < 12; trial++) begin
+        slice = (trial + kind) % 6;
+        stream = stream_of(slice, (trial / 6 + 2 * kind) % streams);
+        old_next = model.view[stream].next_out;
+        start = kind == 2 ? old_next + slots / 2 : old_next + 32'h1000;
+        reg_write(RESTART_SEQ, start);
+        reg_read(LATE_DROPS + 12'(slice * 16), late_before);
+        delivered_before = model.delivered_total;
+        first_request = model.requests.size();
+
+        // Stored messages of the stream that release in a burst when the head arrives
+        if (kind == 2) begin
+          for (int offset = slots - 1; offset > 0; offset--)
+            push_message(offset % 3, stream, old_next + offset);
+          wait_cycles(30);
+        end
+
+        // The gap opens so that the timeout falls near the restart
+        if (kind == 3) begin
+          push_message(0, stream, old_next + 2);
+          wait_cycles(trial * 4);
+        end
+
+        // The restart and the event meet at a swept offset
+        delay = trial * 4;
+        restart_done = 0;
+        fork
+          begin
+            model.restart_begin(stream, start, cycle - 16);
+            reg_write(RESTART, stream);
+            access_start = apb_start_cycle;
+            access_end = apb_end_cycle;
+            restart_done = 1;
+          end
+          begin
+            wait_cycles(delay);
+            case (kind)
+              0: push_message(0, stream, old_next + 3);
+              1: push_message(1, stream, old_next);
+              2: begin
+                push_message(2, stream, old_next);
+                for (int offset = slots; offset < slots + 12; offset++) begin
+                  @(posedge clk);
+                  push_message(offset % 3, stream, old_next + offset);
+                end
+              end
+              default: ;
+            endcase
+          end
+        join
+        model.restart_end(stream);
+        wait_cycles(60);
+        quiesce("restart");
+
+        // What the trial showed at the pins
+        reg_read(LATE_DROPS + 12'(slice * 16), late_after);
+        if (kind == 2) begin
+          outcome[kind][0] += model.delivered_total - delivered_before;
+          outcome[kind][1] += late_after - late_before;
+        end
+        if (kind < 2) begin
+          int delivered = model.delivered_total != delivered_before;
+          int late = late_after - late_before;
+          if (delivered + late > 1)
+            fail($sformatf("restart %s trial %0d: the message both left the block and was counted late", names[kind], trial));
+          outcome_index = delivered ? 0 : late ? 1 : 2;
+          outcome[kind][outcome_index]++;
+        end
+        if (kind == 3) begin
+          for (int index = first_request; index < model.requests.size(); index++) begin
+            if (model.requests[index].stream != stream)
+              continue;
+            if (model.requests[index].first != old_next || model.requests[index].count != 2)
+              fail($sformatf("restart trial %0d: request 0x%08h count %0d, expected 0x%08h count 2", trial,
+                             model.requests[index].first, model.requests[index].count, old_next));
+            if (model.requests[index].cycle > access_end + 40)
+              fail($sformatf("restart trial %0d: request of stream %0d in cycle %0d, after the restart completed in %0d", trial,
+                             stream, model.requests[index].cycle, access_end));
+          end
+          outcome_index = model.requests.size() != first_request ? 0 : 2;
+          outcome[kind][outcome_index]++;
+        end
+
+        // The restarted stream starts clean at its new number, and moves past any old message dropped after the restart
+        for (int offset = slots - 1; offset >= 0; offset--)
+          push_message(offset % 3, stream, start + offset);
+        quiesce("restart");
+        send_in_order(stream, start + slots, slots);
+        quiesce("restart");
+        if (model.view[stream].next_out != start + 2 * slots)
+          fail($sformatf("restart %s trial %0d: stream %0d released up to 0x%08h after the restart at 0x%08h", names[kind], trial,
+                         stream, model.view[stream].next_out, start));
+      end
+      if (kind == 3)
+        reg_write(GAP_TIMEOUT, 0);
+      if (kind == 2)
+        $display("restart: buffered write trials: %0d old messages left, %0d counted late", outcome[kind][0], outcome[kind][1]);
+      else
+        $display("restart: %s trials: %0d left or requested, %0d counted late, %0d discarded", names[kind], outcome[kind][0],
+                 outcome[kind][1], outcome[kind][2]);
+    end
+    check_counters("restart");
+  endtask
+
+  //==========================================================================
+  // backpressure
+  //==========================================================================
+  task automatic run_backpressure();
+    nic_replay = 1;
+    nic_delay = 12;
+    reg_write(GAP_TIMEOUT, 80);
+    traffic = MIXED;
+    reorder = 6;
+    lose_percent = 2;
+    copy_percent = 3;
+    unknown_percent = 4;
+    ready_percent = '{60, 75, 45};
+    stall_random = 1;
+    rtx_ready_percent = 30;
+    $display("backpressure: random egress ready, stalls, unknown streams, lost and copied messages");
+    wait_cycles(6000);
+    lose_percent = 0;
+    copy_percent = 0;
+    unknown_percent = 0;
+    $display("backpressure: draining at cycle %0d", cycle);
+    for (int round = 0; round < 6; round++) begin
+      drain("backpressure");
+      wait_cycles(200);
+    end
+    quiesce("backpressure");
+    reg_write(GAP_TIMEOUT, 0);
+    check_counters("backpressure");
+    $display("backpressure: %0d messages in, %0d out, %0d requests", sent_total[0] + sent_total[1] + sent_total[2],
+             egress_total[0] + egress_total[1] + egress_total[2], model.requests.size());
+  endtask
+
+  //==========================================================================
+  // apb
+  //==========================================================================
+  task automatic run_apb();
+    bit [11:0] counters [$];
+    bit [11:0] unmapped [$] = '{12'h018, 12'h01C, 12'h020, 12'h0F0, 12'h0FC, 12'h160, 12'h16C, 12'h200, 12'h800, 12'hFFC};
+    bit [31:0] data;
+    longint sent_start;
+    longint sent_end;
+    int stream;
+    int drop_stream;
+    bit [31:0] drop_seq;
+    longint start_cycle;
+    longint end_cycle;
+    longint drop_sends [$];
+    bit [31:0] patterns [4] = '{32'hA5A5_5A5A, 32'h5A5A_A5A5, 32'hFFFF_FFFF, 32'h0000_0000};
+
+    for (int slice = 0; slice < 6; slice++) begin
+      counters.push_back(WINDOW_DROPS + 12'(slice * 16));
+      counters.push_back(LATE_DROPS + 12'(slice * 16));
+      counters.push_back(DUPLICATES + 12'(slice * 16));
+      counters.push_back(RETRANSMITS + 12'(slice * 16));
+    end
+
+    // Reset values
+    $display("apb: reset values");
+    reg_expect(ID, {16'h5E0A, 8'd6, 8'(streams)});
+    reg_expect(CTRL, 1);
+    reg_expect(GAP_TIMEOUT, 0, 32'h0000_FFFF);
+    reg_expect(RESTART_SEQ, 0);
+    reg_expect(RESTART, 0);
+    reg_expect(UNKNOWN_DROPS, 0);
+    foreach (counters[index])
+      reg_expect(counters[index], 0);
+
+    // Byte address bits are ignored
+    reg_expect(ID + 1, {16'h5E0A, 8'd6, 8'(streams)});
+    reg_expect(ID + 3, {16'h5E0A, 8'd6, 8'(streams)});
+    reg_write(GAP_TIMEOUT + 2, 32'h0000_1234);
+    reg_expect(GAP_TIMEOUT, 32'h0000_1234, 32'h0000_FFFF);
+
+    // Read and write registers
+    $display("apb: read-write registers");
+    reg_write(CTRL, 32'hFFFF_FFFD);
+    reg_expect(CTRL, 1);
+    reg_write(CTRL, 0);
+    reg_expect(CTRL, 0);
+    reg_write(CTRL, 2);
+    reg_expect(CTRL, 0);
+    reg_write(CTRL, 1);
+    reg_expect(CTRL, 1);
+    reg_write(GAP_TIMEOUT, 32'h0000_ABCD);
+    reg_expect(GAP_TIMEOUT, 32'h0000_ABCD, 32'h0000_FFFF);
+    reg_write(GAP_TIMEOUT, 32'hFFFF_FFFF);
+    reg_read(GAP_TIMEOUT, data);
+    if (data[15:0] != 16'hFFFF)
+      fail($sformatf("GAP_TIMEOUT reads 0x%08h after writing all ones", data));
+    $display("apb: GAP_TIMEOUT reads 0x%08h after writing all ones", data);
+    reg_write(GAP_TIMEOUT, 0);
+    reg_expect(GAP_TIMEOUT, 0, 32'h0000_FFFF);
+    foreach (patterns[index]) begin
+      reg_write(RESTART_SEQ, patterns[index]);
+      reg_expect(RESTART_SEQ, patterns[index]);
+    end
+
+    // Refused accesses change nothing
+    $display("apb: refused accesses");
+    foreach (unmapped[index]) begin
+      reg_refused(0, unmapped[index], 0);
+      reg_refused(1, unmapped[index], 32'hFFFF_FFFF);
+    end
+    reg_refused(1, ID, 32'h0);
+    reg_refused(1, UNKNOWN_DROPS, 32'h1234_5678);
+    foreach (counters[index])
+      reg_refused(1, counters[index], 32'hFFFF_FFFF);
+    reg_expect(ID, {16'h5E0A, 8'd6, 8'(streams)});
+    reg_expect(CTRL, 1);
+    reg_expect(GAP_TIMEOUT, 0, 32'h0000_FFFF);
+    reg_expect(RESTART_SEQ, 0);
+    reg_expect(UNKNOWN_DROPS, 0);
+    foreach (counters[index])
+      reg_expect(counters[index], 0);
+
+    // A restart of an unknown stream is refused and restarts nothing
+    $display("apb: restart commands");
+    stream = stream_of(0, 0);
+    for (int seq = 0; seq < 4; seq++)
+      push_message(seq % 3, stream, seq);
+    quiesce("apb restart");
+    reg_write(RESTART_SEQ, 32'h100);
+    reg_refused(1, RESTART, global_streams);
+    reg_refused(1, RESTART, 255);
+    reg_refused(1, RESTART, global_streams + 5);
+    push_message(0, stream, 4);
+    quiesce("apb restart");
+    if (model.view[stream].next_out != 5)
+      fail("apb: a refused restart changed stream 0");
+
+    // The last stream restarts
+    stream = global_streams - 1;
+    model.restart_begin(stream, 32'h100, cycle);
+    reg_write(RESTART, stream);
+    model.restart_end(stream);
+    push_message(1, stream, 32'h100);
+    quiesce("apb restart");
+    if (model.view[stream].next_out != 32'h101)
+      fail($sformatf("apb: stream %0d did not restart at 0x100", stream));
+
+    // Counting stops while count_enable is 0
+    $display("apb: count_enable");
+    drop_stream = stream_of(2, 0);
+    reg_write(CTRL, 0);
+    for (int index = 0; index < 10; index++)
+      push_message(index % 3, drop_stream, 32'h1000 + index);
+    for (int index = 0; index < 3; index++)
+      push_unknown(index);
+    quiesce("count_enable");
+    reg_expect(WINDOW_DROPS + 12'(2 * 16), 0);
+    reg_expect(UNKNOWN_DROPS, 0);
+    reg_write(CTRL, 1);
+    for (int index = 0; index < 5; index++)
+      push_message(index % 3, drop_stream, 32'h2000 + index);
+    push_unknown(0);
+    quiesce("count_enable");
+    reg_expect(WINDOW_DROPS + 12'(2 * 16), 5);
+    reg_expect(UNKNOWN_DROPS, 1);
+
+    // A read while events are counted sees a value between the events before and after the access
+    $display("apb: counter read and clear against events");
+    drop_seq = 32'h3000;
+    fork
+      begin
+        for (int index = 0; index < 900; index++) begin
+          @(posedge clk);
+          if (index % 2 == 0) begin
+            push_message(0, drop_stream, drop_seq);
+            drop_sends.push_back(cycle + 1);
+            drop_seq++;
+          end
+        end
+      end
+      begin
+        wait_cycles(100);
+        reg_read(WINDOW_DROPS + 12'(2 * 16), data);
+        sent_start = 0;
+        sent_end = 0;
+        foreach (drop_sends[index]) begin
+          if (drop_sends[index] < apb_start_cycle - 20)
+            sent_start++;
+          if (drop_sends[index] <= apb_end_cycle)
+            sent_end++;
+        end
+        if (data < 5 + sent_start || data > 5 + sent_end)
+          fail($sformatf("apb: WINDOW_DROPS_2 read %0d during events, expected %0d to %0d", data, 5 + sent_start, 5 + sent_end));
+
+        // Clear while events arrive; events of the clear's cycle are lost
+        wait_cycles(200);
+        reg_write(CTRL, 3);
+        start_cycle = apb_start_cycle;
+        end_cycle = apb_end_cycle;
+      end
+    join
+    quiesce("count_clear");
+    reg_read(WINDOW_DROPS + 12'(2 * 16), data);
+    sent_start = 0;
+    sent_end = 0;
+    foreach (drop_sends[index]) begin
+      if (drop_sends[index] >= start_cycle - 20)
+        sent_start++;
+      if (drop_sends[index] > end_cycle)
+        sent_end++;
+    end
+    if (data < sent_end || data > sent_start)
+      fail($sformatf("apb: WINDOW_DROPS_2 counted %0d after a clear during events, expected %0d to %0d", data, sent_end, sent_start));
+    $display("apb: %0d events counted after the clear, bounds %0d to %0d", data, sent_end, sent_start);
+    reg_expect(UNKNOWN_DROPS, 0);
+    reg_expect(CTRL, 1);
+
+    // A clear with nothing in flight
+    reg_write(CTRL, 3);
+    model.clear_counts();
+    foreach (counters[index])
+      reg_expect(counters[index], 0);
+    traffic = WORKLOAD;
+    unknown_percent = 3;
+    wait_cycles(800);
+    unknown_percent = 0;
+    drain("apb");
+    check_counters("apb");
+  endtask
+
+  //==========================================================================
+  // reset_core
+  //==========================================================================
+
+  // A write that waits across a core reset; returns the register and value written
+  task automatic write_across_core_reset(int round, int phase, output bit [11:0] addr, output bit [31:0] value,
+                                         output bit exact);
+    bit [31:0] unused;
+    bit error;
+    bit done;
+    bit [11:0] targets [3] = '{RESTART_SEQ, GAP_TIMEOUT, CTRL};
+
+    addr = targets[round % 3];
+    value = addr == CTRL ? 32'h0 : addr == GAP_TIMEOUT ? 32'(16'h0100 + round) : 32'hC0DE_0000 + round;
+    exact = 1;
+    fork
+      begin
+        // Before rst_n falls the write may be performed and then cleared by the reset
+        if (phase < 4)
+          exact = 0;
+        wait_cycles(phase < 0 ? 0 : phase);
+        apb_access(1, addr, value, unused, error, done);
+        if (!done || error)
+          fail($sformatf("reset_core: write of 0x%03h across the core reset did not complete", addr));
+      end
+      begin
+        wait_cycles(phase < 0 ? -phase : 0);
+        core_reset("reset_core");
+      end
+    join
+  endtask
+
+  task automatic run_reset_core();
+    bit [11:0] addr;
+    bit [31:0] value;
+    bit [31:0] data;
+    bit exact;
+    int phases [8] = '{-6, 0, 2, 4, 6, 7, 8, 9};
+
+    nic_replay = 1;
+    for (int round = 0; round < 8; round++) begin
+      traffic = WORKLOAD;
+      reorder = 4;
+      ready_percent = '{80, 90, 70};
+      stall_random = 1;
+      wait_cycles(300 + 37 * round);
+      $display("reset_core: round %0d, write starts %0d cycles after rst_n falls", round, phases[round]);
+      write_across_core_reset(round, phases[round], addr, value, exact);
+
+      // The first access after the reset ends
+      reg_read(addr, data);
+      if (exact && data != value)
+        fail($sformatf("reset_core: register 0x%03h reads 0x%08h after a write waiting across the core reset, expected 0x%08h", addr,
+                       data, value));
+      if (!exact && data != value && data != (addr == CTRL ? 1 : 0))
+        fail($sformatf("reset_core: register 0x%03h reads 0x%08h after a write across the core reset", addr, data));
+      if (!exact)
+        $display("reset_core: a write that may have been performed before the reset left 0x%08h", data);
+      if (addr == CTRL)
+        reg_write(CTRL, 1);
+      if (addr == GAP_TIMEOUT)
+        reg_write(GAP_TIMEOUT, 50);
+      traffic = WORKLOAD;
+      wait_cycles(200);
+    end
+    drain("reset_core");
+    reg_write(GAP_TIMEOUT, 0);
+    quiesce("reset_core");
+    check_counters("reset_core");
+  endtask
+
+  //==========================================================================
+  // reset_apb
+  //==========================================================================
+  task automatic run_reset_apb();
+    bit [31:0] prior_seq = 0;
+    bit [31:0] prior_timeout = 0;
+    bit [31:0] value;
+    bit [31:0] data;
+    bit [31:0] unused;
+    bit [11:0] addr;
+    bit error;
+    bit done;
+
+    traffic = WORKLOAD;
+    reorder = 4;
+    ready_percent = '{85, 85, 85};
+    nic_replay = 1;
+    for (int round = 0; round < 18; round++) begin
+      int position = round % 9;
+      addr = round < 9 ? RESTART_SEQ : GAP_TIMEOUT;
+      value = addr == RESTART_SEQ ? ~prior_seq : {16'h0, ~prior_timeout[15:0]};
+      $display("reset_apb: round %0d, APB reset %0d pclk cycles into a write of 0x%03h", round, position, addr);
+      fork
+        begin
+          apb_access(1, addr, value, unused, error, done);
+        end
+        begin
+          @(negedge pclk);
+          repeat (position)
+            @(posedge pclk);
+          apb_reset_pulse();
+        end
+      join
+      if (done && error)
+        fail("reset_apb: write refused");
+
+      // The first cycle after the reset ends
+      apb_access(0, addr, 0, data, error, done);
+      if (!done || error)
+        fail("reset_apb: read in the first cycle after the APB reset did not complete");
+      if (addr == RESTART_SEQ) begin
+        if (data != prior_seq && data != value)
+          fail($sformatf("reset_apb: RESTART_SEQ reads 0x%08h, expected 0x%08h or 0x%08h", data, prior_seq, value));
+        prior_seq = data;
+      end else begin
+        if (data[15:0] != prior_timeout[15:0] && data[15:0] != value[15:0])
+          fail($sformatf("reset_apb: GAP_TIMEOUT reads 0x%08h, expected 0x%04h or 0x%04h", data, prior_timeout[15:0], value[15:0]));
+        prior_timeout = data;
+      end
+      $display("reset_apb: the write was %s", choose(data == value || data[15:0] == value[15:0] && addr == GAP_TIMEOUT, "performed", "not performed"));
+
+      // Other registers keep their values
+      reg_expect(CTRL, 1);
+      reg_expect(addr == RESTART_SEQ ? GAP_TIMEOUT : RESTART_SEQ, addr == RESTART_SEQ ? prior_timeout : prior_seq,
+                 addr == RESTART_SEQ ? 32'h0000_FFFF : 32'hFFFF_FFFF);
+    end
+
+    // Long gap timeouts from the last round do not matter once every stream is complete
+    reg_write(GAP_TIMEOUT, 0);
+    drain("reset_apb");
+    check_counters("reset_apb");
+  endtask
+
+  //==========================================================================
+  // reset_both
+  //==========================================================================
+  task automatic run_reset_both();
+    bit [31:0] data;
+    bit [31:0] unused;
+    bit error;
+    bit done;
+    int saved;
+
+    nic_replay = 1;
+    for (int round = 0; round < 3; round++) begin
+      traffic = WORKLOAD;
+      reorder = 4;
+      ready_percent = '{90, 70, 80};
+      reg_write(GAP_TIMEOUT, 40);
+      reg_write(RESTART_SEQ, 32'h1234_5678);
+      wait_cycles(400);
+      $display("reset_both: round %0d", round);
+      saved = traffic;
+      fork
+        begin
+          apb_access(1, RESTART_SEQ, 32'hFFFF_0000, unused, error, done);
+        end
+        begin
+          @(posedge pclk);
+          while (psel !== 1'b1)
+            @(posedge pclk);
+          repeat (round)
+            @(posedge pclk);
+          case (round)
+            0: begin
+              // Together
+              fork
+                apb_reset_pulse();
+                begin
+                  traffic = IDLE;
+                  core_reset_pulse();
+                end
+              join
+            end
+            1: begin
+              // APB first, core released last
+              fork
+                apb_reset_pulse();
+                begin
+                  #35ns;
+                  traffic = IDLE;
+                  core_reset_pulse();
+                end
+              join
+            end
+            default: begin
+              // Core first, APB asserted while the core is in reset
+              fork
+                begin
+                  traffic = IDLE;
+                  core_reset_pulse();
+                end
+                begin
+                  #4ns;
+                  apb_reset_pulse();
+                end
+              join
+            end
+          endcase
+        end
+      join
+      model.core_reset();
+      reset_producers();
+
+      // The first access after both resets end; the write in flight was performed once or not at all
+      reg_read(RESTART_SEQ, data);
+      if (data != 0 && data != 32'hFFFF_0000)
+        fail($sformatf("reset_both: RESTART_SEQ reads 0x%08h after both resets", data));
+      $display("reset_both: the write in flight was %s", choose(data == 0, "lost or cleared", "performed after the resets"));
+      check_initial_credits();
+      sender_hold = 0;
+      reg_expect(GAP_TIMEOUT, 0, 32'h0000_FFFF);
+      reg_expect(CTRL, 1);
+      reg_expect(WINDOW_DROPS, 0);
+      traffic = saved;
+      wait_cycles(300);
+    end
+    drain("reset_both");
+    check_counters("reset_both");
+  endtask
+
+  //==========================================================================
+  // Run
+  //==========================================================================
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.176;
+    rng = new(seed);
+
+    // Dynamic arrays of queues, because the simulator mishandles queue methods on fixed arrays indexed by a variable
+    link_queue = new[3];
+    credit_pulses = new[3];
+    slice_plan = new[3];
+    producer_pool = new[256];
+    pclk_phase_ns = 0.1 + (seed * 3.7) - 10.0 * $floor((seed * 3.7) / 10.0);
+    foreach (ing_valid[link]) begin
+      ing_valid[link] = 0;
+      ing_data[link] = 0;
+      egr_ready[link] = 1;
+    end
+    $display("run %s: seed %0d, clk %.3f ns, pclk 10 ns from %.2f ns", test_name, seed, period_ns, pclk_phase_ns);
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(pclk_phase_ns);
+        forever #5.0 pclk = ~pclk;
+      end
+    join_none
+  end
+
+  initial begin
+    bit [31:0] id;
+    bit [31:0] unused;
+    bit error;
+    bit done;
+
+    // Both resets at their minimum length
+    fork
+      begin
+        repeat (8)
+          @(posedge clk);
+        rst_n <= 1;
+        first_high = cycle + 2;
+        quiet_from = 7;
+        quiet_to = first_high + 3;
+        monitor_from = first_high + 4;
+        protocol_off_to = first_high + 4;
+      end
+      begin
+        repeat (4)
+          @(posedge pclk);
+        presetn <= 1;
+        pfirst_high = pcycle + 2;
+      end
+    join
+
+    // The first access after the reset reads the sizes
+    apb_access(0, ID, 0, id, error, done);
+    if (!done || error || id[31:8] != 24'h5E0A06 || !(id[7:0] inside {8'd8, 8'd16, 8'd32})) begin
+      fail($sformatf("ID reads 0x%08h", id));
+      $display("BENCH FAIL: no usable ID register");
+      $finish;
+    end
+    streams = id[7:0];
+    slots = 256 / streams;
+    global_streams = 6 * streams;
+    model = new(streams, seed);
+    $display("run %s: STREAMS %0d, SLOTS %0d", test_name, streams, slots);
+    check_initial_credits();
+    reset_producers();
+    sender_hold = 0;
+
+    case (test_name)
+      "workload": run_workload();
+      "pairs": run_pairs();
+      "latency": run_latency();
+      "window": run_window();
+      "gaps": run_gaps();
+      "restart": run_restart();
+      "backpressure": run_backpressure();
+      "apb": run_apb();
+      "reset_core": run_reset_core();
+      "reset_apb": run_reset_apb();
+      "reset_both": run_reset_both();
+      default: fail($sformatf("unknown run '%s'", test_name));
+    endcase
+
+    $display("run %s: %0d messages in, %0d out, %0d cycles", test_name, sent_total[0] + sent_total[1] + sent_total[2],
+             egress_total[0] + egress_total[1] + egress_total[2], cycle);
+    if (errors + model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors + model.errors);
+    end
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,79 @@
+# Testbench targets
+
+TB_BUILD := $(BUILD)/tb
+TB_RUNS := workload pairs latency window gaps restart backpressure apb reset_core reset_apb reset_both
+TB_PERIOD_NS := 1.176
+TB_RANDOM_STARTS := 1 2 3
+TB_FILES = $(wildcard model/cells/*.sv) rtl/seq_pkg.sv $(filter-out rtl/seq_pkg.sv,$(wildcard rtl/*.sv)) \
+           model/seq_model_pkg.sv tb/seq_tb.sv
+
+# Four-state simulator options; delete this block once tools/tools.mk defines them
+SIM_FOURSTATE_TOP ?= --top
+SIM_FOURSTATE_THREADS ?= --threads 1 --build-threads 2
+SIM_FOURSTATE_RANDOM ?= --two-state=random:$(1) --two-state-module seq_top
+
+.PHONY: bench bench-poppy bench-random
+
+# Summarize the run logs in $(1), failing when any run failed
+define tb_summary
+	@passed=0; failed=0; \
+	for run in $(TB_RUNS); do \
+	  log=$(1)/$$run.log; \
+	  if [ -f $$log ] && [ "$$(grep -v -E '^- |^FIGURE ' $$log | grep -v '^\s*$$' | tail -n 1)" = "BENCH PASS" ] \
+	     && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' $$log; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "failed: $$run ($$log)"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+endef
+
+# Build the bench once, then run every run from the project's root; each run's seed also sets the phase of pclk
+bench:
+	@mkdir -p $(TB_BUILD)/verilator $(TB_BUILD)/logs
+	@printf '%s\n' $(TB_FILES) > $(TB_BUILD)/files.f
+	@echo "building the bench"
+	@$(SIM_VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs 2 -f $(TB_BUILD)/files.f \
+	  --top-module seq_tb -Mdir $(TB_BUILD)/verilator -o seq_tb > $(TB_BUILD)/logs/build.log 2>&1 \
+	  || { tail -n 30 $(TB_BUILD)/logs/build.log; exit 1; }
+	@start=$$(date +%s.%N); seed=0; \
+	for run in $(TB_RUNS); do \
+	  begin=$$(date +%s.%N); seed=$$((seed + 1)); \
+	  timeout 120 $(TB_BUILD)/verilator/seq_tb +test=$$run +seed=$$seed +period_ns=$(TB_PERIOD_NS) \
+	    > $(TB_BUILD)/logs/$$run.log 2>&1; \
+	  printf '%-14s %6.2f s  %s\n' $$run $$(echo "$$(date +%s.%N) - $$begin" | bc) \
+	    "$$(grep -E '^BENCH ' $(TB_BUILD)/logs/$$run.log | tail -n 1)"; \
+	done; \
+	printf 'all runs %.2f s\n' $$(echo "$$(date +%s.%N) - $$start" | bc)
+	$(call tb_summary,$(TB_BUILD)/logs)
+
+# The same runs in the four-state simulator
+bench-poppy:
+	@mkdir -p $(TB_BUILD)/fourstate
+	@printf '%s\n' $(TB_FILES) > $(TB_BUILD)/files.f
+	@seed=0; \
+	for run in $(TB_RUNS); do \
+	  begin=$$(date +%s.%N); seed=$$((seed + 1)); \
+	  timeout 900 $(SIM_FOURSTATE) -f $(TB_BUILD)/files.f $(SIM_FOURSTATE_TOP) seq_tb $(SIM_FOURSTATE_THREADS) \
+	    +test=$$run +seed=$$seed +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/fourstate/$$run.log 2>&1; \
+	  printf '%-14s %6.2f s  %s\n' $$run $$(echo "$$(date +%s.%N) - $$begin" | bc) \
+	    "$$(grep -E '^BENCH ' $(TB_BUILD)/fourstate/$$run.log | tail -n 1)"; \
+	done
+	$(call tb_summary,$(TB_BUILD)/fourstate)
+
+# Both resets from a random start state of the design, in the four-state simulator
+bench-random:
+	@mkdir -p $(TB_BUILD)/random
+	@printf '%s\n' $(TB_FILES) > $(TB_BUILD)/files.f
+	@failed=0; \
+	for start in $(TB_RANDOM_STARTS); do \
+	  log=$(TB_BUILD)/random/reset_both.$$start.log; \
+	  timeout 900 $(SIM_FOURSTATE) -f $(TB_BUILD)/files.f $(SIM_FOURSTATE_TOP) seq_tb $(SIM_FOURSTATE_THREADS) \
+	    $(call SIM_FOURSTATE_RANDOM,$$start) +test=reset_both +seed=$$start +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	  verdict="$$(grep -v -E '^- |^FIGURE ' $$log | grep -v '^\s*$$' | tail -n 1)"; \
+	  echo "random start $$start: $$verdict"; \
+	  [ "$$verdict" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' $$log || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ]
