@@ -19,8 +19,9 @@ define tb_summary
 	@passed=0; failed=0; \
 	for run in $(TB_RUNS); do \
 	  log=$(1)/$$run.log; \
-	  if [ -f $$log ] && [ "$$(grep -v -E '^- |^FIGURE ' $$log | grep -v '^\s*$$' | tail -n 1)" = "BENCH PASS" ] \
-	     && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' $$log; then \
+	  if [ -f $$log ] && [ "$$(cat $$log.rc)" = 0 ] \
+	     && [ "$$(grep -v -E '^- |^FIGURE ' $$log | grep -v '^\s*$$' | tail -n 1)" = "BENCH PASS" ] \
+	     && ! grep -q -E 'BENCH FAIL|%Error|%Fatal|^ERROR|[Aa]ssertion failed' $$log; then \
 	    passed=$$((passed + 1)); \
 	  else \
 	    failed=$$((failed + 1)); echo "failed: $$run ($$log)"; \
@@ -42,7 +43,7 @@ bench:
 	for run in $(TB_RUNS); do \
 	  begin=$$(date +%s.%N); seed=$$((seed + 1)); \
 	  timeout 120 $(TB_BUILD)/verilator/seq_tb +test=$$run +seed=$$seed +period_ns=$(TB_PERIOD_NS) \
-	    > $(TB_BUILD)/logs/$$run.log 2>&1; \
+	    > $(TB_BUILD)/logs/$$run.log 2>&1; echo $$? > $(TB_BUILD)/logs/$$run.log.rc; \
 	  printf '%-14s %6.2f s  %s\n' $$run $$(echo "$$(date +%s.%N) - $$begin" | bc) \
 	    "$$(grep -E '^BENCH ' $(TB_BUILD)/logs/$$run.log | tail -n 1)"; \
 	done; \
@@ -58,6 +59,7 @@ bench-poppy:
 	  begin=$$(date +%s.%N); seed=$$((seed + 1)); \
 	  timeout 900 $(SIM_FOURSTATE) -f $(TB_BUILD)/files.f $(SIM_FOURSTATE_TOP) seq_tb $(SIM_FOURSTATE_THREADS) \
 	    +test=$$run +seed=$$seed +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/fourstate/$$run.log 2>&1; \
+	  echo $$? > $(TB_BUILD)/fourstate/$$run.log.rc; \
 	  printf '%-14s %6.2f s  %s\n' $$run $$(echo "$$(date +%s.%N) - $$begin" | bc) \
 	    "$$(grep -E '^BENCH ' $(TB_BUILD)/fourstate/$$run.log | tail -n 1)"; \
 	done
@@ -72,8 +74,10 @@ bench-random:
 	  log=$(TB_BUILD)/random/reset_both.$$start.log; \
 	  timeout 900 $(SIM_FOURSTATE) -f $(TB_BUILD)/files.f $(SIM_FOURSTATE_TOP) seq_tb $(SIM_FOURSTATE_THREADS) \
 	    $(call SIM_FOURSTATE_RANDOM,$$start) +test=reset_both +seed=$$start +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	  rc=$$?; \
 	  verdict="$$(grep -v -E '^- |^FIGURE ' $$log | grep -v '^\s*$$' | tail -n 1)"; \
-	  echo "random start $$start: $$verdict"; \
-	  [ "$$verdict" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' $$log || failed=$$((failed + 1)); \
+	  echo "random start $$start: $$verdict, exit $$rc, $$(grep -c -E '^ERROR|[Aa]ssertion failed' $$log) error lines"; \
+	  [ $$rc = 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|%Fatal|^ERROR|[Aa]ssertion failed' $$log \
+	    || failed=$$((failed + 1)); \
 	done; \
 	[ $$failed -eq 0 ]
