@@ -139,6 +139,7 @@ package seq_model_pkg;
     int errors;
     int shown;
     longint delivered_total;
+    longint last_sent;
 
     function new(int streams_per_slice, int run_salt);
       streams = streams_per_slice;
@@ -313,6 +314,10 @@ package seq_model_pkg;
         if (copies[entry.cand[position]].data != data)
           copies[entry.cand[position]].mask &= ~ACCEPT;
 
+      last_sent = copies[delivery.cand[0]].sent;
+      foreach (delivery.cand[position])
+        if (copies[delivery.cand[position]].sent < last_sent)
+          last_sent = copies[delivery.cand[position]].sent;
       delivery.stream = stream;
       delivery.seq = seq;
       delivery.cycle = cycle;
@@ -635,19 +640,37 @@ package seq_model_pkg;
       return good;
     endfunction
 
-    // Age of the oldest message of an egress link's pair that is stored at its stream's head, or -1
-    function longint oldest_head(int link, longint cycle);
+    // Cycle from which one slice has surely held a message at a stream head, or -1
+    function longint head_held_since(int slice);
+      longint since = -1;
+      longint accepted;
+      seq_slot entry;
+      for (int stream = slice * streams; stream < (slice + 1) * streams; stream++) begin
+        if (view[stream].state_of(view[stream].next_out) != STORED || dual[stream] || old[stream] != null)
+          continue;
+        entry = view[stream].slot[view[stream].next_out];
+        accepted = 0;
+        foreach (entry.cand[position])
+          if (copies[entry.cand[position]].sent > accepted)
+            accepted = copies[entry.cand[position]].sent;
+        if (since < 0 || accepted < since)
+          since = accepted;
+      end
+      return since;
+    endfunction
+
+    // Age of the oldest message that one slice holds at a stream head, or -1
+    function longint oldest_head(int slice, longint cycle);
       longint oldest = -1;
       seq_slot entry;
-      for (int slice = link; slice < 6; slice += 3)
-        for (int stream = slice * streams; stream < (slice + 1) * streams; stream++) begin
-          if (view[stream].state_of(view[stream].next_out) != STORED || dual[stream] || old[stream] != null)
-            continue;
-          entry = view[stream].slot[view[stream].next_out];
-          foreach (entry.cand[position])
-            if (cycle - copies[entry.cand[position]].sent > oldest)
-              oldest = cycle - copies[entry.cand[position]].sent;
-        end
+      for (int stream = slice * streams; stream < (slice + 1) * streams; stream++) begin
+        if (view[stream].state_of(view[stream].next_out) != STORED || dual[stream] || old[stream] != null)
+          continue;
+        entry = view[stream].slot[view[stream].next_out];
+        foreach (entry.cand[position])
+          if (cycle - copies[entry.cand[position]].sent > oldest)
+            oldest = cycle - copies[entry.cand[position]].sent;
+      end
       return oldest;
     endfunction
 

@@ -157,6 +157,11 @@ module seq_tb;
   bit last_ready [3];
   bit [255:0] last_data [3];
   longint egress_total [3];
+  int pair_last_slice [3] = '{-1, -1, -1};
+  longint pair_last_sent [3];
+  int alternation_faults;
+  bit sampled_valid [4];
+  bit [255:0] sampled_data [4];
   longint last_activity;
 
   // Retransmit link
@@ -344,6 +349,30 @@ module seq_tb;
     end
   endtask
 
+  // A pair serves its slices alternately while both hold messages. Two messages in a row from one slice are a fault
+  // when the first was sent well after the other slice began to hold a releasable message, so that both merges
+  // happened while the other slice held it.
+  function automatic void check_alternation(int link, int stream, longint sent);
+    int slice;
+    int other;
+    longint since;
+    if (stream >= global_streams)
+      return;
+    slice = stream / streams;
+    other = slice < 3 ? slice + 3 : slice - 3;
+    if (pair_last_slice[link] == slice) begin
+      since = model.head_held_since(other);
+      if (since >= 0 && pair_last_sent[link] > since + 3 * LATENCY_LIMIT) begin
+        alternation_faults++;
+        if (alternation_faults <= 3)
+          fail($sformatf("egr%0d: two messages in a row from slice %0d, the first sent in cycle %0d, while slice %0d has held a message at a stream head since cycle %0d",
+                         link, slice, pair_last_sent[link], other, since));
+      end
+    end
+    pair_last_slice[link] = slice;
+    pair_last_sent[link] = sent;
+  endfunction
+
   // Core-domain bench: monitors, senders and the retransmit link, in this order every cycle
   always @(negedge clk) begin
     bit ready_now;
@@ -389,8 +418,10 @@ module seq_tb;
         if (egr_valid[link] === 1'b1 && ready_now) begin
           if (model == null)
             fail($sformatf("egr%0d: a message left before any was sent", link));
-          else
+          else begin
             model.egress(link, egr_data[link], cycle);
+            check_alternation(link, egr_data[link][39:32], model.last_sent);
+          end
           egress_total[link]++;
           last_activity = cycle;
           if (cycle >= window_from && cycle < window_to)
@@ -404,7 +435,7 @@ module seq_tb;
         end
         if (egr_valid[link] !== 1'b1 && ready_now && cycle >= window_from && cycle < window_to) begin
           egress_idle[link]++;
-          if (model.oldest_head(link, cycle) > 3 * LATENCY_LIMIT)
+          if (model.oldest_head(link, cycle) > 3 * LATENCY_LIMIT || model.oldest_head(link + 3, cycle) > 3 * LATENCY_LIMIT)
             egress_idle_held[link]++;
         end
         last_valid[link] = egr_valid[link] === 1'b1;
@@ -499,6 +530,24 @@ module seq_tb;
         if (credit[link] > LINK_CREDITS)
           fail($sformatf("link %0d: %0d credits, more than the buffer holds", link, credit[link]));
       end
+    end
+  end
+
+  // Valid and data must not follow ready within the cycle; ready changed at the falling edge
+  always @(negedge clk) begin
+    for (int link = 0; link < 3; link++) begin
+      sampled_valid[link] = egr_valid[link] === 1'b1;
+      sampled_data[link] = egr_data[link];
+    end
+    sampled_valid[3] = rtx_valid === 1'b1;
+    sampled_data[3] = rtx_data;
+    #(period_ns / 4.0);
+    if (cycle > protocol_off_to && cycle >= monitor_from) begin
+      for (int link = 0; link < 3; link++)
+        if ((egr_valid[link] === 1'b1) != sampled_valid[link] || sampled_valid[link] && egr_data[link] !== sampled_data[link])
+          fail($sformatf("egr%0d: valid or data changed within the cycle after egr%0d_ready changed", link, link));
+      if ((rtx_valid === 1'b1) != sampled_valid[3] || sampled_valid[3] && rtx_data !== sampled_data[3][63:0])
+        fail("rtx: valid or data changed within the cycle after rtx_ready changed");
     end
   end
 
@@ -1176,6 +1225,28 @@ module seq_tb;
     quiesce("same cycle");
     expect_requests(ranges, first_request, "same cycle");
     request_times(first_request, earliest, latest, "same cycle");
+
+    // The first request of each slice leaves in one burst, one a cycle, when every slice starts its timers together
+    begin
+      longint first_of [6] = '{-1, -1, -1, -1, -1, -1};
+      longint low = -1;
+      longint high = -1;
+      for (int index = first_request; index < model.requests.size(); index++) begin
+        int slice = model.slice_of(model.requests[index].stream);
+        if (first_of[slice] < 0)
+          first_of[slice] = model.requests[index].cycle;
+      end
+      foreach (first_of[slice])
+        if (first_of[slice] >= 0) begin
+          if (low < 0 || first_of[slice] < low)
+            low = first_of[slice];
+          if (first_of[slice] > high)
+            high = first_of[slice];
+        end
+      $display("gaps: first requests of four slices left in cycles %0d to %0d", low, high);
+      if (high - low > 3)
+        fail($sformatf("gaps: first requests of four slices spread over cycles %0d to %0d, expected four consecutive cycles", low, high));
+    end
 
     // Two slices time out in consecutive cycles
     $display("gaps: two slices time out in consecutive cycles");
