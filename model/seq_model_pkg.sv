@@ -140,6 +140,7 @@ package seq_model_pkg;
     int shown;
     longint delivered_total;
     longint last_sent;
+    longint last_request [6] = '{-1, -1, -1, -1, -1, -1};
 
     function new(int streams_per_slice, int run_salt);
       streams = streams_per_slice;
@@ -457,6 +458,20 @@ package seq_model_pkg;
       if (entry.first - high < HALF && entry.first != high && old[entry.stream] == null && !dual[entry.stream])
         fail($sformatf("stream %0d: request for 0x%08h at cycle %0d is ahead of every expected number it can have had (0x%08h)",
                        entry.stream, entry.first, cycle, high));
+      // Slots the request calls empty were not filled before the slice could have computed it, which is after the
+      // slice's previous request reached the pins, less a margin for the range search and the output stage
+      if (old[entry.stream] == null && !dual[entry.stream] && last_request[slice_of(entry.stream)] >= 0)
+        for (int offset = 0; offset < entry.count && offset < slots; offset++) begin
+          bit [31:0] seq = entry.first + offset;
+          if (target.state_of(seq) == STORED)
+            foreach (target.slot[seq].cand[position])
+              if (copies[target.slot[seq].cand[position]].sent + 64 < last_request[slice_of(entry.stream)]) begin
+                fail($sformatf("stream %0d: request at cycle %0d for 0x%08h count %0d covers seq 0x%08h, stored since cycle %0d",
+                               entry.stream, cycle, entry.first, entry.count, seq, copies[target.slot[seq].cand[position]].sent));
+                break;
+              end
+        end
+      last_request[slice_of(entry.stream)] = cycle;
       requests.push_back(entry);
     endfunction
 
