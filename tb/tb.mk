@@ -7,11 +7,6 @@ TB_RANDOM_STARTS := 1 2 3
 TB_FILES = $(wildcard model/cells/*.sv) rtl/seq_pkg.sv $(filter-out rtl/seq_pkg.sv,$(wildcard rtl/*.sv)) \
            model/seq_model_pkg.sv tb/seq_tb.sv
 
-# Four-state simulator options; delete this block once tools/tools.mk defines them
-SIM_FOURSTATE_TOP ?= --top
-SIM_FOURSTATE_THREADS ?= --threads 1 --build-threads 2
-SIM_FOURSTATE_RANDOM ?= --two-state=random:$(1) --two-state-module seq_top
-
 .PHONY: bench bench-poppy bench-random
 
 # Summarize the run logs in $(1), failing when any run failed
