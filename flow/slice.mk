@@ -1,0 +1,109 @@
+# Slice flow
+
+include flow/kit.mk
+
+SLICE_BUILD := $(BUILD)/seq_slice
+SLICE_SYNTH := $(SLICE_BUILD)/synth
+SLICE_RTL := rtl/seq_pkg.sv $(sort $(wildcard rtl/seq_slice*.sv)) rtl/seq_sram.sv rtl/seq_clock_gate.sv
+SLICE_SDC := sdc/seq_slice_func.sdc
+SLICE_SDC_ALL := sdc/seq_slice_func.sdc sdc/seq_slice_shift.sdc sdc/seq_slice_common.sdc
+SLICE_FLOW := flow/common.tcl flow/slice_settings.tcl flow/kit.mk
+
+.PHONY: slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-report \
+        slice-image slice-equiv slice-check slice-early slice-ci FORCE
+
+slice-synth: $(SLICE_SYNTH)/seq_slice.v
+slice-floorplan: $(SLICE_BUILD)/1_floorplan.odb
+slice-pdn: $(SLICE_BUILD)/2_pdn.odb
+slice-global-place: $(SLICE_BUILD)/5_scan_stitch.odb
+slice-place: $(SLICE_BUILD)/6_place.odb
+slice-report: $(SLICE_BUILD)/reports/6_place_timing.rpt
+
+# Content signatures
+# Each stage depends on a signature of its inputs and settings, which is
+# rewritten only when their content changes, so that a file saved again
+# unchanged redoes nothing, and a changed one redoes the stages behind it.
+# $(1) files, $(2) settings
+define signature
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(notdir $(basename $@))"; fi
+endef
+
+FORCE:
+
+# Environment of every layout stage
+SLICE_LAYOUT_ENV = BUILD_DIR=$(SLICE_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
+  LEF_FILES="$(KIT_LEFS)" LIB_FILES="$(SS_LIBS)" SDC=$(SLICE_SDC) \
+  NETLIST=$(SLICE_SYNTH)/seq_slice.v LAYOUT_THREADS=$(TOOL_THREADS)
+
+# Synthesis
+$(SLICE_BUILD)/synth.sig: FORCE
+	$(call signature,$(SLICE_RTL) $(SLICE_SDC_ALL) $(SYNTH_SCRIPT) flow/kit.mk tools/tools.mk,$(SS_LIBS))
+
+$(SLICE_SYNTH)/seq_slice.v: $(SLICE_BUILD)/synth.sig
+	$(call synthesize,seq_slice,$(SLICE_RTL),$(SLICE_SDC),$(SLICE_SYNTH),$(SS_LIBS),scan_out,rst_n)
+	@grep -h "^cells\|^registers\|^area\|^worst" $(SLICE_SYNTH)/results.rpt
+
+# Layout stages, each restarted from the database of the one before
+# $(1) stage, $(2) script, $(3) database or netlist that it starts from
+define slice_stage
+$(SLICE_BUILD)/$(1).sig: $(3) FORCE
+	$$(call signature,$(3) $(2) $(SLICE_FLOW) $(SLICE_SDC_ALL),$(KIT_LEFS) $(SS_LIBS))
+
+$(SLICE_BUILD)/$(1).odb: $(SLICE_BUILD)/$(1).sig
+	@mkdir -p $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports
+	@echo "layout stage $(1)"
+	@$$(SLICE_LAYOUT_ENV) $$(call layout_stage,$(2),$(SLICE_BUILD)/logs/$(1).log)
+endef
+
+$(eval $(call slice_stage,1_floorplan,flow/slice_floorplan.tcl,$(SLICE_SYNTH)/seq_slice.v))
+$(eval $(call slice_stage,2_pdn,flow/slice_pdn.tcl,$(SLICE_BUILD)/1_floorplan.odb))
+$(eval $(call slice_stage,3_scan_swap,flow/slice_scan_swap.tcl,$(SLICE_BUILD)/2_pdn.odb))
+$(eval $(call slice_stage,4_global_place,flow/slice_global_place.tcl,$(SLICE_BUILD)/3_scan_swap.odb))
+$(eval $(call slice_stage,5_scan_stitch,flow/slice_scan_stitch.tcl,$(SLICE_BUILD)/4_global_place.odb))
+$(eval $(call slice_stage,6_place,flow/slice_place.tcl,$(SLICE_BUILD)/5_scan_stitch.odb))
+
+# Timing at the slow corner after placement
+$(SLICE_BUILD)/reports/6_place_timing.rpt: $(SLICE_BUILD)/6_place.odb flow/slice_report.tcl
+	$(SLICE_LAYOUT_ENV) $(call layout_stage,flow/slice_report.tcl,$(SLICE_BUILD)/logs/6_report.log)
+
+# Equivalence of the stitched netlist with the RTL, with scan_en held low
+# and the scan outputs taken off both sides
+SLICE_EQUIV := $(SLICE_BUILD)/equiv
+
+slice-equiv: $(SLICE_BUILD)/5_scan_stitch.odb
+	rm -rf $(SLICE_EQUIV)/in/stages
+	cp $(SLICE_SYNTH)/seq_slice.ref_noscan.v $(SLICE_EQUIV)/in/seq_slice.ref.v
+	cp $(SLICE_SYNTH)/seq_slice.ref_noscan.v.boxes $(SLICE_EQUIV)/in/seq_slice.ref.v.boxes
+	cp -r $(SLICE_SYNTH)/stages $(SLICE_EQUIV)/in/stages
+	$(call prove_equal,$(SLICE_EQUIV),seq_slice,clk,$(SS_LIBS),{scan_en: 0},{rst_n: 0},3)
+
+# Floorplan and scan targets of a placed database, after global placement in
+# CI and after final placement otherwise
+SLICE_CHECK_DEF ?= $(SLICE_BUILD)/6_place.def
+
+slice-check: $(SLICE_CHECK_DEF:.def=.odb)
+	python3 flow/check_slice.py $(SLICE_CHECK_DEF) flow/slice_settings.tcl $(KIT_LEFS)
+
+# Early sign-off of the constraints and taps on a placed DEF
+SLICE_EARLY_DEF ?= $(SLICE_BUILD)/6_place.def
+
+slice-early: $(SLICE_EARLY_DEF:.def=.odb)
+	signoff run signoff/seq_slice.toml --early $(SLICE_EARLY_DEF)
+
+# Picture of the placed slice
+slice-image: doc/images/seq_slice_placed.png
+
+doc/images/seq_slice_placed.png: $(SLICE_BUILD)/6_place.odb flow/slice_image.tcl
+	@mkdir -p doc/images
+	LEF_FILES="$(KIT_LEFS)" DEF_FILE=$(SLICE_BUILD)/6_place.def IMAGE_FILE=$@ \
+	  $(call draw_layout,flow/slice_image.tcl,$(SLICE_BUILD)/logs/image.log)
+
+# CI: the flow through global placement and stitching, its floorplan and scan
+# targets, equivalence with the RTL, and early sign-off on that DEF
+slice-ci:
+	$(MAKE) slice-global-place
+	$(MAKE) slice-check SLICE_CHECK_DEF=$(SLICE_BUILD)/5_scan_stitch.def
+	$(MAKE) slice-equiv
+	$(MAKE) slice-early SLICE_EARLY_DEF=$(SLICE_BUILD)/5_scan_stitch.def
