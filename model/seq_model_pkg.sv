@@ -50,7 +50,7 @@ package seq_model_pkg;
 
   // Message of a stream; copies of one message carry the same bits
   function automatic bit [255:0] make_message(int stream, bit [31:0] seq, int generation, int salt);
-    bit [255:0] data;
+    bit [255:0] data = 0;
     longint unsigned key;
 
     key = {16'(salt), 16'(generation), 32'(stream)} ^ {32'(seq), 32'h5EC0_0000};
@@ -88,17 +88,17 @@ package seq_model_pkg;
   } request_t;
 
   class seq_slot;
-    byte state;
+    byte state = 0;
     int cand[$];
   endclass
 
   // What the bench knows of one stream's window
   class seq_view;
-    bit [31:0] next_out;
+    bit [31:0] next_out = 0;
     seq_slot slot[bit [31:0]];
-    bit drop_seen;
-    bit drop_maybe;
-    bit [31:0] drop_high;
+    bit drop_seen = 0;
+    bit drop_maybe = 0;
+    bit [31:0] drop_high = 0;
 
     function new(bit [31:0] start);
       next_out = start;
@@ -118,28 +118,28 @@ package seq_model_pkg;
   endclass
 
   class seq_model;
-    int streams;
-    int slots;
-    int global_streams;
-    int salt;
+    int streams = 0;
+    int slots = 0;
+    int global_streams = 0;
+    int salt = 0;
 
     copy_t copies[$];
     delivery_t deliveries[$];
     request_t requests[$];
-    int epoch_copy;
-    int epoch_delivery;
-    int epoch_request;
-    longint unknown_count;
+    int epoch_copy = 0;
+    int epoch_delivery = 0;
+    int epoch_request = 0;
+    longint unknown_count = 0;
 
     seq_view view[];
     seq_view old[];
     bit dual[];
     int generation[];
 
-    int errors;
-    int shown;
-    longint delivered_total;
-    longint last_sent;
+    int errors = 0;
+    int shown = 0;
+    longint delivered_total = 0;
+    longint last_sent = 0;
     longint last_request [6] = '{-1, -1, -1, -1, -1, -1};
 
     function new(int streams_per_slice, int run_salt);

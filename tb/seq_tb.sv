@@ -32,7 +32,7 @@ module seq_tb;
   string test_name = "workload";
   int seed = 1;
   real period_ns = 1.176;
-  real pclk_phase_ns;
+  real pclk_phase_ns = 0.0;
 
   // Clocks and resets
   logic clk = 0;
@@ -41,12 +41,12 @@ module seq_tb;
   logic presetn = 0;
 
   // Pins
-  logic ing_valid [3];
-  logic [255:0] ing_data [3];
+  logic ing_valid [3] = '{default: 0};
+  logic [255:0] ing_data [3] = '{default: 0};
   wire ing_credit [3];
   wire egr_valid [3];
   wire [255:0] egr_data [3];
-  logic egr_ready [3];
+  logic egr_ready [3] = '{default: 0};
   wire rtx_valid;
   wire [63:0] rtx_data;
   logic rtx_ready = 1;
@@ -106,13 +106,13 @@ module seq_tb;
   // Bench state
   seq_model model;
   seq_random rng;
-  int streams;
-  int slots;
-  int global_streams;
-  int errors;
-  int shown;
-  longint cycle;
-  longint pcycle;
+  int streams = 0;
+  int slots = 0;
+  int global_streams = 0;
+  int errors = 0;
+  int shown = 0;
+  longint cycle = 0;
+  longint pcycle = 0;
   longint watchdog_cycles = 200000;
 
   // Core reset timing, in clk edges
@@ -129,49 +129,49 @@ module seq_tb;
 
   // Senders
   bit [255:0] link_queue [][$];
-  int credit [3];
+  int credit [3] = '{default: 0};
   longint credit_pulses [][$];
   bit sender_hold = 1;
-  longint sent_total [3];
-  int next_link;
+  longint sent_total [3] = '{default: 0};
+  int next_link = 0;
 
   // Traffic
   int traffic = IDLE;
   int reorder = 4;
-  int lose_percent;
-  int copy_percent;
-  int unknown_percent;
-  int hot_slice;
+  int lose_percent = 0;
+  int copy_percent = 0;
+  int unknown_percent = 0;
+  int hot_slice = 0;
   int pair_slices [3] = '{0, 4, 2};
   int slice_plan [][$];
-  int stream_turn [6];
-  bit [31:0] producer_next [256];
+  int stream_turn [6] = '{default: 0};
+  bit [31:0] producer_next [256] = '{default: 0};
   bit [31:0] producer_pool [][$];
   bit sent_set [longint unsigned];
 
   // Consumers
   int ready_percent [3] = '{100, 100, 100};
-  longint stall_until [3];
-  bit stall_random;
-  bit last_valid [3];
-  bit last_ready [3];
-  bit [255:0] last_data [3];
-  longint egress_total [3];
+  longint stall_until [3] = '{default: 0};
+  bit stall_random = 0;
+  bit last_valid [3] = '{default: 0};
+  bit last_ready [3] = '{default: 0};
+  bit [255:0] last_data [3] = '{default: 0};
+  longint egress_total [3] = '{default: 0};
   int pair_last_slice [3] = '{-1, -1, -1};
-  longint pair_last_sent [3];
-  int alternation_faults;
-  bit sampled_valid [4];
-  bit [255:0] sampled_data [4];
-  longint last_activity;
+  longint pair_last_sent [3] = '{default: 0};
+  int alternation_faults = 0;
+  bit sampled_valid [4] = '{default: 0};
+  bit [255:0] sampled_data [4] = '{default: 0};
+  longint last_activity = 0;
 
   // Retransmit link
   int rtx_ready_percent = 100;
   bit nic_replay = 1;
-  bit settle_requests [256];
+  bit settle_requests [256] = '{default: 0};
   int nic_delay = 6;
-  bit rtx_last_valid;
-  bit rtx_last_ready;
-  bit [63:0] rtx_last_data;
+  bit rtx_last_valid = 0;
+  bit rtx_last_ready = 0;
+  bit [63:0] rtx_last_data = 0;
 
   typedef struct {
     longint due;
@@ -182,19 +182,19 @@ module seq_tb;
   // Figures
   longint window_from = -1;
   longint window_to = -1;
-  longint ingress_in_window;
-  longint egress_in_window;
-  longint egress_idle [3];
-  longint egress_idle_held [3];
-  longint ingress_starved [3];
-  bit track_latency;
+  longint ingress_in_window = 0;
+  longint egress_in_window = 0;
+  longint egress_idle [3] = '{default: 0};
+  longint egress_idle_held [3] = '{default: 0};
+  longint ingress_starved [3] = '{default: 0};
+  bit track_latency = 0;
   longint sent_cycle [longint unsigned];
-  longint worst_latency;
-  longint latency_samples;
+  longint worst_latency = 0;
+  longint latency_samples = 0;
 
   // APB master
-  longint apb_start_cycle;
-  longint apb_end_cycle;
+  longint apb_start_cycle = 0;
+  longint apb_end_cycle = 0;
 
   function automatic void fail(string text);
     errors++;
@@ -1362,7 +1362,7 @@ module seq_tb;
     bit [31:0] late_after;
     longint delivered_before;
     int first_request;
-    int outcome [4][3];
+    int outcome [4][3] = '{default: 0};
     int outcome_index;
     int delay;
     int slice;
