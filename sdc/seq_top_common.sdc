@@ -76,3 +76,10 @@ set_input_delay {*}$apb_outside -max 4000 $apb_inputs
 set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# Reset pins
+# The bounds on rst_n and presetn need a launching clock, or the timer
+# leaves the first stage of each reset synchronizer unconstrained. The
+# zero delay only starts the bound.
+set_input_delay {*}$core_outside 0 [get_ports rst_n]
+set_input_delay {*}$apb_outside 0 [get_ports presetn]
