@@ -1084,6 +1084,31 @@ module seq_tb;
     end
     quiesce("copies at full rate");
 
+    // Eight streams release from bank 0 in turn while eight others insert into bank 0
+    $display("window: releases and inserts all on bank 0");
+    read_drops(4, base[0], base[1], base[2]);
+    for (int local_stream = 0; local_stream < 8; local_stream++)
+      for (int offset = 1; offset < slots; offset++)
+        push_message((local_stream + offset) % 3, stream_of(4, local_stream), offset);
+    quiesce("bank 0");
+    @(posedge clk);
+    for (int local_stream = 0; local_stream < 8; local_stream++) begin
+      push_message(local_stream % 3, stream_of(4, local_stream), 0);
+      for (int offset = 4; offset < slots; offset += 4)
+        push_message((local_stream + offset / 4) % 3, stream_of(4, local_stream + 8), offset);
+    end
+    quiesce("bank 0");
+    for (int local_stream = 8; local_stream < 16; local_stream++)
+      for (int offset = 0; offset < slots; offset++)
+        if (offset % 4 != 0 || offset == 0)
+          push_message(offset % 3, stream_of(4, local_stream), offset);
+    quiesce("bank 0");
+    for (int local_stream = 0; local_stream < 16; local_stream++)
+      if (model.view[stream_of(4, local_stream)].next_out != slots)
+        fail($sformatf("window: bank 0 case: stream %0d released up to %0d", stream_of(4, local_stream),
+                       model.view[stream_of(4, local_stream)].next_out));
+    expect_drops(4, "bank 0", 0, 0, 0, base);
+
     // Bank conflicts: one slice takes an insert every cycle while it releases
     $display("window: one slice with random banks, an insert every cycle");
     traffic = ONE_SLICE;
@@ -1362,7 +1387,7 @@ module seq_tb;
     bit [31:0] late_after;
     longint delivered_before;
     int first_request;
-    int outcome [4][3] = '{default: 0};
+    int outcome [4][3];
     int outcome_index;
     int delay;
     int slice;
@@ -1373,6 +1398,8 @@ module seq_tb;
     string names [4] = '{"insert", "release", "buffered write", "pending request"};
 
     nic_replay = 0;
+    foreach (outcome[kind_index, result])
+      outcome[kind_index][result] = 0;
     for (kind = 0; kind < 4; kind++) begin
       $display("restart: against %s", names[kind]);
       if (kind == 3)
@@ -1401,7 +1428,7 @@ module seq_tb;
         end
 
         // The restart and the event meet at a swept offset
-        delay = trial * 4;
+        delay = trial * 4 + trial % 3;
         restart_done = 0;
         fork
           begin
@@ -1418,6 +1445,9 @@ module seq_tb;
               1: push_message(1, stream, old_next);
               2: begin
                 push_message(2, stream, old_next);
+
+                // Shift the inserts against the releases so that their banks meet in some trials
+                wait_cycles(trial % 4);
                 for (int offset = slots; offset < slots + 12; offset++) begin
                   @(posedge clk);
                   push_message(offset % 3, stream, old_next + offset);
