@@ -11,9 +11,9 @@ sdc = ["sdc/seq_top_func.sdc"]
 name = "shift"
 sdc = ["sdc/seq_top_shift.sdc"]
 
-# Clock drivers
+# Clock and reset drivers
 [[timing.port]]
-name = ["clk", "pclk"]
+name = ["clk", "pclk", "rst_n", "presetn"]
 driver = "BUFx4_ASAP7_75t_L"
 
 # The specification's budgets stand in shift mode too, where the SDC keeps
@@ -90,10 +90,10 @@ load_ff = 4
 name = "fakeram7_64x256"
 model = ["model/cells/fakeram7_64x256.sv"]
 
+# The hardened slice stands as its RTL's ports until the top flow writes its
+# LEF and its timing views at all three corners
 [[macro]]
 name = "seq_slice"
-lef = "build/seq_top/views/seq_slice.lef"
-lib = { slow = "build/seq_top/views/seq_slice_ss.lib", fast = "build/seq_top/views/seq_slice_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
