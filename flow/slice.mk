@@ -10,7 +10,7 @@ SLICE_SDC_ALL := sdc/seq_slice_func.sdc sdc/seq_slice_shift.sdc sdc/seq_slice_co
 SLICE_FLOW := flow/common.tcl flow/slice_settings.tcl flow/kit.mk
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-report \
-        slice-image slice-equiv slice-check slice-early slice-ci FORCE
+        slice-image slice-equiv slice-check slice-early slice-ci top-early FORCE
 
 slice-synth: $(SLICE_SYNTH)/seq_slice.v
 slice-floorplan: $(SLICE_BUILD)/1_floorplan.odb
@@ -107,3 +107,8 @@ slice-ci:
 	$(MAKE) slice-check SLICE_CHECK_DEF=$(SLICE_BUILD)/5_scan_stitch.def
 	$(MAKE) slice-equiv
 	$(MAKE) slice-early SLICE_EARLY_DEF=$(SLICE_BUILD)/5_scan_stitch.def
+
+# Early sign-off of the top's constraints on its synthesized netlist
+top-early:
+	$(MAKE) top-synth
+	signoff run signoff/seq_top.toml --early $(BUILD)/seq_top/synth/seq_top.v
