@@ -57,5 +57,5 @@ core was set to 3,297 sites by 465 rows (178.04 x 125.55 um, 50.6%), because
 a row count of 16n + 1 lets the lower banks mirror the upper ones within
 0.1 um with every bank pin on an M4 track. That is 13 um wider and 8 um
 taller than the plan's 165 x 118 um, which assumed 3,500 um2 of cells. The
-top's die grows to about 596 x 299 um unless its channels or port regions
+top's die grows to about 596 x 294 um unless its channels or port regions
 shrink.
