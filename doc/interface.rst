@@ -22,16 +22,17 @@ from the ID register.
      - value
      - meaning
    * - ``STREAMS``
-     - 16
-     - streams per slice (8, 16 or 32 are supported)
+     - 8
+     - streams per slice (8, 16 or 32 are supported; 8 was chosen from the
+       trial synthesis)
    * - ``SLICES``
      - 6
      - slices, ``u_slice_0`` to ``u_slice_5``
    * - ``SLOTS``
-     - 256 / ``STREAMS`` (16)
+     - 256 / ``STREAMS`` (32)
      - window of each stream, in messages
    * - global streams
-     - 6 x ``STREAMS`` (96)
+     - 6 x ``STREAMS`` (48)
      - stream numbers that the block accepts
 
 Slice ``k`` owns global streams ``k*STREAMS`` to ``k*STREAMS + STREAMS - 1``.
@@ -394,7 +395,7 @@ addresses are byte addresses of 32-bit words, and ``paddr[1:0]`` are ignored.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5E0A0610
+     - 0x5E0A0608
      - bits 31:16 block code 0x5E0A, 15:8 slices (6), 7:0 ``STREAMS``
    * - 0x004
      - ``CTRL``
@@ -445,7 +446,7 @@ addresses are byte addresses of 32-bit words, and ``paddr[1:0]`` are ignored.
      - 0
      - slice ``k``: retransmit requests sent by the slice
 
-The ID register reads 0x5E0A0610 with ``STREAMS`` = 16. Every counter is 32
+The ID register reads 0x5E0A0608 with ``STREAMS`` = 8. Every counter is 32
 bits and wraps from 0xFFFF_FFFF to 0.
 
 These accesses are refused with ``pslverr`` high and change nothing: an

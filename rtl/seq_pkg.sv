@@ -3,7 +3,7 @@
 package seq_pkg;
 
   // Streams per slice, chosen from the trial synthesis
-  localparam int STREAMS = 16;
+  localparam int STREAMS = 8;
 
   localparam int SLICES = 6;
   localparam int SLOTS = 256 / STREAMS;
