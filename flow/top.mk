@@ -1,0 +1,146 @@
+# Top flow
+
+TOP_BUILD := $(BUILD)/seq_top
+TOP_VIEWS := $(TOP_BUILD)/views
+
+.PHONY: top-views
+
+# Slice views
+# The views are taken from the placed slice, with estimated wires and ideal
+# clocks, until the slice is routed.
+SLICE_VIEWS := $(TOP_VIEWS)/seq_slice.lef $(TOP_VIEWS)/seq_slice_ss.lib $(TOP_VIEWS)/seq_slice_tt.lib \
+               $(TOP_VIEWS)/seq_slice_ff.lib
+SLICE_DB := $(SLICE_BUILD)/6_place.odb
+
+top-views: $(SLICE_VIEWS)
+
+# Slice constraints without the driving cell, which the timing view would
+# otherwise count into every arc
+$(TOP_VIEWS)/seq_slice.sdc: $(SLICE_SDC_ALL)
+	@mkdir -p $(TOP_VIEWS)
+	sed -e '\|^source sdc/seq_slice_common.sdc|{r sdc/seq_slice_common.sdc' -e 'd}' $(SLICE_SDC) \
+	  | grep -v '^set_driving_cell' > $@
+
+$(TOP_VIEWS)/seq_slice.lef: $(SLICE_DB) flow/top_slice_abstract.tcl flow/common.tcl
+	@mkdir -p $(TOP_VIEWS)
+	@SLICE_DB=$(SLICE_DB) VIEW_FILE=$@ LEF_FILES="$(KIT_LEFS)" LIB_FILES="$(SS_LIBS)" \
+	  LAYOUT_THREADS=$(TOOL_THREADS) \
+	  $(call layout_stage,flow/top_slice_abstract.tcl,$(TOP_VIEWS)/seq_slice_lef.log)
+
+CORNER_LIBS_ss := $(SS_LIBS)
+CORNER_LIBS_tt := $(call kit_libs,TT,L) $(call kit_libs,TT,SL) \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib $(MACRO_LIB)
+CORNER_LIBS_ff := $(FF_LIBS)
+
+# One corner in each session, because a second corner loaded beside the
+# first gives the fast view the slow clock-to-output
+$(TOP_VIEWS)/seq_slice_%.lib: $(SLICE_DB) $(TOP_VIEWS)/seq_slice.sdc flow/top_slice_timing.tcl flow/common.tcl
+	@SLICE_DB=$(SLICE_DB) VIEW_FILE=$@ VIEW_LIBRARY=seq_slice_$* SDC=$(TOP_VIEWS)/seq_slice.sdc \
+	  LEF_FILES="$(KIT_LEFS)" LIB_FILES="$(CORNER_LIBS_$*)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LAYOUT_THREADS=$(TOOL_THREADS) \
+	  $(call layout_stage,flow/top_slice_timing.tcl,$(TOP_VIEWS)/seq_slice_$*.log)
+
+# Synthesis, with the slices as hardened blocks and the registers kept
+TOP_SYNTH := $(TOP_BUILD)/synth
+TOP_RTL := rtl/seq_pkg.sv rtl/seq_sync.sv rtl/seq_reset_sync.sv rtl/seq_clock_gate.sv \
+           $(sort $(wildcard rtl/seq_top*.sv))
+TOP_SDC := sdc/seq_top_func.sdc
+TOP_SDC_ALL := sdc/seq_top_func.sdc sdc/seq_top_shift.sdc sdc/seq_top_common.sdc
+TOP_SS_LIBS := $(SS_LIBS) $(TOP_VIEWS)/seq_slice_ss.lib
+
+.PHONY: top-synth
+
+top-synth: $(TOP_SYNTH)/seq_top.v
+
+$(TOP_BUILD)/synth.sig: FORCE
+	$(call signature,$(TOP_RTL) $(TOP_SDC_ALL) $(SYNTH_SCRIPT) flow/kit.mk tools/tools.mk,$(TOP_SS_LIBS))
+
+$(TOP_SYNTH)/seq_top.v: $(TOP_BUILD)/synth.sig $(TOP_VIEWS)/seq_slice_ss.lib
+	$(call synthesize,seq_top,$(TOP_RTL),$(TOP_SDC),$(TOP_SYNTH),$(TOP_SS_LIBS),scan_out,rst_n presetn)
+	@grep -h "^cells\|^registers\|^area\|^worst" $(TOP_SYNTH)/results.rpt
+
+# Layout stages
+TOP_FLOW := flow/common.tcl flow/top_settings.tcl flow/kit.mk tools/tools.mk
+TOP_LEFS := $(KIT_LEFS) $(TOP_VIEWS)/seq_slice.lef
+
+.PHONY: top-floorplan top-pdn top-global-place top-place
+
+top-floorplan: $(TOP_BUILD)/1_floorplan.odb
+top-pdn: $(TOP_BUILD)/2_pdn.odb
+top-global-place: $(TOP_BUILD)/5_scan_stitch.odb
+top-place: $(TOP_BUILD)/6_place.odb
+
+# Environment of every layout stage
+TOP_LAYOUT_ENV = BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
+  LEF_FILES="$(TOP_LEFS)" LIB_FILES="$(TOP_SS_LIBS)" SDC=$(TOP_SDC) \
+  NETLIST=$(TOP_SYNTH)/seq_top.v SLICE_CHAINS=$(SLICE_BUILD)/reports/scan_chains.rpt \
+  LAYOUT_THREADS=$(TOOL_THREADS)
+
+# Each stage restarts from the database of the one before
+# $(1) stage, $(2) script, $(3) database or netlist that it starts from
+define top_stage
+$(TOP_BUILD)/$(1).sig: $(3) FORCE
+	$$(call signature,$(3) $(2) $(TOP_FLOW) $(TOP_SDC_ALL) $(SLICE_VIEWS),$(KIT_LEFS) $(SS_LIBS))
+
+$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).sig
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	@echo "layout stage $(1)"
+	@$$(TOP_LAYOUT_ENV) $$(call layout_stage,$(2),$(TOP_BUILD)/logs/$(1).log)
+endef
+
+$(eval $(call top_stage,1_floorplan,flow/top_floorplan.tcl,$(TOP_SYNTH)/seq_top.v))
+$(eval $(call top_stage,2_pdn,flow/top_pdn.tcl,$(TOP_BUILD)/1_floorplan.odb))
+$(eval $(call top_stage,3_scan_swap,flow/top_scan_swap.tcl,$(TOP_BUILD)/2_pdn.odb))
+$(eval $(call top_stage,4_global_place,flow/top_global_place.tcl,$(TOP_BUILD)/3_scan_swap.odb))
+$(eval $(call top_stage,5_scan_stitch,flow/top_scan_stitch.tcl,$(TOP_BUILD)/4_global_place.odb))
+$(eval $(call top_stage,6_place,flow/top_place.tcl,$(TOP_BUILD)/5_scan_stitch.odb))
+
+.PHONY: top-report
+top-report: $(TOP_BUILD)/reports/6_place_timing.rpt
+
+# Timing at the slow corner after placement
+$(TOP_BUILD)/reports/6_place_timing.rpt: $(TOP_BUILD)/6_place.odb flow/top_report.tcl
+	@$(TOP_LAYOUT_ENV) $(call layout_stage,flow/top_report.tcl,$(TOP_BUILD)/logs/6_report.log)
+
+.PHONY: top-global-route
+top-global-route: $(TOP_BUILD)/reports/7_global_route.rpt
+
+# Global route with the slice abstracts, and the use of the spine
+$(TOP_BUILD)/reports/7_global_route.rpt: $(TOP_BUILD)/6_place.odb flow/top_global_route.tcl
+	@$(TOP_LAYOUT_ENV) $(call layout_stage,flow/top_global_route.tcl,$(TOP_BUILD)/logs/7_global_route.log)
+	@sed -n '/Final congestion report/,/^Total/p' $(TOP_BUILD)/logs/7_global_route.log >> $@
+
+# Floorplan and scan targets of a placed database, after global placement in
+# CI and after final placement otherwise
+TOP_CHECK_DEF ?= $(TOP_BUILD)/6_place.def
+
+.PHONY: top-check
+top-check: $(TOP_CHECK_DEF:.def=.odb)
+	python3 flow/check_top_floorplan.py $(TOP_CHECK_DEF) flow/top_settings.tcl \
+	  $(SLICE_BUILD)/reports/scan_chains.rpt $(TOP_LEFS)
+
+# Early sign-off of the constraints and taps on the placed DEF
+TOP_EARLY_DEF ?= $(TOP_BUILD)/6_place.def
+
+.PHONY: top-place-early
+top-place-early: $(TOP_EARLY_DEF:.def=.odb) $(SLICE_VIEWS)
+	signoff run signoff/seq_top.toml -j $(TOOL_THREADS) --early $(TOP_EARLY_DEF) --out $(TOP_BUILD)/signoff_early
+
+# Picture of the placed top, drawn fine enough to show the cells and then
+# scaled down
+.PHONY: top-image
+top-image: doc/images/seq_top_place.png
+
+doc/images/seq_top_place.png: $(TOP_BUILD)/6_place.odb flow/top_image.tcl
+	@mkdir -p doc/images
+	LEF_FILES="$(TOP_LEFS)" DEF_FILE=$(TOP_BUILD)/6_place.def IMAGE_FILE=$(TOP_BUILD)/seq_top_place.png \
+	  $(call draw_layout,flow/top_image.tcl,$(TOP_BUILD)/logs/image.log)
+	magick $(TOP_BUILD)/seq_top_place.png -resize 1600x $@
+
+# CI: the flow through global placement and stitching, its floorplan and scan
+# targets, and early sign-off on that DEF
+.PHONY: top-ci
+top-ci:
+	$(MAKE) top-global-place
+	$(MAKE) top-check TOP_CHECK_DEF=$(TOP_BUILD)/5_scan_stitch.def
+	$(MAKE) top-place-early TOP_EARLY_DEF=$(TOP_BUILD)/5_scan_stitch.def

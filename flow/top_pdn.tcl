@@ -1,0 +1,82 @@
+# Top power grid
+
+source flow/common.tcl
+source flow/top_settings.tcl
+load_stage $::env(BUILD_DIR)/1_floorplan.odb
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails on M1 and M2, straps on M7, M8 and M9
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
+  -pitch $m7_strap_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing $m8_strap_spacing \
+  -pitch $m8_strap_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing $m9_strap_spacing \
+  -pitch $m9_strap_pitch -offset 5.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
+
+# Join the slices' M6 supply pins to the M7 straps above them
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+
+pdngen
+
+# Bumps
+# Each bump is a supply pin of the top, a pad on one M9 strap of its rail.
+# The bumps of one rail sit on every second strap at a 50 um pitch, and
+# the two rails are offset by half a pitch in y.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set m9 [$tech findLayer M9]
+set core [$block getCoreArea]
+set pad [ord::microns_to_dbu $bump_pad]
+set pitch [ord::microns_to_dbu $bump_pitch]
+set points [open $::env(BUILD_DIR)/reports/bump_points.txt w]
+foreach net_name {VDD VSS} shift {0 1} {
+  set net [$block findNet $net_name]
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire getTechLayer] eq $m9 && ![$wire isVia]} {
+        lappend straps [list [$wire xMin] [$wire xMax]]
+      }
+    }
+  }
+  set straps [lsort -unique -integer -index 0 $straps]
+  set bterm [odb::dbBTerm_create $net $net_name]
+  $bterm setIoType INOUT
+  $bterm setSigType [$net getSigType]
+  set count 0
+  foreach strap $straps index [lsearch -all $straps *] {
+    if {$index % 2} continue
+    lassign $strap x_low x_high
+    set x [expr {($x_low + $x_high) / 2}]
+    for {set y [expr {[$core yMin] + $pitch / 4 + $shift * $pitch / 2}]} \
+        {$y + $pad / 2 <= [$core yMax]} {incr y $pitch} {
+      set pin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $pin $m9 $x_low [expr {$y - $pad / 2}] $x_high [expr {$y + $pad / 2}]
+      $pin setPlacementStatus FIRM
+      foreach offset {-6 0 6} {
+        puts $points [format "%s M9 %.3f %.3f" $net_name [ord::dbu_to_microns $x] \
+          [expr {[ord::dbu_to_microns $y] + $offset}]]
+      }
+      incr count
+    }
+  }
+  puts "$count bumps on $net_name"
+}
+close $points
+
+check_supplies
+
+save_stage 2_pdn

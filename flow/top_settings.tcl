@@ -1,0 +1,95 @@
+# Top layout settings
+
+# Floorplan
+# The outline follows from the slice, two rows of three around the spine:
+#   width  west port region 20 + 3 slices + 2 channels of 11.5 + east port region 12
+#   height 2 slices + spine 36, with a margin of 1.6 above and below
+# Slice origins go on a 0.432 um grid, a multiple of both the M5 pitch and
+# the site width, so that every slice pin lies on a top M5 track.
+set site_name asap7sc7p5t
+set slice_master seq_slice
+set west_region 20.0
+set east_region 12.0
+set channel 11.5
+set spine 36.0
+set margin 1.6
+set slice_grid 0.432
+set core_margin 1.08
+
+# Keep the top's cells off the slices and out of the margins behind them
+set slice_halo 0.54
+
+# Pins
+# Ingress on the west edge and egress on the east, both on M4, with the
+# data bits of the three links side by side. The north pins stand over
+# the two channels, through which they reach the spine.
+set edge_pin_layer M4
+set north_pin_layer M5
+set pin_length 0.48
+set pin_width 0.024
+set west_pin_span 0.90
+set east_pin_step 0.192
+set north_pin_step 0.096
+set north_west_pins {clk rst_n pclk presetn psel penable pwrite paddr pwdata prdata pready pslverr}
+set north_east_pins {rtx_valid rtx_data rtx_ready scan_en test_mode scan_in scan_out}
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Power grid
+# M1 and M2 rails join M7 straps through stacked vias, so that the spine
+# keeps M4 and M6 for the egress buses. M7 also meets the slices' M6
+# supply pins, and M8 and M9 carry the current from the bump points.
+set rail_pitch 0.54
+set rail_width 0.018
+set m7_strap_width 0.544
+set m7_strap_spacing 0.48
+set m7_strap_pitch 10.8
+set m8_strap_width 1.6
+set m8_strap_spacing 9.2
+set m8_strap_pitch 21.6
+set m9_strap_width 1.6
+set m9_strap_spacing 10.9
+set m9_strap_pitch 25.0
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# Bump points: each bump is a 16 um pad over one M9 strap, fed at three
+# points along it. The bumps of one rail stand 50 um apart, on every
+# second strap of that rail. M9 straps of the two rails stand 12.5 um
+# apart, so that no pad covers a strap of the other rail.
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+
+# Scan
+set scan_core_chains 8
+set scan_balance 0.10
+set sync_pattern {(^|\.)u_(\w+_)?sync\.}
+set scan_pairs {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+  DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+  DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+
+# Placement
+set place_density 0.60
+
+# Cells that repair may not use, as in synthesis
+set dont_use_cells {
+  DFFHQx4_* DFFLQ* DFFHQN* DFFASRHQN* DHL* DLL* SDFL* ICG*
+  *_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7*
+}
+
+# Repair data nets to 90 ps, 25% inside the 120 ps limit of the SDC, so that
+# B0's tighter limit needs no new repeaters on the broadcast bus
+set repair_slew_margin 25
+set repair_cap_margin 10
