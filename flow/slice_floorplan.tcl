@@ -3,13 +3,13 @@
 source flow/common.tcl
 source flow/slice_settings.tcl
 
-# Netlist
+# Read the netlist
 read_libraries
 read_verilog $::env(NETLIST)
 link_design seq_slice
 read_constraints
 
-# Outline
+# Size the die and the core
 foreach lib [[ord::get_db] getLibs] {
   if {[$lib findSite $site_name] ne "NULL"} {
     set site [$lib findSite $site_name]
@@ -73,7 +73,7 @@ foreach bank $banks place $places {
   puts [format "bank %s at (%.3f, %.3f) %s" $bank $x $y $orientation]
 }
 
-# Check the banks: inside the core, apart, on the grid
+# Check that the banks lie inside the core, apart and on the grid
 set core [$block getCoreArea]
 set grid [[ord::get_db_tech] getManufacturingGrid]
 foreach bank $banks {
@@ -109,7 +109,7 @@ foreach bank $banks {
   create_blockage -region [lmap value $region {ord::dbu_to_microns $value}]
 }
 
-# Pins on the north edge in interface order, every fourth M5 track
+# Place the pins on the north edge in interface order, every fourth M5 track
 set pins {}
 foreach name $pin_order {
   set bits [lsort -dictionary [lmap port [get_ports $name] {get_full_name $port}]]
@@ -135,7 +135,7 @@ foreach pin $pins {
 puts [format "%d pins on %s, %.3f um apart, %.1f um to %.1f um" [llength $pins] $pin_layer \
   [ord::dbu_to_microns $step] [ord::dbu_to_microns $first] $x]
 
-# Outer edge of the write fields of the upper banks
+# Find the outer edge of the upper banks' write fields
 set field_top 0
 foreach bank $banks {
   foreach iterm [[$block findInst $bank] getITerms] {

@@ -13,7 +13,7 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
-# Reach every supply pin
+# Check that every supply pin is reached
 check_supplies 1
 report_design_area
 

@@ -5,7 +5,7 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(DEF_FILE)
 
-# Cells, banks, pins and the M6 bands, without the supply grid
+# Draw cells, banks, pins and the M6 bands, without the supply grid
 save_image -resolution 0.25 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \

@@ -4,13 +4,13 @@ source flow/common.tcl
 source flow/slice_settings.tcl
 load_stage $::env(BUILD_DIR)/1_floorplan.odb
 
-# Supplies
+# Connect the supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails on M1 and M2, straps on M5 and M6, supply pins on M6
+# Lay rails on M1 and M2, straps on M5 and M6, supply pins on M6
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins

@@ -8,7 +8,7 @@ estimate_parasitics -placement
 set reports $::env(BUILD_DIR)/reports
 set block [ord::get_db_block]
 
-# Worst paths at the slow corner, under ideal clocks
+# Report the worst paths at the slow corner, under ideal clocks
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} \
   -digits 1 > $reports/6_place_timing.paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/6_place_hold.paths.rpt
@@ -48,7 +48,7 @@ foreach pin [all_registers -data_pins] {
   }
 }
 
-# Summary
+# Write the summary
 set out [open $reports/6_place_timing.rpt w]
 puts $out "stage 6_place, slow corner, ideal clocks, estimated wires"
 puts $out [format "setup_wns_ps %.1f" [sta::worst_slack -max]]

@@ -3,11 +3,11 @@
 # Floorplan
 # The core is a 1.4:1 rectangle at 50% utilization, banks included, sized
 # from the trial synthesis at STREAMS = 16:
-#   cells after synthesis               4,574 um2 (30,789 cells, 7,032 flops)
+#   cells after synthesis               4,575 um2 (30,810 cells, 7,032 flops)
 #   scan flops, 7,032 x 0.0729 um2        513 um2 (SDFHx1 over DFFHQNx1)
 #   four banks, 4 x 33.25 x 46.80       6,224 um2
-#   total                              11,311 um2, so a core of 22,622 um2
-#   width  sqrt(1.4 x 22,622) = 178.0 um, 3,297 sites of 0.054 um
+#   total                              11,312 um2, so a core of 22,624 um2
+#   width  sqrt(1.4 x 22,624) = 178.0 um, 3,297 sites of 0.054 um
 #   height 178.0 / 1.4        = 127.1 um, 471 rows of 0.270 um
 # The height is then taken to 465 rows (125.55 um, 50.6%, 1.42:1), because
 # with a row count of 16n + 1 the lower banks mirror the upper ones about

@@ -52,7 +52,7 @@ planned value, and the choice is left to the plan.
 
 The outline was derived from the count at 16: 4,575 um2 of cells, 513 um2 for
 the scan twins (7,032 flops at 0.0729 um2 each) and 6,224 um2 of banks give
-11,311 um2, so a core of 22,622 um2 at 50%, or 178.0 x 127.1 um at 1.4:1. The
+11,312 um2, so a core of 22,624 um2 at 50%, or 178.0 x 127.1 um at 1.4:1. The
 core was set to 3,297 sites by 465 rows (178.04 x 125.55 um, 50.6%), because
 a row count of 16n + 1 lets the lower banks mirror the upper ones within
 0.1 um with every bank pin on an M4 track. That is 13 um wider and 8 um
