@@ -2,19 +2,19 @@
 
 # Floorplan
 # The core is a 1.4:1 rectangle at 50% utilization, banks included, sized
-# from the trial synthesis at STREAMS = 16:
-#   cells after synthesis               4,575 um2 (30,810 cells, 7,032 flops)
-#   scan flops, 7,032 x 0.0729 um2        513 um2 (SDFHx1 over DFFHQNx1)
+# from the trial synthesis at STREAMS = 8:
+#   cells after synthesis               4,018 um2 (26,620 cells, 6,358 flops)
+#   scan flops, 6,358 x 0.0729 um2        464 um2 (SDFHx1 over DFFHQNx1)
 #   four banks, 4 x 33.25 x 46.80       6,224 um2
-#   total                              11,312 um2, so a core of 22,624 um2
-#   width  sqrt(1.4 x 22,624) = 178.0 um, 3,297 sites of 0.054 um
-#   height 178.0 / 1.4        = 127.1 um, 471 rows of 0.270 um
-# The height is then taken to 465 rows (125.55 um, 50.6%, 1.42:1), because
+#   total                              10,706 um2, so a core of 21,412 um2
+#   width  sqrt(1.4 x 21,412) = 173.1 um, 3,206 sites of 0.054 um
+#   height 173.1 / 1.4        = 123.7 um, 458 rows of 0.270 um
+# The height is then taken to 449 rows (121.23 um, 51.0%, 1.43:1), because
 # with a row count of 16n + 1 the lower banks mirror the upper ones about
 # mid-height within 0.1 um while every bank pin stays on an M4 track.
 set site_name asap7sc7p5t
-set core_sites 3297
-set core_rows 465
+set core_sites 3206
+set core_rows 449
 
 # Keep the rails 1.08 um inside the die, so that only M6 carries supply pins
 set core_margin 1.08

@@ -47,15 +47,14 @@ The slack is the synthesis estimate of the layout (wires, clock tree, port
 buffers). Every count is above the estimate of 25,000 cells, mainly because
 each flop has only an inverted output and synthesis keeps every register's
 polarity, which adds about one inverter a register. STREAMS = 8 comes nearest
-the estimate (6% over it), 16 is 23% over it. The package still holds 16, the
-planned value, and the choice is left to the plan.
+the estimate (6% over it), 16 is 23% over it, so the package was set to 8.
 
-The outline was derived from the count at 16: 4,575 um2 of cells, 513 um2 for
-the scan twins (7,032 flops at 0.0729 um2 each) and 6,224 um2 of banks give
-11,312 um2, so a core of 22,624 um2 at 50%, or 178.0 x 127.1 um at 1.4:1. The
-core was set to 3,297 sites by 465 rows (178.04 x 125.55 um, 50.6%), because
-a row count of 16n + 1 lets the lower banks mirror the upper ones within
-0.1 um with every bank pin on an M4 track. That is 13 um wider and 8 um
-taller than the plan's 165 x 118 um, which assumed 3,500 um2 of cells. The
-top's die grows to about 596 x 294 um unless its channels or port regions
-shrink.
+The outline was derived from the count at 8: 4,018 um2 of cells, 464 um2 for
+the scan twins (6,358 flops at 0.0729 um2 each) and 6,224 um2 of banks give
+10,706 um2, so a core of 21,412 um2 at 50%, or 173.1 x 123.7 um at 1.4:1. The
+core was set to 3,206 sites by 449 rows (173.12 x 121.23 um, 51.0%, 1.43:1),
+because a row count of 16n + 1 lets the lower banks mirror the upper ones
+within 0.1 um with every bank pin on an M4 track. With the 1.08 um margin the
+slice is 175.28 x 123.39 um, 10 um wider and 5 um taller than the plan's
+165 x 118 um, which assumed 3,500 um2 of cells. The top's die then grows to
+about 581 x 286 um unless its channels or port regions shrink.

@@ -3,3 +3,4 @@ slice_synth_streams8,synthesis,0.012,0.000,,,,10087.4
 slice_synth_streams16,synthesis,-0.050,-0.604,,,,10644.5
 slice_synth_streams32,synthesis,-0.036,-0.443,,,,11794.8
 slice_place_1,placement,0.076,0.000,-0.005,0.099,,12193
+slice_place_2,placement,0.103,0.000,-0.005,0.098,,11453
