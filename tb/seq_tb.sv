@@ -142,6 +142,9 @@ module seq_tb;
   int copy_percent = 0;
   int unknown_percent = 0;
   int hot_slice = 0;
+  int probe_stream = -1;
+  longint probe_due = 0;
+  int probes_sent = 0;
   int pair_slices [3] = '{0, 4, 2};
   int slice_plan [][$];
   int stream_turn [6] = '{default: 0};
@@ -296,8 +299,22 @@ module seq_tb;
     end
     for (int attempt = 0; attempt < 6; attempt++) begin
       slice = plan_slice(link);
+      // An idle stream's message beyond its window followed on the same link by its head: reordering them inside
+      // the link's buffer would accept both
+      if (traffic == ONE_SLICE && probe_stream >= 0 && cycle >= probe_due) begin
+        bit [31:0] head = model.view[probe_stream].next_out;
+        if (model.view[probe_stream].reach() == head) begin
+          push_message(link, probe_stream, head + slots);
+          push_message(link, probe_stream, head);
+          probe_due = cycle + 80;
+          probes_sent++;
+          return;
+        end
+      end
       for (int turn = 0; turn < streams; turn++) begin
         stream = stream_of(slice, (stream_turn[slice] + turn) % streams);
+        if (stream == probe_stream)
+          continue;
         if (produce(stream, seq)) begin
           stream_turn[slice] = (stream_turn[slice] + turn + 1) % streams;
 
@@ -968,6 +985,87 @@ module seq_tb;
     '{1, 2, 2, 0}, '{0, 0, 1, 1}, '{2, 2, 2, 0}, '{1, 0, 2, 0}
   };
 
+  // All six slices at once: egress stalls while half the streams of each slice gather a head in one bank, then
+  // releases resume while the other half insert into the same bank, so that the write buffers fill
+  task automatic bank_storm(int bank);
+    longint base [6][3];
+    bit [31:0] head [6][16];
+    int link = 0;
+
+    $display("window: releases and inserts on bank %0d in every slice", bank);
+    for (int slice = 0; slice < 6; slice++)
+      read_drops(slice, base[slice][0], base[slice][1], base[slice][2]);
+
+    // Heads of the releasing streams on the bank, every later slot stored
+    for (int slice = 0; slice < 6; slice++)
+      for (int local_stream = 0; local_stream < streams / 2; local_stream++) begin
+        int stream = stream_of(slice, local_stream);
+        bit [31:0] first = model.view[stream].next_out;
+        while (first[1:0] != bank[1:0]) begin
+          push_message(link, stream, first);
+          link = (link + 1) % 3;
+          first++;
+        end
+        head[slice][local_stream] = first;
+      end
+    quiesce("bank storm");
+    for (int slice = 0; slice < 6; slice++)
+      for (int local_stream = 0; local_stream < streams / 2; local_stream++)
+        for (int offset = 1; offset < slots; offset++) begin
+          push_message(link, stream_of(slice, local_stream), head[slice][local_stream] + offset);
+          link = (link + 1) % 3;
+        end
+    quiesce("bank storm");
+
+    // Heads arrive while egress is stalled
+    foreach (stall_until[egress])
+      stall_until[egress] = cycle + 1000000;
+    for (int local_stream = 0; local_stream < streams / 2; local_stream++)
+      for (int slice = 0; slice < 6; slice++) begin
+        push_message(link, stream_of(slice, local_stream), head[slice][local_stream]);
+        link = (link + 1) % 3;
+      end
+    wait_cycles(60);
+
+    // Inserts on the same bank meet the releases
+    for (int local_stream = streams / 2; local_stream < streams; local_stream++)
+      for (int slice = 0; slice < 6; slice++) begin
+        int stream = stream_of(slice, local_stream);
+        bit [31:0] first = model.view[stream].next_out;
+        for (int offset = 1; offset < slots; offset++)
+          if (first[1:0] + offset[1:0] == bank[1:0]) begin
+            push_message(link, stream, first + offset);
+            link = (link + 1) % 3;
+          end
+      end
+    foreach (stall_until[egress])
+      stall_until[egress] = cycle + 2;
+    quiesce("bank storm");
+
+    // Fill the inserting streams and check every slice
+    for (int local_stream = streams / 2; local_stream < streams; local_stream++)
+      for (int slice = 0; slice < 6; slice++) begin
+        int stream = stream_of(slice, local_stream);
+        bit [31:0] first = model.view[stream].next_out;
+        for (int offset = 0; offset < slots; offset++)
+          if (model.view[stream].state_of(first + offset) != STORED) begin
+            push_message(link, stream, first + offset);
+            link = (link + 1) % 3;
+          end
+      end
+    quiesce("bank storm");
+    for (int slice = 0; slice < 6; slice++) begin
+      longint now [3];
+      read_drops(slice, now[0], now[1], now[2]);
+      if (now[0] != base[slice][0] || now[1] != base[slice][1] || now[2] != base[slice][2])
+        fail($sformatf("bank %0d storm: slice %0d counted window %0d late %0d duplicate %0d, expected none", bank, slice,
+                       now[0] - base[slice][0], now[1] - base[slice][1], now[2] - base[slice][2]));
+      for (int local_stream = 0; local_stream < streams; local_stream++)
+        if (model.view[stream_of(slice, local_stream)].state_of(model.view[stream_of(slice, local_stream)].next_out) != EMPTY)
+          fail($sformatf("bank %0d storm: stream %0d did not release everything", bank, stream_of(slice, local_stream)));
+    end
+  endtask
+
   task automatic run_window();
     longint base [3];
     longint now [3];
@@ -1084,37 +1182,21 @@ module seq_tb;
     end
     quiesce("copies at full rate");
 
-    // Eight streams release from bank 0 in turn while eight others insert into bank 0
-    $display("window: releases and inserts all on bank 0");
-    read_drops(4, base[0], base[1], base[2]);
-    for (int local_stream = 0; local_stream < 8; local_stream++)
-      for (int offset = 1; offset < slots; offset++)
-        push_message((local_stream + offset) % 3, stream_of(4, local_stream), offset);
-    quiesce("bank 0");
-    @(posedge clk);
-    for (int local_stream = 0; local_stream < 8; local_stream++) begin
-      push_message(local_stream % 3, stream_of(4, local_stream), 0);
-      for (int offset = 4; offset < slots; offset += 4)
-        push_message((local_stream + offset / 4) % 3, stream_of(4, local_stream + 8), offset);
-    end
-    quiesce("bank 0");
-    for (int local_stream = 8; local_stream < 16; local_stream++)
-      for (int offset = 0; offset < slots; offset++)
-        if (offset % 4 != 0 || offset == 0)
-          push_message(offset % 3, stream_of(4, local_stream), offset);
-    quiesce("bank 0");
-    for (int local_stream = 0; local_stream < 16; local_stream++)
-      if (model.view[stream_of(4, local_stream)].next_out != slots)
-        fail($sformatf("window: bank 0 case: stream %0d released up to %0d", stream_of(4, local_stream),
-                       model.view[stream_of(4, local_stream)].next_out));
-    expect_drops(4, "bank 0", 0, 0, 0, base);
+    // Every slice: half the streams release from one bank in turn while the others insert into it
+    for (int bank = 0; bank < 4; bank += 2)
+      bank_storm(bank);
 
-    // Bank conflicts: one slice takes an insert every cycle while it releases
-    $display("window: one slice with random banks, an insert every cycle");
-    traffic = ONE_SLICE;
-    hot_slice = 5;
+    // Bank conflicts: each slice in turn takes an insert every cycle while it releases, with order probes on one stream
+    $display("window: one slice at a time with random banks, an insert every cycle");
     reorder = 12;
-    wait_cycles(2500);
+    for (int slice = 0; slice < 6; slice++) begin
+      hot_slice = 5 - slice;
+      probe_stream = stream_of(hot_slice, streams - 1);
+      traffic = ONE_SLICE;
+      wait_cycles(450);
+    end
+    probe_stream = -1;
+    $display("window: %0d order probes sent", probes_sent);
     drain("bank conflicts");
     check_counters("window");
   endtask
@@ -1171,6 +1253,8 @@ module seq_tb;
   endtask
 
   task automatic run_gaps();
+    int stalled_locals [2] = '{3, 7};
+    bit [31:0] stalled_first [int];
     range_t ranges [$];
     int first_request;
     int timeout;
@@ -1225,7 +1309,7 @@ module seq_tb;
     push_message(1, stream_of(1, 7), 3);
     push_message(1, stream_of(1, 7), 4);
     push_message(2, stream_of(4, 0), 4);
-    push_message(0, stream_of(5, 9), slots - 1);
+    push_message(0, stream_of(5, 6), slots - 1);
     push_message(1, stream_of(3, 1), 2);
     lose_message(stream_of(1, 3), 0);
     for (int seq = 0; seq < 3; seq++)
@@ -1233,14 +1317,14 @@ module seq_tb;
     for (int seq = 0; seq < 4; seq++)
       lose_message(stream_of(4, 0), seq);
     for (int seq = 0; seq < slots - 1; seq++)
-      lose_message(stream_of(5, 9), seq);
+      lose_message(stream_of(5, 6), seq);
     for (int seq = 0; seq < 2; seq++)
       lose_message(stream_of(3, 1), seq);
     quiesce("same cycle");
     predict(stream_of(1, 3), ranges);
     predict(stream_of(1, 7), ranges);
     predict(stream_of(4, 0), ranges);
-    predict(stream_of(5, 9), ranges);
+    predict(stream_of(5, 6), ranges);
     predict(stream_of(3, 1), ranges);
     timeout = 60;
     reg_write(GAP_TIMEOUT, timeout);
@@ -1372,6 +1456,65 @@ module seq_tb;
       fail($sformatf("gaps: slice 3 counted window %0d late %0d duplicate %0d in the stall, expected 1 0 0",
                      now[0] - stall_base[0], now[1] - stall_base[1], now[2] - stall_base[2]));
 
+    // Every slice times out behind a stalled retransmit link; the held requests leave round-robin, and repeated
+    // timeouts add at most the one request that a stream can queue after its first has left the slice
+    timeout = 40;
+    reg_write(GAP_TIMEOUT, timeout);
+    $display("gaps: retransmit link stalled while two streams of every slice time out");
+    first_request = model.requests.size();
+    rtx_ready_percent = 0;
+    @(posedge clk);
+    for (int slice = 0; slice < 6; slice++)
+      foreach (stalled_locals[position]) begin
+        int stream = stream_of(slice, stalled_locals[position]);
+        stalled_first[stream] = model.view[stream].next_out;
+        push_message(slice % 3, stream, stalled_first[stream] + 1);
+        lose_message(stream, stalled_first[stream]);
+      end
+    wait_cycles(6 * timeout);
+    if (model.requests.size() != first_request)
+      fail("gaps: a request moved while rtx_ready was low");
+    rtx_ready_percent = 100;
+    wait_cycles(4 * timeout);
+    quiesce("stalled link");
+    begin
+      int order [$];
+      int per_stream [int];
+      bit rising = 1;
+      bit falling = 1;
+      for (int index = first_request; index < model.requests.size(); index++) begin
+        if (order.size() < 6)
+          order.push_back(model.slice_of(model.requests[index].stream));
+        if (!per_stream.exists(model.requests[index].stream))
+          per_stream[model.requests[index].stream] = 0;
+        per_stream[model.requests[index].stream]++;
+        if (model.requests[index].first != stalled_first[model.requests[index].stream] || model.requests[index].count != 1)
+          fail($sformatf("gaps: stalled link: stream %0d requested 0x%08h count %0d, expected 0x%08h count 1",
+                         model.requests[index].stream, model.requests[index].first, model.requests[index].count,
+                         stalled_first[model.requests[index].stream]));
+        if (index < first_request + 8)
+          $display("gaps: after the stall, request of slice %0d stream %0d in cycle %0d", model.slice_of(model.requests[index].stream),
+                   model.requests[index].stream, model.requests[index].cycle);
+      end
+      for (int index = 1; index < order.size(); index++) begin
+        rising &= order[index] == (order[index - 1] + 1) % 6;
+        falling &= order[index] == (order[index - 1] + 5) % 6;
+      end
+      $display("gaps: after the stall the slices were served in the order %p", order);
+      if (order.size() != 6 || !rising && !falling)
+        fail($sformatf("gaps: after the stall the first requests came from slices %p, expected one rotation of all six", order));
+      for (int slice = 0; slice < 6; slice++)
+        foreach (stalled_locals[position]) begin
+          int stream = stream_of(slice, stalled_locals[position]);
+          if (!per_stream.exists(stream) || per_stream[stream] > 2)
+            fail($sformatf("gaps: stalled link: stream %0d sent %0d requests, expected 1 or 2", stream,
+                           per_stream.exists(stream) ? per_stream[stream] : 0));
+          if (model.view[stream].next_out != stalled_first[stream] + 2)
+            fail($sformatf("gaps: stalled link: stream %0d released up to %0d, expected %0d", stream, model.view[stream].next_out,
+                           stalled_first[stream] + 2));
+        end
+    end
+
     reg_write(GAP_TIMEOUT, 0);
     check_counters("gaps");
   endtask
@@ -1404,9 +1547,9 @@ module seq_tb;
       $display("restart: against %s", names[kind]);
       if (kind == 3)
         reg_write(GAP_TIMEOUT, 30);
-      for (int trial = 0; trial < 12; trial++) begin
+      for (int trial = 0; trial < 18; trial++) begin
         slice = (trial + kind) % 6;
-        stream = stream_of(slice, (trial / 6 + 2 * kind) % streams);
+        stream = stream_of(slice, (trial / 6 + 3 * kind) % streams);
         old_next = model.view[stream].next_out;
         start = kind == 2 ? old_next + slots / 2 : old_next + 32'h1000;
         reg_write(RESTART_SEQ, start);
@@ -1424,11 +1567,11 @@ module seq_tb;
         // The gap opens so that the timeout falls near the restart
         if (kind == 3) begin
           push_message(0, stream, old_next + 2);
-          wait_cycles(trial * 4);
+          wait_cycles(trial * 3);
         end
 
-        // The restart and the event meet at a swept offset
-        delay = trial * 4 + trial % 3;
+        // The restart and the event meet at a swept offset; the burst of kind 2 lasts twelve cycles
+        delay = kind == 2 ? 2 * trial : 3 * trial;
         restart_done = 0;
         fork
           begin
