@@ -148,37 +148,44 @@ proc place_edge_pins {pins layer edge centre step} {
     [llength $pins] $edge $layer $step $first [expr {$first + $step * ([llength $pins] - 1)}]]
 }
 
-# Interleave the data bits of the three links, with the valid and flow
-# control bits in the middle
-proc link_pins {prefix valid control} {
-  set pins {}
-  for {set bit 0} {$bit < 256} {incr bit} {
-    if {$bit == 128} {
-      foreach signal [list $valid $control] {
-        foreach link {0 1 2} {
-          lappend pins "$prefix${link}_$signal"
-        }
-      }
-    }
+# Interleave the data bits of the three links. The valid and flow control
+# bits, and the given data bits, stand in the middle, at the spine.
+proc link_pins {prefix valid control middle} {
+  set centre {}
+  foreach signal [list $valid $control] {
     foreach link {0 1 2} {
-      lappend pins "$prefix${link}_data\[$bit\]"
+      lappend centre "$prefix${link}_$signal"
     }
   }
-  return $pins
+  set outer {}
+  for {set bit 0} {$bit < 256} {incr bit} {
+    foreach link {0 1 2} {
+      if {$bit in $middle} {
+        lappend centre "$prefix${link}_data\[$bit\]"
+      } else {
+        lappend outer "$prefix${link}_data\[$bit\]"
+      }
+    }
+  }
+  set half [expr {[llength $outer] / 2}]
+  return [concat [lrange $outer 0 [expr {$half - 1}]] $centre [lrange $outer $half end]]
 }
 
-# Ingress over most of the west edge, beside their buffers
-set west_pins [link_pins ing valid credit]
+# Ingress over most of the west edge, beside their buffers. The stream
+# number (bits 39:32) feeds the dispatcher's slice decode in the first
+# cycle, so it joins the valid bits at the spine.
+set west_pins [link_pins ing valid credit $stream_bits]
 set west_step [expr {$west_pin_span * $die_height / ([llength $west_pins] - 1)}]
 place_edge_pins $west_pins $edge_pin_layer west [expr {$die_height / 2.0}] $west_step
 
 # Egress centred on the spine
 set spine_mid [expr {$spine_low + $spine_height / 2.0}]
-place_edge_pins [link_pins egr valid ready] $edge_pin_layer east $spine_mid $east_pin_step
+set east_pins [link_pins egr valid ready {}]
+place_edge_pins $east_pins $edge_pin_layer east $spine_mid $east_pin_step
 
 # APB, clocks and resets over the western channel, retransmit and test
 # over the eastern one
-set placed [concat $west_pins [link_pins egr valid ready]]
+set placed [concat $west_pins $east_pins]
 foreach names [list $north_west_pins $north_east_pins] column {0 1} {
   set pins {}
   foreach name $names {

@@ -135,8 +135,7 @@ if {!$slice_chain} {
 # Cut the core flops into eight segments of equal count. Chains 0 to 3
 # leave the north row at slice 2, so they take the northern half of the
 # flops, and chains 4 to 7 the southern half from slice 5. Within each
-# half the segments are stripes from east to west, each threaded from its
-# east end, where the slice chain arrives.
+# half the segments are stripes from east to west.
 set total [llength $core_flops]
 set counts {}
 for {set chain 0} {$chain < $scan_core_chains} {incr chain} {
@@ -152,11 +151,15 @@ for {set chain 0} {$chain < $scan_core_chains} {incr chain} {
   set half [lsort -integer -decreasing -index 1 [lindex $halves [expr {$chain / 4}]]]
   set first [tcl::mathop::+ 0 {*}[lrange $counts [expr {$chain / 4 * 4}] [expr {$chain - 1}]]]
   set stripe [lrange $half $first [expr {$first + [lindex $counts $chain] - 1}]]
-  set segment [serpentine $stripe 1]
+  # End the segment at the side of the stripe nearer the scan output pin,
+  # because in functional mode the last flop's path to the pin is timed
+  set output [$block findBTerm "scan_out\[$chain\]"]
+  set pin_x [expr {([[$output getBBox] xMin] + [[$output getBBox] xMax]) / 2}]
+  set stripe_x [lindex [lsort -integer -index 1 $stripe] [expr {[llength $stripe] / 2}] 1]
+  set segment [serpentine $stripe [expr {$stripe_x > $pin_x}]]
 
   # Start where the last slice of the chain drives the scan output,
   # through any buffer that placement put on the way
-  set output [$block findBTerm "scan_out\[$chain\]"]
   set net [$output getNet]
   set driver [slice_driver $net]
   if {![string match *u_slice/scan_out* $driver]} {

@@ -28,6 +28,7 @@ set north_pin_layer M5
 set pin_length 0.48
 set pin_width 0.024
 set west_pin_span 0.90
+set stream_bits {32 33 34 35 36 37 38 39}
 set east_pin_step 0.192
 set north_pin_step 0.096
 set north_west_pins {clk rst_n pclk presetn psel penable pwrite paddr pwdata prdata pready pslverr}
