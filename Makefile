@@ -2,9 +2,8 @@
 
 SHELL := /bin/bash
 BUILD ?= build
-THREADS ?= 4
 
-.PHONY: all model sim synth place signoff ci clean
+.PHONY: all synth place ci ci-bench ci-mutants clean
 
 all: place
 
@@ -13,6 +12,35 @@ include tb/tb.mk
 include model/murphi/model.mk
 include flow/slice.mk
 include flow/top.mk
+
+synth: slice-synth top-synth
+
+place: slice-place slice-report top-place top-report
+
+# Sign-off's lock, design and bench checks on the RTL
+ci-bench:
+	signoff run signoff/seq_top.toml -j 4 --only lock,design,bench --out $(BUILD)/ci/bench
+
+# Sign-off's mutants on the RTL
+ci-mutants:
+	signoff run signoff/seq_top.toml -j 8 --only mutants --out $(BUILD)/ci/mutants
+
+# Every CI step, in order, counted at the end
+CI_STEPS := ci-bench ci-mutants slice-ci top-early
+
+ci:
+	@mkdir -p $(BUILD)/ci
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); tail -n 3 $(BUILD)/ci/$$step.log; \
+	  else \
+	    failed=$$((failed + 1)); tail -n 40 $(BUILD)/ci/$$step.log; echo "failed: $$step"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 clean:
 	rm -rf $(BUILD)/*
