@@ -252,7 +252,7 @@ def main(def_path, settings_path, chains_path, *lef_paths):
                     tree.append(driver[(owner, "Y")])
         return found
 
-    slice_length = max(int(count) for count in re.findall(r"^chain \d+: (\d+) flops", open(chains_path).read(), re.M))
+    slice_lengths = {int(index): int(count) for index, count in re.findall(r"^chain (\d+): (\d+) flops", open(chains_path).read(), re.M)}
     names = {index: next(name for name, place in components.items() if place == slices[index]) for index in slices}
     lengths, stitched = [], set()
     for chain in range(8):
@@ -264,7 +264,7 @@ def main(def_path, settings_path, chains_path, *lef_paths):
         check(entry and all(links), f"chain {chain}: scan_in[{chain}] threads slice chain {local} of slices {row}")
         segment, ends = thread(driver.get((names[row[2]], f"scan_out[{local}]")), f"scan_out[{chain}]")
         clocks = {clock_of[flop] for flop in segment}
-        length = SLICE_CHAINS * slice_length + len(segment)
+        length = SLICE_CHAINS * slice_lengths.get(local, 0) + len(segment)
         check(ends and clocks == {"clk"} and not set(segment) & stitched,
               f"chain {chain}: {length} flops, {len(segment)} of the top's on {sorted(map(str, clocks))}, "
               f"{'ends' if ends else 'does not end'} at scan_out[{chain}]")

@@ -120,16 +120,16 @@ foreach inst [$block getInsts] {
 puts "[llength $core_flops] core flops, [llength $apb_flops] APB flops"
 
 # Length of each slice chain, from the slice's own stitching report
-set slice_chain 0
+set slice_chains {}
 set report [open $::env(SLICE_CHAINS)]
 foreach line [split [read $report] \n] {
-  if {[regexp {^chain \d+: (\d+) flops} $line -> count]} {
-    set slice_chain [expr {max($slice_chain, $count)}]
+  if {[regexp {^chain (\d+): (\d+) flops} $line -> index count]} {
+    dict set slice_chains $index $count
   }
 }
 close $report
-if {!$slice_chain} {
-  fail "no chain lengths in $::env(SLICE_CHAINS)"
+if {[dict size $slice_chains] != 4} {
+  fail "no four chain lengths in $::env(SLICE_CHAINS)"
 }
 
 # Cut the core flops into eight segments of equal count. Chains 0 to 3
@@ -167,7 +167,7 @@ for {set chain 0} {$chain < $scan_core_chains} {incr chain} {
   }
   stitch $segment $net $output
 
-  set length [expr {3 * $slice_chain + [llength $segment]}]
+  set length [expr {3 * [dict get $slice_chains [expr {$chain % 4}]] + [llength $segment]}]
   lappend lengths $length
   puts $out "chain $chain: $length flops, 3 slice chains and [llength $segment] top flops after $driver"
   puts "chain $chain: $length flops"
