@@ -96,18 +96,18 @@ def main(def_path, settings_path, chains_path, *lef_paths):
           f"port regions west {west:.2f} um, east {east:.2f} um")
     print(f"info  die {x1 - x0:.2f} x {y1 - y0:.2f} um")
 
-    # Keep-outs: no cell over a slice or in the margin behind it. Before
-    # legalization a cell is a point, so only its centre is held to them.
-    blocked = []
-    for master, x, y, orientation in slices.values():
-        low, high = (y, y1) if y > mid else (y0, y + height)
-        blocked.append((x, low, x + width, high))
+    # Keep-outs: no cell but taps over the rows of slices, their channels or
+    # the margins behind them. Before legalization a cell is a point, so
+    # only its centre is held to them.
+    north_low = min(y for _, x, y, _ in slices.values() if y > mid)
+    south_high = max(y for _, x, y, _ in slices.values() if y < mid) + height
+    blocked = [(columns[0], north_low, columns[-1] + width, y1), (columns[0], y0, columns[-1] + width, south_high)]
     row_height = 0.27
     legal = all(abs(y / row_height - round(y / row_height)) < 0.01
                 for master, x, y, _ in components.values() if master != slice_master)
     intruders = []
     for name, (master, x, y, orientation) in components.items():
-        if master == slice_master or master not in sizes:
+        if master == slice_master or master == settings["tap_master"] or master not in sizes:
             continue
         cell_width, cell_height = sizes[master]
         if not legal:
@@ -115,7 +115,7 @@ def main(def_path, settings_path, chains_path, *lef_paths):
         for left, bottom, right, top in blocked:
             if x < right and left < x + cell_width and y < top and bottom < y + cell_height:
                 intruders.append(name)
-    check(not intruders, f"{len(intruders)} {'cells' if legal else 'cell centres'} over the slices or behind them {intruders[:3]}")
+    check(not intruders, f"{len(intruders)} {'cells' if legal else 'cell centres'} over the slice rows and channels {intruders[:3]}")
 
     # Utilization of the rows, over all and by region
     rows = []

@@ -97,24 +97,50 @@ foreach name $slices {
 }
 puts "every slice pin lies on an M5 track"
 
-# Cut rows around the slices and place taps
+# Cut rows around the slices and drop the pieces left in the channels,
+# which stay plain
+cut_rows -halo_width_x $slice_halo -halo_width_y $slice_halo
+set slice_west [tcl::mathfunc::min {*}[lmap name $slices {[[$block findInst $name] getBBox] xMin}]]
+set slice_east [tcl::mathfunc::max {*}[lmap name $slices {[[$block findInst $name] getBBox] xMax}]]
+set dropped 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] > $slice_west && [$box xMax] < $slice_east} {
+    odb::dbRow_destroy $row
+    incr dropped
+  }
+}
+puts "$dropped row pieces dropped from the channels"
+
+# Place taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $slice_halo -halo_width_y $slice_halo
 
-# Block placement over each slice and over the margin behind it, so that
-# the top's cells stay in the spine, the port regions and the channels
+# Block placement over each row of slices, its channels and the margin
+# behind it, so that the top's cells stay in the spine and the port
+# regions. With rows in the channels, repeaters placed there away from the
+# spine left their wires to cross a whole slice with no room for another,
+# and 90 nets broke the 120 ps slew limit.
 set halo [ord::microns_to_dbu $slice_halo]
 set die [$block getDieArea]
-foreach name $slices {
-  set box [[$block findInst $name] getBBox]
-  set low [expr {[$box yMin] - $halo}]
-  set high [expr {[$box yMax] + $halo}]
-  if {[$box yMin] > [$die yMin] + [$die dy] / 2} {
+foreach row {north south} {
+  set boxes {}
+  foreach name $slices {
+    set box [[$block findInst $name] getBBox]
+    if {([$box yMin] > [$die yMin] + [$die dy] / 2) == ($row eq "north")} {
+      lappend boxes $box
+    }
+  }
+  set west [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] - $halo}]
+  set east [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] + $halo}]
+  if {$row eq "north"} {
+    set low [expr {[[lindex $boxes 0] yMin] - $halo}]
     set high [$die yMax]
   } else {
     set low [$die yMin]
+    set high [expr {[[lindex $boxes 0] yMax] + $halo}]
   }
-  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] $low [expr {[$box xMax] + $halo}] $high
+  odb::dbBlockage_create $block $west $low $east $high
 }
 
 # Pins
@@ -183,10 +209,11 @@ set spine_mid [expr {$spine_low + $spine_height / 2.0}]
 set east_pins [link_pins egr valid ready {}]
 place_edge_pins $east_pins $edge_pin_layer east $spine_mid $east_pin_step
 
-# APB, clocks and resets over the western channel, retransmit and test
-# over the eastern one
-set placed [concat $west_pins $east_pins]
-foreach names [list $north_west_pins $north_east_pins] column {0 1} {
+# Retransmit and test over the west port region, clocks, resets and APB
+# over the east one. Chain 8 threads the APB flops, so its pins join the
+# APB group.
+set groups {}
+foreach names [list $north_west_pins $north_east_pins] {
   set pins {}
   foreach name $names {
     set bits [lsort -dictionary [lmap port [get_ports $name] {get_full_name $port}]]
@@ -195,10 +222,15 @@ foreach names [list $north_west_pins $north_east_pins] column {0 1} {
     }
     lappend pins {*}$bits
   }
-  set centre [expr {$west_x + $column * $slice_pitch + $slice_width + ($slice_pitch - $slice_width) / 2.0}]
-  place_edge_pins $pins $north_pin_layer north $centre $north_pin_step
-  lappend placed {*}$pins
+  lappend groups $pins
 }
+lassign $groups west_group east_group
+set west_group [lmap pin $west_group {expr {$pin in $apb_chain_pins ? [continue] : $pin}}]
+lappend east_group {*}$apb_chain_pins
+set east_x [expr {$west_x + 2 * $slice_pitch + $slice_width}]
+place_edge_pins $west_group $north_pin_layer north [expr {$west_x / 2.0}] $north_pin_step
+place_edge_pins $east_group $north_pin_layer north [expr {($east_x + $die_width) / 2.0}] $north_pin_step
+set placed [concat $west_pins $east_pins $west_group $east_group]
 if {[llength $placed] != [llength [get_ports *]]} {
   fail "[llength [get_ports *]] ports, of which [llength $placed] are placed"
 }

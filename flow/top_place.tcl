@@ -15,6 +15,10 @@ repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 estimate_parasitics -placement
 repair_timing -setup
 
+# Repair again the slews that the timing repair's rebuilt logic left
+estimate_parasitics -placement
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+
 # Legalize
 detailed_placement
 optimize_mirroring

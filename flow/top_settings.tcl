@@ -16,13 +16,17 @@ set margin 1.6
 set slice_grid 0.432
 set core_margin 1.08
 
-# Keep the top's cells off the slices and out of the margins behind them
+# Keep the top's cells off the slices, out of the channels and out of the
+# margins behind them
 set slice_halo 0.54
 
 # Pins
 # Ingress on the west edge and egress on the east, both on M4, with the
 # data bits of the three links side by side. The north pins stand over
-# the two channels, through which they reach the spine.
+# the north ends of the two port regions, whose rows reach the edge, so
+# that each pin has a buffer beside it. Over a channel, which holds no
+# cells, an output pin was 125 um of wire from its last buffer, and 107
+# north pins broke the 120 ps slew limit.
 set edge_pin_layer M4
 set north_pin_layer M5
 set pin_length 0.48
@@ -31,8 +35,9 @@ set west_pin_span 0.90
 set stream_bits {32 33 34 35 36 37 38 39}
 set east_pin_step 0.192
 set north_pin_step 0.096
-set north_west_pins {clk rst_n pclk presetn psel penable pwrite paddr pwdata prdata pready pslverr}
-set north_east_pins {rtx_valid rtx_data rtx_ready scan_en test_mode scan_in scan_out}
+set north_west_pins {rtx_valid rtx_data rtx_ready scan_en test_mode scan_in scan_out}
+set north_east_pins {clk rst_n pclk presetn psel penable pwrite paddr pwdata prdata pready pslverr}
+set apb_chain_pins {scan_in[8] scan_out[8]}
 
 # Taps
 set tap_master TAPCELL_ASAP7_75t_L
