@@ -4,3 +4,7 @@ slice_synth_streams16,synthesis,-0.050,-0.604,,,,10644.5
 slice_synth_streams32,synthesis,-0.036,-0.443,,,,11794.8
 slice_place_1,placement,0.076,0.000,-0.005,0.099,,12193
 slice_place_2,placement,0.103,0.000,-0.005,0.098,,11453
+top_place_1,global route,0.031,0.000,0.005,2,,150203
+top_place_2,global route,-0.088,-4.193,0.005,2,,142173
+top_place_3,global route,0.047,0.000,0.005,2,,142138
+top_place_4,global route,0.041,0.000,0.007,9,,142268
