@@ -299,14 +299,15 @@ module seq_tb;
     end
     for (int attempt = 0; attempt < 6; attempt++) begin
       slice = plan_slice(link);
-      // An idle stream's message beyond its window followed on the same link by its head: reordering them inside
-      // the link's buffer would accept both
+      // An idle stream gets two different messages for its second slot and then its head, all on one link: the
+      // slot keeps the first, so the pins show which of the two the slice judged first
       if (traffic == ONE_SLICE && probe_stream >= 0 && cycle >= probe_due) begin
         bit [31:0] head = model.view[probe_stream].next_out;
         if (model.view[probe_stream].reach() == head) begin
-          push_message(link, probe_stream, head + slots);
+          push_message(link, probe_stream, head + 1);
+          link_queue[link].push_back(make_message(probe_stream, head + 1, model.generation[probe_stream] + 1000, seed));
           push_message(link, probe_stream, head);
-          probe_due = cycle + 80;
+          probe_due = cycle + 60;
           probes_sent++;
           return;
         end
@@ -989,7 +990,7 @@ module seq_tb;
   // releases resume while the other half insert into the same bank, so that the write buffers fill
   task automatic bank_storm(int bank);
     longint base [6][3];
-    bit [31:0] head [6][16];
+    bit [31:0] head [6][32];
     int link = 0;
 
     $display("window: releases and inserts on bank %0d in every slice", bank);
@@ -1064,6 +1065,96 @@ module seq_tb;
         if (model.view[stream_of(slice, local_stream)].state_of(model.view[stream_of(slice, local_stream)].next_out) != EMPTY)
           fail($sformatf("bank %0d storm: stream %0d did not release everything", bank, stream_of(slice, local_stream)));
     end
+  endtask
+
+  // The filler's out-of-order inserts on the bank, then copies of stored messages that queue up behind them while
+  // the write buffer is full
+  task automatic push_burst_inserts(int row, int bank, bit [31:0] filler_next [3], bit [31:0] head [3][32]);
+    for (int column = 0; column < 3; column++) begin
+      for (int index = slots / 2 + 1; index < slots; index++)
+        if (filler_next[column][1:0] + index[1:0] == bank[1:0])
+          push_message(column, stream_of(column + 3 * row, streams - 1), filler_next[column] + index);
+      for (int local_stream = 0; local_stream < streams - 1; local_stream++)
+        push_message(column, stream_of(column + 3 * row, local_stream), head[column][local_stream] + slots - 1);
+    end
+  endtask
+
+  // One row of slices: a filler stream fills the output path while egress stalls, the other streams gather heads
+  // on one bank behind it, and when egress resumes their releases run on that bank while the filler's own inserts
+  // on the same bank arrive at a swept offset
+  task automatic bank_burst(int row, int bank, int offset);
+    bit [31:0] head [3][32];
+    bit [31:0] filler_next [3];
+    int filler = streams - 1;
+    int link = 0;
+
+    $display("window: row %0d, bank %0d, inserts %0d cycles from the resume", row, bank, offset);
+    for (int column = 0; column < 3; column++) begin
+      int slice = column + 3 * row;
+      for (int local_stream = 0; local_stream < filler; local_stream++) begin
+        int stream = stream_of(slice, local_stream);
+        bit [31:0] first = model.view[stream].next_out;
+        while (first[1:0] != bank[1:0]) begin
+          push_message(link, stream, first);
+          link = (link + 1) % 3;
+          first++;
+        end
+        head[column][local_stream] = first;
+      end
+    end
+    quiesce("bank burst");
+    for (int column = 0; column < 3; column++)
+      for (int local_stream = 0; local_stream < filler; local_stream++)
+        for (int later_slot = 1; later_slot < slots; later_slot++) begin
+          push_message(link, stream_of(column + 3 * row, local_stream), head[column][local_stream] + later_slot);
+          link = (link + 1) % 3;
+        end
+    quiesce("bank burst");
+
+    // The filler's in-order messages fill the output path, then the heads arrive behind them
+    foreach (stall_until[egress])
+      stall_until[egress] = cycle + 1000000;
+    for (int column = 0; column < 3; column++) begin
+      int stream = stream_of(column + 3 * row, filler);
+      filler_next[column] = model.view[stream].next_out;
+      for (int index = 0; index < slots / 2; index++)
+        push_message(column, stream, filler_next[column] + index);
+    end
+    wait_cycles(40);
+    for (int local_stream = 0; local_stream < filler; local_stream++)
+      for (int column = 0; column < 3; column++)
+        push_message(column, stream_of(column + 3 * row, local_stream), head[column][local_stream]);
+    wait_cycles(40);
+
+    // Resume, with the filler's out-of-order inserts on the bank placed against it
+    if (offset < 0) begin
+      push_burst_inserts(row, bank, filler_next, head);
+      wait_cycles(-offset);
+      foreach (stall_until[egress])
+        stall_until[egress] = 0;
+    end else begin
+      foreach (stall_until[egress])
+        stall_until[egress] = 0;
+      wait_cycles(offset);
+      push_burst_inserts(row, bank, filler_next, head);
+    end
+    quiesce("bank burst");
+
+    // Close the filler's gap and check
+    for (int column = 0; column < 3; column++) begin
+      int stream = stream_of(column + 3 * row, filler);
+      for (int index = 0; index < slots; index++)
+        if (model.view[stream].state_of(model.view[stream].next_out + index) != STORED
+            && model.view[stream].next_out + index - filler_next[column] < slots)
+          push_message(column, stream, model.view[stream].next_out + index);
+    end
+    quiesce("bank burst");
+    for (int column = 0; column < 3; column++)
+      for (int local_stream = 0; local_stream < streams; local_stream++) begin
+        int stream = stream_of(column + 3 * row, local_stream);
+        if (model.view[stream].state_of(model.view[stream].next_out) != EMPTY || model.view[stream].reach() != model.view[stream].next_out)
+          fail($sformatf("bank burst: stream %0d still holds messages", stream));
+      end
   endtask
 
   task automatic run_window();
@@ -1185,6 +1276,32 @@ module seq_tb;
     // Every slice: half the streams release from one bank in turn while the others insert into it
     for (int bank = 0; bank < 4; bank += 2)
       bank_storm(bank);
+
+    // One row at a time: a run of releases on one bank meets inserts on that bank at a swept offset
+    for (int trial = 0; trial < 12; trial++)
+      bank_burst(trial % 2, trial / 2 % 4, trial / 2 - 2);
+
+    // Every stream restarts below 2^32 and crosses it
+    $display("window: every stream restarted at 0x%08h and sent across 2^32", 32'hFFFF_FFFF - slots + 1);
+    read_drops(0, base[0], base[1], base[2]);
+    reg_write(RESTART_SEQ, 32'hFFFF_FFFF - slots + 1);
+    for (stream = 0; stream < global_streams; stream++) begin
+      model.restart_begin(stream, 32'hFFFF_FFFF - slots + 1, cycle);
+      reg_write(RESTART, stream);
+      model.restart_end(stream);
+    end
+    quiesce("all streams wrap");
+    for (int offset = 0; offset < 2 * slots; offset++) begin
+      for (stream = 0; stream < global_streams; stream++)
+        push_message(stream % 3, stream, 32'hFFFF_FFFF - slots + 1 + offset);
+      if (offset == slots - 1)
+        quiesce("all streams wrap");
+    end
+    quiesce("all streams wrap");
+    for (stream = 0; stream < global_streams; stream++)
+      if (model.view[stream].next_out != slots)
+        fail($sformatf("window: stream %0d released up to 0x%08h across 2^32, expected 0x%08h", stream, model.view[stream].next_out,
+                       slots));
 
     // Bank conflicts: each slice in turn takes an insert every cycle while it releases, with order probes on one stream
     $display("window: one slice at a time with random banks, an insert every cycle");
