@@ -1396,7 +1396,7 @@ module seq_tb;
     // One gap in each of two streams
     timeout = 100;
     reg_write(GAP_TIMEOUT, timeout);
-    $display("gaps: two streams with a gap, timeout %0d", timeout);
+    $display("gaps: two streams with a gap, gap limit %0d cycles", timeout);
     first_request = model.requests.size();
     ranges.delete();
     @(posedge clk);
@@ -1419,7 +1419,7 @@ module seq_tb;
 
     // Timers that start together when the timeout is written
     reg_write(GAP_TIMEOUT, 0);
-    $display("gaps: five streams time out in the same cycle");
+    $display("gaps: five streams reach the gap limit in the same cycle");
     first_request = model.requests.size();
     ranges.delete();
     push_message(0, stream_of(1, 3), 1);
@@ -1475,7 +1475,7 @@ module seq_tb;
     end
 
     // Two slices time out in consecutive cycles
-    $display("gaps: two slices time out in consecutive cycles");
+    $display("gaps: two slices reach the gap limit in consecutive cycles");
     first_request = model.requests.size();
     ranges.delete();
     @(posedge clk);
@@ -1577,7 +1577,7 @@ module seq_tb;
     // timeouts add at most the one request that a stream can queue after its first has left the slice
     timeout = 40;
     reg_write(GAP_TIMEOUT, timeout);
-    $display("gaps: retransmit link stalled while two streams of every slice time out");
+    $display("gaps: retransmit link stalled while two streams of every slice reach the gap limit");
     first_request = model.requests.size();
     rtx_ready_percent = 0;
     @(posedge clk);
@@ -1860,7 +1860,7 @@ module seq_tb;
     reg_read(GAP_TIMEOUT, data);
     if (data[15:0] != 16'hFFFF)
       fail($sformatf("GAP_TIMEOUT reads 0x%08h after writing all ones", data));
-    $display("apb: GAP_TIMEOUT reads 0x%08h after writing all ones", data);
+    $display("apb: the gap limit register reads 0x%08h after writing all ones", data);
     reg_write(GAP_TIMEOUT, 0);
     reg_expect(GAP_TIMEOUT, 0, 32'h0000_FFFF);
     foreach (patterns[index]) begin
