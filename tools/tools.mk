@@ -20,8 +20,11 @@ SIM_VERILATOR := poppy verilate
 SIM_FOURSTATE := poppy sim
 SIM_FOURSTATE_TOP := --top
 SIM_FOURSTATE_THREADS := --threads 1 --build-threads 2
-# Random start state of the design, $(1) the seed
-SIM_FOURSTATE_RANDOM = --two-state=random:$(1) --two-state-module seq_top
+# Random start state of the design, $(1) the seed. The design's own
+# assertions are dropped in these runs, because they hold from the first reset
+# on and a random start breaks them before the reset reaches the logic; every
+# other run keeps them, and the bench's checks stay in.
+SIM_FOURSTATE_RANDOM = --two-state=random:$(1) --two-state-module seq_top --two-state-no-assert
 
 # Equivalence
 EQUIV := eqcheck
