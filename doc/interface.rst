@@ -123,16 +123,23 @@ already queued are still sent.
 A request names the stream's first missing sequence number (``expected[s]``)
 and a count. The count is the number of empty slots from the head up to the
 first slot that holds a message, or ``SLOTS`` when no slot holds one. The
-slice computes the range a few cycles before the request leaves it, so the
-range can already be partly filled when the NIC acts on it. Messages that the
+slice computes the range at most eight cycles before the request leaves it,
+so the range can already be partly filled when the NIC acts on it. If the
+head slot has filled by then, the count would be zero and the request is
+dropped without using the credit. Messages that the
 NIC then sends twice are dropped as duplicates or late drops.
 
 Each slice holds one request credit. It sends a request as a one-cycle pulse
 on ``rtq_valid`` and sends no other until ``rtq_credit`` returns the credit.
 The top holds each slice's request in a register of that slice's own, and
 returns the credit in the cycle after the request leaves that register for
-the retransmit link's output stage. With requests waiting from several
-slices, the top takes them round-robin, one a cycle.
+the retransmit link's output stage. The output stage holds two requests and
+keeps their order. With requests waiting in several holding registers, the
+top moves them into the output stage round-robin, one a cycle, starting with
+the first slice after the one moved last (slice 0 follows slice 5). Because
+the output stage fills while ``rtx_ready`` is low, a slice whose credit came
+back during such a stall can be served again before slices whose requests
+arrived later than its first one.
 
 Restart
 -------
@@ -408,7 +415,8 @@ addresses are byte addresses of 32-bit words, and ``paddr[1:0]`` are ignored.
      - ``GAP_TIMEOUT``
      - RW
      - 0
-     - bits 15:0, gap timeout in core cycles; 0 stops the gap timers
+     - bits 15:0, gap timeout in core cycles; 0 stops the gap timers and
+       holds them at zero. Bits 31:16 read 0 and ignore writes.
    * - 0x00C
      - ``RESTART_SEQ``
      - RW
@@ -419,7 +427,7 @@ addresses are byte addresses of 32-bit words, and ``paddr[1:0]`` are ignored.
      - WO
      - none
      - writing bits 7:0 with a global stream number restarts that stream
-       with ``RESTART_SEQ``; reads 0
+       with ``RESTART_SEQ``; bits 31:8 are ignored; reads 0
    * - 0x014
      - ``UNKNOWN_DROPS``
      - RO
