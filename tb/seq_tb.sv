@@ -1369,9 +1369,84 @@ module seq_tb;
                        model.requests[index].cycle, earliest, latest));
   endtask
 
-  task automatic run_gaps();
+  // Two streams of each listed slice time out while rtx_ready is low. The output stage then holds the first two
+  // requests moved, and the stall is long enough for every listed slice to hold its next request in its holding
+  // register. Once rtx_ready rises, each move must take the first listed slice after the one moved last, so the
+  // listed slices follow the second request in exactly one rotation. Repeated timeouts add at most the one request
+  // that a stream can queue after its first has left the slice.
+  task automatic stalled_link(int listed [$]);
     int stalled_locals [2] = '{3, 7};
     bit [31:0] stalled_first [int];
+    int timeout = 40;
+    int first_request;
+    int order [$];
+    int expected [$];
+    int per_stream [int];
+    bit listed_slice [6] = '{default: 0};
+
+    foreach (listed[position])
+      listed_slice[listed[position]] = 1;
+    reg_write(GAP_TIMEOUT, timeout);
+    $display("gaps: retransmit link stalled while two streams of slices %p reach the gap limit", listed);
+    first_request = model.requests.size();
+    rtx_ready_percent = 0;
+    @(posedge clk);
+    foreach (listed[position])
+      foreach (stalled_locals[local_index]) begin
+        int stream = stream_of(listed[position], stalled_locals[local_index]);
+        stalled_first[stream] = model.view[stream].next_out;
+        push_message(listed[position] % 3, stream, stalled_first[stream] + 1);
+        lose_message(stream, stalled_first[stream]);
+      end
+    wait_cycles(6 * timeout);
+    if (model.requests.size() != first_request)
+      fail("gaps: a request moved while rtx_ready was low");
+    rtx_ready_percent = 100;
+    wait_cycles(4 * timeout);
+    quiesce("stalled link");
+
+    // Requests in the order they left, each for its stream's one lost message
+    for (int index = first_request; index < model.requests.size(); index++) begin
+      int stream = model.requests[index].stream;
+      order.push_back(model.slice_of(stream));
+      if (!per_stream.exists(stream))
+        per_stream[stream] = 0;
+      per_stream[stream]++;
+      if (!stalled_first.exists(stream))
+        fail($sformatf("gaps: stalled link: request of stream %0d, which had no gap", stream));
+      else if (model.requests[index].first != stalled_first[stream] || model.requests[index].count != 1)
+        fail($sformatf("gaps: stalled link: stream %0d requested 0x%08h count %0d, expected 0x%08h count 1", stream,
+                       model.requests[index].first, model.requests[index].count, stalled_first[stream]));
+    end
+    $display("gaps: after the stall the slices were served in the order %p", order);
+
+    // One rotation of the listed slices after the last request that the stall left in the output stage
+    if (order.size() >= 2) begin
+      for (int step = 1; step <= 6; step++)
+        if (listed_slice[(order[1] + step) % 6])
+          expected.push_back((order[1] + step) % 6);
+    end
+    if (order.size() < expected.size() + 2)
+      fail($sformatf("gaps: stalled link: %0d requests left, expected at least %0d", order.size(), expected.size() + 2));
+    else
+      foreach (expected[position])
+        if (order[position + 2] != expected[position]) begin
+          fail($sformatf("gaps: after the stall the slices were served in the order %p; after slice %0d the next moves must be slices %p",
+                         order, order[1], expected));
+          break;
+        end
+
+    foreach (stalled_first[stream]) begin
+      if (!per_stream.exists(stream) || per_stream[stream] > 2)
+        fail($sformatf("gaps: stalled link: stream %0d sent %0d requests, expected 1 or 2", stream,
+                       per_stream.exists(stream) ? per_stream[stream] : 0));
+      if (model.view[stream].next_out != stalled_first[stream] + 2)
+        fail($sformatf("gaps: stalled link: stream %0d released up to %0d, expected %0d", stream, model.view[stream].next_out,
+                       stalled_first[stream] + 2));
+    end
+  endtask
+
+  task automatic run_gaps();
     range_t ranges [$];
     int first_request;
     int timeout;
@@ -1573,64 +1648,9 @@ module seq_tb;
       fail($sformatf("gaps: slice 3 counted window %0d late %0d duplicate %0d in the stall, expected 1 0 0",
                      now[0] - stall_base[0], now[1] - stall_base[1], now[2] - stall_base[2]));
 
-    // Every slice times out behind a stalled retransmit link; the held requests leave round-robin, and repeated
-    // timeouts add at most the one request that a stream can queue after its first has left the slice
-    timeout = 40;
-    reg_write(GAP_TIMEOUT, timeout);
-    $display("gaps: retransmit link stalled while two streams of every slice reach the gap limit");
-    first_request = model.requests.size();
-    rtx_ready_percent = 0;
-    @(posedge clk);
-    for (int slice = 0; slice < 6; slice++)
-      foreach (stalled_locals[position]) begin
-        int stream = stream_of(slice, stalled_locals[position]);
-        stalled_first[stream] = model.view[stream].next_out;
-        push_message(slice % 3, stream, stalled_first[stream] + 1);
-        lose_message(stream, stalled_first[stream]);
-      end
-    wait_cycles(6 * timeout);
-    if (model.requests.size() != first_request)
-      fail("gaps: a request moved while rtx_ready was low");
-    rtx_ready_percent = 100;
-    wait_cycles(4 * timeout);
-    quiesce("stalled link");
-    begin
-      int order [$];
-      int per_stream [int];
-      bit rising = 1;
-      bit falling = 1;
-      for (int index = first_request; index < model.requests.size(); index++) begin
-        if (order.size() < 6)
-          order.push_back(model.slice_of(model.requests[index].stream));
-        if (!per_stream.exists(model.requests[index].stream))
-          per_stream[model.requests[index].stream] = 0;
-        per_stream[model.requests[index].stream]++;
-        if (model.requests[index].first != stalled_first[model.requests[index].stream] || model.requests[index].count != 1)
-          fail($sformatf("gaps: stalled link: stream %0d requested 0x%08h count %0d, expected 0x%08h count 1",
-                         model.requests[index].stream, model.requests[index].first, model.requests[index].count,
-                         stalled_first[model.requests[index].stream]));
-        if (index < first_request + 8)
-          $display("gaps: after the stall, request of slice %0d stream %0d in cycle %0d", model.slice_of(model.requests[index].stream),
-                   model.requests[index].stream, model.requests[index].cycle);
-      end
-      for (int index = 1; index < order.size(); index++) begin
-        rising &= order[index] == (order[index - 1] + 1) % 6;
-        falling &= order[index] == (order[index - 1] + 5) % 6;
-      end
-      $display("gaps: after the stall the slices were served in the order %p", order);
-      if (order.size() != 6 || !rising && !falling)
-        fail($sformatf("gaps: after the stall the first requests came from slices %p, expected one rotation of all six", order));
-      for (int slice = 0; slice < 6; slice++)
-        foreach (stalled_locals[position]) begin
-          int stream = stream_of(slice, stalled_locals[position]);
-          if (!per_stream.exists(stream) || per_stream[stream] > 2)
-            fail($sformatf("gaps: stalled link: stream %0d sent %0d requests, expected 1 or 2", stream,
-                           per_stream.exists(stream) ? per_stream[stream] : 0));
-          if (model.view[stream].next_out != stalled_first[stream] + 2)
-            fail($sformatf("gaps: stalled link: stream %0d released up to %0d, expected %0d", stream, model.view[stream].next_out,
-                           stalled_first[stream] + 2));
-        end
-    end
+    // Every slice times out behind a stalled retransmit link, then three slices alone
+    stalled_link('{0, 1, 2, 3, 4, 5});
+    stalled_link('{1, 3, 4});
 
     reg_write(GAP_TIMEOUT, 0);
     check_counters("gaps");
