@@ -25,12 +25,13 @@ Sizes
 
 You set the size with ``STREAMS``, the number of streams per slice, in the
 package ``seq_pkg``. It can be 8, 16 or 32, and a stream then has
-``SLOTS = 256 / STREAMS`` slots. The plan uses 16. A slice always holds 256
-slots of 256 bits, so only the per-stream flops and the release arbiter change
-with ``STREAMS``. Synthesis counts the cells at each value before the outline
-is frozen, and you choose the value whose counts come nearest the estimates of
-25,000 cells a slice and about 20,000 at the top (design review, R11), or about
-170,000 placed cells in all.
+``SLOTS = 256 / STREAMS`` slots. A slice always holds 256 slots of 256 bits,
+so only the per-stream flops and the release arbiter change with
+``STREAMS``. Synthesis counted the cells at each value before the outline was
+frozen, and ``STREAMS`` is 8, the value whose counts come nearest the
+estimates of 25,000 cells a slice and about 20,000 at the top (design review,
+R11). Each stream therefore has a window of 32 messages, and the block serves
+48 global streams.
 
 .. list-table::
    :header-rows: 1
@@ -39,24 +40,40 @@ is frozen, and you choose the value whose counts come nearest the estimates of
      - ``SLOTS``
      - slice cells
      - top cells
+     - synthesized total
      - placed total
    * - 8
      - 32
-     -
-     -
-     -
+     - 26,620
+     - 39,765
+     - 199,485
+     - 259,824
    * - 16
      - 16
-     -
-     -
-     -
+     - 30,810
+     - 40,488
+     - 225,348
+     - 295,283
    * - 32
      - 8
-     -
-     -
-     -
+     - 39,750
+     - 40,477
+     - 278,977
+     - not placed
 
-The counts of each trial synthesis are recorded in the runs record.
+The slice counts include the four banks, and the top counts take each slice
+as one hardened block. A total is the top and six slices. The top hardly
+changes with ``STREAMS``, because its storage does not depend on it (14,880
+registers at every value).
+
+Every count is above its estimate, and the block comes to about 259,800 placed
+cells against the estimate of about 165,000. Each ASAP7 scan flop has only an
+inverted output, and synthesis keeps every register's polarity, which adds
+about one inverter a register. Placement then adds buffers, 4,550 in each
+slice and 20,703 at the top, where the 768-bit broadcast bus and the egress
+buses need repeaters along the spine and the ``scan_en`` tree reaches every
+flop. The runs records Slice trial synthesis, Top trial synthesis and the
+placement records give the counts in detail.
 
 Function
 --------
@@ -184,9 +201,10 @@ buffer at the east pins, which registers ``egrN_ready``.
 
 Each slice's retransmit request enters a holding register of its own, where
 the top adds ``k*STREAMS`` to bits 39:32. A round-robin arbiter moves one
-request a cycle into a two-entry skid buffer at the north pins, and the top
-returns ``rtq_credit`` to the slice in the cycle after its request leaves the
-holding register.
+request a cycle into the retransmit link's output stage, a two-entry skid
+buffer that drives the north pins, starting with the slice after the one
+moved last. The top returns ``rtq_credit`` to the slice in the cycle after its
+request leaves the holding register.
 
 The APB3 front end runs on ``pclk``. It samples ``paddr``, ``pwrite`` and
 ``pwdata`` into holding registers and raises a request, which the core domain
@@ -364,8 +382,8 @@ Retransmit requests
 A slice sends a request as a one-cycle ``rtq_valid`` only while it holds its
 single request credit, and the credit returns only after the request has left
 its holding register. One holding register per slice is therefore enough, and
-a request is never sent twice or lost (design review, R6). The skid buffer at
-the north pins holds two entries because it registers ``rtx_ready``.
+a request is never sent twice or lost (design review, R6). The output stage
+holds two entries because it registers ``rtx_ready``.
 
 APB handshake
 ~~~~~~~~~~~~~
@@ -386,34 +404,48 @@ Slice
 ~~~~~
 
 The slice is a rectangle of about 1.4:1 at 50% utilization, macros included.
+Its outline was fixed from the trial synthesis at ``STREAMS`` = 8 and checked
+in the trial layout.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - value
-   * - standard cells (25,000)
-     - about 3,500 um2
+   * - standard cells after synthesis (26,620)
+     - 4,018 um2
+   * - scan flops, 6,358 x 0.0729 um2 over the plain flops
+     - 464 um2
    * - SRAM, 4 x 33.25 x 46.8 um
      - 6,224 um2
    * - core area at 50%
-     - about 19,450 um2
-   * - width, sqrt(19,450 x 1.4)
-     - about 165 um
-   * - height, 165 / 1.4
-     - about 118 um
+     - 21,412 um2
+   * - width, sqrt(21,412 x 1.4)
+     - 173.1 um, 3,206 sites (173.12 um)
+   * - height, 173.1 / 1.4
+     - 123.7 um, taken to 449 rows (121.23 um)
+   * - core as built
+     - 173.12 x 121.23 um, 51.0%, 1.43:1
+   * - outline, with the core 1.08 um inside it
+     - 175.28 x 123.39 um
+
+The row count is of the form 16n + 1, so that the lower banks mirror the
+upper ones about mid-height within 0.1 um while every bank pin stays on an M4
+track. The placed slice fills 55% of its core, banks, buffers and taps
+included.
 
 The fakeram macro has all its pins on one 46.8 um edge, on M4. The read data
 pins fill the 12.3 um nearest one corner, the write data pins lie 19.5 to
 31.8 um from it, and the address and control pins near the far end. The banks
 stand in two stacks of two, against the west and east edges, with their pin
-edges facing a central datapath column 98.5 um wide. Each stack is centred on
-the slice's mid-height, and its lower macro is mirrored so that the read
-fields of both macros meet at the joint. The four read fields then lie side by
-side around the centre of the slice, where the read mux and the output
-register are placed, and the write-data register fans out from the same
-column. Positions below are in um from the slice's south-west corner, as
-drawn for the south row.
+edges facing a central datapath column 106.6 um wide. Each stack is centred
+on the slice's mid-height, and its lower macro is mirrored so that the read
+fields of both macros meet at the joint. The two macros of a stack stand
+1.8 um apart, the least gap at which the pins of both lie on M4 tracks. The
+four read fields then lie side by side around the centre of the slice, where
+the read mux and the output register are placed, and the write-data register
+fans out from the same column. Positions below are in um from the south-west
+corner of the slice's outline, as drawn for the south row.
 
 .. list-table::
    :header-rows: 1
@@ -423,25 +455,25 @@ drawn for the south row.
      - y
      - orientation
    * - west stack, upper
-     - 0 to 33.25
-     - 59.0 to 105.8
+     - 1.08 to 34.33
+     - 62.64 to 109.44
      - FN
    * - west stack, lower
-     - 0 to 33.25
-     - 12.2 to 59.0
+     - 1.08 to 34.33
+     - 14.04 to 60.84
      - S
    * - east stack, upper
-     - 131.75 to 165
-     - 59.0 to 105.8
+     - 140.94 to 174.19
+     - 62.64 to 109.44
      - N
    * - east stack, lower
-     - 131.75 to 165
-     - 12.2 to 59.0
+     - 140.94 to 174.19
+     - 14.04 to 60.84
      - FS
 
-The read fields then span 46.7 to 71.3 um, the write fields 27.2 to 39.5 um
-and 78.5 to 90.8 um, all symmetric about the mid-height of 59 um. The port
-registers lie along the north edge, in the 12.2 um band above the stacks and
+The read fields then span 48.5 to 74.9 um, the write fields 29.0 to 41.3 um
+and 82.2 to 94.4 um, all symmetric about the mid-height of 61.7 um. The port
+registers lie along the north edge, in the 12.9 um band above the stacks and
 at the top of the central column.
 
 The slice routes on M1 to M6. One third of its M6 tracks is blocked for the
@@ -457,21 +489,22 @@ its own horizontal wiring.
      - y
      - tracks (64 nm)
    * - lower
-     - 7.55 to 27.2
-     - 307
+     - 8.09 to 28.70
+     - 322
    * - upper
-     - 90.8 to 110.45
-     - 307
+     - 94.69 to 115.30
+     - 322
    * - total
-     - 39.3 um of 118 um
-     - 614 of 1,843
+     - 41.2 um of 123.39 um
+     - 644 of 1,928 (33.4%)
 
-The slice has 651 pins, all on the north edge on M5 (48 nm, 3,437 tracks over
-165 um). They stand on every fourth track (0.192 um) over about 125 um, in the
-order of the interface specification's Slice ports table from west to east,
-so the ingress pins face their 3:1 select and the release pins face the merge
-in the spine. The north row uses the slice mirrored about the x axis, which
-keeps that order and puts its pins on the edge that faces the spine.
+The slice has 651 pins, all on the north edge on M5 (48 nm, 3,651 tracks over
+175.28 um). They stand on every fourth track (0.192 um) from 25.3 to
+150.1 um, in the order of the interface specification's Slice ports table
+from west to east, so the ingress pins face their 3:1 select and the release
+pins face the merge in the spine. The north row uses the slice mirrored about
+the x axis, which keeps that order and puts its pins on the edge that faces
+the spine.
 
 .. list-table::
    :header-rows: 1
@@ -511,52 +544,63 @@ and slices 3, 4 and 5 the south row, so each pair shares a column.
      - x (um)
      - y (um)
    * - west port region
-     - 0 to 20
-     - 0 to 275
+     - 0 to 20.3
+     - 0 to 286.2
    * - south row, slices 3, 4 and 5, as drawn
-     - 20 to 185, 196.5 to 361.5, 373 to 538
-     - 1.5 to 119.5
+     - 20.3 to 195.6, 207.4 to 382.6, 394.4 to 569.7
+     - 1.6 to 125.0
    * - spine
-     - 20 to 538
-     - 119.5 to 155.5
+     - 20.3 to 569.7
+     - 125.0 to 161.2
    * - north row, slices 0, 1 and 2, mirrored
-     - 20 to 185, 196.5 to 361.5, 373 to 538
-     - 155.5 to 273.5
+     - 20.3 to 195.6, 207.4 to 382.6, 394.4 to 569.7
+     - 161.2 to 284.6
    * - channels
-     - 185 to 196.5, 361.5 to 373
-     - 1.5 to 119.5, 155.5 to 273.5
+     - 195.6 to 207.4, 382.6 to 394.4
+     - 1.6 to 125.0, 161.2 to 284.6
    * - east port region
-     - 538 to 550
-     - 0 to 275
+     - 569.7 to 581.7
+     - 0 to 286.2
 
-The die is about 550 x 275 um (20 + 3 x 165 + 2 x 11.5 + 12 across, and
-2 x 118 + 36 with 1.5 um margins up). The top routes to M7. Both outlines are
-fixed from the trial layout.
+The die is 581.7 x 286.2 um (20.3 + 3 x 175.3 + 2 x 11.8 + 12.0 across, and
+2 x 123.4 + 36.2 with 1.6 um margins up). The west port region and the
+channels are rounded up so that the slice origins lie on a 0.432 um grid, on
+which every slice pin meets a top M5 track. The top routes to M7. Both
+outlines were fixed from the trial layout.
 
 The spine is sized by the egress buses. East of the last merge it carries all
 three (3 x 258 = 774 wires). M4 (48 nm) and M6 (64 nm) give 36.5 tracks per um
 of spine height, so 774 wires at 75% use need 774 / (0.75 x 36.5) = 28.3 um.
-The 36 um spine (1,312 tracks, 984 at 75%) leaves the rest for the credit,
-request, configuration and event wires, the top's own logic and the power
-straps. West of the last merge the egress load falls to 516 and then 258
+The 36.2 um spine (about 1,320 tracks, 990 at 75%) leaves the rest for the
+credit, request, configuration and event wires, the top's own logic and the
+power straps. West of the last merge the egress load falls to 516 and then 258
 wires (design review, R9).
 
-The ingress bus (771 nets with the links' valid bits) runs over both rows on
-the slices' free M6 tracks, 1,228 in the four bands of a column, which it uses
-at 63%. At each column it drops to the spine on M7, 385 wires for each row out
-of 2,578 M7 tracks over a slice. The top can place no repeater over a slice,
-so the bus is repeated in the channels and the spine.
+The ingress bus (771 nets with the links' valid bits) can run over both rows
+on the slices' reserved M6 tracks, 1,288 in the four bands of a column, and
+drop to the spine on M7, 385 wires for each row out of 2,738 M7 tracks over a
+slice. The top can place no repeater over a slice or in a channel, so the bus
+is repeated in the spine. In the trial layout its wires stay there too, and
+the bands carry at most 164 of them. The spine's global route then has no M4
+or M6 overflow, but uses up to 85.0% of its M4 and 87.4% of its M6 tracks
+across a cut line, so detailed routing will be tight there.
 
 The west port region holds the three ingress buffers (7,680 flops, about
 2,800 um2 as SDFHx1), their selects and the bus register, about 3,500 um2 in
-all, laid out bit by bit down the full height. That is 64% of a 20 um region,
-which is dense for a top, and the trial layout either confirms it or widens
-the region. The east port region (12 um) holds the three skid buffers (1,536
-flops with their selects, about 700 um2, 21% of the region). There the egress
-wires fan out from the spine to their pins over M3, M5 and M7, which give 770
-vertical tracks, so the 387 wires that turn north and as many turning south
-use about half. The channels are 11.5 um wide, within the 12 um that the
-specification allows.
+all. The east port region holds the three skid buffers (1,536 flops with
+their selects, about 700 um2). The trial layout places part of the ingress
+logic in the spine, and leaves the west region at 43.0% row utilization, the
+spine at 47.3% and the east region at 27.5%, so both regions keep their
+planned widths. In the east region the egress wires fan out from the spine
+to their pins over M3, M5 and M7, which give 770 vertical tracks, so the 387
+wires that turn north and as many turning south use about half.
+
+The channels are 11.8 um wide, within the 12 um that the specification
+allows, and hold wires only. They have no rows, and placement is blocked over
+each row of slices together with its channels, so that the top's cells stay
+in the spine and the port regions. A repeater placed high in a channel, away
+from the spine, drives a wire that crosses a whole slice, where no further
+buffer can stand (design review, R18).
 
 .. list-table::
    :header-rows: 1
@@ -569,27 +613,38 @@ specification allows.
    * - west
      - 774 (ingress)
      - M4
-     - 5,729
-     - over the full edge, about every seventh track, beside their buffers
+     - 5,962
+     - every seventh track over 90% of the edge, beside their buffers, with
+       the valid, credit and stream-number pins at the spine's height
    * - east
      - 774 (egress)
      - M4
-     - 5,729
+     - 5,962
      - every fourth track over about 150 um, centred on the spine
    * - north
      - 171 (retransmit 66, APB 81, clocks and resets 4, test 20)
      - M5
-     - 11,458
-     - above the channels, through which they reach the spine
+     - 12,119
+     - every second track, over the north ends of the two port regions
    * - south
      - 0
      -
      -
      -
 
-The retransmit arbiter and the APB front end and registers sit in the middle
-of the spine, by column 1, so that the configuration wires to the farthest
-slice stay under 300 um.
+The stream number (bits 39:32) of each link feeds the dispatcher's slice
+decode in the first cycle, so its pins stand at the spine's height with the
+valid and credit pins and not among the data bits. The north pins stand where
+the port regions' rows reach the die edge, so that every pin has a buffer
+beside it (design review, R19). The retransmit pins and the test pins other
+than chain 8's (84 pins) are over the west region. The clock, reset and APB
+pins are over the east region with the pins of chain 8, which threads the
+APB domain's flops (87 pins).
+
+The APB front end stands beside its pins in the east port region. The
+configuration registers hold one copy for each slice, and each copy is placed
+near its slice's pins. The retransmit arbiter and its output stage sit in the
+middle of the spine, by column 1.
 
 Slice port budgets
 ------------------
@@ -663,7 +718,7 @@ place no repeater.
      - 0.891
    * - ``cfg_*``
      - in
-     - configuration register, mid-spine
+     - the slice's configuration register in the spine
      - 300 um
      - 80 + 165 + 100 = 345
      - 0.35
@@ -682,20 +737,32 @@ place no repeater.
      - 80 + 28 + 100 = 208
      - 0.25
      - 0.891
-   * - ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``scan_in``, ``scan_out`` in ``func``
      - in, out
-     - shift mode only
+     - as for the release
+     -
+     -
+     - 0.25
+     - 0.891
+   * - ``scan_en``, ``scan_in``, ``scan_out`` in ``shift``
+     - in, out
+     - the top's chain segments
      -
      -
      - 3.0
      - 6.965
 
 The slice keeps the period less the budget and the 35 ps setup uncertainty.
-The 600 um of the ingress path are the bus from the west port region to the
-ingress pins of column 2 (about 420 um), the drop on M7 from the farther band
-(110 um), the way into the spine and an allowance for detours. The 30 ps on the request path is the addition of ``k*STREAMS``.
-Every minimum delay is 0 ns. The scan ports are timed only in shift mode,
-where the 10 ns period leaves both levels ample time.
+The 600 um of the ingress path cover the bus from the west port region to the
+ingress pins of column 2 (about 450 um), the way into the spine and an
+allowance for detours. They also leave room for a drop on M7 from an M6 band,
+which the trial layout did not need. The 30 ps on the request path is the
+addition of ``k*STREAMS``. Every minimum delay is 0 ns.
+
+The timer checks a scan flop's scan input whatever ``scan_en`` holds, and the
+last flop of each chain also serves the function, so the scan pins carry the
+release budget in ``func`` mode as well. In ``shift`` mode the 10 ns period
+leaves both levels ample time.
 
 Power
 -----
@@ -786,6 +853,14 @@ The top's I/O delays apply in ``func`` mode, in and out, with a minimum of 0.
      - 590 ps
    * - APB3
      - 4.0 ns
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 590 ps
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - 4.0 ns, on ``apb_clk``
+
+The scan pins are timed in ``func`` mode for the same reason as the slice's,
+the core chains with the retransmit link's budget and chain 8 with the APB
+budget. In ``shift`` mode every scan pin has 3.0 ns.
 
 The slice's tree balances its flops and the SRAM clock pins together, with no
 separate tree for the macros, because the banks' read data meets the bypass
@@ -875,13 +950,33 @@ Every flop is a scan flop except the synchronizers, which no chain contains.
 Each slice has four chains. The top has nine. Top chain ``c`` of 0 to 3
 threads chain ``c`` of slices 0, 1 and 2, top chain ``c`` of 4 to 7 threads
 chain ``c - 4`` of slices 3, 4 and 5, and each of the eight takes a segment of
-the top's own core flops. The slice's
-four chains are stitched to equal length, so the top balances the eight core
-chains, within 10% of each other, by the lengths of its segments. The ninth
-chain (``scan_in[8]``, ``scan_out[8]``) holds the APB domain's flops alone
-(design review, R7). Chains never cross a clock domain, so no lockup latch is
-needed. The RTL connects the slice chains and ties ``scan_out[8]`` low, and
-the layout stitches the top's flops by location. ASAP7's scan flop has only an
+the top's own core flops. The slice's four chains are stitched to within one
+flop of each other, so the top balances the eight core chains, within 10% of
+each other, by the lengths of its segments. The top's core flops are cut
+into a northern half for chains 0 to 3 and a southern half for chains 4 to 7,
+and each half into four stripes from east to west. Each segment ends at the
+side of its stripe nearer its scan output pin, because that pin has the
+retransmit link's budget in ``func`` mode. The ninth chain
+(``scan_in[8]``, ``scan_out[8]``) holds the APB domain's flops alone (design
+review, R7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops
+   * - slice chains 0 to 3
+     - 1,589 to 1,590 (6,358 in all)
+   * - top chains 0 to 7
+     - 6,616 to 6,620, each three slice chains and 1,849 or 1,850 top flops
+   * - top chain 8
+     - 78, the APB domain
+   * - no chain
+     - the top's 8 synchronizer flops
+
+Chains never cross a clock domain, so no lockup latch is needed. The RTL
+connects the slice chains and ties ``scan_out[8]`` low, and the layout
+stitches the top's flops by location. ASAP7's scan flop has only an
 inverted output, so every stage inverts the shifted data.
 
 Clock gates are ``ICGx1`` cells behind the wrapper ``seq_clock_gate``, with
@@ -904,8 +999,10 @@ again. A0 prepares for it as follows.
 - A0's layout scripts repair data nets to 90 ps while its SDC and sign-off
   stay at 120 ps. The 771 broadcast nets are about 440 um long and have slack
   to spare, so A0's repair would leave them near 120 ps, and each would need
-  one more repeater in B0, about 770 changes against a cap of about 725 to
-  1,000 instances at the top (design review, R10).
+  one more repeater in B0, about 770 changes against the cap of 725 to 1,000
+  instances that the estimates gave the top (design review, R10). The placed
+  top has 60,534 instances, which raises its cap to about 3,000, and the
+  repair keeps that room for hold buffers.
 - The A0 record counts, at each level, the nets over 90 ps and the hold
   endpoints with less than 10 ps of slack, so that the size of B0 is known
   before it starts.
