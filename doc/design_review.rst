@@ -3,8 +3,11 @@ Artesian-SEQ design review
 
 The plan was checked against the requirements before any design work by
 working concrete cases through it, and rows R12 to R15 come from a second
-reading after the first fixes. Every row is a fault shown with its failing
-case, and the plan has been fixed for each without easing any target.
+reading after the first fixes. Rows R16 to R19 are later changes of the
+architecture, made after the trial synthesis and placement and checked
+against the requirements in the same way. Every row is a fault shown with its
+failing case, and the plan has been fixed for each without easing any
+target.
 
 .. list-table::
    :header-rows: 1
@@ -91,8 +94,9 @@ case, and the plan has been fixed for each without easing any target.
        spine has 500 M4 and 375 M6 tracks, about 656 after the router's usual
        adjustment, before power straps.
      - serious
-     - A spine of about 36 um and a die of about 550 x 275 um.
-     - the top's global route with the slice abstracts
+     - A spine of about 36 um (36.2 um as built, in the die of R17).
+     - the top's global route with the slice abstracts, in the runs record
+       Top placement at eight streams
    * - R10
      - The 771 broadcast nets are about 440 um long with slack to spare, so
        A0's repair leaves them near 120 ps. At B0's 90 ps each needs about
@@ -109,7 +113,7 @@ case, and the plan has been fixed for each without easing any target.
      - minor
      - The top is re-estimated at about 20,000 cells, every 256-bit entry is
        clock-gated, and the first synthesis gives the real count.
-     - the trial synthesis counts in the runs record
+     - the runs record Top trial synthesis (39,765 cells)
    * - R12
      - The record of a drop beyond the window is forgotten at the next
        release. A stream whose last message is dropped while its full window
@@ -147,3 +151,46 @@ case, and the plan has been fixed for each without easing any target.
        they drive any synchronous reset, and the APB holding registers have
        no reset.
      - ``+test=reset_apb``
+   * - R16
+     - At the planned ``STREAMS`` = 16 the slice synthesized to 30,810 cells,
+       23% over the estimate of 25,000, and the block to 225,348 cells.
+     - minor
+     - ``STREAMS`` = 8, the nearest value and one that the requirements
+       accept (26,620 cells a slice, 6% over). A stream's window becomes 32
+       messages and the block serves 48 streams.
+     - the runs records Slice trial synthesis and Top trial synthesis,
+       ``+test=window``, ``+test=gaps``
+   * - R17
+     - The plan's slice of 165 x 118 um was sized for 3,500 um2 of cells. At
+       ``STREAMS`` = 8 the cells and scan flops take 4,482 um2, which with the
+       banks fills 55% of that core. A row of three slices of the width
+       needed, with port regions and channels, then takes 581 um, more than
+       the 550 um die.
+     - serious
+     - A slice core of 173.12 x 121.23 um (51.0%, 1.43:1) in an outline of
+       175.28 x 123.39 um, with the banks of a stack 1.8 um apart so that
+       every bank pin lies on an M4 track, and a top die of 581.7 x 286.2 um
+       derived from it.
+     - the runs records Slice placement at eight streams and Top placement
+       at eight streams, with both floorplan checks
+   * - R18
+     - With rows in the channels, the placer put repeaters high up in them,
+       and the wire from each to the next crossed a whole slice, where no
+       buffer can stand. About 90 nets broke the 120 ps slew limit, up to
+       250 ps.
+     - serious
+     - The channels have no rows, and placement is blocked over each row of
+       slices with its channels. The top's repeaters stand in the spine and
+       the port regions, and the ingress bus stays in the spine, at up to 87%
+       of its M6 tracks.
+     - the runs record Top placement at eight streams (no slew violation),
+       the top's floorplan check, which finds no cell in the channels
+   * - R19
+     - With the channels empty, the north pins above them stood 125 um of
+       bare wire from their last buffer, and 107 of them broke the 120 ps
+       slew limit (412 ps at ``rtx_data[25]``).
+     - serious
+     - The north pins stand at the north ends of the two port regions, whose
+       rows reach the edge. Retransmit and test pins are over the west
+       region, and clock, reset, APB and chain 8 pins over the east region.
+     - the runs record Top placement at eight streams (no slew violation)
