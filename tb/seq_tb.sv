@@ -1157,6 +1157,111 @@ module seq_tb;
       end
   endtask
 
+  // Push in-order messages of a stream until its head lies on the bank
+  function automatic bit [31:0] head_to_bank(int link, int stream, int bank);
+    bit [31:0] first = model.view[stream].next_out;
+    while (first[1:0] != bank[1:0]) begin
+      push_message(link, stream, first);
+      first++;
+    end
+    return first;
+  endfunction
+
+  // Send every missing message of a stream up to the last one it holds
+  function automatic void complete_stream(int link, int stream);
+    bit [31:0] first = model.view[stream].next_out;
+    int last = -1;
+    for (int offset = 0; offset < slots; offset++)
+      if (model.view[stream].state_of(first + offset) != EMPTY)
+        last = offset;
+    for (int offset = 0; offset < last; offset++)
+      if (model.view[stream].state_of(first + offset) == EMPTY)
+        push_message(link, stream, first + offset);
+  endfunction
+
+  // One row of slices, each fed by its own link. Every stream but the last holds its whole window except the slots
+  // on one bank, with its head on that bank, and the last stream holds nothing. When egress resumes, the releases run
+  // in rounds of one bank while the missing slots on that bank arrive one a cycle, so that inserts keep meeting
+  // releases or older waiting inserts on the bank. The write buffer then fills until the input queue stops and fills
+  // too. The last stream's head arrives in the middle of the feed, behind the waiting inserts.
+  task automatic write_buffer_storm(int row, int bank);
+    bit [31:0] head [3][32];
+    bit [31:0] feed [3][$];
+    longint base [3][3];
+    int filler = streams - 1;
+
+    $display("window: row %0d, releases and inserts on bank %0d", row, bank);
+    for (int column = 0; column < 3; column++)
+      read_drops(column + 3 * row, base[column][0], base[column][1], base[column][2]);
+
+    // Heads on the bank
+    for (int column = 0; column < 3; column++)
+      for (int local_stream = 0; local_stream < streams; local_stream++)
+        head[column][local_stream] = head_to_bank(column, stream_of(column + 3 * row, local_stream), bank);
+    quiesce("write buffer storm");
+
+    // Every slot off the bank behind the heads
+    for (int column = 0; column < 3; column++)
+      for (int local_stream = 0; local_stream < filler; local_stream++)
+        for (int offset = 1; offset < slots; offset++)
+          if (offset % 4 != 0)
+            push_message(column, stream_of(column + 3 * row, local_stream), head[column][local_stream] + offset);
+    quiesce("write buffer storm");
+
+    // Heads arrive while egress is stalled
+    foreach (stall_until[egress])
+      stall_until[egress] = cycle + 1000000;
+    for (int column = 0; column < 3; column++)
+      for (int local_stream = 0; local_stream < filler; local_stream++)
+        push_message(column, stream_of(column + 3 * row, local_stream), head[column][local_stream]);
+    wait_cycles(40);
+
+    // The last stream's later slots, then the missing slots one bank round after another, with the last stream's
+    // head after the first two rounds
+    for (int column = 0; column < 3; column++) begin
+      for (int offset = 4; offset < slots; offset += 4)
+        feed[column].push_back(head[column][filler] + offset);
+      for (int offset = 4; offset < slots; offset += 4) begin
+        for (int local_stream = 0; local_stream < filler; local_stream++)
+          feed[column].push_back(head[column][local_stream] + offset);
+        if (offset == 8)
+          feed[column].push_back(head[column][filler]);
+      end
+    end
+    foreach (stall_until[egress])
+      stall_until[egress] = 0;
+    for (int column = 0; column < 3; column++) begin
+      int index = 0;
+      for (int offset = 4; offset < slots; offset += 4)
+        push_message(column, stream_of(column + 3 * row, filler), feed[column][index++]);
+      for (int offset = 4; offset < slots; offset += 4) begin
+        for (int local_stream = 0; local_stream < filler; local_stream++)
+          push_message(column, stream_of(column + 3 * row, local_stream), feed[column][index++]);
+        if (offset == 8)
+          push_message(column, stream_of(column + 3 * row, filler), feed[column][index++]);
+      end
+    end
+    quiesce("write buffer storm");
+
+    // Close the last stream's gaps and check every stream of the row
+    for (int column = 0; column < 3; column++)
+      complete_stream(column, stream_of(column + 3 * row, filler));
+    quiesce("write buffer storm");
+    for (int column = 0; column < 3; column++) begin
+      longint now [3];
+      int slice = column + 3 * row;
+      read_drops(slice, now[0], now[1], now[2]);
+      if (now[0] != base[column][0] || now[1] != base[column][1] || now[2] != base[column][2])
+        fail($sformatf("write buffer storm on bank %0d: slice %0d counted window %0d late %0d duplicate %0d, expected none", bank,
+                       slice, now[0] - base[column][0], now[1] - base[column][1], now[2] - base[column][2]));
+      for (int local_stream = 0; local_stream < streams; local_stream++) begin
+        int stream = stream_of(slice, local_stream);
+        if (model.view[stream].state_of(model.view[stream].next_out) != EMPTY || model.view[stream].reach() != model.view[stream].next_out)
+          fail($sformatf("write buffer storm on bank %0d: stream %0d still holds messages", bank, stream));
+      end
+    end
+  endtask
+
   task automatic run_window();
     longint base [3];
     longint now [3];
@@ -1276,6 +1381,10 @@ module seq_tb;
     // Every slice: half the streams release from one bank in turn while the others insert into it
     for (int bank = 0; bank < 4; bank += 2)
       bank_storm(bank);
+
+    // One row at a time: the write buffer and the input queue fill on every bank
+    for (int trial = 0; trial < 8; trial++)
+      write_buffer_storm(trial % 2, trial / 2);
 
     // One row at a time: a run of releases on one bank meets inserts on that bank at a swept offset
     for (int trial = 0; trial < 12; trial++)
@@ -1652,7 +1761,29 @@ module seq_tb;
     stalled_link('{0, 1, 2, 3, 4, 5});
     stalled_link('{1, 3, 4});
 
+    // Every stream of every slice waits on a gap of one to three messages before a stored slot, with no drop beyond
+    // its window, and the timers start together when the timeout is written
     reg_write(GAP_TIMEOUT, 0);
+    $display("gaps: every stream waits on a gap before a stored message");
+    first_request = model.requests.size();
+    ranges.delete();
+    for (stream = 0; stream < global_streams; stream++) begin
+      bit [31:0] first = model.view[stream].next_out;
+      for (int offset = 0; offset <= stream % 3; offset++)
+        lose_message(stream, first + offset);
+      push_message(stream % 3, stream, first + stream % 3 + 1);
+    end
+    quiesce("every stream");
+    for (stream = 0; stream < global_streams; stream++)
+      predict(stream, ranges);
+    timeout = 300;
+    reg_write(GAP_TIMEOUT, timeout);
+    earliest = apb_start_cycle + timeout;
+    wait_cycles(timeout + 200);
+    quiesce("every stream");
+    reg_write(GAP_TIMEOUT, 0);
+    expect_requests(ranges, first_request, "every stream");
+    request_times(first_request, earliest, apb_end_cycle + timeout + 200, "every stream");
     check_counters("gaps");
   endtask
 
@@ -1851,7 +1982,7 @@ module seq_tb;
     $display("apb: reset values");
     reg_expect(ID, {16'h5E0A, 8'd6, 8'(streams)});
     reg_expect(CTRL, 1);
-    reg_expect(GAP_TIMEOUT, 0, 32'h0000_FFFF);
+    reg_expect(GAP_TIMEOUT, 0);
     reg_expect(RESTART_SEQ, 0);
     reg_expect(RESTART, 0);
     reg_expect(UNKNOWN_DROPS, 0);
@@ -1862,7 +1993,7 @@ module seq_tb;
     reg_expect(ID + 1, {16'h5E0A, 8'd6, 8'(streams)});
     reg_expect(ID + 3, {16'h5E0A, 8'd6, 8'(streams)});
     reg_write(GAP_TIMEOUT + 2, 32'h0000_1234);
-    reg_expect(GAP_TIMEOUT, 32'h0000_1234, 32'h0000_FFFF);
+    reg_expect(GAP_TIMEOUT, 32'h0000_1234);
 
     // Read and write registers
     $display("apb: read-write registers");
@@ -1875,14 +2006,11 @@ module seq_tb;
     reg_write(CTRL, 1);
     reg_expect(CTRL, 1);
     reg_write(GAP_TIMEOUT, 32'h0000_ABCD);
-    reg_expect(GAP_TIMEOUT, 32'h0000_ABCD, 32'h0000_FFFF);
+    reg_expect(GAP_TIMEOUT, 32'h0000_ABCD);
     reg_write(GAP_TIMEOUT, 32'hFFFF_FFFF);
-    reg_read(GAP_TIMEOUT, data);
-    if (data[15:0] != 16'hFFFF)
-      fail($sformatf("GAP_TIMEOUT reads 0x%08h after writing all ones", data));
-    $display("apb: the gap limit register reads 0x%08h after writing all ones", data);
-    reg_write(GAP_TIMEOUT, 0);
-    reg_expect(GAP_TIMEOUT, 0, 32'h0000_FFFF);
+    reg_expect(GAP_TIMEOUT, 32'h0000_FFFF);
+    reg_write(GAP_TIMEOUT, 32'hA5A5_0000);
+    reg_expect(GAP_TIMEOUT, 0);
     foreach (patterns[index]) begin
       reg_write(RESTART_SEQ, patterns[index]);
       reg_expect(RESTART_SEQ, patterns[index]);
@@ -1900,7 +2028,7 @@ module seq_tb;
       reg_refused(1, counters[index], 32'hFFFF_FFFF);
     reg_expect(ID, {16'h5E0A, 8'd6, 8'(streams)});
     reg_expect(CTRL, 1);
-    reg_expect(GAP_TIMEOUT, 0, 32'h0000_FFFF);
+    reg_expect(GAP_TIMEOUT, 0);
     reg_expect(RESTART_SEQ, 0);
     reg_expect(UNKNOWN_DROPS, 0);
     foreach (counters[index])
@@ -1921,11 +2049,13 @@ module seq_tb;
     if (model.view[stream].next_out != 5)
       fail("apb: a refused restart changed stream 0");
 
-    // The last stream restarts
+    // The last stream restarts; bits 31:8 of RESTART are ignored
     stream = global_streams - 1;
+    reg_refused(1, RESTART, 32'hFFFF_FF00 | global_streams);
     model.restart_begin(stream, 32'h100, cycle);
-    reg_write(RESTART, stream);
+    reg_write(RESTART, 32'hFFFF_FF00 | stream);
     model.restart_end(stream);
+    reg_expect(RESTART, 0);
     push_message(1, stream, 32'h100);
     quiesce("apb restart");
     if (model.view[stream].next_out != 32'h101)
@@ -2226,7 +2356,7 @@ module seq_tb;
       $display("reset_both: the write in flight was %s", choose(data == 0, "lost or cleared", "performed after the resets"));
       check_initial_credits();
       sender_hold = 0;
-      reg_expect(GAP_TIMEOUT, 0, 32'h0000_FFFF);
+      reg_expect(GAP_TIMEOUT, 0);
       reg_expect(CTRL, 1);
       reg_expect(WINDOW_DROPS, 0);
       traffic = saved;
