@@ -79,7 +79,7 @@ TOP_LAYOUT_ENV = BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
 # Each stage restarts from the database of the one before
 # $(1) stage, $(2) script, $(3) database or netlist that it starts from
 define top_stage
-$(TOP_BUILD)/$(1).sig: $(3) FORCE
+$(TOP_BUILD)/$(1).sig: $(3) $(SLICE_VIEWS) FORCE
 	$$(call signature,$(3) $(2) $(TOP_FLOW) $(TOP_SDC_ALL) $(SLICE_VIEWS),$(KIT_LEFS) $(SS_LIBS))
 
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).sig
