@@ -35,7 +35,7 @@ define model_run
 	elif [ -n "$$expect" ] && [ $$status != 0 ] && grep -qE "$$expect" $(MODEL_BUILD)/$(1).log; then \
 	  echo "model $(1): PASS, found as expected: $$found ($$states in $$seconds s)"; \
 	else \
-	  echo "model $(1): FAIL, exit $$status: $${found:-no error reported}"; exit 1; \
+	  echo "model $(1): FAIL, exit $$status: $${found:-no error reported} ($$states in $$seconds s)"; exit 1; \
 	fi
 endef
 
@@ -91,3 +91,13 @@ model-pipeline-small-buffer:
 
 model-pipeline-no-spare:
 	$(call model_run,pipeline-no-spare,slice_pipeline,STREAM_COUNT=3 MESSAGES=3 BUFFER=2 STOP=2 RESTARTS=0 DRAIN_CHECK=0,the write buffer overflows)
+
+# One configuration given on the command line, for example
+# make model-custom MODEL_FILE=slice_pipeline MODEL_SET="FORWARD=1 RESTARTS=0"
+MODEL_FILE ?= slice_pipeline
+MODEL_SET ?=
+
+.PHONY: model-custom
+
+model-custom:
+	$(call model_run,custom,$(MODEL_FILE),$(MODEL_SET),)
