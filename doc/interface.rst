@@ -109,9 +109,16 @@ head slot (offset 0) is empty and either of these holds:
 
 The slice keeps, for each stream, the highest sequence number dropped beyond
 the window (in the same modulo order) and a flag that says whether one was
-dropped at all. A restart of the stream clears the flag. Releases do not
-clear it, so a stream whose window emptied after an egress stall still
-recovers the messages that it dropped.
+dropped at all. The flag clears when the stream releases the recorded
+number, and on a restart of the stream. Releases of earlier numbers leave it
+set, so a stream whose window emptied after an egress stall still recovers
+the messages that it dropped. Clearing it at the release also keeps the
+comparison above from turning true again after the sequence numbers wrap.
+
+The slice learns of a loss only from a later message of the stream that
+reaches it. A stream whose last messages are lost in the network, with no
+later message stored or dropped beyond the window, recovers only when its
+producer sends again. A restart forgets every loss that the slice had seen.
 
 When the timer reaches ``GAP_TIMEOUT`` cycles, the slice queues one
 retransmit request for the stream and the timer starts again from zero. The
