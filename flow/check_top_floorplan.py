@@ -141,9 +141,13 @@ def main(def_path, settings_path, chains_path, *lef_paths):
         cell_area[region(x + cell_width / 2, y + cell_height / 2)] += cell_width * cell_height
     total = sum(cell_area.values()) / max(sum(row_area.values()), 1e-9)
     check(total <= ROW_UTILIZATION_MAX, f"row utilization {100 * total:.1f}%, taps included")
-    for name in ("west", "spine", "east", "channels"):
+    for name in ("west", "spine", "east"):
         share = cell_area[name] / max(row_area[name], 1e-9)
         check(share <= REGION_UTILIZATION_MAX, f"{name} utilization {100 * share:.1f}%")
+
+    # The channels are kept plain, with no rows and no cells
+    check(row_area["channels"] == 0 and cell_area["channels"] == 0,
+          f"channels hold {row_area['channels']:.1f} um2 of rows and {cell_area['channels']:.1f} um2 of cells")
 
     # Pins: ingress west, egress east, the rest north, none south
     pins = {}

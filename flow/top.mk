@@ -137,10 +137,10 @@ doc/images/seq_top_place.png: $(TOP_BUILD)/6_place.odb flow/top_image.tcl
 	  $(call draw_layout,flow/top_image.tcl,$(TOP_BUILD)/logs/image.log)
 	magick $(TOP_BUILD)/seq_top_place.png -resize 1600x $@
 
-# CI: the flow through global placement and stitching, its floorplan and scan
-# targets, and early sign-off on that DEF
+# The flow through final placement with its floorplan and scan targets, which
+# hold only once the cells are legal, and early sign-off on the stitched DEF
 .PHONY: top-ci
 top-ci:
-	$(MAKE) top-global-place
-	$(MAKE) top-check TOP_CHECK_DEF=$(TOP_BUILD)/5_scan_stitch.def
+	$(MAKE) top-place
+	$(MAKE) top-check TOP_CHECK_DEF=$(TOP_BUILD)/6_place.def
 	$(MAKE) top-place-early TOP_EARLY_DEF=$(TOP_BUILD)/5_scan_stitch.def
