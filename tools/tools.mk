@@ -10,6 +10,8 @@ SYNTH_SCRIPT := tools/synth.tcl
 # Layout
 PNR := laypnr
 PNR_FLAGS := -no_init -no_splash -exit -threads $(TOOL_THREADS)
+# Options of the router's own, which the stages after placement source
+PNR_HOOKS := tools/layout_hooks.tcl
 
 # Pictures, with the open OpenROAD, which reads DEF
 OPENROAD := openroad
