@@ -1179,16 +1179,19 @@ module seq_tb;
         push_message(link, stream, first + offset);
   endfunction
 
-  // One row of slices, each fed by its own link. Every stream but the last holds its whole window except the slots
-  // on one bank, with its head on that bank, and the last stream holds nothing. When egress resumes, the releases run
-  // in rounds of one bank while the missing slots on that bank arrive one a cycle, so that inserts keep meeting
+  // One row of slices, each fed by its own link. Every stream but the first holds its whole window except the slots
+  // on one bank, with its head on that bank, and the first stream holds nothing. When egress resumes, the releases
+  // run in rounds of one bank while the missing slots on that bank arrive one a cycle, so that inserts keep meeting
   // releases or older waiting inserts on the bank. The write buffer then fills until the input queue stops and fills
-  // too. The last stream's head arrives in the middle of the feed, behind the waiting inserts.
-  task automatic write_buffer_storm(int row, int bank);
+  // too. The first stream's head arrives after two groups, behind the waiting inserts. The last groups, as many as
+  // paced gives, are each sent only when the streams are about to reach them, so that many are released while they
+  // still wait to be written.
+  task automatic write_buffer_storm(int row, int bank, int paced);
     bit [31:0] head [3][32];
-    bit [31:0] feed [3][$];
     longint base [3][3];
-    int filler = streams - 1;
+    int group [3];
+    longint start;
+    int filler = 0;
 
     $display("window: row %0d, releases and inserts on bank %0d", row, bank);
     for (int column = 0; column < 3; column++)
@@ -1202,7 +1205,7 @@ module seq_tb;
 
     // Every slot off the bank behind the heads
     for (int column = 0; column < 3; column++)
-      for (int local_stream = 0; local_stream < filler; local_stream++)
+      for (int local_stream = 1; local_stream < streams; local_stream++)
         for (int offset = 1; offset < slots; offset++)
           if (offset % 4 != 0)
             push_message(column, stream_of(column + 3 * row, local_stream), head[column][local_stream] + offset);
@@ -1212,38 +1215,46 @@ module seq_tb;
     foreach (stall_until[egress])
       stall_until[egress] = cycle + 1000000;
     for (int column = 0; column < 3; column++)
-      for (int local_stream = 0; local_stream < filler; local_stream++)
+      for (int local_stream = 1; local_stream < streams; local_stream++)
         push_message(column, stream_of(column + 3 * row, local_stream), head[column][local_stream]);
     wait_cycles(40);
 
-    // The last stream's later slots, then the missing slots one bank round after another, with the last stream's
-    // head after the first two rounds
-    for (int column = 0; column < 3; column++) begin
-      for (int offset = 4; offset < slots; offset += 4)
-        feed[column].push_back(head[column][filler] + offset);
-      for (int offset = 4; offset < slots; offset += 4) begin
-        for (int local_stream = 0; local_stream < filler; local_stream++)
-          feed[column].push_back(head[column][local_stream] + offset);
-        if (offset == 8)
-          feed[column].push_back(head[column][filler]);
-      end
-    end
+    // The first stream's later slots, then the missing slots one bank round after another
     foreach (stall_until[egress])
       stall_until[egress] = 0;
     for (int column = 0; column < 3; column++) begin
-      int index = 0;
+      int slice = column + 3 * row;
       for (int offset = 4; offset < slots; offset += 4)
-        push_message(column, stream_of(column + 3 * row, filler), feed[column][index++]);
-      for (int offset = 4; offset < slots; offset += 4) begin
-        for (int local_stream = 0; local_stream < filler; local_stream++)
-          push_message(column, stream_of(column + 3 * row, local_stream), feed[column][index++]);
+        push_message(column, stream_of(slice, filler), head[column][filler] + offset);
+      for (int offset = 4; offset < slots - 4 * paced; offset += 4) begin
+        for (int local_stream = 1; local_stream < streams; local_stream++)
+          push_message(column, stream_of(slice, local_stream), head[column][local_stream] + offset);
         if (offset == 8)
-          push_message(column, stream_of(column + 3 * row, filler), feed[column][index++]);
+          push_message(column, stream_of(slice, filler), head[column][filler]);
+      end
+      group[column] = slots / 4 - paced;
+    end
+
+    // Each later group once the second stream has released the slot before it
+    start = cycle;
+    while (group[0] < slots / 4 || group[1] < slots / 4 || group[2] < slots / 4) begin
+      @(posedge clk);
+      for (int column = 0; column < 3; column++) begin
+        int slice = column + 3 * row;
+        if (group[column] < slots / 4 && model.view[stream_of(slice, 1)].next_out - head[column][1] >= 4 * group[column]) begin
+          for (int local_stream = 1; local_stream < streams; local_stream++)
+            push_message(column, stream_of(slice, local_stream), head[column][local_stream] + 4 * group[column]);
+          group[column]++;
+        end
+      end
+      if (cycle - start > 4000) begin
+        fail($sformatf("write buffer storm on bank %0d: row %0d stopped releasing", bank, row));
+        break;
       end
     end
     quiesce("write buffer storm");
 
-    // Close the last stream's gaps and check every stream of the row
+    // Close the first stream's gaps and check every stream of the row
     for (int column = 0; column < 3; column++)
       complete_stream(column, stream_of(column + 3 * row, filler));
     quiesce("write buffer storm");
@@ -1383,8 +1394,8 @@ module seq_tb;
       bank_storm(bank);
 
     // One row at a time: the write buffer and the input queue fill on every bank
-    for (int trial = 0; trial < 8; trial++)
-      write_buffer_storm(trial % 2, trial / 2);
+    for (int trial = 0; trial < 16; trial++)
+      write_buffer_storm(trial % 2, trial / 2 % 4, trial < 8 ? 0 : slots / 8);
 
     // One row at a time: a run of releases on one bank meets inserts on that bank at a swept offset
     for (int trial = 0; trial < 12; trial++)
