@@ -1937,6 +1937,20 @@ module seq_tb;
   // backpressure
   //==========================================================================
   task automatic run_backpressure();
+    bit [31:0] start;
+
+    // Every stream starts at its own random number at or above 2^31
+    $display("backpressure: every stream restarted at a random number at or above 2^31");
+    for (int stream = 0; stream < global_streams; stream++) begin
+      start = rng.next() | HALF;
+      reg_write(RESTART_SEQ, start);
+      model.restart_begin(stream, start, cycle);
+      reg_write(RESTART, stream);
+      model.restart_end(stream);
+      producer_next[stream] = start;
+    end
+    quiesce("backpressure");
+
     nic_replay = 1;
     nic_delay = 12;
     reg_write(GAP_TIMEOUT, 80);
