@@ -1185,8 +1185,9 @@ module seq_tb;
   // releases or older waiting inserts on the bank. The write buffer then fills until the input queue stops and fills
   // too. The first stream's head arrives after two groups, behind the waiting inserts. The last groups, as many as
   // paced gives, are each sent only when the streams are about to reach them, so that many are released while they
-  // still wait to be written.
-  task automatic write_buffer_storm(int row, int bank, int paced);
+  // still wait to be written. The heads of the streams up to late arrive after group late_group instead of during
+  // the stall, so that they land behind a part-filled write buffer and wait there for their turn.
+  task automatic write_buffer_storm(int row, int bank, int paced, int late, int late_group);
     bit [31:0] head [3][32];
     longint base [3][3];
     int group [3];
@@ -1216,7 +1217,8 @@ module seq_tb;
       stall_until[egress] = cycle + 1000000;
     for (int column = 0; column < 3; column++)
       for (int local_stream = 1; local_stream < streams; local_stream++)
-        push_message(column, stream_of(column + 3 * row, local_stream), head[column][local_stream]);
+        if (local_stream > late)
+          push_message(column, stream_of(column + 3 * row, local_stream), head[column][local_stream]);
     wait_cycles(40);
 
     // The first stream's later slots, then the missing slots one bank round after another
@@ -1231,6 +1233,9 @@ module seq_tb;
           push_message(column, stream_of(slice, local_stream), head[column][local_stream] + offset);
         if (offset == 8)
           push_message(column, stream_of(slice, filler), head[column][filler]);
+        if (offset == 4 * late_group)
+          for (int local_stream = 1; local_stream <= late; local_stream++)
+            push_message(column, stream_of(slice, local_stream), head[column][local_stream]);
       end
       group[column] = slots / 4 - paced;
     end
@@ -1394,8 +1399,12 @@ module seq_tb;
       bank_storm(bank);
 
     // One row at a time: the write buffer and the input queue fill on every bank
-    for (int trial = 0; trial < 16; trial++)
-      write_buffer_storm(trial % 2, trial / 2 % 4, trial < 8 ? 0 : slots / 8);
+    for (int trial = 0; trial < 24; trial++)
+      case (trial / 8)
+        0: write_buffer_storm(trial % 2, trial / 2 % 4, 0, 0, 0);
+        1: write_buffer_storm(trial % 2, trial / 2 % 4, slots / 8, 0, 0);
+        default: write_buffer_storm(trial % 2, trial / 2 % 4, 0, 3, 1 + trial % 4);
+      endcase
 
     // One row at a time: a run of releases on one bank meets inserts on that bank at a swept offset
     for (int trial = 0; trial < 12; trial++)
