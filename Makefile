@@ -17,9 +17,9 @@ synth: slice-synth top-synth
 
 place: slice-place slice-report top-place top-report
 
-# Sign-off's lock, design and bench checks on the RTL
+# Sign-off's lock, design, bench and coverage checks on the RTL
 ci-bench:
-	signoff run signoff/seq_top.toml -j 4 --only lock,design,bench --out $(BUILD)/ci/bench
+	signoff run signoff/seq_top.toml -j 4 --only lock,design,bench,coverage --out $(BUILD)/ci/bench
 
 # Sign-off's mutants on the RTL
 ci-mutants:
