@@ -112,3 +112,69 @@ slice-ci:
 top-early:
 	$(MAKE) top-synth
 	signoff run signoff/seq_top.toml --early $(BUILD)/seq_top/synth/seq_top.v
+
+# Stages after placement, timed at SS and FF
+SLICE_LATE_FLOW := $(SLICE_FLOW) flow/slice_route_settings.tcl flow/slice_corners.tcl $(PNR_HOOKS)
+SLICE_LATE_ENV = $(SLICE_LAYOUT_ENV) FF_LIB_FILES="$(FF_LIBS)" LAYOUT_HOOKS=$(PNR_HOOKS)
+
+.PHONY: slice-cts slice-repair slice-global-route slice-route slice-final slice-gds \
+        slice-final-report slice-routed-image slice-signoff
+
+slice-cts: $(SLICE_BUILD)/7_cts.odb
+slice-repair: $(SLICE_BUILD)/8_repair.odb
+slice-global-route: $(SLICE_BUILD)/9_global_route.odb
+slice-route: $(SLICE_BUILD)/10_route.odb
+slice-final: $(SLICE_BUILD)/11_final.odb
+slice-gds: $(SLICE_BUILD)/seq_slice.gds
+slice-final-report: $(SLICE_BUILD)/reports/11_final_ss.rpt $(SLICE_BUILD)/reports/11_final_ff.rpt
+
+# $(1) stage, $(2) script, $(3) database that it starts from
+define slice_late_stage
+$(SLICE_BUILD)/$(1).sig: $(3) FORCE
+	$$(call signature,$(3) $(2) $(SLICE_LATE_FLOW) $(SLICE_SDC_ALL),$(KIT_LEFS) $(SS_LIBS) $(FF_LIBS))
+
+$(SLICE_BUILD)/$(1).odb: $(SLICE_BUILD)/$(1).sig
+	@mkdir -p $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports
+	@echo "layout stage $(1)"
+	@$$(SLICE_LATE_ENV) $$(call layout_stage,$(2),$(SLICE_BUILD)/logs/$(1).log)
+endef
+
+$(eval $(call slice_late_stage,7_cts,flow/slice_cts.tcl,$(SLICE_BUILD)/6_place.odb))
+$(eval $(call slice_late_stage,8_repair,flow/slice_repair.tcl,$(SLICE_BUILD)/7_cts.odb))
+$(eval $(call slice_late_stage,9_global_route,flow/slice_global_route.tcl,$(SLICE_BUILD)/8_repair.odb))
+$(eval $(call slice_late_stage,10_route,flow/slice_route.tcl,$(SLICE_BUILD)/9_global_route.odb))
+$(eval $(call slice_late_stage,11_final,flow/slice_finish.tcl,$(SLICE_BUILD)/10_route.odb))
+
+# GDS of the final DEF, with the kit's cell layouts merged as instances.
+# The bank macro has no layout, so it stays an empty cell.
+SLICE_CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+                  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+
+$(SLICE_BUILD)/seq_slice.gds: $(SLICE_BUILD)/11_final.odb flow/slice_gds.py
+	@echo "GDS of seq_slice"
+	@klayout -zz -rd design=seq_slice -rd def_file=$(SLICE_BUILD)/11_final.def \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(abspath $(KIT_LEFS))" \
+	  -rd gds_files="$(SLICE_CELL_GDS)" -rd allow_empty='$(MACRO_NAME)' -rd out_file=$@ \
+	  -r flow/slice_gds.py > $(SLICE_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(SLICE_BUILD)/logs/gds.log; exit 1; }
+	@tail -n 1 $(SLICE_BUILD)/logs/gds.log
+
+# Timing, tree and size of the final database on extracted wires, at each
+# corner in a session of its own
+$(SLICE_BUILD)/reports/11_final_%.rpt: $(SLICE_BUILD)/11_final.odb flow/slice_final_report.tcl
+	@echo "report of 11_final at $*"
+	@$(SLICE_LATE_ENV) REPORT_CORNER=$* $(call layout_stage,flow/slice_final_report.tcl,$(SLICE_BUILD)/logs/11_report_$*.log)
+	@cat $@
+
+# Picture of the routed slice
+slice-routed-image: doc/images/seq_slice_routed.png
+
+doc/images/seq_slice_routed.png: $(SLICE_BUILD)/11_final.odb flow/slice_image.tcl
+	@mkdir -p doc/images
+	LEF_FILES="$(KIT_LEFS)" DEF_FILE=$(SLICE_BUILD)/11_final.def IMAGE_FILE=$@ \
+	  $(call draw_layout,flow/slice_image.tcl,$(SLICE_BUILD)/logs/routed_image.log)
+
+# Whole sign-off of the routed slice
+slice-signoff: $(SLICE_BUILD)/seq_slice.gds
+	signoff run signoff/seq_slice.toml -j $(TOOL_THREADS) --out $(BUILD)/signoff/seq_slice

@@ -1,0 +1,65 @@
+# Slice global route
+
+source flow/common.tcl
+source flow/slice_settings.tcl
+source flow/slice_route_settings.tcl
+source flow/slice_corners.tcl
+load_corners $::env(BUILD_DIR)/8_repair.odb
+
+# Read the congestion report: gcell edges whose use passes the capacity
+# that the adjustment leaves, while the router found free tracks there
+proc read_congestion {report} {
+  set edges 0
+  set worst 0
+  if {[file exists $report]} {
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+      if {[regexp {congestion:(\d+)} $line -> over]} {
+        incr edges
+        set worst [expr {max($worst, $over)}]
+      }
+    }
+    close $file
+  }
+  puts "congestion: $edges gcell edges over the adjusted capacity, by at most $worst tracks"
+}
+
+# Route on the grid. The router stops on any overflow of the real tracks,
+# so that detailed routing never starts on one.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+set congestion $::env(BUILD_DIR)/reports/congestion.rpt
+file delete $congestion
+global_route -congestion_iterations $congestion_iterations -congestion_report_file $congestion
+read_congestion $congestion
+
+# Repair slew and timing on the routed estimates, with scan_en free while
+# slew is repaired
+estimate_parasitics -global_routing
+puts "before repair"
+report_worst_slack -max
+report_worst_slack -min
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalize and route the moved nets again
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+file delete $congestion
+global_route -end_incremental -congestion_report_file $congestion
+read_congestion $congestion
+check_supplies 1
+
+estimate_parasitics -global_routing
+puts "after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+save_stage 9_global_route
+write_guides $::env(BUILD_DIR)/9_global_route.guide
