@@ -1810,6 +1810,85 @@ module seq_tb;
   //==========================================================================
   // restart
   //==========================================================================
+  // A restart meets an insert of its stream that is judged in the cycle before R, while two other streams of the
+  // slice, held back behind a full output path, release from the same bank in R and R+1. The restart sets the
+  // expected number to that insert's own sequence number, and a copy with another payload follows one cycle behind,
+  // so the first copy must be discarded and only the second may leave. aim places R and lead places the resumed
+  // egress against the start of the RESTART access.
+  task automatic restart_meets_write(int slice, int bank, int aim, int lead);
+    int link = slice % 3;
+    int filler = stream_of(slice, streams - 1);
+    int first = stream_of(slice, 0);
+    int second = stream_of(slice, 1);
+    int target = stream_of(slice, 2);
+    bit [31:0] first_head;
+    bit [31:0] second_head;
+    bit [31:0] seq;
+    bit [255:0] old_copy;
+    longint previous_start;
+    longint access;
+
+    // Heads on the bank and full windows behind the two releasing streams
+    first_head = head_to_bank(link, first, bank);
+    second_head = head_to_bank(link, second, bank);
+    seq = head_to_bank(link, target, bank) + 4;
+    quiesce("restart against a write");
+    for (int offset = 1; offset < slots; offset++) begin
+      push_message(link, first, first_head + offset);
+      push_message(link, second, second_head + offset);
+    end
+    quiesce("restart against a write");
+
+    // A third stream fills the output path while egress is stalled, then the two heads wait behind it
+    foreach (stall_until[egress])
+      stall_until[egress] = cycle + 1000000;
+    for (int offset = 0; offset < 8; offset++)
+      push_message(link, filler, model.view[filler].next_out + offset);
+    wait_cycles(30);
+    push_message(link, first, first_head);
+    push_message(link, second, second_head);
+    wait_cycles(20);
+
+    // The restart, with the two copies and the resumed egress placed against its access
+    reg_write(RESTART_SEQ, seq);
+    old_copy = model.message(target, seq);
+    previous_start = apb_start_cycle;
+    model.restart_begin(target, seq, cycle);
+    fork
+      reg_write(RESTART, target);
+      begin
+        while (apb_start_cycle == previous_start)
+          @(posedge clk);
+        access = apb_start_cycle;
+        for (int step = 0; step < 40; step++) begin
+          if (cycle == access + aim - 4) begin
+            link_queue[link].push_back(old_copy);
+            sent_set[sent_key(target, seq)] = 1;
+          end
+          if (cycle == access + aim - 3)
+            push_message(link, target, seq);
+          if (cycle == access + aim - lead)
+            foreach (stall_until[egress])
+              stall_until[egress] = 0;
+          @(posedge clk);
+        end
+      end
+    join
+    model.restart_end(target);
+    foreach (stall_until[egress])
+      stall_until[egress] = 0;
+    quiesce("restart against a write");
+
+    // The restarted stream fills its new window and releases it
+    for (int offset = 0; offset < slots; offset++)
+      if (model.view[target].state_of(seq + offset) == EMPTY && seq + offset - model.view[target].next_out < slots)
+        push_message(link, target, seq + offset);
+    quiesce("restart against a write");
+    if (model.view[target].next_out != seq + slots)
+      fail($sformatf("restart against a write: stream %0d released up to 0x%08h after the restart at 0x%08h", target,
+                     model.view[target].next_out, seq));
+  endtask
+
   task automatic run_restart();
     int stream;
     bit [31:0] start;
@@ -1939,6 +2018,10 @@ module seq_tb;
         $display("restart: %s trials: %0d left or requested, %0d counted late, %0d discarded", names[kind], outcome[kind][0],
                  outcome[kind][1], outcome[kind][2]);
     end
+    // Every slice on every bank: a restart meets an insert about to be written while its bank is read
+    $display("restart: against an insert about to be written");
+    for (int trial = 0; trial < 24; trial++)
+      restart_meets_write(trial % 6, trial / 6, 7 + trial / 6 % 2, 3 + trial / 12);
     check_counters("restart");
   endtask
 
