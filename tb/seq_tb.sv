@@ -1279,6 +1279,8 @@ module seq_tb;
   endtask
 
   task automatic run_window();
+    int late_streams [4] = '{3, 3, 4, 2};
+    int late_groups [4] = '{5, 4, 5, 5};
     longint base [3];
     longint now [3];
     int stream;
@@ -1403,7 +1405,7 @@ module seq_tb;
       case (trial / 8)
         0: write_buffer_storm(trial % 2, trial / 2 % 4, 0, 0, 0);
         1: write_buffer_storm(trial % 2, trial / 2 % 4, slots / 8, 0, 0);
-        default: write_buffer_storm(trial % 2, trial / 2 % 4, 0, 3, 1 + trial % 4);
+        default: write_buffer_storm(trial % 2, trial / 2 % 4, 0, late_streams[trial / 2 % 4], late_groups[trial / 2 % 4]);
       endcase
 
     // One row at a time: a run of releases on one bank meets inserts on that bank at a swept offset
