@@ -325,6 +325,10 @@ package seq_model_pkg;
       deliveries.push_back(delivery);
       target.slot.delete(seq);
       target.next_out++;
+
+      // Releasing the highest number dropped beyond the window clears the drop flag
+      if (target.drop_seen && seq == target.drop_high)
+        target.drop_seen = 0;
       delivered_total++;
       return 1;
     endfunction
