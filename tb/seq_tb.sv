@@ -1198,13 +1198,13 @@ module seq_tb;
     for (int column = 0; column < 3; column++)
       read_drops(column + 3 * row, base[column][0], base[column][1], base[column][2]);
 
-    // Heads on the bank
+    // Move every head onto the bank
     for (int column = 0; column < 3; column++)
       for (int local_stream = 0; local_stream < streams; local_stream++)
         head[column][local_stream] = head_to_bank(column, stream_of(column + 3 * row, local_stream), bank);
     quiesce("write buffer storm");
 
-    // Every slot off the bank behind the heads
+    // Store every slot off the bank behind the heads
     for (int column = 0; column < 3; column++)
       for (int local_stream = 1; local_stream < streams; local_stream++)
         for (int offset = 1; offset < slots; offset++)
@@ -1212,7 +1212,7 @@ module seq_tb;
             push_message(column, stream_of(column + 3 * row, local_stream), head[column][local_stream] + offset);
     quiesce("write buffer storm");
 
-    // Heads arrive while egress is stalled
+    // Send the heads while egress is stalled
     foreach (stall_until[egress])
       stall_until[egress] = cycle + 1000000;
     for (int column = 0; column < 3; column++)
@@ -1221,7 +1221,7 @@ module seq_tb;
           push_message(column, stream_of(column + 3 * row, local_stream), head[column][local_stream]);
     wait_cycles(40);
 
-    // The first stream's later slots, then the missing slots one bank round after another
+    // Send the first stream's later slots, then the missing slots one bank round after another
     foreach (stall_until[egress])
       stall_until[egress] = 0;
     for (int column = 0; column < 3; column++) begin
@@ -1240,7 +1240,7 @@ module seq_tb;
       group[column] = slots / 4 - paced;
     end
 
-    // Each later group once the second stream has released the slot before it
+    // Send each later group once the second stream has released the slot before it
     start = cycle;
     while (group[0] < slots / 4 || group[1] < slots / 4 || group[2] < slots / 4) begin
       @(posedge clk);
@@ -1400,7 +1400,7 @@ module seq_tb;
     for (int bank = 0; bank < 4; bank += 2)
       bank_storm(bank);
 
-    // One row at a time: the write buffer and the input queue fill on every bank
+    // Fill the write buffer and the input queue of one row at a time, on every bank
     for (int trial = 0; trial < 24; trial++)
       case (trial / 8)
         0: write_buffer_storm(trial % 2, trial / 2 % 4, 0, 0, 0);
@@ -1536,7 +1536,7 @@ module seq_tb;
     wait_cycles(4 * timeout);
     quiesce("stalled link");
 
-    // Requests in the order they left, each for its stream's one lost message
+    // Collect the requests in the order they left, each for its stream's one lost message
     for (int index = first_request; index < model.requests.size(); index++) begin
       int stream = model.requests[index].stream;
       order.push_back(model.slice_of(stream));
@@ -1551,7 +1551,7 @@ module seq_tb;
     end
     $display("gaps: after the stall the slices were served in the order %p", order);
 
-    // One rotation of the listed slices after the last request that the stall left in the output stage
+    // Expect one rotation of the listed slices after the last request that the stall left in the output stage
     if (order.size() >= 2) begin
       for (int step = 1; step <= 6; step++)
         if (listed_slice[(order[1] + step) % 6])
@@ -1779,12 +1779,12 @@ module seq_tb;
       fail($sformatf("gaps: slice 3 counted window %0d late %0d duplicate %0d in the stall, expected 1 0 0",
                      now[0] - stall_base[0], now[1] - stall_base[1], now[2] - stall_base[2]));
 
-    // Every slice times out behind a stalled retransmit link, then three slices alone
+    // Stall the retransmit link while every slice times out, then while three slices alone do
     stalled_link('{0, 1, 2, 3, 4, 5});
     stalled_link('{1, 3, 4});
 
-    // Every stream of every slice waits on a gap of one to three messages before a stored slot, with no drop beyond
-    // its window, and the timers start together when the timeout is written
+    // Open a gap of one to three messages before a stored slot in every stream, with no drop beyond its window, and
+    // start the timers together by writing the timeout
     reg_write(GAP_TIMEOUT, 0);
     $display("gaps: every stream waits on a gap before a stored message");
     first_request = model.requests.size();
@@ -1830,7 +1830,7 @@ module seq_tb;
     longint previous_start;
     longint access;
 
-    // Heads on the bank and full windows behind the two releasing streams
+    // Move the heads onto the bank and fill the windows behind the two releasing streams
     first_head = head_to_bank(link, first, bank);
     second_head = head_to_bank(link, second, bank);
     seq = head_to_bank(link, target, bank) + 4;
@@ -1841,7 +1841,7 @@ module seq_tb;
     end
     quiesce("restart against a write");
 
-    // A third stream fills the output path while egress is stalled, then the two heads wait behind it
+    // Fill the output path from a third stream while egress is stalled, then hold the two heads behind it
     foreach (stall_until[egress])
       stall_until[egress] = cycle + 1000000;
     for (int offset = 0; offset < 8; offset++)
@@ -1851,7 +1851,7 @@ module seq_tb;
     push_message(link, second, second_head);
     wait_cycles(20);
 
-    // The restart, with the two copies and the resumed egress placed against its access
+    // Place the two copies and the resumed egress against the RESTART access
     reg_write(RESTART_SEQ, seq);
     old_copy = model.message(target, seq);
     previous_start = apb_start_cycle;
@@ -1881,7 +1881,7 @@ module seq_tb;
       stall_until[egress] = 0;
     quiesce("restart against a write");
 
-    // The restarted stream fills its new window and releases it
+    // Fill the restarted stream's new window and release it
     for (int offset = 0; offset < slots; offset++)
       if (model.view[target].state_of(seq + offset) == EMPTY && seq + offset - model.view[target].next_out < slots)
         push_message(link, target, seq + offset);
@@ -2020,7 +2020,7 @@ module seq_tb;
         $display("restart: %s trials: %0d left or requested, %0d counted late, %0d discarded", names[kind], outcome[kind][0],
                  outcome[kind][1], outcome[kind][2]);
     end
-    // Every slice on every bank: a restart meets an insert about to be written while its bank is read
+    // Restart against an insert about to be written, in every slice and on every bank
     $display("restart: against an insert about to be written");
     for (int trial = 0; trial < 24; trial++)
       restart_meets_write(trial % 6, trial / 6, 7 + trial / 6 % 2, 3 + trial / 12);
@@ -2033,7 +2033,7 @@ module seq_tb;
   task automatic run_backpressure();
     bit [31:0] start;
 
-    // Every stream starts at its own random number at or above 2^31
+    // Start every stream at its own random number at or above 2^31
     $display("backpressure: every stream restarted at a random number at or above 2^31");
     for (int stream = 0; stream < global_streams; stream++) begin
       start = rng.next() | HALF;
@@ -2168,7 +2168,7 @@ module seq_tb;
     if (model.view[stream].next_out != 5)
       fail("apb: a refused restart changed stream 0");
 
-    // The last stream restarts; bits 31:8 of RESTART are ignored
+    // Restart the last stream through a RESTART write with the ignored bits 31:8 set
     stream = global_streams - 1;
     reg_refused(1, RESTART, 32'hFFFF_FF00 | global_streams);
     model.restart_begin(stream, 32'h100, cycle);
