@@ -47,7 +47,7 @@
     ],
     "inc": [],
     "timescale": "1ns/1ps",
-    "instance": "dut.u_slice_0",
+    "instance": "dut.g_slice[0].u_slice",
     "plusargs": [
       "+test=workload +seed=1",
       "+test=pairs +seed=2",

@@ -99,6 +99,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps every flop for its scan twin and stitches the four chains; the RTL ties the scan outputs low"
 
+# Port bits that eight streams leave constant or unread
+[[allow]]
+what = "constant_output"
+names = [
+  "rtq_data[35]", "rtq_data[36]", "rtq_data[37]", "rtq_data[38]", "rtq_data[39]", "rtq_data[46]",
+  "rtq_data[47]", "rtq_data[48]", "rtq_data[49]", "rtq_data[50]", "rtq_data[51]", "rtq_data[52]",
+  "rtq_data[53]", "rtq_data[54]", "rtq_data[55]", "rtq_data[56]", "rtq_data[57]", "rtq_data[58]",
+  "rtq_data[59]", "rtq_data[60]", "rtq_data[61]", "rtq_data[62]", "rtq_data[63]"
+]
+reason = "at STREAMS = 8 the local stream number and the count leave these bits of the request word at 0, and bits 63:48 are zero by its format"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_restart_stream[3]", "cfg_restart_stream[4]"]
+reason = "the port carries five bits for 32 streams, and at STREAMS = 8 the local stream number has three"
+
 [files]
 synth = "build/seq_slice/synth/seq_slice.v"
-def = "build/seq_slice/6_place.def"
+def = "build/seq_slice/11_final.def"
+gds = "build/seq_slice/seq_slice.gds"
