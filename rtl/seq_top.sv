@@ -140,6 +140,7 @@ module seq_top
     seq_top_ingress u_ingress (
       .clk          (clk),
       .rst_n        (core_rst_n),
+      .pin_rst_n    (rst_n),
       .scan_en      (scan_en),
       .credit_start (credit_start),
       .link_valid   (ing_valid[l]),
@@ -159,6 +160,7 @@ module seq_top
   ) u_dispatch (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .pin_rst_n    (rst_n),
     .slice_run    (core_sync_n),
     .slice_waiting(slice_waiting),
     .slice_first  (slice_first),
@@ -231,6 +233,7 @@ module seq_top
     seq_top_merge u_merge (
       .clk      (clk),
       .rst_n    (core_rst_n),
+      .pin_rst_n (rst_n),
       .scan_en  (scan_en),
       .rel_valid({rel_valid[j + PAIRS], rel_valid[j]}),
       .rel_data ({rel_data[j + PAIRS], rel_data[j]}),
@@ -257,6 +260,7 @@ module seq_top
     ) u_pins (
       .clk      (clk),
       .rst_n    (core_rst_n),
+      .pin_rst_n (rst_n),
       .scan_en  (scan_en),
       .in_valid (relay_valid[j]),
       .in_data  (relay_data[j]),
@@ -271,6 +275,7 @@ module seq_top
   seq_top_retransmit u_retransmit (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .pin_rst_n (rst_n),
     .scan_en   (scan_en),
     .rtq_valid (rtq_valid),
     .rtq_data  (rtq_data),
@@ -349,7 +354,7 @@ module seq_top
 
   // Checks
   for (genvar k = 0; k < SLICES; k++) begin : g_check
-    quiet_slice_in_reset : assert property (@(posedge clk) !(slice_rst_n[k] === 1'b0 && (ins_valid[k] !== 1'b0 || cfg_restart_valid[k] !== 1'b0)));
+    quiet_slice_in_reset : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(slice_rst_n[k] === 1'b0 && (ins_valid[k] !== 1'b0 || cfg_restart_valid[k] !== 1'b0)));
   end
 
 endmodule

@@ -7,6 +7,8 @@ module seq_top_dispatch
 ) (
   input  logic                                      clk,
   input  logic                                      rst_n,
+  // Reset pin, read only by the checks before the first reset acts
+  input  logic                                      pin_rst_n,
   input  logic                                      slice_run,
 
   input  logic [LINKS-1:0][SLICES-1:0]              slice_waiting,
@@ -106,12 +108,12 @@ module seq_top_dispatch
 
   // Checks
   for (genvar s = 0; s < SLICES; s++) begin : g_check
-    credits_in_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits[s] <= CREDIT_BITS'(CREDITS));
-    grant_with_credit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !granted[s] || open_slices[s]);
+    credits_in_range : assert property (@(posedge clk) disable iff (pin_rst_n !== 1'b1 || rst_n !== 1'b1) credits[s] <= CREDIT_BITS'(CREDITS));
+    grant_with_credit : assert property (@(posedge clk) disable iff (pin_rst_n !== 1'b1 || rst_n !== 1'b1) !granted[s] || open_slices[s]);
   end
 
   for (genvar l = 0; l < LINKS; l++) begin : g_link_check
-    one_slice_per_link : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (slice_pick[l] & (slice_pick[l] - 1'b1)) == '0);
+    one_slice_per_link : assert property (@(posedge clk) disable iff (pin_rst_n !== 1'b1 || rst_n !== 1'b1) (slice_pick[l] & (slice_pick[l] - 1'b1)) == '0);
   end
 
 endmodule

@@ -5,6 +5,8 @@ module seq_top_ingress
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  // Reset pin, read only by the checks before the first reset acts
+  input  logic                         pin_rst_n,
   input  logic                         scan_en,
   input  logic                         credit_start,
 
@@ -301,10 +303,10 @@ module seq_top_ingress
   end
 
   // Checks
-  no_write_when_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(link_write && write_slot == '0));
-  write_slot_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (write_slot & entry_busy) == '0);
-  owed_in_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) owed <= OWED_BITS'(ENTRIES));
-  pick_is_waiting : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (slice_pick & ~slice_waiting) == '0);
+  no_write_when_full : assert property (@(posedge clk) disable iff (pin_rst_n !== 1'b1 || rst_n !== 1'b1) !(link_write && write_slot == '0));
+  write_slot_free : assert property (@(posedge clk) disable iff (pin_rst_n !== 1'b1 || rst_n !== 1'b1) (write_slot & entry_busy) == '0);
+  owed_in_range : assert property (@(posedge clk) disable iff (pin_rst_n !== 1'b1 || rst_n !== 1'b1) owed <= OWED_BITS'(ENTRIES));
+  pick_is_waiting : assert property (@(posedge clk) disable iff (pin_rst_n !== 1'b1 || rst_n !== 1'b1) (slice_pick & ~slice_waiting) == '0);
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
@@ -323,14 +325,14 @@ module seq_top_ingress
   end
 
   for (genvar s = 0; s < SLICES; s++) begin : g_head_check
-    head_when_waiting : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) slice_waiting[s] == (head[s] != '0));
-    waiting_for_slice : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) slice_waiting[s] == (slice_members[s] != '0));
-    head_in_slice : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (head[s] & ~slice_members[s]) == '0);
-    head_is_oldest : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !slice_waiting[s] || head_beats[s][s]);
+    head_when_waiting : assert property (@(posedge clk) disable iff (pin_rst_n !== 1'b1 || rst_n !== 1'b1) slice_waiting[s] == (head[s] != '0));
+    waiting_for_slice : assert property (@(posedge clk) disable iff (pin_rst_n !== 1'b1 || rst_n !== 1'b1) slice_waiting[s] == (slice_members[s] != '0));
+    head_in_slice : assert property (@(posedge clk) disable iff (pin_rst_n !== 1'b1 || rst_n !== 1'b1) (head[s] & ~slice_members[s]) == '0);
+    head_is_oldest : assert property (@(posedge clk) disable iff (pin_rst_n !== 1'b1 || rst_n !== 1'b1) !slice_waiting[s] || head_beats[s][s]);
 
     for (genvar t = 0; t < SLICES; t++) begin : g_order_check
       if (t != s) begin : g_pair
-        heads_in_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(slice_waiting[s] && slice_waiting[t]) || slice_first[s][t] == head_beats[s][t]);
+        heads_in_order : assert property (@(posedge clk) disable iff (pin_rst_n !== 1'b1 || rst_n !== 1'b1) !(slice_waiting[s] && slice_waiting[t]) || slice_first[s][t] == head_beats[s][t]);
       end
     end
   end

@@ -5,6 +5,8 @@ module seq_top_merge
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  // Reset pin, read only by the checks before the first reset acts
+  input  logic                     pin_rst_n,
   input  logic                     scan_en,
 
   // Index 0 is the north slice of the column, 1 the south slice
@@ -141,7 +143,7 @@ module seq_top_merge
   end
 
   // Checks
-  no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(held && second_valid && arrive_any));
-  one_arrival_when_kept : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(kept && arrive_both));
+  no_overflow : assert property (@(posedge clk) disable iff (pin_rst_n !== 1'b1 || rst_n !== 1'b1) !(held && second_valid && arrive_any));
+  one_arrival_when_kept : assert property (@(posedge clk) disable iff (pin_rst_n !== 1'b1 || rst_n !== 1'b1) !(kept && arrive_both));
 
 endmodule

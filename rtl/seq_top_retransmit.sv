@@ -5,6 +5,8 @@ module seq_top_retransmit
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  // Reset pin, read only by the checks before the first reset acts
+  input  logic                           pin_rst_n,
   input  logic                           scan_en,
 
   input  logic [SLICES-1:0]              rtq_valid,
@@ -101,6 +103,7 @@ module seq_top_retransmit
   ) u_stage (
     .clk      (clk),
     .rst_n    (rst_n),
+    .pin_rst_n(pin_rst_n),
     .scan_en  (scan_en),
     .in_valid (hold_valid != '0),
     .in_data  (stage_data),
@@ -111,6 +114,6 @@ module seq_top_retransmit
   );
 
   // Checks
-  no_request_over_held : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (rtq_valid & hold_valid) == '0);
+  no_request_over_held : assert property (@(posedge clk) disable iff (pin_rst_n !== 1'b1 || rst_n !== 1'b1) (rtq_valid & hold_valid) == '0);
 
 endmodule

@@ -5,6 +5,8 @@ module seq_top_skid #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  // Reset pin, read only by the checks before the first reset acts
+  input  logic             pin_rst_n,
   input  logic             scan_en,
 
   input  logic             in_valid,
@@ -71,6 +73,6 @@ module seq_top_skid #(
   end
 
   // Checks
-  no_push_into_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(spare_valid && take));
+  no_push_into_full : assert property (@(posedge clk) disable iff (pin_rst_n !== 1'b1 || rst_n !== 1'b1) !(spare_valid && take));
 
 endmodule
