@@ -5,12 +5,11 @@ TOP_VIEWS := $(TOP_BUILD)/views
 
 .PHONY: top-views
 
-# Slice views
-# The views are taken from the placed slice, with estimated wires and ideal
-# clocks, until the slice is routed.
+# Slice views, from the routed slice with extracted wires and its built
+# clock tree
 SLICE_VIEWS := $(TOP_VIEWS)/seq_slice.lef $(TOP_VIEWS)/seq_slice_ss.lib $(TOP_VIEWS)/seq_slice_tt.lib \
                $(TOP_VIEWS)/seq_slice_ff.lib
-SLICE_DB := $(SLICE_BUILD)/6_place.odb
+SLICE_DB := $(SLICE_BUILD)/11_final.odb
 
 top-views: $(SLICE_VIEWS)
 

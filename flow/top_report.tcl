@@ -118,7 +118,7 @@ foreach pin [all_registers -data_pins] {
 
 # Summary
 set out [open $reports/6_place_timing.rpt w]
-puts $out "stage 6_place, slow corner, ideal clocks, estimated wires, slice views from the placed slice"
+puts $out "stage 6_place, slow corner, ideal clocks, estimated wires, slice views from the routed slice"
 puts $out [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
 puts $out [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
 puts $out [format "hold_wns_ps %.1f" [sta::worst_slack -min]]

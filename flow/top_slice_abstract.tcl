@@ -36,9 +36,9 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Block M1 to M5 as the routed slice will fill them. The placed slice has
-# no signal wires yet, so its own shapes would leave these layers open to
-# the top. M5 stops short of the pin field, so that the top reaches the pins.
+# Block M1 to M4 whole, and M5 up to the pin field, so that the top reaches
+# the pins and crosses the slice only in the M6 bands and on M7. The slice's
+# own wires would leave gaps that the top's router could not use anyway.
 set clearance [ord::microns_to_dbu 0.1]
 foreach name {M1 M2 M3 M4} {
   odb::dbObstruction_create $block [$tech findLayer $name] 0 0 $width $height
