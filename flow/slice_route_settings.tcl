@@ -21,11 +21,13 @@ set bank_clock_buffer BUFx12_ASAP7_75t_L
 set bank_clock_lead 30
 
 # Timing repair
-# Hold is repaired 15 ps past the 5 ps uncertainty at both corners, so that
-# each corner timed alone with extracted wires keeps hold, with room for the
-# 4 to 6 ps that a flat timing of the top loses inside a block
+# Hold is repaired 17 ps past the 5 ps uncertainty at both corners, so that
+# each corner timed alone with extracted wires keeps 10 ps, the room that
+# B0's larger uncertainty and a flat timing of the top take. At 15 ps one
+# port path kept only 4.8 ps at FF, and 20 ps took the hold buffers past
+# 10% of cell area.
 set setup_margin 10
-set hold_margin 15
+set hold_margin 17
 
 # Global route
 set route_adjustment 0.25
