@@ -3,15 +3,15 @@ seq_slice,bench_egress_msgs,18000
 seq_slice,bench_ingress_msgs,18000
 seq_slice,bench_latency_cycles,10
 seq_slice,bench_window_cycles,6000
-seq_slice,cell_area_um2,5739.87
+seq_slice,cell_area_um2,5807.23
 seq_slice,core_area_um2,20987.8
 seq_slice,die_area_um2,21628.3
 seq_slice,excepted_endpoints,0
 seq_slice,exceptions,2
-seq_slice,hold_slack_ns,0.005629
+seq_slice,hold_slack_ns,0.015045
 seq_slice,period_ns,1.176
-seq_slice,power_mw,36.6571
-seq_slice,setup_slack_ns,0.113429
+seq_slice,power_mw,36.726
+seq_slice,setup_slack_ns,0.124406
 seq_slice,synth_cells,26616
 seq_slice,timed_endpoints,28200
-seq_slice,wire_length_um,359916
+seq_slice,wire_length_um,363176

@@ -4,9 +4,12 @@ Slice route and first whole sign-off
 The placed slice at eight streams (slice_place_2) was taken through the
 clock tree, timing repair, global and detailed route, fill and the GDS merge,
 and the sign-off command was run on it whole. The first sign-off run
-(slice_route_1) failed eight checks. Four of them were faults of the flow or of
-the sign-off configuration and were mended, and the second run (slice_route_2)
-failed gate simulation alone, on the top's RTL assertions.
+(slice_route_1) failed eight checks. Four were faults of the flow or of the
+sign-off configuration and were mended in slice_route_2, which failed gate
+simulation alone, on the top's RTL assertions. slice_route_4 then raised the
+hold margin so that every endpoint keeps 10 ps at each corner, and its
+sign-off run failed only on the pending row for gate simulation, whose runs
+had meanwhile passed after the top's assertions were corrected.
 
 Clock tree
 ----------
@@ -20,11 +23,11 @@ reported::
 
 The gates hold 5,120 of the flops, so only 56 leaves are free of a gate, and
 the nearest of them lies up to 110 um from a bank's clock pin. A copy of that
-leaf next to the pin made bank 0 about 95 ps late, and the long wire on a tree
-net delayed that net's own registers by 35 ps. Each bank is now fed through
-two BUFx12 cells, one beside a tree cell and one beside the pin, from the level
-of the ungated tree that brings it nearest to 30 ps ahead of the registers'
-mean arrival (270.6 ps)::
+leaf beside the pin, fed from the leaf's own input, made bank 0 about 95 ps
+late, and the long wire on that tree net delayed its own registers by up to
+35 ps. Each bank is now fed through two BUFx12 cells, one beside a tree cell
+and one beside the pin, from the level of the ungated tree that brings it
+nearest to 30 ps ahead of the registers' mean arrival (270.6 ps)::
 
    bank u_banks.g_bank\[0\].u_sram.u_macro fed from clknet_leaf_4_clk, 274.1 ps
    bank u_banks.g_bank\[1\].u_sram.u_macro fed from clknet_leaf_4_clk, 235.3 ps
@@ -34,7 +37,7 @@ mean arrival (270.6 ps)::
 Stages
 ------
 
-Each stage of the second run, timed at SS and FF together (slacks are the
+Each stage of slice_route_4, timed at SS and FF together (slacks are the
 worst over both corners):
 
 .. list-table::
@@ -52,19 +55,19 @@ worst over both corners):
      - constraints read again behind the tree
    * - 8_repair
      - placement estimate
-     - +97.1 ps
-     - +13.7 ps
-     - 4,668 hold buffers
+     - +92.3 ps
+     - +16.1 ps
+     - 5,562 hold buffers
    * - 9_global_route, before repair
      - global route
-     - +60.2 ps
-     - +6.7 ps
-     - 134 gcell edges over the adjusted capacity, none over the tracks
+     - +46.5 ps
+     - +9.7 ps
+     - 661 gcell edges over the adjusted capacity, none over the tracks
    * - 9_global_route, after repair
      - global route
-     - +60.6 ps
-     - +15.0 ps
-     - 1,015 more hold buffers
+     - +109.8 ps
+     - +16.6 ps
+     - 707 more hold buffers, 163 gcell edges over the adjusted capacity
    * - 10_route
      - routed
      -
@@ -72,19 +75,33 @@ worst over both corners):
      - 0 router violations
    * - 11_final at SS
      - extracted
-     - +106.4 ps
-     - +12.6 ps
-     - 284,354 fillers
+     - +117.3 ps
+     - +27.5 ps
+     - 282,483 fillers
    * - 11_final at FF
      - extracted
-     - +383.3 ps
-     - +4.8 ps
+     - +382.9 ps
+     - +15.4 ps
      -
 
-The hold repair is aimed 15 ps past the uncertainty, but the worst FF endpoint
-after extraction keeps 4.8 ps: ``scan_in[0]`` into the first flop of chain 0,
-whose minimum input delay of 0 counts from the mean clock arrival while that
-flop's clock comes 14 ps later.
+Hold margin
+-----------
+
+slice_route_2 repaired hold 15 ps past the uncertainty. Its worst FF
+endpoint after extraction kept 4.8 ps (5.6 ps at sign-off): ``scan_in[0]``
+into the first flop of chain 0, whose minimum input delay of 0 counts from the
+mean clock arrival while that flop's clock comes 14 ps later. That is less
+than B0's extra 5 ps of hold uncertainty and about what a flat timing of the
+top loses inside a block. A margin of 20 ps kept 17 ps at FF but took the hold
+buffers to 10.9% of cell area, over the 10% target. slice_route_4 uses 17 ps.
+
+slice_route_3 had repaired slew again after the hold repair at global route,
+to bring the nets over 90 ps under the aim. On the global-route estimates it
+found no net over the aim, the hold repair that followed padded 377 narrow
+endpoints with 188 more buffers (8.4% of cell area), and after extraction one
+net stood at 94 ps and FF hold at 5.0 ps. The change was taken back, and its
+figures in the table of runs are from the flow's own report, since it was not
+signed off.
 
 Before and after
 ----------------
@@ -95,50 +112,64 @@ Before and after
    * - figure
      - slice_route_1
      - slice_route_2
+     - slice_route_4
    * - setup WNS at SS, sign-off
      - +138.1 ps
      - +113.4 ps
+     - +124.4 ps
    * - hold WNS at SS, TT and FF, sign-off
      - 9.7 ps at the worst corner
      - 13.1, 7.9 and 5.6 ps
+     - 27.0, 21.0 and 15.0 ps
    * - register skew, sign-off
      -
      - 22.2 ps
+     - 22.6 ps
    * - register skew at SS and FF, own report
      - 24.5 and 17.8 ps
      - 24.0 and 18.7 ps
+     - 23.9 and 16.8 ps
    * - data nets over 90 ps at SS
      - 5
      - 2
+     - 3
    * - hold endpoints under 10 ps, SS and FF
      - 0 and 0
      - 0 and 1
+     - 0 and 0
    * - cells, cell area
      - 39,506, 5,731 um2
      - 39,999, 5,740 um2
+     - 40,601, 5,807 um2
    * - SLVT share of cells
      - 0.5%
      - 0.7%
+     - 1.3%
    * - hold buffers, share of cell area
      - 8.5%
      - 8.1%
+     - 8.7%
    * - utilization with banks and taps
      - 57.2%
      - 57.3%
+     - 57.6%
    * - router violations, DRC markers
+     - 0, 0
      - 0, 0
      - 0, 0
    * - static IR drop (limit 0.75%)
      -
      - 0.62%
+     - 0.62%
    * - power of the workload
      -
+     - 36.7 mW
      - 36.7 mW, 29.8 mW of it in the banks
 
-The two nets over 90 ps (91 ps each) lie on ``ins_data`` paths, between a
-small buffer behind the port and the first hold buffer before the port
-register. Hold repair runs after the last slew repair and added their loads,
-so they stand above the 90 ps aim, though inside the SDC's 120 ps.
+The nets over 90 ps lie on ``ins_data`` paths, between a small buffer behind
+the port and the first hold buffer before the port register (91 to 94 ps).
+Hold repair runs after the last slew repair and adds their loads, so they
+stand above the 90 ps aim, though inside the SDC's 120 ps. B0 must mend them.
 
 Sign-off
 --------
@@ -169,8 +200,8 @@ The causes and fixes:
 - The slice's design description named the slice instance ``u_slice_0``,
   while the top's RTL places it as ``g_slice[0].u_slice``. That broke the
   bench check and, through it, the power and IR checks.
-- The window run's failure in the coverage build did not recur in the second
-  run, with no change to the bench or the RTL on this side. The bench was being
+- The window run's failure in the coverage build did not recur in later runs,
+  with no change to the bench or the RTL on this side. The bench was being
   edited alongside, so the cause is not known.
 
 The second run ended ``SIGNOFF FAIL seq_slice (not signed off): 26 passed;
@@ -178,20 +209,26 @@ failed: gatesim``::
 
    fail synth/test=workload,seed=1: fails from seed1, seed2, seed3, ones: %Error: seq_top.sv:352: Assertion failed in seq_tb.dut.g_check[4].quiet_slice_in_reset
 
-Every one of the 22 gate simulations stops at the first clock edge (1 ns),
+Every one of the 22 gate simulations stopped at the first clock edge (1 ns),
 from every start, on the synthesized netlist as on the final one. The top's
 assertions ``quiet_slice_in_reset`` and, from the all-ones start,
-``no_request_over_held`` fire before the core reset has cleared the top's
-registers, so no run reaches the slice. This is a fault of the RTL's
-assertions and stands in the pending list. The run wrote the slice's figures
-to the sign-off record.
+``no_request_over_held`` fired before the core reset had cleared the top's
+registers, so no run reached the slice. This fault of the RTL was listed as
+pending.
+
+The run on slice_route_4 ended ``SIGNOFF FAIL seq_slice (not signed off): 26
+passed; failed: gatesim`` for another reason::
+
+   fail pending/*: nothing fails under the pending row seq_slice:gatesim: remove the row
+
+All 22 gate simulations passed there, because the top's checks now wait for
+the reset pin, so the row was removed. Each run with ``--record`` wrote the
+slice's figures to the sign-off record.
 
 Not run
 -------
 
-The top still reads the placed slice's views, so neither the top's flat
-timing nor its hold into the routed slice was checked. The slack of every path
-through a bank rests on the bank's typical-only timing view with a 10% derate,
-so those figures are estimates. The hold of 5.6 ps at FF is about the 4 to
-6 ps that a flat timing of the top can lose inside a block. Mutants passed with
-six survivors, which are the bench's to answer.
+The top's flat timing into the routed slice was not checked here. The slack
+of every path through a bank rests on the bank's typical-only timing view
+with a 10% derate, so those figures are estimates. Mutants passed with six
+survivors, which are the bench's to answer.

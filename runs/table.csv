@@ -10,3 +10,5 @@ top_place_3,global route,0.047,0.000,0.005,2,,142138
 top_place_4,global route,0.041,0.000,0.007,9,,142268
 slice_route_1,route,0.138,0.000,0.010,0,0,12005
 slice_route_2,route,0.113,0.000,0.006,0,0,12026
+slice_route_3,route,0.106,0.000,0.005,0,0,
+slice_route_4,route,0.124,0.000,0.015,0,0,12089
