@@ -1,0 +1,179 @@
+# Own sign-off checks
+
+CHECKS_BUILD := $(BUILD)/checks
+CHECK_THREADS := 4
+CHECK_TIMEOUT := 1800
+
+.PHONY: signoff signoff-build signoff-slice signoff-top own-scan-slice own-scan-top own-reset-x \
+        own-flat-timing own-skew own-layout-slice own-layout-top own-clock-slew
+
+# Judge a check's log by its exit status and its last verdict line
+# $(1) log, $(2) verdict word
+define judge_log
+	@status=$$(cat $(1).rc); verdict=$$(grep -E '^$(2) (PASS|FAIL)' $(1) | tail -n 1); \
+	  if [ "$$status" = 0 ] && [ "$${verdict#$(2) PASS}" != "$$verdict" ]; then echo "$$verdict"; \
+	  else echo "$${verdict:-$(2) FAIL: the run ended with status $$status and no verdict}"; exit 1; fi
+endef
+
+# Cell models for the netlist simulations, written from the kit's Liberty.
+# The clock gate and the bank come from the project's own models, because
+# Liberty gives no function for them.
+CELL_MODELS := $(CHECKS_BUILD)/cells/cells.v
+CELL_LIBS := $(filter-out $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(MACRO_LIB),$(SS_LIBS))
+
+$(CELL_MODELS): flow/kit.mk checks/checks.mk
+	@mkdir -p $(dir $@)
+	@echo "cell models from Liberty"
+	@yosys -q -p "read_liberty -ignore_miss_func $(CELL_LIBS); write_verilog -noattr $@" \
+	  > $(dir $@)yosys.log 2>&1 || { tail -n 20 $(dir $@)yosys.log; exit 1; }
+
+# Scan shift through every chain of a final netlist, with the chain
+# lengths and inversions traced from the netlist itself
+# $(1) level, $(2) netlists, the slice's first, $(3) defines
+SCAN_BUILD := $(CHECKS_BUILD)/scan
+SCAN_SIM_FILES = $(CELL_MODELS) $(wildcard model/cells/*.sv) checks/scan_shift_tb.sv
+
+define scan_shift
+	@rm -rf $(SCAN_BUILD)/$(1)
+	@mkdir -p $(SCAN_BUILD)/$(1)
+	@for file in $(2); do test -f $$file || { echo "SCAN FAIL: cannot run, no $$file"; exit 1; }; done
+	@python3 checks/scan_chains.py $(2) $(SCAN_BUILD)/$(1)/chains.svh
+	@echo "building the $(1) netlist simulation"
+	@$(SIM_VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
+	  --build-jobs $(CHECK_THREADS) --timescale 1ns/1ps $(3) $(SCAN_SIM_FILES) $(2) +incdir+$(SCAN_BUILD)/$(1) \
+	  --top-module scan_shift_tb -Mdir $(SCAN_BUILD)/$(1)/obj -o scan_shift_tb > $(SCAN_BUILD)/$(1)/build.log 2>&1 \
+	  || { tail -n 30 $(SCAN_BUILD)/$(1)/build.log; echo "SCAN FAIL: the simulation did not build"; exit 1; }
+	@timeout $(CHECK_TIMEOUT) $(SCAN_BUILD)/$(1)/obj/scan_shift_tb +verilator+rand+reset+2 \
+	  > $(SCAN_BUILD)/$(1)/run.log 2>&1; echo $$? > $(SCAN_BUILD)/$(1)/run.log.rc
+	@grep -E '^(shifting|chain) ' $(SCAN_BUILD)/$(1)/run.log || true
+	$(call judge_log,$(SCAN_BUILD)/$(1)/run.log,SCAN)
+endef
+
+SLICE_FINAL_NETLIST := $(SLICE_BUILD)/11_final.v
+TOP_FINAL_NETLIST := $(TOP_BUILD)/11_final.v
+
+own-scan-slice: $(CELL_MODELS)
+	$(call scan_shift,slice,$(SLICE_FINAL_NETLIST))
+
+own-scan-top: $(CELL_MODELS)
+	$(call scan_shift,top,$(SLICE_FINAL_NETLIST) $(TOP_FINAL_NETLIST),-DSCAN_TOP)
+
+# Control outputs of the top's RTL after reset, from an unknown start, in
+# the four-state simulator
+RESET_X_BUILD := $(CHECKS_BUILD)/reset_x
+
+own-reset-x:
+	@mkdir -p $(RESET_X_BUILD)
+	@printf '%s\n' $(wildcard model/cells/*.sv) rtl/seq_pkg.sv $(filter-out rtl/seq_pkg.sv,$(wildcard rtl/*.sv)) \
+	  checks/reset_x_tb.sv > $(RESET_X_BUILD)/files.f
+	@echo "four-state simulation of the top's RTL from an unknown start"
+	@timeout $(CHECK_TIMEOUT) $(SIM_FOURSTATE) -f $(RESET_X_BUILD)/files.f $(SIM_FOURSTATE_TOP) reset_x_tb \
+	  $(SIM_FOURSTATE_THREADS) > $(RESET_X_BUILD)/run.log 2>&1; echo $$? > $(RESET_X_BUILD)/run.log.rc
+	@grep -E '^(start|core|APB|checking|cycle|unknown) ' $(RESET_X_BUILD)/run.log || true
+	$(call judge_log,$(RESET_X_BUILD)/run.log,RESET X)
+
+# Flat timing of the top's final netlist with the six slices' own, each
+# level with its own parasitics, from the sign-off runs of both levels
+FLAT_BUILD := $(CHECKS_BUILD)/flat
+FLAT_TOP_DIR ?= $(BUILD)/signoff/seq_top
+FLAT_SLICE_DIR ?= $(BUILD)/signoff/seq_slice
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_DIR)/layout/final.v
+FLAT_SLICE_NETLIST ?= $(FLAT_SLICE_DIR)/layout/final.v
+FLAT_TOP_SPEF_SS ?= $(FLAT_TOP_DIR)/parasitics/SS.spef
+FLAT_TOP_SPEF_FF ?= $(FLAT_TOP_DIR)/parasitics/FF.spef
+FLAT_SLICE_SPEF_SS ?= $(FLAT_SLICE_DIR)/parasitics/SS.spef
+FLAT_SLICE_SPEF_FF ?= $(FLAT_SLICE_DIR)/parasitics/FF.spef
+FLAT_LIBS_SS = $(SS_LIBS)
+FLAT_LIBS_FF = $(FF_LIBS)
+FLAT_MODES := func shift
+FLAT_CORNERS := SS FF
+CHECK_PNR_FLAGS = $(filter-out -threads $(TOOL_THREADS),$(PNR_FLAGS)) -threads $(CHECK_THREADS)
+
+own-flat-timing:
+	@rm -rf $(FLAT_BUILD)/reports
+	@mkdir -p $(FLAT_BUILD)/reports
+	@failed=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    session=$${mode}_$$corner; \
+	    case $$corner in SS) libs="$(FLAT_LIBS_SS)"; top_spef=$(FLAT_TOP_SPEF_SS); slice_spef=$(FLAT_SLICE_SPEF_SS);; \
+	                     FF) libs="$(FLAT_LIBS_FF)"; top_spef=$(FLAT_TOP_SPEF_FF); slice_spef=$(FLAT_SLICE_SPEF_FF);; esac; \
+	    echo "flat session $$session"; \
+	    CHECK_THREADS=$(CHECK_THREADS) FLAT_MODE=$$mode FLAT_CORNER=$$corner REPORT_DIR=$(FLAT_BUILD)/reports \
+	    LIB_FILES="$$libs" TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$$top_spef \
+	    SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$$slice_spef SDC=sdc/seq_top_$$mode.sdc \
+	    timeout $(CHECK_TIMEOUT) $(PNR) $(CHECK_PNR_FLAGS) -log $(FLAT_BUILD)/$$session.log checks/flat_timing.tcl \
+	      > /dev/null 2>&1; status=$$?; \
+	    verdict=$$(grep -E '^FLAT TIMING (PASS|FAIL)' $(FLAT_BUILD)/$$session.log | tail -n 1); \
+	    echo "  $${verdict:-FLAT TIMING FAIL: $$session ended with status $$status and no verdict}"; \
+	    if [ $$status -ne 0 ] || [ "$${verdict#FLAT TIMING PASS}" = "$$verdict" ]; then failed=$$((failed + 1)); fi; \
+	  done; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "FLAT TIMING PASS: every mode at SS and FF"; \
+	else echo "FLAT TIMING FAIL: $$failed of 4 sessions missed or did not run"; exit 1; fi
+
+# Skew within each slice and across its boundary, from the clock arrivals
+# that the flat sessions wrote
+FLAT_ARRIVALS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_BUILD)/reports/$(mode)_$(corner).arrivals))
+
+own-skew: $(CELL_MODELS)
+	@for file in $(FLAT_ARRIVALS) $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST); do \
+	  test -f $$file || { echo "CLOCK SKEW FAIL: cannot run, no $$file"; exit 1; }; done
+	python3 checks/clock_skew.py $(CELL_MODELS) $(FLAT_SLICE_NETLIST) $(FLAT_TOP_NETLIST) $(FLAT_ARRIVALS)
+
+# SLVT share, hold buffers, outline, pin sides and channels of each final
+# layout
+own-layout-slice:
+	python3 checks/layout_targets.py slice $(SLICE_BUILD)/11_final.def $(KIT_LEFS)
+
+own-layout-top:
+	python3 checks/layout_targets.py top $(TOP_BUILD)/11_final.def $(TOP_LEFS)
+
+# Clock-path slew is measured only where a constraint limits it
+own-clock-slew:
+	@if grep -n -E 'set_max_transition.*-clock_path' $(SLICE_SDC_ALL) $(TOP_SDC_ALL); then \
+	  echo "CLOCK SLEW FAIL: a constraint above limits clock-path slew, and no check measures it yet"; exit 1; \
+	else \
+	  echo "CLOCK SLEW NOT APPLICABLE: no SDC of either level sets set_max_transition -clock_path, so the tree's slew is held by sign-off's clock check alone"; \
+	fi
+
+# Rebuild every level to GDS
+signoff-build:
+	$(MAKE) slice-gds
+	$(MAKE) top-gds
+
+# Whole sign-off of each level, which passes only on SIGNOFF PASS
+# $(1) design
+define signoff_level
+	@mkdir -p $(CHECKS_BUILD)/logs
+	signoff run signoff/$(1).toml -j $(CHECK_THREADS) --out $(BUILD)/signoff/$(1) \
+	  > $(CHECKS_BUILD)/logs/$(1).signoff.log 2>&1; echo $$? > $(CHECKS_BUILD)/logs/$(1).signoff.log.rc
+	@tail -n 1 $(CHECKS_BUILD)/logs/$(1).signoff.log
+	@tail -n 1 $(CHECKS_BUILD)/logs/$(1).signoff.log | grep -q '^SIGNOFF PASS'
+endef
+
+signoff-slice:
+	$(call signoff_level,seq_slice)
+
+signoff-top:
+	$(call signoff_level,seq_top)
+
+# The whole sign-off: rebuild, the command on each level one at a time,
+# then every own check, counted at the end
+OWN_CHECKS := own-scan-slice own-scan-top own-reset-x own-flat-timing own-skew own-layout-slice own-layout-top \
+              own-clock-slew
+SIGNOFF_STEPS := signoff-build signoff-slice signoff-top $(OWN_CHECKS)
+
+signoff:
+	@mkdir -p $(CHECKS_BUILD)/logs
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step > $(CHECKS_BUILD)/logs/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); tail -n 1 $(CHECKS_BUILD)/logs/$$step.log; \
+	  else \
+	    failed=$$((failed + 1)); tail -n 20 $(CHECKS_BUILD)/logs/$$step.log; echo "failed: $$step"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
