@@ -124,9 +124,11 @@ own-skew: $(CELL_MODELS)
 # SLVT share, hold buffers, outline, pin sides and channels of each final
 # layout
 own-layout-slice:
+	@test -f $(SLICE_BUILD)/11_final.def || { echo "SLICE LAYOUT TARGETS FAIL: cannot run, no $(SLICE_BUILD)/11_final.def"; exit 1; }
 	python3 checks/layout_targets.py slice $(SLICE_BUILD)/11_final.def $(KIT_LEFS)
 
 own-layout-top:
+	@test -f $(TOP_BUILD)/11_final.def || { echo "TOP LAYOUT TARGETS FAIL: cannot run, no $(TOP_BUILD)/11_final.def"; exit 1; }
 	python3 checks/layout_targets.py top $(TOP_BUILD)/11_final.def $(TOP_LEFS)
 
 # Clock-path slew is measured only where a constraint limits it

@@ -51,12 +51,12 @@ module reset_x_tb;
     .egr0_data(egr0_data),
     .egr1_data(egr1_data),
     .egr2_data(egr2_data),
-    .egr0_ready(1'b1),
-    .egr1_ready(1'b1),
-    .egr2_ready(1'b1),
+    .egr0_ready(1'b0),
+    .egr1_ready(1'b0),
+    .egr2_ready(1'b0),
     .rtx_valid(rtx_valid),
     .rtx_data(rtx_data),
-    .rtx_ready(1'b1),
+    .rtx_ready(1'b0),
     .psel(1'b0),
     .penable(1'b0),
     .pwrite(1'b0),
@@ -74,7 +74,9 @@ module reset_x_tb;
   always #(CORE_NS / 2) clk = ~clk;
   always #(APB_NS / 2) pclk = ~pclk;
 
-  // Hold each reset for the specification's minimum length
+  // Hold each reset for the specification's minimum length. The egress and
+  // retransmit ready inputs stay low, so that no handshake can clear an
+  // output register that the reset left unknown.
   initial begin
     repeat (CORE_RESET_CYCLES) @(posedge clk);
     rst_n <= 1'b1;
