@@ -40,6 +40,28 @@ proc read_parasitics {} {
 read_parasitics
 puts "parasitics read for the top and [llength $slices] slices"
 
+# Count the drivers that no parasitics reach, because a name that misses
+# its netlist is only a warning and leaves the wire out of the timing
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set annotation_file [open $out.annotation.rpt w]
+puts $annotation_file $annotation
+close $annotation_file
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  fail "cannot read the parasitic annotation report"
+}
+set loaded 0
+foreach line [split $annotation "\n"] {
+  if {![string match " *" $line]} continue
+  set net [get_nets -quiet -of_objects [get_pins -quiet [string trim $line]]]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    incr loaded
+  }
+}
+puts "$unannotated drivers without parasitics, $loaded of them with loads"
+if {$loaded > 0} {
+  fail "$loaded drivers with loads have no parasitics, listed in $out.annotation.rpt"
+}
+
 # Read the mode's constraints on the built tree, then the parasitics again,
 # because the port budgets count from the mean clock arrival that the wires
 # give and the constraints' loads need the wires read behind them

@@ -94,6 +94,8 @@ the final database. The extractor finds 10,170 nets that touch another net or
 are open and keeps no parasitics unless told to keep the faults. They were
 kept for this run, so every top figure below is an estimate. The slice came
 from its sign-off run's layout and parasitics. Each session took about 15 s.
+Every driver with a load has parasitics, and 25 drivers without a load (unused
+adder carries and a tie buffer left from the RTL's ``scan_out[8]``) have none.
 
 .. list-table::
    :header-rows: 1
@@ -181,6 +183,9 @@ Each check was run once on a bad input.
    * - ``own-flat-timing``
      - no top sign-off parasitics
      - ``FLAT TIMING FAIL: cannot run, no TOP_SPEF``, in each session
+   * - ``own-flat-timing``
+     - slice SPEF with 9,850 net names changed
+     - ``59088 drivers with loads have no parasitics``
    * - ``own-skew``
      - the present layouts
      - ``CLOCK SKEW FAIL: ... top to slice 110.8 ps``
