@@ -165,6 +165,10 @@ def main(slice_path, top_path=None, out_path=None):
         print(f"slice chain {chain}: {length} flops, {'inverting' if inversion else 'not inverting'}")
         lines.append((chain, length, inversion))
     level = "slice"
+    flops = sum(1 for cell, _ in slice_netlist.instances.values() if FLOP_CELLS.match(cell))
+    stitched = sum(length for _, length, _ in lines)
+    print(f"slice: {stitched} of {flops} scan flops in the chains")
+    failures += stitched != flops
     if top_path and not failures:
         level = "top"
         lines = []
@@ -181,6 +185,11 @@ def main(slice_path, top_path=None, out_path=None):
             print(f"top chain {chain}: {length} flops, {'inverting' if inversion else 'not inverting'}"
                   f"{', through ' + through if through else ''}")
             lines.append((chain, length, inversion))
+        slices_placed = sum(1 for cell, _ in top_netlist.instances.values() if cell == SLICE_MODULE)
+        flops = slices_placed * stitched + sum(1 for cell, _ in top_netlist.instances.values() if FLOP_CELLS.match(cell))
+        top_stitched = sum(length for _, length, _ in lines)
+        print(f"top: {top_stitched} of {flops} scan flops in the chains, {slices_placed} slices")
+        failures += top_stitched != flops
 
     # Write the chain table for the testbench
     if out_path:
@@ -188,7 +197,7 @@ def main(slice_path, top_path=None, out_path=None):
             out.write(f"localparam int CHAINS = {len(lines)};\n")
             out.write("localparam int LENGTH [CHAINS] = '{" + ", ".join(str(length) for _, length, _ in lines) + "};\n")
             out.write("localparam bit INVERTS [CHAINS] = '{" + ", ".join(str(inversion) for _, _, inversion in lines) + "};\n")
-    print(f"{level} chains traced: {'FAIL' if failures else 'pass'}, {len(lines)} chains, {failures} broken")
+    print(f"{level} chains traced: {'FAIL' if failures else 'pass'}, {len(lines)} chains, {failures} faults")
     return 1 if failures else 0
 
 

@@ -67,7 +67,9 @@ Scan shift
 
 The chain tracer follows each chain in the final netlist from ``scan_in``
 through buffers, inverters, scan flops and slice instances to ``scan_out``,
-and writes its length and inversion for the testbench. Every ``SDFH`` stage
+and writes its length and inversion for the testbench. It also counts the
+scan flops, and every one of the 6,358 in the slice and the 53,020 at the top
+lies in a chain. Every ``SDFH`` stage
 inverts, so a chain inverts when its flop count plus its inverters is odd
 (slice chains 0 and 2, top chains 1 and 5). The testbench shifts random bits
 through all chains at once in the simulator's Verilator mode, with cells
@@ -174,6 +176,9 @@ Each check was run once on a bad input.
    * - ``own-scan-slice``
      - slice netlist with the scan input of one flop cut
      - ``chain 3 splits or stops after 1374 flops``
+   * - ``own-scan-slice``
+     - slice netlist whose chain 3 skips one flop
+     - ``slice: 6357 of 6358 scan flops in the chains``
    * - ``own-scan-slice``
      - slice netlist with one flop's scan enable tied low
      - ``SCAN FAIL: 1 of 4 chains do not shift`` (128 mismatches)
