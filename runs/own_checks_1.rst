@@ -2,11 +2,10 @@ Own checks, first run
 =====================
 
 The project's own checks (``checks/``, run by ``make signoff`` after the
-sign-off command) were run one by one on the databases that stand now: the
-routed slice of 06:16 and the top's final database of 06:41, whose router
-left 38,992 violations. The whole ``make signoff`` was not run. Six of the
-eight targets pass, and flat timing and the skew across the slice boundary
-miss.
+sign-off command) were run one by one on the routed slice and on the top's
+first final database, whose router left 38,992 violations. The whole ``make signoff`` was not run. Five of the
+eight targets pass, flat timing and the skew across the slice boundary miss,
+and the clock-path slew check does not apply.
 
 .. list-table::
    :header-rows: 1
