@@ -101,14 +101,6 @@ top-report: $(TOP_BUILD)/reports/6_place_timing.rpt
 $(TOP_BUILD)/reports/6_place_timing.rpt: $(TOP_BUILD)/6_place.odb flow/top_report.tcl
 	@$(TOP_LAYOUT_ENV) $(call layout_stage,flow/top_report.tcl,$(TOP_BUILD)/logs/6_report.log)
 
-.PHONY: top-global-route
-top-global-route: $(TOP_BUILD)/reports/7_global_route.rpt
-
-# Global route with the slice abstracts, and the use of the spine
-$(TOP_BUILD)/reports/7_global_route.rpt: $(TOP_BUILD)/6_place.odb flow/top_global_route.tcl
-	@$(TOP_LAYOUT_ENV) $(call layout_stage,flow/top_global_route.tcl,$(TOP_BUILD)/logs/7_global_route.log)
-	@sed -n '/Final congestion report/,/^Total/p' $(TOP_BUILD)/logs/7_global_route.log >> $@
-
 # Floorplan and scan targets of a placed database, after global placement in
 # CI and after final placement otherwise
 TOP_CHECK_DEF ?= $(TOP_BUILD)/6_place.def
@@ -143,3 +135,75 @@ top-ci:
 	$(MAKE) top-place
 	$(MAKE) top-check TOP_CHECK_DEF=$(TOP_BUILD)/6_place.def
 	$(MAKE) top-place-early TOP_EARLY_DEF=$(TOP_BUILD)/5_scan_stitch.def
+
+# Stages after placement, timed at SS and FF with the slice views of each
+TOP_LATE_FLOW := $(TOP_FLOW) flow/top_route_settings.tcl flow/top_corners.tcl $(PNR_HOOKS)
+TOP_FF_LIBS := $(FF_LIBS) $(TOP_VIEWS)/seq_slice_ff.lib
+TOP_LATENCY := $(TOP_VIEWS)/seq_slice_ss.latency $(TOP_VIEWS)/seq_slice_ff.latency
+TOP_HOOKS := tools/top_layout_hooks.tcl
+TOP_LATE_ENV = $(TOP_LAYOUT_ENV) FF_LIB_FILES="$(TOP_FF_LIBS)" LAYOUT_HOOKS=$(PNR_HOOKS) \
+  TOP_HOOKS=$(TOP_HOOKS) SLICE_VIEW_DIR=$(TOP_VIEWS)
+
+# Each view's session records the slice's own mean clock arrival beside it
+$(TOP_LATENCY): $(TOP_VIEWS)/%.latency: $(TOP_VIEWS)/%.lib
+	@test -f $@ || { echo "no $@"; exit 1; }
+
+.PHONY: top-cts top-repair top-global-route top-route top-final top-gds top-final-report \
+        top-routed-image top-signoff
+
+top-cts: $(TOP_BUILD)/7_cts.odb
+top-repair: $(TOP_BUILD)/8_repair.odb
+top-global-route: $(TOP_BUILD)/9_global_route.odb
+top-route: $(TOP_BUILD)/10_route.odb
+top-final: $(TOP_BUILD)/11_final.odb
+top-gds: $(TOP_BUILD)/seq_top.gds
+top-final-report: $(TOP_BUILD)/reports/11_final_ss.rpt $(TOP_BUILD)/reports/11_final_ff.rpt
+
+# $(1) stage, $(2) script, $(3) database that it starts from
+define top_late_stage
+$(TOP_BUILD)/$(1).sig: $(3) $(SLICE_VIEWS) $(TOP_LATENCY) FORCE
+	$$(call signature,$(3) $(2) $(TOP_LATE_FLOW) $(TOP_SDC_ALL) $(SLICE_VIEWS) $(TOP_VIEWS)/seq_slice_ff.lib $(TOP_LATENCY),$(KIT_LEFS) $(SS_LIBS) $(FF_LIBS))
+
+$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).sig
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	@echo "layout stage $(1)"
+	@$$(TOP_LATE_ENV) $$(call layout_stage,$(2),$(TOP_BUILD)/logs/$(1).log)
+endef
+
+$(eval $(call top_late_stage,7_cts,flow/top_cts.tcl,$(TOP_BUILD)/6_place.odb))
+$(eval $(call top_late_stage,8_repair,flow/top_repair.tcl,$(TOP_BUILD)/7_cts.odb))
+$(eval $(call top_late_stage,9_global_route,flow/top_global_route.tcl,$(TOP_BUILD)/8_repair.odb))
+$(eval $(call top_late_stage,10_route,flow/top_route.tcl,$(TOP_BUILD)/9_global_route.odb))
+$(eval $(call top_late_stage,11_final,flow/top_finish.tcl,$(TOP_BUILD)/10_route.odb))
+
+# GDS of the final DEF, with the kit's cell layouts and the routed slice's
+# GDS merged as instances. The slices' banks have no layout and stay empty.
+$(TOP_BUILD)/seq_top.gds: $(TOP_BUILD)/11_final.odb $(SLICE_BUILD)/seq_slice.gds flow/top_gds.py
+	@echo "GDS of seq_top"
+	@klayout -zz -rd design=seq_top -rd block=seq_slice -rd block_gds=$(SLICE_BUILD)/seq_slice.gds \
+	  -rd def_file=$(TOP_BUILD)/11_final.def -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lef_files="$(abspath $(TOP_LEFS))" -rd gds_files="$(SLICE_CELL_GDS)" \
+	  -rd allow_empty='$(MACRO_NAME)' -rd out_file=$@ \
+	  -r flow/top_gds.py > $(TOP_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(TOP_BUILD)/logs/gds.log; exit 1; }
+	@tail -n 1 $(TOP_BUILD)/logs/gds.log
+
+# Timing, tree and size of the final database on extracted wires, at each
+# corner in a session of its own
+$(TOP_BUILD)/reports/11_final_%.rpt: $(TOP_BUILD)/11_final.odb flow/top_final_report.tcl $(TOP_HOOKS)
+	@echo "report of 11_final at $*"
+	@$(TOP_LATE_ENV) REPORT_CORNER=$* $(call layout_stage,flow/top_final_report.tcl,$(TOP_BUILD)/logs/11_report_$*.log)
+	@cat $@
+
+# Picture of the routed top, drawn fine and then scaled down
+top-routed-image: doc/images/seq_top_routed.png
+
+doc/images/seq_top_routed.png: $(TOP_BUILD)/11_final.odb flow/top_routed_image.tcl
+	@mkdir -p doc/images
+	LEF_FILES="$(TOP_LEFS)" DEF_FILE=$(TOP_BUILD)/11_final.def IMAGE_FILE=$(TOP_BUILD)/seq_top_routed.png \
+	  $(call draw_layout,flow/top_routed_image.tcl,$(TOP_BUILD)/logs/routed_image.log)
+	magick $(TOP_BUILD)/seq_top_routed.png -resize 1200x $@
+
+# Whole sign-off of the routed top, after the slice's own
+top-signoff: $(TOP_BUILD)/seq_top.gds
+	signoff run signoff/seq_top.toml -j $(TOOL_THREADS) --out $(BUILD)/signoff/seq_top

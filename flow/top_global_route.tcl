@@ -2,14 +2,20 @@
 
 source flow/common.tcl
 source flow/top_settings.tcl
-load_stage $::env(BUILD_DIR)/6_place.odb
+source flow/top_route_settings.tcl
+source flow/top_corners.tcl
+load_corners $::env(BUILD_DIR)/8_repair.odb
 
 set reports $::env(BUILD_DIR)/reports
 
-# Route with the slice abstracts, keeping any overflow so that it can be
-# located
-global_route -congestion_report_file $reports/7_global_route_congestion.rpt -allow_congestion -verbose
-write_global_route_segments $::env(BUILD_DIR)/7_global_route.segments
+# Route on the grid, keeping any overflow so that it can be located in the
+# spine and the rows
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+set congestion $reports/9_global_route_congestion.rpt
+file delete $congestion
+global_route -congestion_iterations $congestion_iterations -congestion_report_file $congestion \
+  -allow_congestion -verbose
+write_global_route_segments $::env(BUILD_DIR)/9_global_route.segments
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -53,7 +59,7 @@ foreach layer {M4 M6} {
 
 # Count the horizontal M4 and M6 wires that cross each cut in each band
 set crossings {}
-set file [open $::env(BUILD_DIR)/7_global_route.segments]
+set file [open $::env(BUILD_DIR)/9_global_route.segments]
 while {[gets $file line] >= 0} {
   if {[llength $line] != 6} continue
   lassign $line x1 y1 layer x2 y2 layer2
@@ -72,8 +78,8 @@ while {[gets $file line] >= 0} {
 close $file
 
 # Report the use of each layer at each cut
-set out [open $reports/7_global_route.rpt w]
-puts $out "global route with the slice abstracts; wires across cut lines every 20 um"
+set out [open $reports/9_global_route.rpt w]
+puts $out "global route with the routed slice abstracts; wires across cut lines every 20 um"
 puts $out [format "%-9s %-10s %-10s %-10s %-10s %-10s %-10s" x_um spine_M4 spine_M6 south_M4 south_M6 north_M4 north_M6]
 set worst {}
 foreach x $cuts {
@@ -100,7 +106,7 @@ dict for {key share} $worst {
 # Count the overflow that the router left, by direction and band.
 # Horizontal overflow lies on M2, M4 or M6.
 set overflow [dict create]
-set report [open $reports/7_global_route_congestion.rpt]
+set report [open $congestion]
 foreach line [split [read $report] \n] {
   regexp {violation type: (\w+) congestion} $line -> direction
   if {[regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $line -> x1 y1 x2 y2]} {
@@ -119,4 +125,40 @@ foreach direction {horizontal vertical} {
   }
 }
 close $out
-puts [read [open $reports/7_global_route.rpt]]
+puts [read [open $reports/9_global_route.rpt]]
+
+# Repair slew and setup on the routed estimates, with scan_en and
+# test_mode free while slew is repaired. Hold is left as the repair stage
+# left it. On these estimates the clock took detours round the spine's
+# overflow, and hold repair added 7,400 buffers to that overflow.
+estimate_parasitics -global_routing
+settle_constraints -global_routing
+puts "before repair"
+report_worst_slack -max
+report_worst_slack -min
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin $setup_margin
+
+# Legalize and route the moved nets again
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/9_global_route_incremental.rpt \
+  -allow_congestion
+check_supplies 1
+
+estimate_parasitics -global_routing
+puts "after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 3 -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1 -corner ff
+report_slice_skew ss
+report_design_area
+
+save_stage 9_global_route
+write_guides $::env(BUILD_DIR)/9_global_route.guide

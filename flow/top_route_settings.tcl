@@ -1,0 +1,42 @@
+# Top settings from clock tree to GDS
+
+# Clock tree
+# Built from LVT buffers and routed on M4 to M7, so its wires are estimated
+# with the M5 values in place of the platform's 51 ohm/um. The slices'
+# clock pins stay on the tree, which balances each slice's own insertion
+# delay from its timing view against the top's registers.
+# The trunk crosses the 540 um spine, so the two largest buffers are offered
+# too. They took the registers' mean arrival at SS from 678 to 645 ps.
+set clock_wire_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx24_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_cluster_diameter 25
+set clock_skew_bound 60
+set clock_slew_bound 45
+set slice_clock_pin clk
+
+# Skew between the top's registers and the slices' own, in ps
+set slice_skew_target 100
+
+# Timing repair
+# Hold is repaired 10 ps past the 5 ps uncertainty at both corners, so that
+# each corner timed alone on extracted wires keeps hold
+set setup_margin 10
+set hold_margin 10
+
+# Global route
+# A quarter of every layer held back, as in the slice, left 60,000 gcell
+# edges over capacity in the spine and the west port region
+set route_adjustment 0.10
+set congestion_iterations 100
+
+# Detailed route
+set route_passes 15
+
+# Fill, one filler of each size for every threshold flavour in use
+set filler_cells {}
+foreach flavour {L SL R} {
+  lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
