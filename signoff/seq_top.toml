@@ -3,6 +3,9 @@
 include = "signoff/seq_top.limits.toml"
 design = "design.json"
 
+# Every tool may take three times its usual time, for six slices and the top
+patience = 3
+
 [[mode]]
 name = "func"
 sdc = ["sdc/seq_top_func.sdc"]
@@ -90,10 +93,13 @@ load_ff = 4
 name = "fakeram7_64x256"
 model = ["model/cells/fakeram7_64x256.sv"]
 
-# The hardened slice stands as its RTL's ports until the top flow writes its
-# LEF and its timing views at all three corners
+# The hardened slice, with the abstract and the timing views that the top's
+# flow writes from the routed slice, one corner a session
 [[macro]]
 name = "seq_slice"
+lef = "build/seq_top/views/seq_slice.lef"
+gds = "build/seq_slice/seq_slice.gds"
+lib = { slow = "build/seq_top/views/seq_slice_ss.lib", typical = "build/seq_top/views/seq_slice_tt.lib", fast = "build/seq_top/views/seq_slice_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -103,3 +109,146 @@ reason = "the layout stitches the top's own flops into the chains; the RTL ties 
 
 [files]
 synth = "build/seq_top/synth/seq_top.v"
+def = "build/seq_top/11_final.def"
+gds = "build/seq_top/seq_top.gds"
+
+# Bumps
+# Each bump is a 16 um pad on one M9 strap, fed at three points along the
+# strap under it, as the power grid stage places them
+[power]
+sources.VDD = [
+  ["M9", 18.580, 7.580], ["M9", 18.580, 13.580], ["M9", 18.580, 19.580],
+  ["M9", 18.580, 57.580], ["M9", 18.580, 63.580], ["M9", 18.580, 69.580],
+  ["M9", 18.580, 107.580], ["M9", 18.580, 113.580], ["M9", 18.580, 119.580],
+  ["M9", 18.580, 157.580], ["M9", 18.580, 163.580], ["M9", 18.580, 169.580],
+  ["M9", 18.580, 207.580], ["M9", 18.580, 213.580], ["M9", 18.580, 219.580],
+  ["M9", 18.580, 257.580], ["M9", 18.580, 263.580], ["M9", 18.580, 269.580],
+  ["M9", 68.580, 7.580], ["M9", 68.580, 13.580], ["M9", 68.580, 19.580],
+  ["M9", 68.580, 57.580], ["M9", 68.580, 63.580], ["M9", 68.580, 69.580],
+  ["M9", 68.580, 107.580], ["M9", 68.580, 113.580], ["M9", 68.580, 119.580],
+  ["M9", 68.580, 157.580], ["M9", 68.580, 163.580], ["M9", 68.580, 169.580],
+  ["M9", 68.580, 207.580], ["M9", 68.580, 213.580], ["M9", 68.580, 219.580],
+  ["M9", 68.580, 257.580], ["M9", 68.580, 263.580], ["M9", 68.580, 269.580],
+  ["M9", 118.580, 7.580], ["M9", 118.580, 13.580], ["M9", 118.580, 19.580],
+  ["M9", 118.580, 57.580], ["M9", 118.580, 63.580], ["M9", 118.580, 69.580],
+  ["M9", 118.580, 107.580], ["M9", 118.580, 113.580], ["M9", 118.580, 119.580],
+  ["M9", 118.580, 157.580], ["M9", 118.580, 163.580], ["M9", 118.580, 169.580],
+  ["M9", 118.580, 207.580], ["M9", 118.580, 213.580], ["M9", 118.580, 219.580],
+  ["M9", 118.580, 257.580], ["M9", 118.580, 263.580], ["M9", 118.580, 269.580],
+  ["M9", 168.580, 7.580], ["M9", 168.580, 13.580], ["M9", 168.580, 19.580],
+  ["M9", 168.580, 57.580], ["M9", 168.580, 63.580], ["M9", 168.580, 69.580],
+  ["M9", 168.580, 107.580], ["M9", 168.580, 113.580], ["M9", 168.580, 119.580],
+  ["M9", 168.580, 157.580], ["M9", 168.580, 163.580], ["M9", 168.580, 169.580],
+  ["M9", 168.580, 207.580], ["M9", 168.580, 213.580], ["M9", 168.580, 219.580],
+  ["M9", 168.580, 257.580], ["M9", 168.580, 263.580], ["M9", 168.580, 269.580],
+  ["M9", 218.580, 7.580], ["M9", 218.580, 13.580], ["M9", 218.580, 19.580],
+  ["M9", 218.580, 57.580], ["M9", 218.580, 63.580], ["M9", 218.580, 69.580],
+  ["M9", 218.580, 107.580], ["M9", 218.580, 113.580], ["M9", 218.580, 119.580],
+  ["M9", 218.580, 157.580], ["M9", 218.580, 163.580], ["M9", 218.580, 169.580],
+  ["M9", 218.580, 207.580], ["M9", 218.580, 213.580], ["M9", 218.580, 219.580],
+  ["M9", 218.580, 257.580], ["M9", 218.580, 263.580], ["M9", 218.580, 269.580],
+  ["M9", 268.580, 7.580], ["M9", 268.580, 13.580], ["M9", 268.580, 19.580],
+  ["M9", 268.580, 57.580], ["M9", 268.580, 63.580], ["M9", 268.580, 69.580],
+  ["M9", 268.580, 107.580], ["M9", 268.580, 113.580], ["M9", 268.580, 119.580],
+  ["M9", 268.580, 157.580], ["M9", 268.580, 163.580], ["M9", 268.580, 169.580],
+  ["M9", 268.580, 207.580], ["M9", 268.580, 213.580], ["M9", 268.580, 219.580],
+  ["M9", 268.580, 257.580], ["M9", 268.580, 263.580], ["M9", 268.580, 269.580],
+  ["M9", 318.580, 7.580], ["M9", 318.580, 13.580], ["M9", 318.580, 19.580],
+  ["M9", 318.580, 57.580], ["M9", 318.580, 63.580], ["M9", 318.580, 69.580],
+  ["M9", 318.580, 107.580], ["M9", 318.580, 113.580], ["M9", 318.580, 119.580],
+  ["M9", 318.580, 157.580], ["M9", 318.580, 163.580], ["M9", 318.580, 169.580],
+  ["M9", 318.580, 207.580], ["M9", 318.580, 213.580], ["M9", 318.580, 219.580],
+  ["M9", 318.580, 257.580], ["M9", 318.580, 263.580], ["M9", 318.580, 269.580],
+  ["M9", 368.580, 7.580], ["M9", 368.580, 13.580], ["M9", 368.580, 19.580],
+  ["M9", 368.580, 57.580], ["M9", 368.580, 63.580], ["M9", 368.580, 69.580],
+  ["M9", 368.580, 107.580], ["M9", 368.580, 113.580], ["M9", 368.580, 119.580],
+  ["M9", 368.580, 157.580], ["M9", 368.580, 163.580], ["M9", 368.580, 169.580],
+  ["M9", 368.580, 207.580], ["M9", 368.580, 213.580], ["M9", 368.580, 219.580],
+  ["M9", 368.580, 257.580], ["M9", 368.580, 263.580], ["M9", 368.580, 269.580],
+  ["M9", 418.580, 7.580], ["M9", 418.580, 13.580], ["M9", 418.580, 19.580],
+  ["M9", 418.580, 57.580], ["M9", 418.580, 63.580], ["M9", 418.580, 69.580],
+  ["M9", 418.580, 107.580], ["M9", 418.580, 113.580], ["M9", 418.580, 119.580],
+  ["M9", 418.580, 157.580], ["M9", 418.580, 163.580], ["M9", 418.580, 169.580],
+  ["M9", 418.580, 207.580], ["M9", 418.580, 213.580], ["M9", 418.580, 219.580],
+  ["M9", 418.580, 257.580], ["M9", 418.580, 263.580], ["M9", 418.580, 269.580],
+  ["M9", 468.580, 7.580], ["M9", 468.580, 13.580], ["M9", 468.580, 19.580],
+  ["M9", 468.580, 57.580], ["M9", 468.580, 63.580], ["M9", 468.580, 69.580],
+  ["M9", 468.580, 107.580], ["M9", 468.580, 113.580], ["M9", 468.580, 119.580],
+  ["M9", 468.580, 157.580], ["M9", 468.580, 163.580], ["M9", 468.580, 169.580],
+  ["M9", 468.580, 207.580], ["M9", 468.580, 213.580], ["M9", 468.580, 219.580],
+  ["M9", 468.580, 257.580], ["M9", 468.580, 263.580], ["M9", 468.580, 269.580],
+  ["M9", 518.580, 7.580], ["M9", 518.580, 13.580], ["M9", 518.580, 19.580],
+  ["M9", 518.580, 57.580], ["M9", 518.580, 63.580], ["M9", 518.580, 69.580],
+  ["M9", 518.580, 107.580], ["M9", 518.580, 113.580], ["M9", 518.580, 119.580],
+  ["M9", 518.580, 157.580], ["M9", 518.580, 163.580], ["M9", 518.580, 169.580],
+  ["M9", 518.580, 207.580], ["M9", 518.580, 213.580], ["M9", 518.580, 219.580],
+  ["M9", 518.580, 257.580], ["M9", 518.580, 263.580], ["M9", 518.580, 269.580],
+  ["M9", 568.580, 7.580], ["M9", 568.580, 13.580], ["M9", 568.580, 19.580],
+  ["M9", 568.580, 57.580], ["M9", 568.580, 63.580], ["M9", 568.580, 69.580],
+  ["M9", 568.580, 107.580], ["M9", 568.580, 113.580], ["M9", 568.580, 119.580],
+  ["M9", 568.580, 157.580], ["M9", 568.580, 163.580], ["M9", 568.580, 169.580],
+  ["M9", 568.580, 207.580], ["M9", 568.580, 213.580], ["M9", 568.580, 219.580],
+  ["M9", 568.580, 257.580], ["M9", 568.580, 263.580], ["M9", 568.580, 269.580]
+]
+sources.VSS = [
+  ["M9", 6.080, 32.580], ["M9", 6.080, 38.580], ["M9", 6.080, 44.580],
+  ["M9", 6.080, 82.580], ["M9", 6.080, 88.580], ["M9", 6.080, 94.580],
+  ["M9", 6.080, 132.580], ["M9", 6.080, 138.580], ["M9", 6.080, 144.580],
+  ["M9", 6.080, 182.580], ["M9", 6.080, 188.580], ["M9", 6.080, 194.580],
+  ["M9", 6.080, 232.580], ["M9", 6.080, 238.580], ["M9", 6.080, 244.580],
+  ["M9", 56.080, 32.580], ["M9", 56.080, 38.580], ["M9", 56.080, 44.580],
+  ["M9", 56.080, 82.580], ["M9", 56.080, 88.580], ["M9", 56.080, 94.580],
+  ["M9", 56.080, 132.580], ["M9", 56.080, 138.580], ["M9", 56.080, 144.580],
+  ["M9", 56.080, 182.580], ["M9", 56.080, 188.580], ["M9", 56.080, 194.580],
+  ["M9", 56.080, 232.580], ["M9", 56.080, 238.580], ["M9", 56.080, 244.580],
+  ["M9", 106.080, 32.580], ["M9", 106.080, 38.580], ["M9", 106.080, 44.580],
+  ["M9", 106.080, 82.580], ["M9", 106.080, 88.580], ["M9", 106.080, 94.580],
+  ["M9", 106.080, 132.580], ["M9", 106.080, 138.580], ["M9", 106.080, 144.580],
+  ["M9", 106.080, 182.580], ["M9", 106.080, 188.580], ["M9", 106.080, 194.580],
+  ["M9", 106.080, 232.580], ["M9", 106.080, 238.580], ["M9", 106.080, 244.580],
+  ["M9", 156.080, 32.580], ["M9", 156.080, 38.580], ["M9", 156.080, 44.580],
+  ["M9", 156.080, 82.580], ["M9", 156.080, 88.580], ["M9", 156.080, 94.580],
+  ["M9", 156.080, 132.580], ["M9", 156.080, 138.580], ["M9", 156.080, 144.580],
+  ["M9", 156.080, 182.580], ["M9", 156.080, 188.580], ["M9", 156.080, 194.580],
+  ["M9", 156.080, 232.580], ["M9", 156.080, 238.580], ["M9", 156.080, 244.580],
+  ["M9", 206.080, 32.580], ["M9", 206.080, 38.580], ["M9", 206.080, 44.580],
+  ["M9", 206.080, 82.580], ["M9", 206.080, 88.580], ["M9", 206.080, 94.580],
+  ["M9", 206.080, 132.580], ["M9", 206.080, 138.580], ["M9", 206.080, 144.580],
+  ["M9", 206.080, 182.580], ["M9", 206.080, 188.580], ["M9", 206.080, 194.580],
+  ["M9", 206.080, 232.580], ["M9", 206.080, 238.580], ["M9", 206.080, 244.580],
+  ["M9", 256.080, 32.580], ["M9", 256.080, 38.580], ["M9", 256.080, 44.580],
+  ["M9", 256.080, 82.580], ["M9", 256.080, 88.580], ["M9", 256.080, 94.580],
+  ["M9", 256.080, 132.580], ["M9", 256.080, 138.580], ["M9", 256.080, 144.580],
+  ["M9", 256.080, 182.580], ["M9", 256.080, 188.580], ["M9", 256.080, 194.580],
+  ["M9", 256.080, 232.580], ["M9", 256.080, 238.580], ["M9", 256.080, 244.580],
+  ["M9", 306.080, 32.580], ["M9", 306.080, 38.580], ["M9", 306.080, 44.580],
+  ["M9", 306.080, 82.580], ["M9", 306.080, 88.580], ["M9", 306.080, 94.580],
+  ["M9", 306.080, 132.580], ["M9", 306.080, 138.580], ["M9", 306.080, 144.580],
+  ["M9", 306.080, 182.580], ["M9", 306.080, 188.580], ["M9", 306.080, 194.580],
+  ["M9", 306.080, 232.580], ["M9", 306.080, 238.580], ["M9", 306.080, 244.580],
+  ["M9", 356.080, 32.580], ["M9", 356.080, 38.580], ["M9", 356.080, 44.580],
+  ["M9", 356.080, 82.580], ["M9", 356.080, 88.580], ["M9", 356.080, 94.580],
+  ["M9", 356.080, 132.580], ["M9", 356.080, 138.580], ["M9", 356.080, 144.580],
+  ["M9", 356.080, 182.580], ["M9", 356.080, 188.580], ["M9", 356.080, 194.580],
+  ["M9", 356.080, 232.580], ["M9", 356.080, 238.580], ["M9", 356.080, 244.580],
+  ["M9", 406.080, 32.580], ["M9", 406.080, 38.580], ["M9", 406.080, 44.580],
+  ["M9", 406.080, 82.580], ["M9", 406.080, 88.580], ["M9", 406.080, 94.580],
+  ["M9", 406.080, 132.580], ["M9", 406.080, 138.580], ["M9", 406.080, 144.580],
+  ["M9", 406.080, 182.580], ["M9", 406.080, 188.580], ["M9", 406.080, 194.580],
+  ["M9", 406.080, 232.580], ["M9", 406.080, 238.580], ["M9", 406.080, 244.580],
+  ["M9", 456.080, 32.580], ["M9", 456.080, 38.580], ["M9", 456.080, 44.580],
+  ["M9", 456.080, 82.580], ["M9", 456.080, 88.580], ["M9", 456.080, 94.580],
+  ["M9", 456.080, 132.580], ["M9", 456.080, 138.580], ["M9", 456.080, 144.580],
+  ["M9", 456.080, 182.580], ["M9", 456.080, 188.580], ["M9", 456.080, 194.580],
+  ["M9", 456.080, 232.580], ["M9", 456.080, 238.580], ["M9", 456.080, 244.580],
+  ["M9", 506.080, 32.580], ["M9", 506.080, 38.580], ["M9", 506.080, 44.580],
+  ["M9", 506.080, 82.580], ["M9", 506.080, 88.580], ["M9", 506.080, 94.580],
+  ["M9", 506.080, 132.580], ["M9", 506.080, 138.580], ["M9", 506.080, 144.580],
+  ["M9", 506.080, 182.580], ["M9", 506.080, 188.580], ["M9", 506.080, 194.580],
+  ["M9", 506.080, 232.580], ["M9", 506.080, 238.580], ["M9", 506.080, 244.580],
+  ["M9", 556.080, 32.580], ["M9", 556.080, 38.580], ["M9", 556.080, 44.580],
+  ["M9", 556.080, 82.580], ["M9", 556.080, 88.580], ["M9", 556.080, 94.580],
+  ["M9", 556.080, 132.580], ["M9", 556.080, 138.580], ["M9", 556.080, 144.580],
+  ["M9", 556.080, 182.580], ["M9", 556.080, 188.580], ["M9", 556.080, 194.580],
+  ["M9", 556.080, 232.580], ["M9", 556.080, 238.580], ["M9", 556.080, 244.580]
+]
