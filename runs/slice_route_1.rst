@@ -9,7 +9,8 @@ sign-off configuration and were mended in slice_route_2, which failed gate
 simulation alone, on the top's RTL assertions. slice_route_4 then raised the
 hold margin so that every endpoint keeps 10 ps at each corner, and its
 sign-off run failed only on the pending row for gate simulation, whose runs
-had meanwhile passed after the top's assertions were corrected.
+had meanwhile passed after the top's assertions were corrected. Without that
+row the slice passed sign-off.
 
 Clock tree
 ----------
@@ -222,8 +223,13 @@ passed; failed: gatesim`` for another reason::
    fail pending/*: nothing fails under the pending row seq_slice:gatesim: remove the row
 
 All 22 gate simulations passed there, because the top's checks now wait for
-the reset pin, so the row was removed. Each run with ``--record`` wrote the
-slice's figures to the sign-off record.
+the reset pin, so the row was removed. The same database was then signed off
+again, and the run ended::
+
+   SIGNOFF PASS seq_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+That run started from the standing build folder, not from a clean checkout,
+so it does not replace the clean rebuild of every level.
 
 Not run
 -------
