@@ -12,3 +12,5 @@ slice_route_1,route,0.138,0.000,0.010,0,0,12005
 slice_route_2,route,0.113,0.000,0.006,0,0,12026
 slice_route_3,route,0.106,0.000,0.005,0,0,
 slice_route_4,route,0.124,0.000,0.015,0,0,12089
+top_place_5,placement,0.062,0.000,0.004,,,140271
+top_route_1,route,-0.469,-76.293,-0.015,8668,38992,141637

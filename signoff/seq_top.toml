@@ -107,6 +107,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout stitches the top's own flops into the chains; the RTL ties scan_out[8] low"
 
+# APB addresses are byte addresses of 32-bit words
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "the registers are 32-bit words at byte addresses, and the interface specification has the port ignore paddr[1:0]"
+
 [files]
 synth = "build/seq_top/synth/seq_top.v"
 def = "build/seq_top/11_final.def"
