@@ -208,8 +208,8 @@ Sign-off
 ``signoff run signoff/seq_top.toml -j 6 --out build/signoff/seq_top`` was run
 whole on this database, after the slice's own run had ended. Lock, size,
 placement, design, equivalence, bench, RTL comparison, coverage, grid,
-macros, corners, power, exceptions, clocks, constraints, SDC and mutants
-passed. These failed:
+macros, corners, power, exceptions, clocks, constraints, SDC, mutants,
+levels and goals passed, in 50 minutes. These failed:
 
 .. list-table::
    :header-rows: 1
@@ -252,6 +252,19 @@ passed. These failed:
    * - routing
      - 39,298 rule markers, 1 open
      - the spine's overflow
+   * - drc
+     - 9 rules over stock blocks in 343 of 1,711 windows
+     - V6 spacing (50,773 markers) in the core grid's stacked vias from M2 to
+       M7, which have no cut pitch, and M4 spacing (5,124) where the router
+       left violations
+   * - record
+     - no row in ``runs/signoff.csv``
+     - the run was made without ``--record``
+
+The levels and goals checks passed (ingress throughput 2.551 Gmsg/s, latency
+10 cycles), and the verdict was::
+
+   SIGNOFF FAIL seq_top (not signed off): 19 passed; failed: gatesim, structure, crossings, routing, ir, drc, lvs, parasitics, slack, electrical, record
 
 Sign-off's own timing agrees with the flow's report within 11 ps at SS
 (-480 against -469 ps) and 4 ps at FF hold (-19 against -15 ps).
