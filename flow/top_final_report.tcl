@@ -124,7 +124,8 @@ puts $out [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
 puts $out [format "hold_tns_ps %.1f" [sta::total_negative_slack -min]]
 puts $out [format "register_latency_ps %.1f to %.1f, mean %.1f" $latency_low $latency_high $latency_mean]
 puts $out [format "register_skew_ps %.1f" [expr {$latency_high - $latency_low}]]
-puts $out [format "top_slice_skew_ps %.1f" $slice_skew]
+puts $out [format "top_slice_skew_ps %.1f %s" $slice_skew \
+  [expr {$slice_skew > $slice_skew_target ? "over the target of $slice_skew_target" : "within the target"}]]
 puts $out [format "register_clock_slew_ps %.1f" $clock_slew]
 puts $out "nets_over_90ps [dict size $slow_nets]"
 puts $out "hold_endpoints_under_10ps $near_hold"
