@@ -91,15 +91,29 @@ proc stitch {flops net output} {
   set old [$output getNet]
   if {$old ne "NULL"} {
     $output disconnect
-    if {[llength [$old getITerms]] == 1 && [[lindex [$old getITerms] 0] isOutputSignal]} {
-      set driver [[lindex [$old getITerms] 0] getInst]
-      if {[string match TIE* [[$driver getMaster] getName]]} {
-        odb::dbInst_destroy $driver
-      }
+  }
+
+  # Remove the tie that held the output low, and any buffer between them.
+  # Left in place, the buffer drove a net of the port's name, which a
+  # netlist read back joins to the port as a second driver.
+  while {$old ne "NULL" && ![llength [$old getBTerms]] && [llength [$old getITerms]] == 1} {
+    set driver [lindex [$old getITerms] 0]
+    if {![$driver isOutputSignal]} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master]} {
+      set next NULL
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set next [[$inst findITerm A] getNet]
+    } else {
+      break
     }
-    if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
-      odb::dbNet_destroy $old
-    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $old
+    set old $next
+  }
+  if {$old ne "NULL" && ![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
+    odb::dbNet_destroy $old
   }
   $output connect $net
 }

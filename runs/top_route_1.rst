@@ -278,8 +278,11 @@ Not run or unchecked
 
 Flat timing across the slices is the project's own check and is not repeated
 here, and the B0 count of slow nets covers the top's nets alone. The chain
-stitch still leaves the tie on ``scan_out[8]``, and no second route with the
-broadcast bus over the slice rows was tried.
+stitch now removes the tie and buffer on ``scan_out[8]``. That was seen in a
+scratch build of the stitch stage alone, where both cells and the net are gone
+and chain 8 keeps its 78 flops, but the routed database and the sign-off run
+above predate it. No second route with the broadcast bus over the slice rows
+was tried.
 
 The slice was routed again (slice_route_4, with a larger hold margin) after
 the views were written, so the abstract and the timing views come from
