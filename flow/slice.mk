@@ -108,9 +108,10 @@ slice-ci:
 	$(MAKE) slice-equiv
 	$(MAKE) slice-early SLICE_EARLY_DEF=$(SLICE_BUILD)/5_scan_stitch.def
 
-# Early sign-off of the top's constraints on its synthesized netlist
+# Early sign-off of the top's constraints on its synthesized netlist, with the
+# slice views of every corner that its configuration names
 top-early:
-	$(MAKE) top-synth
+	$(MAKE) top-synth top-views
 	signoff run signoff/seq_top.toml --early $(BUILD)/seq_top/synth/seq_top.v
 
 # Stages after placement, timed at SS and FF
