@@ -1,4 +1,4 @@
-# Layout helpers shared by the stages
+# Layout procedures shared by the stages
 
 set_thread_count $::env(LAYOUT_THREADS)
 

@@ -7,7 +7,7 @@ TB_RANDOM_STARTS := 1 2 3
 TB_FILES = $(wildcard model/cells/*.sv) rtl/seq_pkg.sv $(filter-out rtl/seq_pkg.sv,$(wildcard rtl/*.sv)) \
            model/seq_model_pkg.sv tb/seq_tb.sv
 
-.PHONY: bench bench-poppy bench-random
+.PHONY: bench bench-fourstate bench-random
 
 # Summarize the run logs in $(1), failing when any run failed
 define tb_summary
@@ -46,7 +46,7 @@ bench:
 	$(call tb_summary,$(TB_BUILD)/logs)
 
 # The same runs in the four-state simulator
-bench-poppy:
+bench-fourstate:
 	@mkdir -p $(TB_BUILD)/fourstate
 	@printf '%s\n' $(TB_FILES) > $(TB_BUILD)/files.f
 	@seed=0; \
