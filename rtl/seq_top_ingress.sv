@@ -70,11 +70,14 @@ module seq_top_ingress
   assign link_write = link_valid & link_known;
   assign entry_write = link_write ? write_slot : '0;
 
-  // Write the message into the free entry chosen last cycle
+  // Capture the link into the free entry chosen last cycle, whether or not
+  // a message arrives. The gate's enable then comes from a flop, because
+  // the gate clocks early in the tree and the link's decode arrives late.
+  // The entry only counts as written when entry_slice marks it busy.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     seq_clock_gate u_gate (
       .clk      (clk),
-      .enable   (entry_write[i]),
+      .enable   (write_slot[i]),
       .scan_en  (scan_en),
       .gated_clk(entry_clk[i])
     );
