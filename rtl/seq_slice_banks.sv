@@ -95,8 +95,18 @@ module seq_slice_banks
       read_data = read_data | ({MSG_BITS{read_select[b]}} & bank_rdata[b]);
   end
 
+  // Judge the checks from the first reset on, since the state before it
+  // is arbitrary in simulations that start from random values
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that the bank order rules hold
-  bypass_only_on_release: assert property (@(posedge clk) disable iff (reset !== 1'b0) !bypass_hit || |read_bank);
-  one_release_read: assert property (@(posedge clk) disable iff (reset !== 1'b0) (read_bank & (read_bank - 1'b1)) == '0);
+  bypass_only_on_release: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !bypass_hit || |read_bank);
+  one_release_read: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) (read_bank & (read_bank - 1'b1)) == '0);
 
 endmodule

@@ -74,8 +74,18 @@ module seq_slice_fifo
 
   assign head_data = data[0];
 
+  // Judge the checks from the first reset on, since the state before it
+  // is arbitrary in simulations that start from random values
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the producer's flow control
-  fifo_no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !push || pop || !valid[DEPTH - 1]);
-  fifo_no_underflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !pop || valid[0]);
+  fifo_no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !push || pop || !valid[DEPTH - 1]);
+  fifo_no_underflow: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !pop || valid[0]);
 
 endmodule

@@ -172,7 +172,17 @@ module seq_slice_gap
       credit <= (credit & ~send) | rtq_credit;
   end
 
-  request_needs_credit: assert property (@(posedge clk) disable iff (reset !== 1'b0) !send || credit);
-  credit_returns_once: assert property (@(posedge clk) disable iff (reset !== 1'b0) !rtq_credit || !credit);
+  // Judge the checks from the first reset on, since the state before it
+  // is arbitrary in simulations that start from random values
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  request_needs_credit: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !send || credit);
+  credit_returns_once: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !rtq_credit || !credit);
 
 endmodule

@@ -111,9 +111,19 @@ module seq_slice_release
       head_consistent[s] = head_ready[s] == slot_valid[s][head_slot[s]];
   end
 
-  head_ready_matches_bitmap: assert property (@(posedge clk) disable iff (reset !== 1'b0) &head_consistent);
-  commit_slot_is_free: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  // Judge the checks from the first reset on, since the state before it
+  // is arbitrary in simulations that start from random values
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  head_ready_matches_bitmap: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) &head_consistent);
+  commit_slot_is_free: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     !commit_valid || restart[commit_stream] || !slot_valid[commit_stream][commit_slot]);
-  grant_is_one_hot: assert property (@(posedge clk) disable iff (reset !== 1'b0) (grant & (grant - 1'b1)) == '0);
+  grant_is_one_hot: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) (grant & (grant - 1'b1)) == '0);
 
 endmodule

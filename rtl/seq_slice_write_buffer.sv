@@ -202,8 +202,18 @@ module seq_slice_write_buffer
     end
   end
 
-  write_buffer_no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !push || |first_free);
-  write_buffer_one_entry_per_slot: assert property (@(posedge clk) disable iff (reset !== 1'b0) &unique_slot);
-  bypass_at_most_one: assert property (@(posedge clk) disable iff (reset !== 1'b0) (match & (match - 1'b1)) == '0);
+  // Judge the checks from the first reset on, since the state before it
+  // is arbitrary in simulations that start from random values
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  write_buffer_no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !push || |first_free);
+  write_buffer_one_entry_per_slot: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) &unique_slot);
+  bypass_at_most_one: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) (match & (match - 1'b1)) == '0);
 
 endmodule
