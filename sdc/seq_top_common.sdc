@@ -80,6 +80,8 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 # Reset pins
 # The bounds on rst_n and presetn need a launching clock, or the timer
 # leaves the first stage of each reset synchronizer unconstrained. The
-# zero delay only starts the bound.
-set_input_delay {*}$core_outside 0 [get_ports rst_n]
-set_input_delay {*}$apb_outside 0 [get_ports presetn]
+# zero delay only starts the bound, so it counts from the ideal edge. A
+# delay against the registers' mean arrival would add the tree's latency
+# to a bound that ignores clock latency at its end.
+set_input_delay -clock core_clk 0 [get_ports rst_n]
+set_input_delay -clock apb_clk 0 [get_ports presetn]
