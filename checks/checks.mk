@@ -158,6 +158,7 @@ signoff-slice:
 	$(call signoff_level,seq_slice)
 
 signoff-top:
+	python3 flow/top_bumps.py $(TOP_BUILD)/reports/bump_points.txt signoff/seq_top.toml --check
 	$(call signoff_level,seq_top)
 
 # The whole sign-off: rebuild, the command on each level one at a time,

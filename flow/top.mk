@@ -206,4 +206,5 @@ doc/images/seq_top_routed.png: $(TOP_BUILD)/11_final.odb flow/top_routed_image.t
 
 # Whole sign-off of the routed top, after the slice's own
 top-signoff: $(TOP_BUILD)/seq_top.gds
+	python3 flow/top_bumps.py $(TOP_BUILD)/reports/bump_points.txt signoff/seq_top.toml --check
 	signoff run signoff/seq_top.toml -j $(TOOL_THREADS) --out $(BUILD)/signoff/seq_top

@@ -10,18 +10,39 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# M7 pitch and offset from the slice columns
+# The drop analysis takes each slice's current at the middle of its M6
+# straps, so a VDD and VSS pair of M7 straps crosses the middle of every
+# column. The pitch is the nearest to the setting that divides the column
+# pitch.
+set block [ord::get_db_block]
+set centres {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $slice_master} {
+    set box [$inst getBBox]
+    lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+set centres [lsort -integer -unique $centres]
+set column_pitch [ord::dbu_to_microns [expr {[lindex $centres 1] - [lindex $centres 0]}]]
+set m7_pitch [expr {round(1000.0 * $column_pitch / round($column_pitch / $m7_strap_pitch)) / 1000.0}]
+set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set pair_start [expr {[ord::dbu_to_microns [lindex $centres 0]] - $m7_strap_width - $m7_strap_spacing / 2.0}]
+set m7_offset [expr {round(1000.0 * fmod($pair_start - $core_x, $m7_pitch)) / 1000.0}]
+puts [format "M7 straps every %.3f um from %.3f um, columns %.3f um apart" $m7_pitch $m7_offset $column_pitch]
+
 # Rails on M1 and M2, straps on M7, M8 and M9
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
-  -pitch $m7_strap_pitch -offset 2.0
+  -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing $m8_strap_spacing \
   -pitch $m8_strap_pitch -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing $m9_strap_spacing \
   -pitch $m9_strap_pitch -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
@@ -33,9 +54,8 @@ pdngen
 
 # Bumps
 # Each bump is a supply pin of the top, a pad on one M9 strap of its rail.
-# The bumps of one rail sit on every second strap at a 50 um pitch, and
-# the two rails are offset by half a pitch in y.
-set block [ord::get_db_block]
+# The bumps of one rail stand at a 50 um pitch on its straps, and the two
+# rails are offset by half a pitch in y.
 set tech [ord::get_db_tech]
 set m9 [$tech findLayer M9]
 set core [$block getCoreArea]
@@ -57,8 +77,9 @@ foreach net_name {VDD VSS} shift {0 1} {
   $bterm setIoType INOUT
   $bterm setSigType [$net getSigType]
   set count 0
+  set strap_step [expr {round($bump_pitch / $m9_strap_pitch)}]
   foreach strap $straps index [lsearch -all $straps *] {
-    if {$index % 2} continue
+    if {$index % $strap_step} continue
     lassign $strap x_low x_high
     set x [expr {($x_low + $x_high) / 2}]
     for {set y [expr {[$core yMin] + $pitch / 4 + $shift * $pitch / 2}]} \

@@ -3,7 +3,9 @@
 # Floorplan
 # The outline follows from the slice, two rows of three around the spine:
 #   width  west port region 20 + 3 slices + 2 channels of 11.5 + east port region 12
-#   height 2 slices + spine 36, with a margin of 1.6 above and below
+#   height 2 slices + spine 60, with a margin of 1.6 above and below
+# The spine carries the ingress bus beside the egress buses, because the bus
+# is repeated there: 1,545 wires at 75% of 36.5 tracks per um need 56.4 um.
 # Slice origins go on a 0.432 um grid, a multiple of both the M5 pitch and
 # the site width, so that every slice pin lies on a top M5 track.
 set site_name asap7sc7p5t
@@ -11,7 +13,7 @@ set slice_master seq_slice
 set west_region 20.0
 set east_region 12.0
 set channel 11.5
-set spine 36.0
+set spine 60.0
 set margin 1.6
 set slice_grid 0.432
 set core_margin 1.08
@@ -46,25 +48,27 @@ set tap_distance 25
 # Power grid
 # M1 and M2 rails join M7 straps through stacked vias, so that the spine
 # keeps M4 and M6 for the egress buses. M7 also meets the slices' M6
-# supply pins, and M8 and M9 carry the current from the bump points.
+# supply pins, and M8 and M9 carry the current from the bump points. M8 and
+# M9 hold no signals, so their straps are at the deck's widest (2 um) and
+# twice as dense as M7's. The M7 pitch is set from the slice columns so that
+# a pair crosses the middle of each slice (see the power grid stage).
 set rail_pitch 0.54
 set rail_width 0.018
 set m7_strap_width 0.544
 set m7_strap_spacing 0.48
 set m7_strap_pitch 10.8
-set m8_strap_width 1.6
-set m8_strap_spacing 9.2
-set m8_strap_pitch 21.6
-set m9_strap_width 1.6
-set m9_strap_spacing 10.9
-set m9_strap_pitch 25.0
+set m8_strap_width 2.0
+set m8_strap_spacing 3.4
+set m8_strap_pitch 10.8
+set m9_strap_width 2.0
+set m9_strap_spacing 4.25
+set m9_strap_pitch 12.5
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
 # Bump points: each bump is a 16 um pad over one M9 strap, fed at three
 # points along it. The bumps of one rail stand 50 um apart, on every
-# second strap of that rail. M9 straps of the two rails stand 12.5 um
-# apart, so that no pad covers a strap of the other rail.
+# fourth strap of that rail.
 set bump_pitch 50.0
 set bump_pad 16.0
 

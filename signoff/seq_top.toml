@@ -120,81 +120,83 @@ gds = "build/seq_top/seq_top.gds"
 
 # Bumps
 # Each bump is a 16 um pad on one M9 strap, fed at three points along the
-# strap under it, as the power grid stage places them
+# strap under it, as the power grid stage places them. The lists are written
+# by flow/top_bumps.py from that stage's report, and checked against it
+# before each sign-off run.
 [power]
 sources.VDD = [
-  ["M9", 18.580, 7.580], ["M9", 18.580, 13.580], ["M9", 18.580, 19.580],
-  ["M9", 18.580, 57.580], ["M9", 18.580, 63.580], ["M9", 18.580, 69.580],
-  ["M9", 18.580, 107.580], ["M9", 18.580, 113.580], ["M9", 18.580, 119.580],
-  ["M9", 18.580, 157.580], ["M9", 18.580, 163.580], ["M9", 18.580, 169.580],
-  ["M9", 18.580, 207.580], ["M9", 18.580, 213.580], ["M9", 18.580, 219.580],
-  ["M9", 18.580, 257.580], ["M9", 18.580, 263.580], ["M9", 18.580, 269.580],
-  ["M9", 68.580, 7.580], ["M9", 68.580, 13.580], ["M9", 68.580, 19.580],
-  ["M9", 68.580, 57.580], ["M9", 68.580, 63.580], ["M9", 68.580, 69.580],
-  ["M9", 68.580, 107.580], ["M9", 68.580, 113.580], ["M9", 68.580, 119.580],
-  ["M9", 68.580, 157.580], ["M9", 68.580, 163.580], ["M9", 68.580, 169.580],
-  ["M9", 68.580, 207.580], ["M9", 68.580, 213.580], ["M9", 68.580, 219.580],
-  ["M9", 68.580, 257.580], ["M9", 68.580, 263.580], ["M9", 68.580, 269.580],
-  ["M9", 118.580, 7.580], ["M9", 118.580, 13.580], ["M9", 118.580, 19.580],
-  ["M9", 118.580, 57.580], ["M9", 118.580, 63.580], ["M9", 118.580, 69.580],
-  ["M9", 118.580, 107.580], ["M9", 118.580, 113.580], ["M9", 118.580, 119.580],
-  ["M9", 118.580, 157.580], ["M9", 118.580, 163.580], ["M9", 118.580, 169.580],
-  ["M9", 118.580, 207.580], ["M9", 118.580, 213.580], ["M9", 118.580, 219.580],
-  ["M9", 118.580, 257.580], ["M9", 118.580, 263.580], ["M9", 118.580, 269.580],
-  ["M9", 168.580, 7.580], ["M9", 168.580, 13.580], ["M9", 168.580, 19.580],
-  ["M9", 168.580, 57.580], ["M9", 168.580, 63.580], ["M9", 168.580, 69.580],
-  ["M9", 168.580, 107.580], ["M9", 168.580, 113.580], ["M9", 168.580, 119.580],
-  ["M9", 168.580, 157.580], ["M9", 168.580, 163.580], ["M9", 168.580, 169.580],
-  ["M9", 168.580, 207.580], ["M9", 168.580, 213.580], ["M9", 168.580, 219.580],
-  ["M9", 168.580, 257.580], ["M9", 168.580, 263.580], ["M9", 168.580, 269.580],
-  ["M9", 218.580, 7.580], ["M9", 218.580, 13.580], ["M9", 218.580, 19.580],
-  ["M9", 218.580, 57.580], ["M9", 218.580, 63.580], ["M9", 218.580, 69.580],
-  ["M9", 218.580, 107.580], ["M9", 218.580, 113.580], ["M9", 218.580, 119.580],
-  ["M9", 218.580, 157.580], ["M9", 218.580, 163.580], ["M9", 218.580, 169.580],
-  ["M9", 218.580, 207.580], ["M9", 218.580, 213.580], ["M9", 218.580, 219.580],
-  ["M9", 218.580, 257.580], ["M9", 218.580, 263.580], ["M9", 218.580, 269.580],
-  ["M9", 268.580, 7.580], ["M9", 268.580, 13.580], ["M9", 268.580, 19.580],
-  ["M9", 268.580, 57.580], ["M9", 268.580, 63.580], ["M9", 268.580, 69.580],
-  ["M9", 268.580, 107.580], ["M9", 268.580, 113.580], ["M9", 268.580, 119.580],
-  ["M9", 268.580, 157.580], ["M9", 268.580, 163.580], ["M9", 268.580, 169.580],
-  ["M9", 268.580, 207.580], ["M9", 268.580, 213.580], ["M9", 268.580, 219.580],
-  ["M9", 268.580, 257.580], ["M9", 268.580, 263.580], ["M9", 268.580, 269.580],
-  ["M9", 318.580, 7.580], ["M9", 318.580, 13.580], ["M9", 318.580, 19.580],
-  ["M9", 318.580, 57.580], ["M9", 318.580, 63.580], ["M9", 318.580, 69.580],
-  ["M9", 318.580, 107.580], ["M9", 318.580, 113.580], ["M9", 318.580, 119.580],
-  ["M9", 318.580, 157.580], ["M9", 318.580, 163.580], ["M9", 318.580, 169.580],
-  ["M9", 318.580, 207.580], ["M9", 318.580, 213.580], ["M9", 318.580, 219.580],
-  ["M9", 318.580, 257.580], ["M9", 318.580, 263.580], ["M9", 318.580, 269.580],
-  ["M9", 368.580, 7.580], ["M9", 368.580, 13.580], ["M9", 368.580, 19.580],
-  ["M9", 368.580, 57.580], ["M9", 368.580, 63.580], ["M9", 368.580, 69.580],
-  ["M9", 368.580, 107.580], ["M9", 368.580, 113.580], ["M9", 368.580, 119.580],
-  ["M9", 368.580, 157.580], ["M9", 368.580, 163.580], ["M9", 368.580, 169.580],
-  ["M9", 368.580, 207.580], ["M9", 368.580, 213.580], ["M9", 368.580, 219.580],
-  ["M9", 368.580, 257.580], ["M9", 368.580, 263.580], ["M9", 368.580, 269.580],
-  ["M9", 418.580, 7.580], ["M9", 418.580, 13.580], ["M9", 418.580, 19.580],
-  ["M9", 418.580, 57.580], ["M9", 418.580, 63.580], ["M9", 418.580, 69.580],
-  ["M9", 418.580, 107.580], ["M9", 418.580, 113.580], ["M9", 418.580, 119.580],
-  ["M9", 418.580, 157.580], ["M9", 418.580, 163.580], ["M9", 418.580, 169.580],
-  ["M9", 418.580, 207.580], ["M9", 418.580, 213.580], ["M9", 418.580, 219.580],
-  ["M9", 418.580, 257.580], ["M9", 418.580, 263.580], ["M9", 418.580, 269.580],
-  ["M9", 468.580, 7.580], ["M9", 468.580, 13.580], ["M9", 468.580, 19.580],
-  ["M9", 468.580, 57.580], ["M9", 468.580, 63.580], ["M9", 468.580, 69.580],
-  ["M9", 468.580, 107.580], ["M9", 468.580, 113.580], ["M9", 468.580, 119.580],
-  ["M9", 468.580, 157.580], ["M9", 468.580, 163.580], ["M9", 468.580, 169.580],
-  ["M9", 468.580, 207.580], ["M9", 468.580, 213.580], ["M9", 468.580, 219.580],
-  ["M9", 468.580, 257.580], ["M9", 468.580, 263.580], ["M9", 468.580, 269.580],
-  ["M9", 518.580, 7.580], ["M9", 518.580, 13.580], ["M9", 518.580, 19.580],
-  ["M9", 518.580, 57.580], ["M9", 518.580, 63.580], ["M9", 518.580, 69.580],
-  ["M9", 518.580, 107.580], ["M9", 518.580, 113.580], ["M9", 518.580, 119.580],
-  ["M9", 518.580, 157.580], ["M9", 518.580, 163.580], ["M9", 518.580, 169.580],
-  ["M9", 518.580, 207.580], ["M9", 518.580, 213.580], ["M9", 518.580, 219.580],
-  ["M9", 518.580, 257.580], ["M9", 518.580, 263.580], ["M9", 518.580, 269.580],
-  ["M9", 568.580, 7.580], ["M9", 568.580, 13.580], ["M9", 568.580, 19.580],
-  ["M9", 568.580, 57.580], ["M9", 568.580, 63.580], ["M9", 568.580, 69.580],
-  ["M9", 568.580, 107.580], ["M9", 568.580, 113.580], ["M9", 568.580, 119.580],
-  ["M9", 568.580, 157.580], ["M9", 568.580, 163.580], ["M9", 568.580, 169.580],
-  ["M9", 568.580, 207.580], ["M9", 568.580, 213.580], ["M9", 568.580, 219.580],
-  ["M9", 568.580, 257.580], ["M9", 568.580, 263.580], ["M9", 568.580, 269.580]
+  ["M9", 12.330, 7.580], ["M9", 12.330, 13.580], ["M9", 12.330, 19.580],
+  ["M9", 12.330, 57.580], ["M9", 12.330, 63.580], ["M9", 12.330, 69.580],
+  ["M9", 12.330, 107.580], ["M9", 12.330, 113.580], ["M9", 12.330, 119.580],
+  ["M9", 12.330, 157.580], ["M9", 12.330, 163.580], ["M9", 12.330, 169.580],
+  ["M9", 12.330, 207.580], ["M9", 12.330, 213.580], ["M9", 12.330, 219.580],
+  ["M9", 12.330, 257.580], ["M9", 12.330, 263.580], ["M9", 12.330, 269.580],
+  ["M9", 62.330, 7.580], ["M9", 62.330, 13.580], ["M9", 62.330, 19.580],
+  ["M9", 62.330, 57.580], ["M9", 62.330, 63.580], ["M9", 62.330, 69.580],
+  ["M9", 62.330, 107.580], ["M9", 62.330, 113.580], ["M9", 62.330, 119.580],
+  ["M9", 62.330, 157.580], ["M9", 62.330, 163.580], ["M9", 62.330, 169.580],
+  ["M9", 62.330, 207.580], ["M9", 62.330, 213.580], ["M9", 62.330, 219.580],
+  ["M9", 62.330, 257.580], ["M9", 62.330, 263.580], ["M9", 62.330, 269.580],
+  ["M9", 112.330, 7.580], ["M9", 112.330, 13.580], ["M9", 112.330, 19.580],
+  ["M9", 112.330, 57.580], ["M9", 112.330, 63.580], ["M9", 112.330, 69.580],
+  ["M9", 112.330, 107.580], ["M9", 112.330, 113.580], ["M9", 112.330, 119.580],
+  ["M9", 112.330, 157.580], ["M9", 112.330, 163.580], ["M9", 112.330, 169.580],
+  ["M9", 112.330, 207.580], ["M9", 112.330, 213.580], ["M9", 112.330, 219.580],
+  ["M9", 112.330, 257.580], ["M9", 112.330, 263.580], ["M9", 112.330, 269.580],
+  ["M9", 162.330, 7.580], ["M9", 162.330, 13.580], ["M9", 162.330, 19.580],
+  ["M9", 162.330, 57.580], ["M9", 162.330, 63.580], ["M9", 162.330, 69.580],
+  ["M9", 162.330, 107.580], ["M9", 162.330, 113.580], ["M9", 162.330, 119.580],
+  ["M9", 162.330, 157.580], ["M9", 162.330, 163.580], ["M9", 162.330, 169.580],
+  ["M9", 162.330, 207.580], ["M9", 162.330, 213.580], ["M9", 162.330, 219.580],
+  ["M9", 162.330, 257.580], ["M9", 162.330, 263.580], ["M9", 162.330, 269.580],
+  ["M9", 212.330, 7.580], ["M9", 212.330, 13.580], ["M9", 212.330, 19.580],
+  ["M9", 212.330, 57.580], ["M9", 212.330, 63.580], ["M9", 212.330, 69.580],
+  ["M9", 212.330, 107.580], ["M9", 212.330, 113.580], ["M9", 212.330, 119.580],
+  ["M9", 212.330, 157.580], ["M9", 212.330, 163.580], ["M9", 212.330, 169.580],
+  ["M9", 212.330, 207.580], ["M9", 212.330, 213.580], ["M9", 212.330, 219.580],
+  ["M9", 212.330, 257.580], ["M9", 212.330, 263.580], ["M9", 212.330, 269.580],
+  ["M9", 262.330, 7.580], ["M9", 262.330, 13.580], ["M9", 262.330, 19.580],
+  ["M9", 262.330, 57.580], ["M9", 262.330, 63.580], ["M9", 262.330, 69.580],
+  ["M9", 262.330, 107.580], ["M9", 262.330, 113.580], ["M9", 262.330, 119.580],
+  ["M9", 262.330, 157.580], ["M9", 262.330, 163.580], ["M9", 262.330, 169.580],
+  ["M9", 262.330, 207.580], ["M9", 262.330, 213.580], ["M9", 262.330, 219.580],
+  ["M9", 262.330, 257.580], ["M9", 262.330, 263.580], ["M9", 262.330, 269.580],
+  ["M9", 312.330, 7.580], ["M9", 312.330, 13.580], ["M9", 312.330, 19.580],
+  ["M9", 312.330, 57.580], ["M9", 312.330, 63.580], ["M9", 312.330, 69.580],
+  ["M9", 312.330, 107.580], ["M9", 312.330, 113.580], ["M9", 312.330, 119.580],
+  ["M9", 312.330, 157.580], ["M9", 312.330, 163.580], ["M9", 312.330, 169.580],
+  ["M9", 312.330, 207.580], ["M9", 312.330, 213.580], ["M9", 312.330, 219.580],
+  ["M9", 312.330, 257.580], ["M9", 312.330, 263.580], ["M9", 312.330, 269.580],
+  ["M9", 362.330, 7.580], ["M9", 362.330, 13.580], ["M9", 362.330, 19.580],
+  ["M9", 362.330, 57.580], ["M9", 362.330, 63.580], ["M9", 362.330, 69.580],
+  ["M9", 362.330, 107.580], ["M9", 362.330, 113.580], ["M9", 362.330, 119.580],
+  ["M9", 362.330, 157.580], ["M9", 362.330, 163.580], ["M9", 362.330, 169.580],
+  ["M9", 362.330, 207.580], ["M9", 362.330, 213.580], ["M9", 362.330, 219.580],
+  ["M9", 362.330, 257.580], ["M9", 362.330, 263.580], ["M9", 362.330, 269.580],
+  ["M9", 412.330, 7.580], ["M9", 412.330, 13.580], ["M9", 412.330, 19.580],
+  ["M9", 412.330, 57.580], ["M9", 412.330, 63.580], ["M9", 412.330, 69.580],
+  ["M9", 412.330, 107.580], ["M9", 412.330, 113.580], ["M9", 412.330, 119.580],
+  ["M9", 412.330, 157.580], ["M9", 412.330, 163.580], ["M9", 412.330, 169.580],
+  ["M9", 412.330, 207.580], ["M9", 412.330, 213.580], ["M9", 412.330, 219.580],
+  ["M9", 412.330, 257.580], ["M9", 412.330, 263.580], ["M9", 412.330, 269.580],
+  ["M9", 462.330, 7.580], ["M9", 462.330, 13.580], ["M9", 462.330, 19.580],
+  ["M9", 462.330, 57.580], ["M9", 462.330, 63.580], ["M9", 462.330, 69.580],
+  ["M9", 462.330, 107.580], ["M9", 462.330, 113.580], ["M9", 462.330, 119.580],
+  ["M9", 462.330, 157.580], ["M9", 462.330, 163.580], ["M9", 462.330, 169.580],
+  ["M9", 462.330, 207.580], ["M9", 462.330, 213.580], ["M9", 462.330, 219.580],
+  ["M9", 462.330, 257.580], ["M9", 462.330, 263.580], ["M9", 462.330, 269.580],
+  ["M9", 512.330, 7.580], ["M9", 512.330, 13.580], ["M9", 512.330, 19.580],
+  ["M9", 512.330, 57.580], ["M9", 512.330, 63.580], ["M9", 512.330, 69.580],
+  ["M9", 512.330, 107.580], ["M9", 512.330, 113.580], ["M9", 512.330, 119.580],
+  ["M9", 512.330, 157.580], ["M9", 512.330, 163.580], ["M9", 512.330, 169.580],
+  ["M9", 512.330, 207.580], ["M9", 512.330, 213.580], ["M9", 512.330, 219.580],
+  ["M9", 512.330, 257.580], ["M9", 512.330, 263.580], ["M9", 512.330, 269.580],
+  ["M9", 562.330, 7.580], ["M9", 562.330, 13.580], ["M9", 562.330, 19.580],
+  ["M9", 562.330, 57.580], ["M9", 562.330, 63.580], ["M9", 562.330, 69.580],
+  ["M9", 562.330, 107.580], ["M9", 562.330, 113.580], ["M9", 562.330, 119.580],
+  ["M9", 562.330, 157.580], ["M9", 562.330, 163.580], ["M9", 562.330, 169.580],
+  ["M9", 562.330, 207.580], ["M9", 562.330, 213.580], ["M9", 562.330, 219.580],
+  ["M9", 562.330, 257.580], ["M9", 562.330, 263.580], ["M9", 562.330, 269.580]
 ]
 sources.VSS = [
   ["M9", 6.080, 32.580], ["M9", 6.080, 38.580], ["M9", 6.080, 44.580],
@@ -202,59 +204,71 @@ sources.VSS = [
   ["M9", 6.080, 132.580], ["M9", 6.080, 138.580], ["M9", 6.080, 144.580],
   ["M9", 6.080, 182.580], ["M9", 6.080, 188.580], ["M9", 6.080, 194.580],
   ["M9", 6.080, 232.580], ["M9", 6.080, 238.580], ["M9", 6.080, 244.580],
+  ["M9", 6.080, 282.580], ["M9", 6.080, 288.580], ["M9", 6.080, 294.580],
   ["M9", 56.080, 32.580], ["M9", 56.080, 38.580], ["M9", 56.080, 44.580],
   ["M9", 56.080, 82.580], ["M9", 56.080, 88.580], ["M9", 56.080, 94.580],
   ["M9", 56.080, 132.580], ["M9", 56.080, 138.580], ["M9", 56.080, 144.580],
   ["M9", 56.080, 182.580], ["M9", 56.080, 188.580], ["M9", 56.080, 194.580],
   ["M9", 56.080, 232.580], ["M9", 56.080, 238.580], ["M9", 56.080, 244.580],
+  ["M9", 56.080, 282.580], ["M9", 56.080, 288.580], ["M9", 56.080, 294.580],
   ["M9", 106.080, 32.580], ["M9", 106.080, 38.580], ["M9", 106.080, 44.580],
   ["M9", 106.080, 82.580], ["M9", 106.080, 88.580], ["M9", 106.080, 94.580],
   ["M9", 106.080, 132.580], ["M9", 106.080, 138.580], ["M9", 106.080, 144.580],
   ["M9", 106.080, 182.580], ["M9", 106.080, 188.580], ["M9", 106.080, 194.580],
   ["M9", 106.080, 232.580], ["M9", 106.080, 238.580], ["M9", 106.080, 244.580],
+  ["M9", 106.080, 282.580], ["M9", 106.080, 288.580], ["M9", 106.080, 294.580],
   ["M9", 156.080, 32.580], ["M9", 156.080, 38.580], ["M9", 156.080, 44.580],
   ["M9", 156.080, 82.580], ["M9", 156.080, 88.580], ["M9", 156.080, 94.580],
   ["M9", 156.080, 132.580], ["M9", 156.080, 138.580], ["M9", 156.080, 144.580],
   ["M9", 156.080, 182.580], ["M9", 156.080, 188.580], ["M9", 156.080, 194.580],
   ["M9", 156.080, 232.580], ["M9", 156.080, 238.580], ["M9", 156.080, 244.580],
+  ["M9", 156.080, 282.580], ["M9", 156.080, 288.580], ["M9", 156.080, 294.580],
   ["M9", 206.080, 32.580], ["M9", 206.080, 38.580], ["M9", 206.080, 44.580],
   ["M9", 206.080, 82.580], ["M9", 206.080, 88.580], ["M9", 206.080, 94.580],
   ["M9", 206.080, 132.580], ["M9", 206.080, 138.580], ["M9", 206.080, 144.580],
   ["M9", 206.080, 182.580], ["M9", 206.080, 188.580], ["M9", 206.080, 194.580],
   ["M9", 206.080, 232.580], ["M9", 206.080, 238.580], ["M9", 206.080, 244.580],
+  ["M9", 206.080, 282.580], ["M9", 206.080, 288.580], ["M9", 206.080, 294.580],
   ["M9", 256.080, 32.580], ["M9", 256.080, 38.580], ["M9", 256.080, 44.580],
   ["M9", 256.080, 82.580], ["M9", 256.080, 88.580], ["M9", 256.080, 94.580],
   ["M9", 256.080, 132.580], ["M9", 256.080, 138.580], ["M9", 256.080, 144.580],
   ["M9", 256.080, 182.580], ["M9", 256.080, 188.580], ["M9", 256.080, 194.580],
   ["M9", 256.080, 232.580], ["M9", 256.080, 238.580], ["M9", 256.080, 244.580],
+  ["M9", 256.080, 282.580], ["M9", 256.080, 288.580], ["M9", 256.080, 294.580],
   ["M9", 306.080, 32.580], ["M9", 306.080, 38.580], ["M9", 306.080, 44.580],
   ["M9", 306.080, 82.580], ["M9", 306.080, 88.580], ["M9", 306.080, 94.580],
   ["M9", 306.080, 132.580], ["M9", 306.080, 138.580], ["M9", 306.080, 144.580],
   ["M9", 306.080, 182.580], ["M9", 306.080, 188.580], ["M9", 306.080, 194.580],
   ["M9", 306.080, 232.580], ["M9", 306.080, 238.580], ["M9", 306.080, 244.580],
+  ["M9", 306.080, 282.580], ["M9", 306.080, 288.580], ["M9", 306.080, 294.580],
   ["M9", 356.080, 32.580], ["M9", 356.080, 38.580], ["M9", 356.080, 44.580],
   ["M9", 356.080, 82.580], ["M9", 356.080, 88.580], ["M9", 356.080, 94.580],
   ["M9", 356.080, 132.580], ["M9", 356.080, 138.580], ["M9", 356.080, 144.580],
   ["M9", 356.080, 182.580], ["M9", 356.080, 188.580], ["M9", 356.080, 194.580],
   ["M9", 356.080, 232.580], ["M9", 356.080, 238.580], ["M9", 356.080, 244.580],
+  ["M9", 356.080, 282.580], ["M9", 356.080, 288.580], ["M9", 356.080, 294.580],
   ["M9", 406.080, 32.580], ["M9", 406.080, 38.580], ["M9", 406.080, 44.580],
   ["M9", 406.080, 82.580], ["M9", 406.080, 88.580], ["M9", 406.080, 94.580],
   ["M9", 406.080, 132.580], ["M9", 406.080, 138.580], ["M9", 406.080, 144.580],
   ["M9", 406.080, 182.580], ["M9", 406.080, 188.580], ["M9", 406.080, 194.580],
   ["M9", 406.080, 232.580], ["M9", 406.080, 238.580], ["M9", 406.080, 244.580],
+  ["M9", 406.080, 282.580], ["M9", 406.080, 288.580], ["M9", 406.080, 294.580],
   ["M9", 456.080, 32.580], ["M9", 456.080, 38.580], ["M9", 456.080, 44.580],
   ["M9", 456.080, 82.580], ["M9", 456.080, 88.580], ["M9", 456.080, 94.580],
   ["M9", 456.080, 132.580], ["M9", 456.080, 138.580], ["M9", 456.080, 144.580],
   ["M9", 456.080, 182.580], ["M9", 456.080, 188.580], ["M9", 456.080, 194.580],
   ["M9", 456.080, 232.580], ["M9", 456.080, 238.580], ["M9", 456.080, 244.580],
+  ["M9", 456.080, 282.580], ["M9", 456.080, 288.580], ["M9", 456.080, 294.580],
   ["M9", 506.080, 32.580], ["M9", 506.080, 38.580], ["M9", 506.080, 44.580],
   ["M9", 506.080, 82.580], ["M9", 506.080, 88.580], ["M9", 506.080, 94.580],
   ["M9", 506.080, 132.580], ["M9", 506.080, 138.580], ["M9", 506.080, 144.580],
   ["M9", 506.080, 182.580], ["M9", 506.080, 188.580], ["M9", 506.080, 194.580],
   ["M9", 506.080, 232.580], ["M9", 506.080, 238.580], ["M9", 506.080, 244.580],
+  ["M9", 506.080, 282.580], ["M9", 506.080, 288.580], ["M9", 506.080, 294.580],
   ["M9", 556.080, 32.580], ["M9", 556.080, 38.580], ["M9", 556.080, 44.580],
   ["M9", 556.080, 82.580], ["M9", 556.080, 88.580], ["M9", 556.080, 94.580],
   ["M9", 556.080, 132.580], ["M9", 556.080, 138.580], ["M9", 556.080, 144.580],
   ["M9", 556.080, 182.580], ["M9", 556.080, 188.580], ["M9", 556.080, 194.580],
-  ["M9", 556.080, 232.580], ["M9", 556.080, 238.580], ["M9", 556.080, 244.580]
+  ["M9", 556.080, 232.580], ["M9", 556.080, 238.580], ["M9", 556.080, 244.580],
+  ["M9", 556.080, 282.580], ["M9", 556.080, 288.580], ["M9", 556.080, 294.580]
 ]
