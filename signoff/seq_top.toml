@@ -113,6 +113,60 @@ what = "unread_input"
 names = ["paddr[0]", "paddr[1]"]
 reason = "the registers are 32-bit words at byte addresses, and the interface specification has the port ignore paddr[1:0]"
 
+# Clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req"]
+reason = "APB request into the core domain through the two-flop synchronizer u_regs.u_req_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.apb_ack"]
+reason = "Core acknowledge back to the APB domain through the two-flop synchronizer u_apb.u_ack_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.hold_addr", "u_apb.hold_write", "u_apb.hold_wdata"]
+reason = "The APB holding registers are loaded only while no request is open and keep their value until the acknowledge returns low. The core uses them only while the synchronized request is high and the access is not yet acknowledged."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.apb_rdata", "u_regs.apb_error"]
+reason = "Read data and error are written at the edge that raises the acknowledge and stay unchanged until the core performs an access again. The front end takes them only in the cycle that completes the access, once the synchronized acknowledge is high."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.first"]
+modes = ["func"]
+reason = "Core reset pin into its two-flop synchronizer, which passes both edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.u_sync.first"]
+modes = ["func"]
+reason = "APB reset pin into its two-flop synchronizer, which passes both edges"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["core_stage_n", "slice_rst_n", "u_dispatch.ins_valid", "u_regs.cfg_restart_valid"]
+modes = ["func"]
+reason = "Synthesis maps the test-mode select after the core reset synchronizer to one complex gate that keeps the select's consensus term, so the netlist has an arc from rst_n past the synchronizer. With test_mode held at 0 that term is redundant, and these flops follow the synchronizer alone."
+
+[[crossing]]
+scheme = "static"
+from = ["g_slice[*].u_slice.rtq_data[35]", "g_slice[*].u_slice.rtq_data[36]", "g_slice[*].u_slice.rtq_data[37]", "g_slice[*].u_slice.rtq_data[38]", "g_slice[*].u_slice.rtq_data[39]", "g_slice[*].u_slice.rtq_data[46]", "g_slice[*].u_slice.rtq_data[47]", "g_slice[*].u_slice.rtq_data[48]", "g_slice[*].u_slice.rtq_data[49]", "g_slice[*].u_slice.rtq_data[50]", "g_slice[*].u_slice.rtq_data[51]", "g_slice[*].u_slice.rtq_data[52]", "g_slice[*].u_slice.rtq_data[53]", "g_slice[*].u_slice.rtq_data[54]", "g_slice[*].u_slice.rtq_data[55]", "g_slice[*].u_slice.rtq_data[56]", "g_slice[*].u_slice.rtq_data[57]", "g_slice[*].u_slice.rtq_data[58]", "g_slice[*].u_slice.rtq_data[59]", "g_slice[*].u_slice.rtq_data[60]", "g_slice[*].u_slice.rtq_data[61]", "g_slice[*].u_slice.rtq_data[62]", "g_slice[*].u_slice.rtq_data[63]"]
+to = ["u_retransmit.hold_data"]
+reason = "The slice ties these bits low (bits 63:48 of the retransmit word and the unused high bits of its stream and count fields with eight streams), so its timing views give them no arc. They never change."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "In shift mode test_mode bypasses both reset synchronizers, and the reset pins drive the core and APB resets directly, so that scan test controls them"
+
 [files]
 synth = "build/seq_top/synth/seq_top.v"
 def = "build/seq_top/11_final.def"
