@@ -511,8 +511,10 @@ While the core domain is in reset:
 - the slices and the top's buffers are empty, every stream expects 0, and
   every register returns to its reset value;
 - an APB access waits with ``pready`` low and is performed when the core
-  leaves reset. A write that was performed just before the core reset and not
-  yet acknowledged can be performed a second time after it.
+  leaves reset. An access that the core performed before the reset is never
+  performed again. It completes with the read data and error of that
+  performance, and the effect of a write is cleared by the reset like every
+  register.
 
 While the APB domain is in reset, ``pready`` and ``pslverr`` are low and
 ``prdata`` is 0. The core domain runs on. An access in progress when

@@ -72,4 +72,8 @@ module seq_top_apb (
     end
   end
 
+  // Check that the core's response holds while the acknowledge is seen
+  core_response_held : assert property (@(posedge pclk) disable iff (rst_n !== 1'b1)
+    ack_seen && $past(ack_seen) |-> $stable({core_rdata, core_error}));
+
 endmodule

@@ -131,9 +131,13 @@ module seq_top_regs
   assign count_clear = write_ctrl & apb_wdata[1];
 
   // Handshake and response
+  // The acknowledge keeps its state through a core reset and only falls
+  // with the request, so that an access performed before the reset is not
+  // performed again. A second performance would rewrite the read data
+  // while the APB side may still be taking it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      apb_ack <= 1'b0;
+      apb_ack <= apb_ack & req_seen;
     end else begin
       apb_ack <= req_seen;
     end
