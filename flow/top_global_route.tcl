@@ -127,10 +127,11 @@ foreach direction {horizontal vertical} {
 close $out
 puts [read [open $reports/9_global_route.rpt]]
 
-# Repair slew and setup on the routed estimates, with scan_en and
-# test_mode free while slew is repaired. Hold is left as the repair stage
-# left it. On these estimates the clock took detours round the spine's
-# overflow, and hold repair added 7,400 buffers to that overflow.
+# Repair slew, setup and hold on the routed estimates, with scan_en and
+# test_mode free while slew is repaired. Hold is repaired here again
+# because the routed clock wires spread the registers' arrivals from about
+# 30 ps on placement estimates to 90 ps, which left hold at -9 ps at FF on
+# the extracted layout.
 estimate_parasitics -global_routing
 settle_constraints -global_routing
 puts "before repair"
@@ -140,6 +141,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 
 # Legalize and route the moved nets again
 global_route -start_incremental

@@ -68,7 +68,7 @@ foreach net_name {VDD VSS} shift {0 1} {
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
       if {[$wire getTechLayer] eq $m9 && ![$wire isVia]} {
-        lappend straps [list [$wire xMin] [$wire xMax]]
+        lappend straps [list [$wire xMin] [$wire xMax] [$wire yMin] [$wire yMax]]
       }
     }
   }
@@ -80,10 +80,14 @@ foreach net_name {VDD VSS} shift {0 1} {
   set strap_step [expr {round($bump_pitch / $m9_strap_pitch)}]
   foreach strap $straps index [lsearch -all $straps *] {
     if {$index % $strap_step} continue
-    lassign $strap x_low x_high
+    lassign $strap x_low x_high y_low y_high
     set x [expr {($x_low + $x_high) / 2}]
-    for {set y [expr {[$core yMin] + $pitch / 4 + $shift * $pitch / 2}]} \
-        {$y + $pad / 2 <= [$core yMax]} {incr y $pitch} {
+
+    # Start the column higher where the strap ends inside the first pad,
+    # because a pad must lie on its strap
+    set first [expr {[$core yMin] + $pitch / 4 + $shift * $pitch / 2}]
+    set first [expr {max($first, $y_low + $pad / 2)}]
+    for {set y $first} {$y + $pad / 2 <= $y_high} {incr y $pitch} {
       set pin [odb::dbBPin_create $bterm]
       odb::dbBox_create $pin $m9 $x_low [expr {$y - $pad / 2}] $x_high [expr {$y + $pad / 2}]
       $pin setPlacementStatus FIRM
