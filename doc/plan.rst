@@ -1057,9 +1057,11 @@ stand. Its runs are below.
    * - ``+test=apb``
      - register map, refused accesses, counters against events
    * - ``+test=reset_core``
-     - ``rst_n`` alone at its minimum length in mid-traffic, an APB write
-       waiting across its release in each phase of the two clocks, initial
-       credits, an access in the first cycle after reset
+     - ``rst_n`` alone at its minimum length, starting in each ``clk`` cycle
+       of an APB read and of a write until the handshake is idle again, where
+       the access must be performed once, before or after the reset, and in
+       mid-traffic with a write waiting across its release, initial credits
+       and an access in the first cycle after reset
    * - ``+test=reset_apb``
      - ``presetn`` alone at its minimum length, in each cycle of an access
    * - ``+test=reset_both``

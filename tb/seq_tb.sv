@@ -198,6 +198,7 @@ module seq_tb;
   // APB master
   longint apb_start_cycle = 0;
   longint apb_end_cycle = 0;
+  realtime apb_ready_time = 0;
 
   function automatic void fail(string text);
     errors++;
@@ -624,6 +625,9 @@ module seq_tb;
     done = 1;
     apb_end_cycle = cycle;
 
+    // Note the rising pclk edge, half a period back, at which pready rose
+    apb_ready_time = $realtime - 5.0;
+
     @(negedge pclk);
     psel <= 0;
     penable <= 0;
@@ -795,13 +799,19 @@ module seq_tb;
   // Assert rst_n for the minimum length
   task automatic core_reset_pulse();
     @(posedge clk);
+    core_reset_now();
+  endtask
+
+  // Assert rst_n at once, at any point of a clk cycle, and hold it for 8 sampling edges
+  task automatic core_reset_now();
     rst_n <= 0;
     sender_hold = 1;
-    first_low = cycle + 2;
+    @(posedge clk);
+    first_low = cycle + 1;
     quiet_from = first_low + 6;
     quiet_to = first_low + 8 + 3;
     protocol_off_to = first_low + 8 + 4;
-    repeat (8)
+    repeat (7)
       @(posedge clk);
     rst_n <= 1;
     first_high = cycle + 2;
@@ -2295,12 +2305,106 @@ module seq_tb;
     join
   endtask
 
+  // One access with a minimum-length core reset that starts offset clk cycles after psel rises
+  task automatic access_across_core_reset(input bit write, input bit [11:0] addr, input bit [31:0] wdata, input int offset,
+                                          output bit [31:0] rdata, output bit error, output bit done,
+                                          output realtime ready_time, output realtime start_time,
+                                          output realtime leave_time);
+    ready_time = 0;
+    fork
+      begin
+        apb_access(write, addr, wdata, rdata, error, done);
+        ready_time = apb_ready_time;
+      end
+      begin
+        @(posedge psel);
+        repeat (offset)
+          @(posedge clk);
+        start_time = $realtime;
+        core_reset_now();
+        model.core_reset();
+        reset_producers();
+
+        // Note the edge at which the core leaves reset, 4 cycles after the first edge that samples rst_n high
+        repeat (5)
+          @(posedge clk);
+        leave_time = $realtime;
+        check_initial_credits();
+        sender_hold = 0;
+      end
+    join
+  endtask
+
+  // Sweep the core reset over every clk cycle of a read or a write, from psel rising until the handshake is idle
+  // again. The access is performed either before the reset or after it, and nothing else may be seen.
+  task automatic sweep_core_reset(bit write);
+    bit [11:0] addr = write ? GAP_TIMEOUT : RESTART_SEQ;
+    string kind = write ? "write of GAP_TIMEOUT" : "read of RESTART_SEQ";
+    bit [31:0] value;
+    bit [31:0] data;
+    bit error;
+    bit done;
+    bit early_ready;
+    bit shows_before;
+    realtime ready_time;
+    realtime start_time;
+    realtime leave_time;
+    int performed_before = 0;
+    int performed_after = 0;
+    int ready_early = 0;
+    int offset;
+
+    traffic = IDLE;
+    for (offset = 0; offset < 100; offset++) begin
+      value = write ? 32'h0000_0200 + offset : 32'h5A00_0000 + offset;
+      if (!write)
+        reg_write(addr, value);
+      access_across_core_reset(write, addr, value, offset, data, error, done, ready_time, start_time, leave_time);
+      if (!done || error)
+        fail($sformatf("reset_core: %s with the core reset %0d cycles after psel did not complete or was refused (done %b, pslverr %b)",
+                       kind, offset, done, error));
+
+      // A write's effect shows in the first read after the reset
+      if (write)
+        reg_read(addr, data);
+
+      // An access performed after the reset raises its acknowledge no earlier than the edge at which the core leaves
+      // reset, and the acknowledge then needs two pclk edges to cross. pready within one pclk period of that edge
+      // therefore comes from a performance before the reset.
+      early_ready = ready_time < leave_time + 10.0;
+      shows_before = write ? data == 0 : data == value;
+      if (data != value && data != 0)
+        fail($sformatf("reset_core: %s with the core reset %0d cycles after psel gave 0x%08h, expected 0x%08h or 0",
+                       kind, offset, data, value));
+      else if (early_ready && !shows_before)
+        fail($sformatf("reset_core: %s with the core reset %0d cycles after psel completed %.1f ns after the core left reset but gave 0x%08h, the value of a performance after the reset",
+                       kind, offset, ready_time - leave_time, data));
+      performed_before += shows_before;
+      performed_after += !shows_before;
+      ready_early += early_ready;
+      $display("reset_core: %s, core reset %2d cycles after psel, pready %6.1f ns after the core left reset: performed %s",
+               kind, offset, ready_time - leave_time, choose(shows_before, "before the reset", "after the reset"));
+
+      // Stop once the reset starts 4 cycles after the handshake has returned to idle: the completing pclk cycle, the
+      // request's fall through two clk edges, the acknowledge's fall and its two pclk edges back
+      if (start_time >= ready_time + 30.0 + 7 * period_ns)
+        break;
+    end
+    if (offset == 100)
+      fail($sformatf("reset_core: the %s sweep did not pass the end of the access", kind));
+    $display("reset_core: %s over %0d reset phases: %0d performed before the reset, %0d after, %0d with pready too early for a performance after it",
+             kind, offset + 1, performed_before, performed_after, ready_early);
+  endtask
+
   task automatic run_reset_core();
     bit [11:0] addr;
     bit [31:0] value;
     bit [31:0] data;
     bit exact;
     int phases [8] = '{-6, 0, 2, 4, 6, 7, 8, 9};
+
+    sweep_core_reset(0);
+    sweep_core_reset(1);
 
     nic_replay = 1;
     for (int round = 0; round < 8; round++) begin
