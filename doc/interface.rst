@@ -387,9 +387,9 @@ APB3 port
 
 The port follows APB3. It inserts wait states, with ``pready`` low, while an
 access crosses into the core domain and back, and completes each access with
-``pready`` high for one ``pclk`` cycle. An access takes about six ``pclk``
-cycles. ``pslverr`` is high in the completing cycle of an access that was
-refused.
+``pready`` high for one ``pclk`` cycle. ``pready`` rises about four
+``pclk`` cycles after ``psel``. ``pslverr`` is high in the completing cycle
+of an access that was refused.
 
 The port samples ``paddr``, ``pwrite`` and ``pwdata`` in the first cycle in
 which ``psel`` is high and the port is idle, so an access whose setup phase
@@ -510,11 +510,12 @@ While the core domain is in reset:
   message held in the block is lost;
 - the slices and the top's buffers are empty, every stream expects 0, and
   every register returns to its reset value;
-- an APB access waits with ``pready`` low and is performed when the core
-  leaves reset. An access that the core performed before the reset is never
-  performed again. It completes with the read data and error of that
-  performance, and the effect of a write is cleared by the reset like every
-  register.
+- an APB access that the core has not yet performed waits with ``pready``
+  low and is performed when the core leaves reset. An access that the core
+  performed before the reset is never performed again. It completes with
+  the read data and error of that performance, possibly while the core is
+  still in reset, and the effect of a write is cleared by the reset like
+  every register.
 
 While the APB domain is in reset, ``pready`` and ``pslverr`` are low and
 ``prdata`` is 0. The core domain runs on. An access in progress when
