@@ -179,78 +179,78 @@ gds = "build/seq_top/seq_top.gds"
 # before each sign-off run.
 [power]
 sources.VDD = [
-  ["M9", 12.330, 7.580], ["M9", 12.330, 13.580], ["M9", 12.330, 19.580],
-  ["M9", 12.330, 57.580], ["M9", 12.330, 63.580], ["M9", 12.330, 69.580],
-  ["M9", 12.330, 107.580], ["M9", 12.330, 113.580], ["M9", 12.330, 119.580],
-  ["M9", 12.330, 157.580], ["M9", 12.330, 163.580], ["M9", 12.330, 169.580],
-  ["M9", 12.330, 207.580], ["M9", 12.330, 213.580], ["M9", 12.330, 219.580],
-  ["M9", 12.330, 257.580], ["M9", 12.330, 263.580], ["M9", 12.330, 269.580],
-  ["M9", 62.330, 7.580], ["M9", 62.330, 13.580], ["M9", 62.330, 19.580],
-  ["M9", 62.330, 57.580], ["M9", 62.330, 63.580], ["M9", 62.330, 69.580],
-  ["M9", 62.330, 107.580], ["M9", 62.330, 113.580], ["M9", 62.330, 119.580],
-  ["M9", 62.330, 157.580], ["M9", 62.330, 163.580], ["M9", 62.330, 169.580],
-  ["M9", 62.330, 207.580], ["M9", 62.330, 213.580], ["M9", 62.330, 219.580],
-  ["M9", 62.330, 257.580], ["M9", 62.330, 263.580], ["M9", 62.330, 269.580],
-  ["M9", 112.330, 7.580], ["M9", 112.330, 13.580], ["M9", 112.330, 19.580],
-  ["M9", 112.330, 57.580], ["M9", 112.330, 63.580], ["M9", 112.330, 69.580],
-  ["M9", 112.330, 107.580], ["M9", 112.330, 113.580], ["M9", 112.330, 119.580],
-  ["M9", 112.330, 157.580], ["M9", 112.330, 163.580], ["M9", 112.330, 169.580],
-  ["M9", 112.330, 207.580], ["M9", 112.330, 213.580], ["M9", 112.330, 219.580],
-  ["M9", 112.330, 257.580], ["M9", 112.330, 263.580], ["M9", 112.330, 269.580],
-  ["M9", 162.330, 7.580], ["M9", 162.330, 13.580], ["M9", 162.330, 19.580],
-  ["M9", 162.330, 57.580], ["M9", 162.330, 63.580], ["M9", 162.330, 69.580],
-  ["M9", 162.330, 107.580], ["M9", 162.330, 113.580], ["M9", 162.330, 119.580],
-  ["M9", 162.330, 157.580], ["M9", 162.330, 163.580], ["M9", 162.330, 169.580],
-  ["M9", 162.330, 207.580], ["M9", 162.330, 213.580], ["M9", 162.330, 219.580],
-  ["M9", 162.330, 257.580], ["M9", 162.330, 263.580], ["M9", 162.330, 269.580],
-  ["M9", 212.330, 7.580], ["M9", 212.330, 13.580], ["M9", 212.330, 19.580],
-  ["M9", 212.330, 57.580], ["M9", 212.330, 63.580], ["M9", 212.330, 69.580],
-  ["M9", 212.330, 107.580], ["M9", 212.330, 113.580], ["M9", 212.330, 119.580],
-  ["M9", 212.330, 157.580], ["M9", 212.330, 163.580], ["M9", 212.330, 169.580],
-  ["M9", 212.330, 207.580], ["M9", 212.330, 213.580], ["M9", 212.330, 219.580],
-  ["M9", 212.330, 257.580], ["M9", 212.330, 263.580], ["M9", 212.330, 269.580],
-  ["M9", 262.330, 7.580], ["M9", 262.330, 13.580], ["M9", 262.330, 19.580],
-  ["M9", 262.330, 57.580], ["M9", 262.330, 63.580], ["M9", 262.330, 69.580],
-  ["M9", 262.330, 107.580], ["M9", 262.330, 113.580], ["M9", 262.330, 119.580],
-  ["M9", 262.330, 157.580], ["M9", 262.330, 163.580], ["M9", 262.330, 169.580],
-  ["M9", 262.330, 207.580], ["M9", 262.330, 213.580], ["M9", 262.330, 219.580],
-  ["M9", 262.330, 257.580], ["M9", 262.330, 263.580], ["M9", 262.330, 269.580],
-  ["M9", 312.330, 7.580], ["M9", 312.330, 13.580], ["M9", 312.330, 19.580],
-  ["M9", 312.330, 57.580], ["M9", 312.330, 63.580], ["M9", 312.330, 69.580],
-  ["M9", 312.330, 107.580], ["M9", 312.330, 113.580], ["M9", 312.330, 119.580],
-  ["M9", 312.330, 157.580], ["M9", 312.330, 163.580], ["M9", 312.330, 169.580],
-  ["M9", 312.330, 207.580], ["M9", 312.330, 213.580], ["M9", 312.330, 219.580],
-  ["M9", 312.330, 257.580], ["M9", 312.330, 263.580], ["M9", 312.330, 269.580],
-  ["M9", 362.330, 7.580], ["M9", 362.330, 13.580], ["M9", 362.330, 19.580],
-  ["M9", 362.330, 57.580], ["M9", 362.330, 63.580], ["M9", 362.330, 69.580],
-  ["M9", 362.330, 107.580], ["M9", 362.330, 113.580], ["M9", 362.330, 119.580],
-  ["M9", 362.330, 157.580], ["M9", 362.330, 163.580], ["M9", 362.330, 169.580],
-  ["M9", 362.330, 207.580], ["M9", 362.330, 213.580], ["M9", 362.330, 219.580],
-  ["M9", 362.330, 257.580], ["M9", 362.330, 263.580], ["M9", 362.330, 269.580],
-  ["M9", 412.330, 7.580], ["M9", 412.330, 13.580], ["M9", 412.330, 19.580],
-  ["M9", 412.330, 57.580], ["M9", 412.330, 63.580], ["M9", 412.330, 69.580],
-  ["M9", 412.330, 107.580], ["M9", 412.330, 113.580], ["M9", 412.330, 119.580],
-  ["M9", 412.330, 157.580], ["M9", 412.330, 163.580], ["M9", 412.330, 169.580],
-  ["M9", 412.330, 207.580], ["M9", 412.330, 213.580], ["M9", 412.330, 219.580],
-  ["M9", 412.330, 257.580], ["M9", 412.330, 263.580], ["M9", 412.330, 269.580],
-  ["M9", 462.330, 7.580], ["M9", 462.330, 13.580], ["M9", 462.330, 19.580],
-  ["M9", 462.330, 57.580], ["M9", 462.330, 63.580], ["M9", 462.330, 69.580],
-  ["M9", 462.330, 107.580], ["M9", 462.330, 113.580], ["M9", 462.330, 119.580],
-  ["M9", 462.330, 157.580], ["M9", 462.330, 163.580], ["M9", 462.330, 169.580],
-  ["M9", 462.330, 207.580], ["M9", 462.330, 213.580], ["M9", 462.330, 219.580],
-  ["M9", 462.330, 257.580], ["M9", 462.330, 263.580], ["M9", 462.330, 269.580],
-  ["M9", 512.330, 7.580], ["M9", 512.330, 13.580], ["M9", 512.330, 19.580],
-  ["M9", 512.330, 57.580], ["M9", 512.330, 63.580], ["M9", 512.330, 69.580],
-  ["M9", 512.330, 107.580], ["M9", 512.330, 113.580], ["M9", 512.330, 119.580],
-  ["M9", 512.330, 157.580], ["M9", 512.330, 163.580], ["M9", 512.330, 169.580],
-  ["M9", 512.330, 207.580], ["M9", 512.330, 213.580], ["M9", 512.330, 219.580],
-  ["M9", 512.330, 257.580], ["M9", 512.330, 263.580], ["M9", 512.330, 269.580],
-  ["M9", 562.330, 7.580], ["M9", 562.330, 13.580], ["M9", 562.330, 19.580],
-  ["M9", 562.330, 57.580], ["M9", 562.330, 63.580], ["M9", 562.330, 69.580],
-  ["M9", 562.330, 107.580], ["M9", 562.330, 113.580], ["M9", 562.330, 119.580],
-  ["M9", 562.330, 157.580], ["M9", 562.330, 163.580], ["M9", 562.330, 169.580],
-  ["M9", 562.330, 207.580], ["M9", 562.330, 213.580], ["M9", 562.330, 219.580],
-  ["M9", 562.330, 257.580], ["M9", 562.330, 263.580], ["M9", 562.330, 269.580]
+  ["M9", 12.330, 11.480], ["M9", 12.330, 17.480], ["M9", 12.330, 23.480],
+  ["M9", 12.330, 61.480], ["M9", 12.330, 67.480], ["M9", 12.330, 73.480],
+  ["M9", 12.330, 111.480], ["M9", 12.330, 117.480], ["M9", 12.330, 123.480],
+  ["M9", 12.330, 161.480], ["M9", 12.330, 167.480], ["M9", 12.330, 173.480],
+  ["M9", 12.330, 211.480], ["M9", 12.330, 217.480], ["M9", 12.330, 223.480],
+  ["M9", 12.330, 261.480], ["M9", 12.330, 267.480], ["M9", 12.330, 273.480],
+  ["M9", 62.330, 11.480], ["M9", 62.330, 17.480], ["M9", 62.330, 23.480],
+  ["M9", 62.330, 61.480], ["M9", 62.330, 67.480], ["M9", 62.330, 73.480],
+  ["M9", 62.330, 111.480], ["M9", 62.330, 117.480], ["M9", 62.330, 123.480],
+  ["M9", 62.330, 161.480], ["M9", 62.330, 167.480], ["M9", 62.330, 173.480],
+  ["M9", 62.330, 211.480], ["M9", 62.330, 217.480], ["M9", 62.330, 223.480],
+  ["M9", 62.330, 261.480], ["M9", 62.330, 267.480], ["M9", 62.330, 273.480],
+  ["M9", 112.330, 11.480], ["M9", 112.330, 17.480], ["M9", 112.330, 23.480],
+  ["M9", 112.330, 61.480], ["M9", 112.330, 67.480], ["M9", 112.330, 73.480],
+  ["M9", 112.330, 111.480], ["M9", 112.330, 117.480], ["M9", 112.330, 123.480],
+  ["M9", 112.330, 161.480], ["M9", 112.330, 167.480], ["M9", 112.330, 173.480],
+  ["M9", 112.330, 211.480], ["M9", 112.330, 217.480], ["M9", 112.330, 223.480],
+  ["M9", 112.330, 261.480], ["M9", 112.330, 267.480], ["M9", 112.330, 273.480],
+  ["M9", 162.330, 11.480], ["M9", 162.330, 17.480], ["M9", 162.330, 23.480],
+  ["M9", 162.330, 61.480], ["M9", 162.330, 67.480], ["M9", 162.330, 73.480],
+  ["M9", 162.330, 111.480], ["M9", 162.330, 117.480], ["M9", 162.330, 123.480],
+  ["M9", 162.330, 161.480], ["M9", 162.330, 167.480], ["M9", 162.330, 173.480],
+  ["M9", 162.330, 211.480], ["M9", 162.330, 217.480], ["M9", 162.330, 223.480],
+  ["M9", 162.330, 261.480], ["M9", 162.330, 267.480], ["M9", 162.330, 273.480],
+  ["M9", 212.330, 11.480], ["M9", 212.330, 17.480], ["M9", 212.330, 23.480],
+  ["M9", 212.330, 61.480], ["M9", 212.330, 67.480], ["M9", 212.330, 73.480],
+  ["M9", 212.330, 111.480], ["M9", 212.330, 117.480], ["M9", 212.330, 123.480],
+  ["M9", 212.330, 161.480], ["M9", 212.330, 167.480], ["M9", 212.330, 173.480],
+  ["M9", 212.330, 211.480], ["M9", 212.330, 217.480], ["M9", 212.330, 223.480],
+  ["M9", 212.330, 261.480], ["M9", 212.330, 267.480], ["M9", 212.330, 273.480],
+  ["M9", 262.330, 11.480], ["M9", 262.330, 17.480], ["M9", 262.330, 23.480],
+  ["M9", 262.330, 61.480], ["M9", 262.330, 67.480], ["M9", 262.330, 73.480],
+  ["M9", 262.330, 111.480], ["M9", 262.330, 117.480], ["M9", 262.330, 123.480],
+  ["M9", 262.330, 161.480], ["M9", 262.330, 167.480], ["M9", 262.330, 173.480],
+  ["M9", 262.330, 211.480], ["M9", 262.330, 217.480], ["M9", 262.330, 223.480],
+  ["M9", 262.330, 261.480], ["M9", 262.330, 267.480], ["M9", 262.330, 273.480],
+  ["M9", 312.330, 11.480], ["M9", 312.330, 17.480], ["M9", 312.330, 23.480],
+  ["M9", 312.330, 61.480], ["M9", 312.330, 67.480], ["M9", 312.330, 73.480],
+  ["M9", 312.330, 111.480], ["M9", 312.330, 117.480], ["M9", 312.330, 123.480],
+  ["M9", 312.330, 161.480], ["M9", 312.330, 167.480], ["M9", 312.330, 173.480],
+  ["M9", 312.330, 211.480], ["M9", 312.330, 217.480], ["M9", 312.330, 223.480],
+  ["M9", 312.330, 261.480], ["M9", 312.330, 267.480], ["M9", 312.330, 273.480],
+  ["M9", 362.330, 11.480], ["M9", 362.330, 17.480], ["M9", 362.330, 23.480],
+  ["M9", 362.330, 61.480], ["M9", 362.330, 67.480], ["M9", 362.330, 73.480],
+  ["M9", 362.330, 111.480], ["M9", 362.330, 117.480], ["M9", 362.330, 123.480],
+  ["M9", 362.330, 161.480], ["M9", 362.330, 167.480], ["M9", 362.330, 173.480],
+  ["M9", 362.330, 211.480], ["M9", 362.330, 217.480], ["M9", 362.330, 223.480],
+  ["M9", 362.330, 261.480], ["M9", 362.330, 267.480], ["M9", 362.330, 273.480],
+  ["M9", 412.330, 11.480], ["M9", 412.330, 17.480], ["M9", 412.330, 23.480],
+  ["M9", 412.330, 61.480], ["M9", 412.330, 67.480], ["M9", 412.330, 73.480],
+  ["M9", 412.330, 111.480], ["M9", 412.330, 117.480], ["M9", 412.330, 123.480],
+  ["M9", 412.330, 161.480], ["M9", 412.330, 167.480], ["M9", 412.330, 173.480],
+  ["M9", 412.330, 211.480], ["M9", 412.330, 217.480], ["M9", 412.330, 223.480],
+  ["M9", 412.330, 261.480], ["M9", 412.330, 267.480], ["M9", 412.330, 273.480],
+  ["M9", 462.330, 11.480], ["M9", 462.330, 17.480], ["M9", 462.330, 23.480],
+  ["M9", 462.330, 61.480], ["M9", 462.330, 67.480], ["M9", 462.330, 73.480],
+  ["M9", 462.330, 111.480], ["M9", 462.330, 117.480], ["M9", 462.330, 123.480],
+  ["M9", 462.330, 161.480], ["M9", 462.330, 167.480], ["M9", 462.330, 173.480],
+  ["M9", 462.330, 211.480], ["M9", 462.330, 217.480], ["M9", 462.330, 223.480],
+  ["M9", 462.330, 261.480], ["M9", 462.330, 267.480], ["M9", 462.330, 273.480],
+  ["M9", 512.330, 11.480], ["M9", 512.330, 17.480], ["M9", 512.330, 23.480],
+  ["M9", 512.330, 61.480], ["M9", 512.330, 67.480], ["M9", 512.330, 73.480],
+  ["M9", 512.330, 111.480], ["M9", 512.330, 117.480], ["M9", 512.330, 123.480],
+  ["M9", 512.330, 161.480], ["M9", 512.330, 167.480], ["M9", 512.330, 173.480],
+  ["M9", 512.330, 211.480], ["M9", 512.330, 217.480], ["M9", 512.330, 223.480],
+  ["M9", 512.330, 261.480], ["M9", 512.330, 267.480], ["M9", 512.330, 273.480],
+  ["M9", 562.330, 11.480], ["M9", 562.330, 17.480], ["M9", 562.330, 23.480],
+  ["M9", 562.330, 61.480], ["M9", 562.330, 67.480], ["M9", 562.330, 73.480],
+  ["M9", 562.330, 111.480], ["M9", 562.330, 117.480], ["M9", 562.330, 123.480],
+  ["M9", 562.330, 161.480], ["M9", 562.330, 167.480], ["M9", 562.330, 173.480],
+  ["M9", 562.330, 211.480], ["M9", 562.330, 217.480], ["M9", 562.330, 223.480],
+  ["M9", 562.330, 261.480], ["M9", 562.330, 267.480], ["M9", 562.330, 273.480]
 ]
 sources.VSS = [
   ["M9", 6.080, 32.580], ["M9", 6.080, 38.580], ["M9", 6.080, 44.580],
