@@ -111,13 +111,21 @@ module seq_slice_release
       head_consistent[s] = head_ready[s] == slot_valid[s][head_slot[s]];
   end
 
-  // Judge the checks from the first reset on, since the state before it
-  // is arbitrary in simulations that start from random values
+  // Judge the checks from the first reset of six cycles or more on. A run
+  // that starts from random values holds arbitrary state before it, and the
+  // reset stages ahead of the slice can pulse reset for up to four cycles
+  // from such a start while the top's own state is still arbitrary.
+  int unsigned reset_cycles = 0;
   bit reset_seen = 1'b0;
 
   always @(posedge clk) begin
     if (reset === 1'b1) begin
-      reset_seen <= 1'b1;
+      reset_cycles <= reset_cycles + 1;
+      if (reset_cycles >= 5) begin
+        reset_seen <= 1'b1;
+      end
+    end else begin
+      reset_cycles <= 0;
     end
   end
 
