@@ -31,6 +31,19 @@ set pair_start [expr {[ord::dbu_to_microns [lindex $centres 0]] - $m7_strap_widt
 set m7_offset [expr {round(1000.0 * fmod($pair_start - $core_x, $m7_pitch)) / 1000.0}]
 puts [format "M7 straps every %.3f um from %.3f um, columns %.3f um apart" $m7_pitch $m7_offset $column_pitch]
 
+# M9 pitch and offset from the slice columns too, with a whole number of
+# bump columns in each, so that a VDD and a VSS bump column stand within
+# 3 um of the middle of every slice. With bumps 50 um apart on a fixed
+# grid, the slices of the two eastern columns dropped 13 to 17 mV and the
+# western ones, near a bump column, 9 to 11 mV.
+set strap_step [expr {round($bump_pitch / $m9_strap_pitch)}]
+set m9_count [expr {$strap_step * round($column_pitch / $m9_strap_pitch / $strap_step)}]
+set m9_pitch [expr {round(1000.0 * $column_pitch / $m9_count) / 1000.0}]
+set m9_spacing [expr {floor(1000.0 * ($m9_pitch / 2.0 - $m9_strap_width)) / 1000.0 - 0.002}]
+set pair_start [expr {[ord::dbu_to_microns [lindex $centres 0]] - $m9_strap_width - $m9_spacing / 2.0}]
+set m9_offset [expr {round(1000.0 * fmod($pair_start - $core_x, $m9_pitch)) / 1000.0}]
+puts [format "M9 straps every %.3f um from %.3f um, bumps on every %d of a rail" $m9_pitch $m9_offset $strap_step]
+
 # Rails on M1 and M2, straps on M7, M8 and M9
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
@@ -39,8 +52,8 @@ add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_sp
   -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing $m8_strap_spacing \
   -pitch $m8_strap_pitch -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing $m9_strap_spacing \
-  -pitch $m9_strap_pitch -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing $m9_spacing \
+  -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
@@ -54,8 +67,8 @@ pdngen
 
 # Bumps
 # Each bump is a supply pin of the top, a pad on one M9 strap of its rail.
-# The bumps of one rail stand at a 50 um pitch on its straps, and the two
-# rails are offset by half a pitch in y.
+# The bumps of one rail stand on every fourth of its straps, 50 um apart
+# along each, and the two rails are offset by half that pitch in y.
 set tech [ord::get_db_tech]
 set m9 [$tech findLayer M9]
 set core [$block getCoreArea]
@@ -77,9 +90,18 @@ foreach net_name {VDD VSS} shift {0 1} {
   $bterm setIoType INOUT
   $bterm setSigType [$net getSigType]
   set count 0
-  set strap_step [expr {round($bump_pitch / $m9_strap_pitch)}]
+
+  # Count the bump straps from the one nearest the first slice's middle
+  set nearest 0
   foreach strap $straps index [lsearch -all $straps *] {
-    if {$index % $strap_step} continue
+    set distance [expr {abs(([lindex $strap 0] + [lindex $strap 1]) / 2 - [lindex $centres 0])}]
+    if {$index == 0 || $distance < $best} {
+      set best $distance
+      set nearest $index
+    }
+  }
+  foreach strap $straps index [lsearch -all $straps *] {
+    if {($index - $nearest) % $strap_step} continue
     lassign $strap x_low x_high y_low y_high
     set x [expr {($x_low + $x_high) / 2}]
 

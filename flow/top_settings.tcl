@@ -50,8 +50,9 @@ set tap_distance 25
 # keeps M4 and M6 for the egress buses. M7 also meets the slices' M6
 # supply pins, and M8 and M9 carry the current from the bump points. M8 and
 # M9 hold no signals, so their straps are at the deck's widest (2 um) and
-# twice as dense as M7's. The M7 pitch is set from the slice columns so that
-# a pair crosses the middle of each slice (see the power grid stage).
+# twice as dense as M7's. The M7 and M9 pitches are set near these values
+# from the slice columns, so that a pair of straps crosses the middle of
+# each slice and the bumps stand beside it (see the power grid stage).
 set rail_pitch 0.54
 set rail_width 0.018
 set m7_strap_width 0.544
@@ -61,14 +62,14 @@ set m8_strap_width 2.0
 set m8_strap_spacing 3.4
 set m8_strap_pitch 10.8
 set m9_strap_width 2.0
-set m9_strap_spacing 4.25
 set m9_strap_pitch 12.5
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
 # Bump points: each bump is a 16 um pad over one M9 strap, fed at three
-# points along it. The bumps of one rail stand 50 um apart, on every
-# fourth strap of that rail.
+# points along it. The bumps of one rail stand 50 um apart along the
+# straps and on every fourth strap of that rail across them, which is a
+# quarter of the column pitch (46.8 um).
 set bump_pitch 50.0
 set bump_pad 16.0
 

@@ -179,150 +179,162 @@ gds = "build/seq_top/seq_top.gds"
 # before each sign-off run.
 [power]
 sources.VDD = [
-  ["M9", 12.330, 11.480], ["M9", 12.330, 17.480], ["M9", 12.330, 23.480],
-  ["M9", 12.330, 61.480], ["M9", 12.330, 67.480], ["M9", 12.330, 73.480],
-  ["M9", 12.330, 111.480], ["M9", 12.330, 117.480], ["M9", 12.330, 123.480],
-  ["M9", 12.330, 161.480], ["M9", 12.330, 167.480], ["M9", 12.330, 173.480],
-  ["M9", 12.330, 211.480], ["M9", 12.330, 217.480], ["M9", 12.330, 223.480],
-  ["M9", 12.330, 261.480], ["M9", 12.330, 267.480], ["M9", 12.330, 273.480],
-  ["M9", 62.330, 11.480], ["M9", 62.330, 17.480], ["M9", 62.330, 23.480],
-  ["M9", 62.330, 61.480], ["M9", 62.330, 67.480], ["M9", 62.330, 73.480],
-  ["M9", 62.330, 111.480], ["M9", 62.330, 117.480], ["M9", 62.330, 123.480],
-  ["M9", 62.330, 161.480], ["M9", 62.330, 167.480], ["M9", 62.330, 173.480],
-  ["M9", 62.330, 211.480], ["M9", 62.330, 217.480], ["M9", 62.330, 223.480],
-  ["M9", 62.330, 261.480], ["M9", 62.330, 267.480], ["M9", 62.330, 273.480],
-  ["M9", 112.330, 11.480], ["M9", 112.330, 17.480], ["M9", 112.330, 23.480],
-  ["M9", 112.330, 61.480], ["M9", 112.330, 67.480], ["M9", 112.330, 73.480],
-  ["M9", 112.330, 111.480], ["M9", 112.330, 117.480], ["M9", 112.330, 123.480],
-  ["M9", 112.330, 161.480], ["M9", 112.330, 167.480], ["M9", 112.330, 173.480],
-  ["M9", 112.330, 211.480], ["M9", 112.330, 217.480], ["M9", 112.330, 223.480],
-  ["M9", 112.330, 261.480], ["M9", 112.330, 267.480], ["M9", 112.330, 273.480],
-  ["M9", 162.330, 11.480], ["M9", 162.330, 17.480], ["M9", 162.330, 23.480],
-  ["M9", 162.330, 61.480], ["M9", 162.330, 67.480], ["M9", 162.330, 73.480],
-  ["M9", 162.330, 111.480], ["M9", 162.330, 117.480], ["M9", 162.330, 123.480],
-  ["M9", 162.330, 161.480], ["M9", 162.330, 167.480], ["M9", 162.330, 173.480],
-  ["M9", 162.330, 211.480], ["M9", 162.330, 217.480], ["M9", 162.330, 223.480],
-  ["M9", 162.330, 261.480], ["M9", 162.330, 267.480], ["M9", 162.330, 273.480],
-  ["M9", 212.330, 11.480], ["M9", 212.330, 17.480], ["M9", 212.330, 23.480],
-  ["M9", 212.330, 61.480], ["M9", 212.330, 67.480], ["M9", 212.330, 73.480],
-  ["M9", 212.330, 111.480], ["M9", 212.330, 117.480], ["M9", 212.330, 123.480],
-  ["M9", 212.330, 161.480], ["M9", 212.330, 167.480], ["M9", 212.330, 173.480],
-  ["M9", 212.330, 211.480], ["M9", 212.330, 217.480], ["M9", 212.330, 223.480],
-  ["M9", 212.330, 261.480], ["M9", 212.330, 267.480], ["M9", 212.330, 273.480],
-  ["M9", 262.330, 11.480], ["M9", 262.330, 17.480], ["M9", 262.330, 23.480],
-  ["M9", 262.330, 61.480], ["M9", 262.330, 67.480], ["M9", 262.330, 73.480],
-  ["M9", 262.330, 111.480], ["M9", 262.330, 117.480], ["M9", 262.330, 123.480],
-  ["M9", 262.330, 161.480], ["M9", 262.330, 167.480], ["M9", 262.330, 173.480],
-  ["M9", 262.330, 211.480], ["M9", 262.330, 217.480], ["M9", 262.330, 223.480],
-  ["M9", 262.330, 261.480], ["M9", 262.330, 267.480], ["M9", 262.330, 273.480],
-  ["M9", 312.330, 11.480], ["M9", 312.330, 17.480], ["M9", 312.330, 23.480],
-  ["M9", 312.330, 61.480], ["M9", 312.330, 67.480], ["M9", 312.330, 73.480],
-  ["M9", 312.330, 111.480], ["M9", 312.330, 117.480], ["M9", 312.330, 123.480],
-  ["M9", 312.330, 161.480], ["M9", 312.330, 167.480], ["M9", 312.330, 173.480],
-  ["M9", 312.330, 211.480], ["M9", 312.330, 217.480], ["M9", 312.330, 223.480],
-  ["M9", 312.330, 261.480], ["M9", 312.330, 267.480], ["M9", 312.330, 273.480],
-  ["M9", 362.330, 11.480], ["M9", 362.330, 17.480], ["M9", 362.330, 23.480],
-  ["M9", 362.330, 61.480], ["M9", 362.330, 67.480], ["M9", 362.330, 73.480],
-  ["M9", 362.330, 111.480], ["M9", 362.330, 117.480], ["M9", 362.330, 123.480],
-  ["M9", 362.330, 161.480], ["M9", 362.330, 167.480], ["M9", 362.330, 173.480],
-  ["M9", 362.330, 211.480], ["M9", 362.330, 217.480], ["M9", 362.330, 223.480],
-  ["M9", 362.330, 261.480], ["M9", 362.330, 267.480], ["M9", 362.330, 273.480],
-  ["M9", 412.330, 11.480], ["M9", 412.330, 17.480], ["M9", 412.330, 23.480],
-  ["M9", 412.330, 61.480], ["M9", 412.330, 67.480], ["M9", 412.330, 73.480],
-  ["M9", 412.330, 111.480], ["M9", 412.330, 117.480], ["M9", 412.330, 123.480],
-  ["M9", 412.330, 161.480], ["M9", 412.330, 167.480], ["M9", 412.330, 173.480],
-  ["M9", 412.330, 211.480], ["M9", 412.330, 217.480], ["M9", 412.330, 223.480],
-  ["M9", 412.330, 261.480], ["M9", 412.330, 267.480], ["M9", 412.330, 273.480],
-  ["M9", 462.330, 11.480], ["M9", 462.330, 17.480], ["M9", 462.330, 23.480],
-  ["M9", 462.330, 61.480], ["M9", 462.330, 67.480], ["M9", 462.330, 73.480],
-  ["M9", 462.330, 111.480], ["M9", 462.330, 117.480], ["M9", 462.330, 123.480],
-  ["M9", 462.330, 161.480], ["M9", 462.330, 167.480], ["M9", 462.330, 173.480],
-  ["M9", 462.330, 211.480], ["M9", 462.330, 217.480], ["M9", 462.330, 223.480],
-  ["M9", 462.330, 261.480], ["M9", 462.330, 267.480], ["M9", 462.330, 273.480],
-  ["M9", 512.330, 11.480], ["M9", 512.330, 17.480], ["M9", 512.330, 23.480],
-  ["M9", 512.330, 61.480], ["M9", 512.330, 67.480], ["M9", 512.330, 73.480],
-  ["M9", 512.330, 111.480], ["M9", 512.330, 117.480], ["M9", 512.330, 123.480],
-  ["M9", 512.330, 161.480], ["M9", 512.330, 167.480], ["M9", 512.330, 173.480],
-  ["M9", 512.330, 211.480], ["M9", 512.330, 217.480], ["M9", 512.330, 223.480],
-  ["M9", 512.330, 261.480], ["M9", 512.330, 267.480], ["M9", 512.330, 273.480],
-  ["M9", 562.330, 11.480], ["M9", 562.330, 17.480], ["M9", 562.330, 23.480],
-  ["M9", 562.330, 61.480], ["M9", 562.330, 67.480], ["M9", 562.330, 73.480],
-  ["M9", 562.330, 111.480], ["M9", 562.330, 117.480], ["M9", 562.330, 123.480],
-  ["M9", 562.330, 161.480], ["M9", 562.330, 167.480], ["M9", 562.330, 173.480],
-  ["M9", 562.330, 211.480], ["M9", 562.330, 217.480], ["M9", 562.330, 223.480],
-  ["M9", 562.330, 261.480], ["M9", 562.330, 267.480], ["M9", 562.330, 273.480]
+  ["M9", 16.340, 11.480], ["M9", 16.340, 17.480], ["M9", 16.340, 23.480],
+  ["M9", 16.340, 61.480], ["M9", 16.340, 67.480], ["M9", 16.340, 73.480],
+  ["M9", 16.340, 111.480], ["M9", 16.340, 117.480], ["M9", 16.340, 123.480],
+  ["M9", 16.340, 161.480], ["M9", 16.340, 167.480], ["M9", 16.340, 173.480],
+  ["M9", 16.340, 211.480], ["M9", 16.340, 217.480], ["M9", 16.340, 223.480],
+  ["M9", 16.340, 261.480], ["M9", 16.340, 267.480], ["M9", 16.340, 273.480],
+  ["M9", 63.104, 11.480], ["M9", 63.104, 17.480], ["M9", 63.104, 23.480],
+  ["M9", 63.104, 61.480], ["M9", 63.104, 67.480], ["M9", 63.104, 73.480],
+  ["M9", 63.104, 111.480], ["M9", 63.104, 117.480], ["M9", 63.104, 123.480],
+  ["M9", 63.104, 161.480], ["M9", 63.104, 167.480], ["M9", 63.104, 173.480],
+  ["M9", 63.104, 211.480], ["M9", 63.104, 217.480], ["M9", 63.104, 223.480],
+  ["M9", 63.104, 261.480], ["M9", 63.104, 267.480], ["M9", 63.104, 273.480],
+  ["M9", 109.868, 11.480], ["M9", 109.868, 17.480], ["M9", 109.868, 23.480],
+  ["M9", 109.868, 61.480], ["M9", 109.868, 67.480], ["M9", 109.868, 73.480],
+  ["M9", 109.868, 111.480], ["M9", 109.868, 117.480], ["M9", 109.868, 123.480],
+  ["M9", 109.868, 161.480], ["M9", 109.868, 167.480], ["M9", 109.868, 173.480],
+  ["M9", 109.868, 211.480], ["M9", 109.868, 217.480], ["M9", 109.868, 223.480],
+  ["M9", 109.868, 261.480], ["M9", 109.868, 267.480], ["M9", 109.868, 273.480],
+  ["M9", 156.632, 11.480], ["M9", 156.632, 17.480], ["M9", 156.632, 23.480],
+  ["M9", 156.632, 61.480], ["M9", 156.632, 67.480], ["M9", 156.632, 73.480],
+  ["M9", 156.632, 111.480], ["M9", 156.632, 117.480], ["M9", 156.632, 123.480],
+  ["M9", 156.632, 161.480], ["M9", 156.632, 167.480], ["M9", 156.632, 173.480],
+  ["M9", 156.632, 211.480], ["M9", 156.632, 217.480], ["M9", 156.632, 223.480],
+  ["M9", 156.632, 261.480], ["M9", 156.632, 267.480], ["M9", 156.632, 273.480],
+  ["M9", 203.396, 11.480], ["M9", 203.396, 17.480], ["M9", 203.396, 23.480],
+  ["M9", 203.396, 61.480], ["M9", 203.396, 67.480], ["M9", 203.396, 73.480],
+  ["M9", 203.396, 111.480], ["M9", 203.396, 117.480], ["M9", 203.396, 123.480],
+  ["M9", 203.396, 161.480], ["M9", 203.396, 167.480], ["M9", 203.396, 173.480],
+  ["M9", 203.396, 211.480], ["M9", 203.396, 217.480], ["M9", 203.396, 223.480],
+  ["M9", 203.396, 261.480], ["M9", 203.396, 267.480], ["M9", 203.396, 273.480],
+  ["M9", 250.160, 11.480], ["M9", 250.160, 17.480], ["M9", 250.160, 23.480],
+  ["M9", 250.160, 61.480], ["M9", 250.160, 67.480], ["M9", 250.160, 73.480],
+  ["M9", 250.160, 111.480], ["M9", 250.160, 117.480], ["M9", 250.160, 123.480],
+  ["M9", 250.160, 161.480], ["M9", 250.160, 167.480], ["M9", 250.160, 173.480],
+  ["M9", 250.160, 211.480], ["M9", 250.160, 217.480], ["M9", 250.160, 223.480],
+  ["M9", 250.160, 261.480], ["M9", 250.160, 267.480], ["M9", 250.160, 273.480],
+  ["M9", 296.924, 11.480], ["M9", 296.924, 17.480], ["M9", 296.924, 23.480],
+  ["M9", 296.924, 61.480], ["M9", 296.924, 67.480], ["M9", 296.924, 73.480],
+  ["M9", 296.924, 111.480], ["M9", 296.924, 117.480], ["M9", 296.924, 123.480],
+  ["M9", 296.924, 161.480], ["M9", 296.924, 167.480], ["M9", 296.924, 173.480],
+  ["M9", 296.924, 211.480], ["M9", 296.924, 217.480], ["M9", 296.924, 223.480],
+  ["M9", 296.924, 261.480], ["M9", 296.924, 267.480], ["M9", 296.924, 273.480],
+  ["M9", 343.688, 11.480], ["M9", 343.688, 17.480], ["M9", 343.688, 23.480],
+  ["M9", 343.688, 61.480], ["M9", 343.688, 67.480], ["M9", 343.688, 73.480],
+  ["M9", 343.688, 111.480], ["M9", 343.688, 117.480], ["M9", 343.688, 123.480],
+  ["M9", 343.688, 161.480], ["M9", 343.688, 167.480], ["M9", 343.688, 173.480],
+  ["M9", 343.688, 211.480], ["M9", 343.688, 217.480], ["M9", 343.688, 223.480],
+  ["M9", 343.688, 261.480], ["M9", 343.688, 267.480], ["M9", 343.688, 273.480],
+  ["M9", 390.452, 11.480], ["M9", 390.452, 17.480], ["M9", 390.452, 23.480],
+  ["M9", 390.452, 61.480], ["M9", 390.452, 67.480], ["M9", 390.452, 73.480],
+  ["M9", 390.452, 111.480], ["M9", 390.452, 117.480], ["M9", 390.452, 123.480],
+  ["M9", 390.452, 161.480], ["M9", 390.452, 167.480], ["M9", 390.452, 173.480],
+  ["M9", 390.452, 211.480], ["M9", 390.452, 217.480], ["M9", 390.452, 223.480],
+  ["M9", 390.452, 261.480], ["M9", 390.452, 267.480], ["M9", 390.452, 273.480],
+  ["M9", 437.216, 11.480], ["M9", 437.216, 17.480], ["M9", 437.216, 23.480],
+  ["M9", 437.216, 61.480], ["M9", 437.216, 67.480], ["M9", 437.216, 73.480],
+  ["M9", 437.216, 111.480], ["M9", 437.216, 117.480], ["M9", 437.216, 123.480],
+  ["M9", 437.216, 161.480], ["M9", 437.216, 167.480], ["M9", 437.216, 173.480],
+  ["M9", 437.216, 211.480], ["M9", 437.216, 217.480], ["M9", 437.216, 223.480],
+  ["M9", 437.216, 261.480], ["M9", 437.216, 267.480], ["M9", 437.216, 273.480],
+  ["M9", 483.980, 11.480], ["M9", 483.980, 17.480], ["M9", 483.980, 23.480],
+  ["M9", 483.980, 61.480], ["M9", 483.980, 67.480], ["M9", 483.980, 73.480],
+  ["M9", 483.980, 111.480], ["M9", 483.980, 117.480], ["M9", 483.980, 123.480],
+  ["M9", 483.980, 161.480], ["M9", 483.980, 167.480], ["M9", 483.980, 173.480],
+  ["M9", 483.980, 211.480], ["M9", 483.980, 217.480], ["M9", 483.980, 223.480],
+  ["M9", 483.980, 261.480], ["M9", 483.980, 267.480], ["M9", 483.980, 273.480],
+  ["M9", 530.744, 11.480], ["M9", 530.744, 17.480], ["M9", 530.744, 23.480],
+  ["M9", 530.744, 61.480], ["M9", 530.744, 67.480], ["M9", 530.744, 73.480],
+  ["M9", 530.744, 111.480], ["M9", 530.744, 117.480], ["M9", 530.744, 123.480],
+  ["M9", 530.744, 161.480], ["M9", 530.744, 167.480], ["M9", 530.744, 173.480],
+  ["M9", 530.744, 211.480], ["M9", 530.744, 217.480], ["M9", 530.744, 223.480],
+  ["M9", 530.744, 261.480], ["M9", 530.744, 267.480], ["M9", 530.744, 273.480],
+  ["M9", 577.508, 11.480], ["M9", 577.508, 17.480], ["M9", 577.508, 23.480],
+  ["M9", 577.508, 61.480], ["M9", 577.508, 67.480], ["M9", 577.508, 73.480],
+  ["M9", 577.508, 111.480], ["M9", 577.508, 117.480], ["M9", 577.508, 123.480],
+  ["M9", 577.508, 161.480], ["M9", 577.508, 167.480], ["M9", 577.508, 173.480],
+  ["M9", 577.508, 211.480], ["M9", 577.508, 217.480], ["M9", 577.508, 223.480],
+  ["M9", 577.508, 261.480], ["M9", 577.508, 267.480], ["M9", 577.508, 273.480]
 ]
 sources.VSS = [
-  ["M9", 6.080, 32.580], ["M9", 6.080, 38.580], ["M9", 6.080, 44.580],
-  ["M9", 6.080, 82.580], ["M9", 6.080, 88.580], ["M9", 6.080, 94.580],
-  ["M9", 6.080, 132.580], ["M9", 6.080, 138.580], ["M9", 6.080, 144.580],
-  ["M9", 6.080, 182.580], ["M9", 6.080, 188.580], ["M9", 6.080, 194.580],
-  ["M9", 6.080, 232.580], ["M9", 6.080, 238.580], ["M9", 6.080, 244.580],
-  ["M9", 6.080, 282.580], ["M9", 6.080, 288.580], ["M9", 6.080, 294.580],
-  ["M9", 56.080, 32.580], ["M9", 56.080, 38.580], ["M9", 56.080, 44.580],
-  ["M9", 56.080, 82.580], ["M9", 56.080, 88.580], ["M9", 56.080, 94.580],
-  ["M9", 56.080, 132.580], ["M9", 56.080, 138.580], ["M9", 56.080, 144.580],
-  ["M9", 56.080, 182.580], ["M9", 56.080, 188.580], ["M9", 56.080, 194.580],
-  ["M9", 56.080, 232.580], ["M9", 56.080, 238.580], ["M9", 56.080, 244.580],
-  ["M9", 56.080, 282.580], ["M9", 56.080, 288.580], ["M9", 56.080, 294.580],
-  ["M9", 106.080, 32.580], ["M9", 106.080, 38.580], ["M9", 106.080, 44.580],
-  ["M9", 106.080, 82.580], ["M9", 106.080, 88.580], ["M9", 106.080, 94.580],
-  ["M9", 106.080, 132.580], ["M9", 106.080, 138.580], ["M9", 106.080, 144.580],
-  ["M9", 106.080, 182.580], ["M9", 106.080, 188.580], ["M9", 106.080, 194.580],
-  ["M9", 106.080, 232.580], ["M9", 106.080, 238.580], ["M9", 106.080, 244.580],
-  ["M9", 106.080, 282.580], ["M9", 106.080, 288.580], ["M9", 106.080, 294.580],
-  ["M9", 156.080, 32.580], ["M9", 156.080, 38.580], ["M9", 156.080, 44.580],
-  ["M9", 156.080, 82.580], ["M9", 156.080, 88.580], ["M9", 156.080, 94.580],
-  ["M9", 156.080, 132.580], ["M9", 156.080, 138.580], ["M9", 156.080, 144.580],
-  ["M9", 156.080, 182.580], ["M9", 156.080, 188.580], ["M9", 156.080, 194.580],
-  ["M9", 156.080, 232.580], ["M9", 156.080, 238.580], ["M9", 156.080, 244.580],
-  ["M9", 156.080, 282.580], ["M9", 156.080, 288.580], ["M9", 156.080, 294.580],
-  ["M9", 206.080, 32.580], ["M9", 206.080, 38.580], ["M9", 206.080, 44.580],
-  ["M9", 206.080, 82.580], ["M9", 206.080, 88.580], ["M9", 206.080, 94.580],
-  ["M9", 206.080, 132.580], ["M9", 206.080, 138.580], ["M9", 206.080, 144.580],
-  ["M9", 206.080, 182.580], ["M9", 206.080, 188.580], ["M9", 206.080, 194.580],
-  ["M9", 206.080, 232.580], ["M9", 206.080, 238.580], ["M9", 206.080, 244.580],
-  ["M9", 206.080, 282.580], ["M9", 206.080, 288.580], ["M9", 206.080, 294.580],
-  ["M9", 256.080, 32.580], ["M9", 256.080, 38.580], ["M9", 256.080, 44.580],
-  ["M9", 256.080, 82.580], ["M9", 256.080, 88.580], ["M9", 256.080, 94.580],
-  ["M9", 256.080, 132.580], ["M9", 256.080, 138.580], ["M9", 256.080, 144.580],
-  ["M9", 256.080, 182.580], ["M9", 256.080, 188.580], ["M9", 256.080, 194.580],
-  ["M9", 256.080, 232.580], ["M9", 256.080, 238.580], ["M9", 256.080, 244.580],
-  ["M9", 256.080, 282.580], ["M9", 256.080, 288.580], ["M9", 256.080, 294.580],
-  ["M9", 306.080, 32.580], ["M9", 306.080, 38.580], ["M9", 306.080, 44.580],
-  ["M9", 306.080, 82.580], ["M9", 306.080, 88.580], ["M9", 306.080, 94.580],
-  ["M9", 306.080, 132.580], ["M9", 306.080, 138.580], ["M9", 306.080, 144.580],
-  ["M9", 306.080, 182.580], ["M9", 306.080, 188.580], ["M9", 306.080, 194.580],
-  ["M9", 306.080, 232.580], ["M9", 306.080, 238.580], ["M9", 306.080, 244.580],
-  ["M9", 306.080, 282.580], ["M9", 306.080, 288.580], ["M9", 306.080, 294.580],
-  ["M9", 356.080, 32.580], ["M9", 356.080, 38.580], ["M9", 356.080, 44.580],
-  ["M9", 356.080, 82.580], ["M9", 356.080, 88.580], ["M9", 356.080, 94.580],
-  ["M9", 356.080, 132.580], ["M9", 356.080, 138.580], ["M9", 356.080, 144.580],
-  ["M9", 356.080, 182.580], ["M9", 356.080, 188.580], ["M9", 356.080, 194.580],
-  ["M9", 356.080, 232.580], ["M9", 356.080, 238.580], ["M9", 356.080, 244.580],
-  ["M9", 356.080, 282.580], ["M9", 356.080, 288.580], ["M9", 356.080, 294.580],
-  ["M9", 406.080, 32.580], ["M9", 406.080, 38.580], ["M9", 406.080, 44.580],
-  ["M9", 406.080, 82.580], ["M9", 406.080, 88.580], ["M9", 406.080, 94.580],
-  ["M9", 406.080, 132.580], ["M9", 406.080, 138.580], ["M9", 406.080, 144.580],
-  ["M9", 406.080, 182.580], ["M9", 406.080, 188.580], ["M9", 406.080, 194.580],
-  ["M9", 406.080, 232.580], ["M9", 406.080, 238.580], ["M9", 406.080, 244.580],
-  ["M9", 406.080, 282.580], ["M9", 406.080, 288.580], ["M9", 406.080, 294.580],
-  ["M9", 456.080, 32.580], ["M9", 456.080, 38.580], ["M9", 456.080, 44.580],
-  ["M9", 456.080, 82.580], ["M9", 456.080, 88.580], ["M9", 456.080, 94.580],
-  ["M9", 456.080, 132.580], ["M9", 456.080, 138.580], ["M9", 456.080, 144.580],
-  ["M9", 456.080, 182.580], ["M9", 456.080, 188.580], ["M9", 456.080, 194.580],
-  ["M9", 456.080, 232.580], ["M9", 456.080, 238.580], ["M9", 456.080, 244.580],
-  ["M9", 456.080, 282.580], ["M9", 456.080, 288.580], ["M9", 456.080, 294.580],
-  ["M9", 506.080, 32.580], ["M9", 506.080, 38.580], ["M9", 506.080, 44.580],
-  ["M9", 506.080, 82.580], ["M9", 506.080, 88.580], ["M9", 506.080, 94.580],
-  ["M9", 506.080, 132.580], ["M9", 506.080, 138.580], ["M9", 506.080, 144.580],
-  ["M9", 506.080, 182.580], ["M9", 506.080, 188.580], ["M9", 506.080, 194.580],
-  ["M9", 506.080, 232.580], ["M9", 506.080, 238.580], ["M9", 506.080, 244.580],
-  ["M9", 506.080, 282.580], ["M9", 506.080, 288.580], ["M9", 506.080, 294.580],
-  ["M9", 556.080, 32.580], ["M9", 556.080, 38.580], ["M9", 556.080, 44.580],
-  ["M9", 556.080, 82.580], ["M9", 556.080, 88.580], ["M9", 556.080, 94.580],
-  ["M9", 556.080, 132.580], ["M9", 556.080, 138.580], ["M9", 556.080, 144.580],
-  ["M9", 556.080, 182.580], ["M9", 556.080, 188.580], ["M9", 556.080, 194.580],
-  ["M9", 556.080, 232.580], ["M9", 556.080, 238.580], ["M9", 556.080, 244.580],
-  ["M9", 556.080, 282.580], ["M9", 556.080, 288.580], ["M9", 556.080, 294.580]
+  ["M9", 10.497, 32.580], ["M9", 10.497, 38.580], ["M9", 10.497, 44.580],
+  ["M9", 10.497, 82.580], ["M9", 10.497, 88.580], ["M9", 10.497, 94.580],
+  ["M9", 10.497, 132.580], ["M9", 10.497, 138.580], ["M9", 10.497, 144.580],
+  ["M9", 10.497, 182.580], ["M9", 10.497, 188.580], ["M9", 10.497, 194.580],
+  ["M9", 10.497, 232.580], ["M9", 10.497, 238.580], ["M9", 10.497, 244.580],
+  ["M9", 10.497, 282.580], ["M9", 10.497, 288.580], ["M9", 10.497, 294.580],
+  ["M9", 57.261, 32.580], ["M9", 57.261, 38.580], ["M9", 57.261, 44.580],
+  ["M9", 57.261, 82.580], ["M9", 57.261, 88.580], ["M9", 57.261, 94.580],
+  ["M9", 57.261, 132.580], ["M9", 57.261, 138.580], ["M9", 57.261, 144.580],
+  ["M9", 57.261, 182.580], ["M9", 57.261, 188.580], ["M9", 57.261, 194.580],
+  ["M9", 57.261, 232.580], ["M9", 57.261, 238.580], ["M9", 57.261, 244.580],
+  ["M9", 57.261, 282.580], ["M9", 57.261, 288.580], ["M9", 57.261, 294.580],
+  ["M9", 104.025, 32.580], ["M9", 104.025, 38.580], ["M9", 104.025, 44.580],
+  ["M9", 104.025, 82.580], ["M9", 104.025, 88.580], ["M9", 104.025, 94.580],
+  ["M9", 104.025, 132.580], ["M9", 104.025, 138.580], ["M9", 104.025, 144.580],
+  ["M9", 104.025, 182.580], ["M9", 104.025, 188.580], ["M9", 104.025, 194.580],
+  ["M9", 104.025, 232.580], ["M9", 104.025, 238.580], ["M9", 104.025, 244.580],
+  ["M9", 104.025, 282.580], ["M9", 104.025, 288.580], ["M9", 104.025, 294.580],
+  ["M9", 150.789, 32.580], ["M9", 150.789, 38.580], ["M9", 150.789, 44.580],
+  ["M9", 150.789, 82.580], ["M9", 150.789, 88.580], ["M9", 150.789, 94.580],
+  ["M9", 150.789, 132.580], ["M9", 150.789, 138.580], ["M9", 150.789, 144.580],
+  ["M9", 150.789, 182.580], ["M9", 150.789, 188.580], ["M9", 150.789, 194.580],
+  ["M9", 150.789, 232.580], ["M9", 150.789, 238.580], ["M9", 150.789, 244.580],
+  ["M9", 150.789, 282.580], ["M9", 150.789, 288.580], ["M9", 150.789, 294.580],
+  ["M9", 197.553, 32.580], ["M9", 197.553, 38.580], ["M9", 197.553, 44.580],
+  ["M9", 197.553, 82.580], ["M9", 197.553, 88.580], ["M9", 197.553, 94.580],
+  ["M9", 197.553, 132.580], ["M9", 197.553, 138.580], ["M9", 197.553, 144.580],
+  ["M9", 197.553, 182.580], ["M9", 197.553, 188.580], ["M9", 197.553, 194.580],
+  ["M9", 197.553, 232.580], ["M9", 197.553, 238.580], ["M9", 197.553, 244.580],
+  ["M9", 197.553, 282.580], ["M9", 197.553, 288.580], ["M9", 197.553, 294.580],
+  ["M9", 244.317, 32.580], ["M9", 244.317, 38.580], ["M9", 244.317, 44.580],
+  ["M9", 244.317, 82.580], ["M9", 244.317, 88.580], ["M9", 244.317, 94.580],
+  ["M9", 244.317, 132.580], ["M9", 244.317, 138.580], ["M9", 244.317, 144.580],
+  ["M9", 244.317, 182.580], ["M9", 244.317, 188.580], ["M9", 244.317, 194.580],
+  ["M9", 244.317, 232.580], ["M9", 244.317, 238.580], ["M9", 244.317, 244.580],
+  ["M9", 244.317, 282.580], ["M9", 244.317, 288.580], ["M9", 244.317, 294.580],
+  ["M9", 291.081, 32.580], ["M9", 291.081, 38.580], ["M9", 291.081, 44.580],
+  ["M9", 291.081, 82.580], ["M9", 291.081, 88.580], ["M9", 291.081, 94.580],
+  ["M9", 291.081, 132.580], ["M9", 291.081, 138.580], ["M9", 291.081, 144.580],
+  ["M9", 291.081, 182.580], ["M9", 291.081, 188.580], ["M9", 291.081, 194.580],
+  ["M9", 291.081, 232.580], ["M9", 291.081, 238.580], ["M9", 291.081, 244.580],
+  ["M9", 291.081, 282.580], ["M9", 291.081, 288.580], ["M9", 291.081, 294.580],
+  ["M9", 337.845, 32.580], ["M9", 337.845, 38.580], ["M9", 337.845, 44.580],
+  ["M9", 337.845, 82.580], ["M9", 337.845, 88.580], ["M9", 337.845, 94.580],
+  ["M9", 337.845, 132.580], ["M9", 337.845, 138.580], ["M9", 337.845, 144.580],
+  ["M9", 337.845, 182.580], ["M9", 337.845, 188.580], ["M9", 337.845, 194.580],
+  ["M9", 337.845, 232.580], ["M9", 337.845, 238.580], ["M9", 337.845, 244.580],
+  ["M9", 337.845, 282.580], ["M9", 337.845, 288.580], ["M9", 337.845, 294.580],
+  ["M9", 384.609, 32.580], ["M9", 384.609, 38.580], ["M9", 384.609, 44.580],
+  ["M9", 384.609, 82.580], ["M9", 384.609, 88.580], ["M9", 384.609, 94.580],
+  ["M9", 384.609, 132.580], ["M9", 384.609, 138.580], ["M9", 384.609, 144.580],
+  ["M9", 384.609, 182.580], ["M9", 384.609, 188.580], ["M9", 384.609, 194.580],
+  ["M9", 384.609, 232.580], ["M9", 384.609, 238.580], ["M9", 384.609, 244.580],
+  ["M9", 384.609, 282.580], ["M9", 384.609, 288.580], ["M9", 384.609, 294.580],
+  ["M9", 431.373, 32.580], ["M9", 431.373, 38.580], ["M9", 431.373, 44.580],
+  ["M9", 431.373, 82.580], ["M9", 431.373, 88.580], ["M9", 431.373, 94.580],
+  ["M9", 431.373, 132.580], ["M9", 431.373, 138.580], ["M9", 431.373, 144.580],
+  ["M9", 431.373, 182.580], ["M9", 431.373, 188.580], ["M9", 431.373, 194.580],
+  ["M9", 431.373, 232.580], ["M9", 431.373, 238.580], ["M9", 431.373, 244.580],
+  ["M9", 431.373, 282.580], ["M9", 431.373, 288.580], ["M9", 431.373, 294.580],
+  ["M9", 478.137, 32.580], ["M9", 478.137, 38.580], ["M9", 478.137, 44.580],
+  ["M9", 478.137, 82.580], ["M9", 478.137, 88.580], ["M9", 478.137, 94.580],
+  ["M9", 478.137, 132.580], ["M9", 478.137, 138.580], ["M9", 478.137, 144.580],
+  ["M9", 478.137, 182.580], ["M9", 478.137, 188.580], ["M9", 478.137, 194.580],
+  ["M9", 478.137, 232.580], ["M9", 478.137, 238.580], ["M9", 478.137, 244.580],
+  ["M9", 478.137, 282.580], ["M9", 478.137, 288.580], ["M9", 478.137, 294.580],
+  ["M9", 524.901, 32.580], ["M9", 524.901, 38.580], ["M9", 524.901, 44.580],
+  ["M9", 524.901, 82.580], ["M9", 524.901, 88.580], ["M9", 524.901, 94.580],
+  ["M9", 524.901, 132.580], ["M9", 524.901, 138.580], ["M9", 524.901, 144.580],
+  ["M9", 524.901, 182.580], ["M9", 524.901, 188.580], ["M9", 524.901, 194.580],
+  ["M9", 524.901, 232.580], ["M9", 524.901, 238.580], ["M9", 524.901, 244.580],
+  ["M9", 524.901, 282.580], ["M9", 524.901, 288.580], ["M9", 524.901, 294.580],
+  ["M9", 571.665, 32.580], ["M9", 571.665, 38.580], ["M9", 571.665, 44.580],
+  ["M9", 571.665, 82.580], ["M9", 571.665, 88.580], ["M9", 571.665, 94.580],
+  ["M9", 571.665, 132.580], ["M9", 571.665, 138.580], ["M9", 571.665, 144.580],
+  ["M9", 571.665, 182.580], ["M9", 571.665, 188.580], ["M9", 571.665, 194.580],
+  ["M9", 571.665, 232.580], ["M9", 571.665, 238.580], ["M9", 571.665, 244.580],
+  ["M9", 571.665, 282.580], ["M9", 571.665, 288.580], ["M9", 571.665, 294.580]
 ]
