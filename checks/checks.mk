@@ -144,11 +144,14 @@ signoff-build:
 	$(MAKE) slice-gds
 	$(MAKE) top-gds
 
-# Whole sign-off of each level, which passes only on SIGNOFF PASS
+# Whole sign-off of each level, which passes only on SIGNOFF PASS.
+# SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.
 # $(1) design
+SIGNOFF_FLAGS ?=
+
 define signoff_level
 	@mkdir -p $(CHECKS_BUILD)/logs
-	signoff run signoff/$(1).toml -j $(CHECK_THREADS) --out $(BUILD)/signoff/$(1) \
+	signoff run signoff/$(1).toml -j $(CHECK_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1) \
 	  > $(CHECKS_BUILD)/logs/$(1).signoff.log 2>&1; echo $$? > $(CHECKS_BUILD)/logs/$(1).signoff.log.rc
 	@tail -n 1 $(CHECKS_BUILD)/logs/$(1).signoff.log
 	@tail -n 1 $(CHECKS_BUILD)/logs/$(1).signoff.log | grep -q '^SIGNOFF PASS'

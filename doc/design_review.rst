@@ -3,9 +3,9 @@ Artesian-SEQ design review
 
 The plan was checked against the requirements before any design work by
 working concrete cases through it, and rows R12 to R15 come from a second
-reading after the first fixes. Rows R16 to R19 are later changes of the
-architecture, made after the trial synthesis and placement and checked
-against the requirements in the same way. Every row is a fault shown with its
+reading after the first fixes. Rows R16 to R22 are later changes of the
+architecture, made after the trial synthesis, placement and the first routed
+sign-off, and checked against the requirements in the same way. Every row is a fault shown with its
 failing case, and the plan has been fixed for each without easing any
 target.
 
@@ -194,3 +194,35 @@ target.
        rows reach the edge. Retransmit and test pins are over the west
        region, and clock, reset, APB and chain 8 pins over the east region.
      - the runs record Top placement at eight streams (no slew violation)
+   * - R20
+     - With the 36.2 um spine, the ingress bus stayed in the spine beside the
+       egress buses, because its repeaters can stand nowhere else. The top's
+       global route left 8,668 gcell edges over capacity, and detailed
+       routing stopped near 39,000 violations with 1,781 shorts.
+     - serious
+     - The spine is 60.2 um, sized for both buses (1,545 wires at 75% of
+       its M4 and M6 tracks), and the die grows to 581.7 x 310.2 um. The M6
+       bands reserved over the slices stay free.
+     - the runs record Top route, second pass (no router violation)
+   * - R21
+     - The ingress entries' clock gates took their enable from the link's
+       stream decode in the cycle of arrival. A gate clocks about 110 ps
+       before the registers' mean arrival, so the 530 ps input budget left
+       it 480 ps short at SS.
+     - serious
+     - The free entry chosen in the cycle before captures the link in every
+       cycle, so each gate's enable comes from a flop. Only entry_slice
+       marks an entry written. The idle link clocks one entry (256 flops)
+       a cycle.
+     - ``+test=workload``, ``+test=pairs``, the top's sign-off slack check
+   * - R22
+     - A core reset that began just after the core acknowledged an APB
+       access cleared the acknowledge. The core performed the access again
+       after the reset and rewrote the read data while the APB side, whose
+       synchronizer still held the first acknowledge, could be taking it.
+     - serious
+     - The core's acknowledge keeps its state through a core reset and only
+       falls with the request, so an access is performed once. The APB front
+       end asserts that the response holds while it sees the acknowledge.
+     - ``+test=reset_core`` (core reset in each cycle of a read and a
+       write), the assertion ``core_response_held``

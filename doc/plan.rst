@@ -545,45 +545,49 @@ and slices 3, 4 and 5 the south row, so each pair shares a column.
      - y (um)
    * - west port region
      - 0 to 20.3
-     - 0 to 286.2
+     - 0 to 310.2
    * - south row, slices 3, 4 and 5, as drawn
      - 20.3 to 195.6, 207.4 to 382.6, 394.4 to 569.7
      - 1.6 to 125.0
    * - spine
      - 20.3 to 569.7
-     - 125.0 to 161.2
+     - 125.0 to 185.2
    * - north row, slices 0, 1 and 2, mirrored
      - 20.3 to 195.6, 207.4 to 382.6, 394.4 to 569.7
-     - 161.2 to 284.6
+     - 185.2 to 308.6
    * - channels
      - 195.6 to 207.4, 382.6 to 394.4
-     - 1.6 to 125.0, 161.2 to 284.6
+     - 1.6 to 125.0, 185.2 to 308.6
    * - east port region
      - 569.7 to 581.7
-     - 0 to 286.2
+     - 0 to 310.2
 
-The die is 581.7 x 286.2 um (20.3 + 3 x 175.3 + 2 x 11.8 + 12.0 across, and
-2 x 123.4 + 36.2 with 1.6 um margins up). The west port region and the
+The die is 581.7 x 310.2 um (20.3 + 3 x 175.3 + 2 x 11.8 + 12.0 across, and
+2 x 123.4 + 60.2 with 1.6 um margins up). The west port region and the
 channels are rounded up so that the slice origins lie on a 0.432 um grid, on
 which every slice pin meets a top M5 track. The top routes to M7. Both
 outlines were fixed from the trial layout.
 
-The spine is sized by the egress buses. East of the last merge it carries all
-three (3 x 258 = 774 wires). M4 (48 nm) and M6 (64 nm) give 36.5 tracks per um
-of spine height, so 774 wires at 75% use need 774 / (0.75 x 36.5) = 28.3 um.
-The 36.2 um spine (about 1,320 tracks, 990 at 75%) leaves the rest for the
-credit, request, configuration and event wires, the top's own logic and the
-power straps. West of the last merge the egress load falls to 516 and then 258
-wires (design review, R9).
+The spine is sized by the egress and ingress buses together. East of the last
+merge it carries all three egress links (3 x 258 = 774 wires), and the ingress
+bus (771 wires) runs beside them, because it is repeated in the spine. M4
+(48 nm) and M6 (64 nm) give 36.5 tracks per um of spine height, so 1,545 wires
+at 75% use need 1,545 / (0.75 x 36.5) = 56.4 um. The 60.2 um spine (about
+2,200 tracks, 1,650 at 75%) leaves the rest for the credit, request,
+configuration and event wires, the top's own logic and the power straps. West
+of the last merge the egress load falls to 516 and then 258 wires (design
+review, R9 and R20).
 
 The ingress bus (771 nets with the links' valid bits) can run over both rows
 on the slices' reserved M6 tracks, 1,288 in the four bands of a column, and
 drop to the spine on M7, 385 wires for each row out of 2,738 M7 tracks over a
 slice. The top can place no repeater over a slice or in a channel, so the bus
-is repeated in the spine. In the trial layout its wires stay there too, and
-the bands carry at most 164 of them. The spine's global route then has no M4
-or M6 overflow, but uses up to 85.0% of its M4 and 87.4% of its M6 tracks
-across a cut line, so detailed routing will be tight there.
+is repeated in the spine, and its wires stay there. With the 36.2 um spine of
+the trial layout, the global route left 8,668 gcell edges over capacity and
+detailed routing stopped near 39,000 violations. The 60.2 um spine is used up
+to 74% on M4 and 67% on M6 across a cut line, and routes without violations
+(top_route_2 in runs/). The reserved M6 bands over the slices stay almost
+unused, and remain free for an ECO.
 
 The west port region holds the three ingress buffers (7,680 flops, about
 2,800 um2 as SDFHx1), their selects and the bus register, about 3,500 um2 in
