@@ -178,7 +178,10 @@ Top pipeline
 ------------
 
 Each ingress link writes its messages straight from the pins into a buffer of
-ten entries. The dispatcher matches links to slices in every cycle. It gives
+ten entries. The free entry chosen in the cycle before captures the link in
+every cycle, and it counts as written only when the message belongs to a
+known stream, so each entry's clock-gate enable comes from a flop and not
+from the pins (design review, R21). The dispatcher matches links to slices in every cycle. It gives
 each slice at most one message and takes at most one from each link, and the
 links take turns at first choice. A link sends its oldest message for a slice
 that has an insert credit and is not taken in this cycle, so a busy slice
@@ -989,6 +992,32 @@ storage entry is gated by its write condition. In the slice these are the
 port register, the queue entries, the write-buffer entries, the bypass
 register and the output FIFO entries. In the top they are the ingress buffer
 entries, the bus register and the merge, relay and skid entries.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit ``026a046``. After the freeze an RTL change
+needs a reason from a report, a row of the design review or a failing test,
+and it is recorded in the review table and in ``runs/``. The last changes
+before the freeze came from the first routed sign-off of the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - each ingress entry's clock-gate enable comes from the registered
+       choice of free entry
+     - setup -480 ps at SS into the entries' clock gates (design review,
+       R21)
+   * - the core's APB acknowledge holds through a core reset
+     - an access acknowledged just before a core reset was performed again
+       and its read data rewritten while the APB side could take it (design
+       review, R22)
+   * - the slices judge their own assertions only after a reset of six
+       cycles or more
+     - gate-level runs of the top from random and all-ones starts failed on
+       the slices' assertions before the first reset
 
 B0 preparation
 --------------
