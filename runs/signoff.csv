@@ -15,3 +15,22 @@ seq_slice,setup_slack_ns,0.124406
 seq_slice,synth_cells,26616
 seq_slice,timed_endpoints,28200
 seq_slice,wire_length_um,363176
+seq_top,bench_egress_msgs,18000
+seq_top,bench_ingress_msgs,18000
+seq_top,bench_latency_cycles,10
+seq_top,bench_window_cycles,6000
+seq_top,cell_area_um2,11056.2
+seq_top,core_area_um2,178552
+seq_top,die_area_um2,180474
+seq_top,egress_gmsg_s,2.55102
+seq_top,excepted_endpoints,4738
+seq_top,exceptions,10
+seq_top,hold_slack_ns,0.004927
+seq_top,ingress_gmsg_s,2.55102
+seq_top,max_delays_ns,1.176
+seq_top,period_ns,1.176
+seq_top,power_mw,255.489
+seq_top,setup_slack_ns,0.073954
+seq_top,synth_cells,40487
+seq_top,timed_endpoints,65162
+seq_top,wire_length_um,1.21121e+06
