@@ -161,7 +161,10 @@ starts, which the reset-length guard above mended (22 of 22 in a run of
 that check alone). The drop analysis refused VDD, because the bump list
 still held points below the end of their straps, and VSS read 0.79%
 without the slices' power, since no current sign-off run of the slice
-stood beside it. Both are settled in the whole runs that follow.
+stood beside it. The bump list was written again, the M9 straps and bumps were then aligned
+to the slice columns (VSS had read 2.44% with the slices' power), and the
+clean rebuild's whole run (``signoff_clean_1``) passed every check, drop
+1.77% included.
 
 Not run or unchecked
 --------------------
