@@ -37,3 +37,9 @@ top_supply_layer = "M6"
 # bank at full load
 [power]
 macro_mw.fakeram7_64x256 = 5.0
+
+# outline at RTL freeze: 50% utilization of the cells and banks placed at
+# the floorplan, near 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max = 22050

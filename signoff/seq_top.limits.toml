@@ -80,3 +80,9 @@ min = 2.55
 [[goal]]
 figure = "bench_latency_cycles"
 max = 13
+
+# outline at RTL freeze: two rows of three slices, 12 um channels, the
+# spine and the west and east port regions
+[[goal]]
+figure = "die_area_um2"
+max = 181000
