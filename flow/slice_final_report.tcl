@@ -6,18 +6,19 @@ source flow/slice_route_settings.tcl
 
 # Load the final database at one corner, as sign-off times it
 set corner $::env(REPORT_CORNER)
+set stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "11_final"}]
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
 foreach lib [expr {$corner eq "ff" ? $::env(FF_LIB_FILES) : $::env(LIB_FILES)}] {
   read_liberty $lib
 }
-read_db $::env(BUILD_DIR)/11_final.odb
+read_db $::env(BUILD_DIR)/$stage.odb
 
 # Extract the routed wires. The constraints are read once the parasitics
 # stand and the parasitics again after them, because the port budgets are
 # placed on the mean clock arrival that the wires give.
-set spef $::env(BUILD_DIR)/11_final.$corner.spef
+set spef $::env(BUILD_DIR)/$stage.$corner.spef
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $spef
 read_spef $spef
@@ -31,10 +32,10 @@ set block [ord::get_db_block]
 
 # Report the worst paths
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
-  > $reports/11_final_$corner.setup.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/11_final_$corner.hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/11_final_$corner.limits.rpt
-report_clock_skew > $reports/11_final_$corner.skew.rpt
+  > $reports/${stage}_$corner.setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/${stage}_$corner.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_$corner.limits.rpt
+report_clock_skew > $reports/${stage}_$corner.skew.rpt
 
 # Measure the clock at the register clock pins, banks and clock gates aside
 set latencies {}
@@ -112,8 +113,8 @@ foreach line [split [read $drc_file] "\n"] {
 close $drc_file
 
 # Write the summary
-set out [open $reports/11_final_$corner.rpt w]
-puts $out "stage 11_final, corner $corner, extracted wires"
+set out [open $reports/${stage}_$corner.rpt w]
+puts $out "stage $stage, corner $corner, extracted wires"
 puts $out [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
 puts $out [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
 puts $out [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
@@ -131,4 +132,4 @@ puts $out [format "hold_buffer_area_pct %.1f" [expr {100.0 * $hold_area / $area}
 puts $out [format "utilization_pct %.1f" [expr {100.0 * ($area + $fixed_area) / $core_area}]]
 puts $out "router_violations $violations"
 close $out
-puts [read [open $reports/11_final_$corner.rpt]]
+puts [read [open $reports/${stage}_$corner.rpt]]

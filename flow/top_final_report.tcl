@@ -7,18 +7,19 @@ source flow/top_corners.tcl
 
 # Load the final database at one corner, as sign-off times it
 set corner $::env(REPORT_CORNER)
+set stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "11_final"}]
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
 foreach lib [expr {$corner eq "ff" ? $::env(FF_LIB_FILES) : $::env(LIB_FILES)}] {
   read_liberty $lib
 }
-read_db $::env(BUILD_DIR)/11_final.odb
+read_db $::env(BUILD_DIR)/$stage.odb
 
 # Extract the routed wires. The constraints are read once the parasitics
 # stand and the parasitics again behind them, because the port budgets
 # count from the mean clock arrival that the wires give.
-set spef $::env(BUILD_DIR)/11_final.$corner.spef
+set spef $::env(BUILD_DIR)/$stage.$corner.spef
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set extraction clean
 if {[catch {extract_parasitics -ext_model_file $rules} message]} {
@@ -40,10 +41,10 @@ set block [ord::get_db_block]
 
 # Report the worst paths
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
-  > $reports/11_final_$corner.setup.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/11_final_$corner.hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/11_final_$corner.limits.rpt
-report_clock_skew > $reports/11_final_$corner.skew.rpt
+  > $reports/${stage}_$corner.setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/${stage}_$corner.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_$corner.limits.rpt
+report_clock_skew > $reports/${stage}_$corner.skew.rpt
 
 # Compare the top's registers with the slices' own
 with_output_to_variable slice_text {set slice_skew [report_slice_skew $corner]}
@@ -115,8 +116,8 @@ foreach line [split [read $drc_file] "\n"] {
 close $drc_file
 
 # Write the summary
-set out [open $reports/11_final_$corner.rpt w]
-puts $out "stage 11_final, corner $corner, extracted wires, slice views from the routed slice"
+set out [open $reports/${stage}_$corner.rpt w]
+puts $out "stage $stage, corner $corner, extracted wires, slice views from the routed slice"
 puts $out "extraction $extraction"
 puts $out [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
 puts $out [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
@@ -137,4 +138,4 @@ puts $out [format "hold_buffer_area_pct %.1f" [expr {100.0 * $hold_area / $area}
 puts $out "router_violations $violations"
 puts $out [string trim $slice_text]
 close $out
-puts [read [open $reports/11_final_$corner.rpt]]
+puts [read [open $reports/${stage}_$corner.rpt]]
