@@ -5,9 +5,11 @@ The plan was checked against the requirements before any design work by
 working concrete cases through it, and rows R12 to R15 come from a second
 reading after the first fixes. Rows R16 to R22 are later changes of the
 architecture, made after the trial synthesis, placement and the first routed
-sign-off, and checked against the requirements in the same way. Every row is a fault shown with its
-failing case, and the plan has been fixed for each without easing any
-target.
+sign-off, and checked against the requirements in the same way. Rows R23 to
+R25 come from a reading of the signed-off A0 design. They correct the plan's
+size, its account of the top's clock tree and its record of the reserved M6
+bands, and change no design. Every row is a fault shown with its failing
+case, and the plan has been fixed for each without easing any target.
 
 .. list-table::
    :header-rows: 1
@@ -226,3 +228,41 @@ target.
        end asserts that the response holds while it sees the acknowledge.
      - ``+test=reset_core`` (core reset in each cycle of a read and a
        write), the assertion ``core_response_held``
+   * - R23
+     - At ``STREAMS`` = 8 the routed block holds 312,634 standard cells
+       (40,601 a slice and 69,028 at the top, taps and fillers left out),
+       against the estimate of about 165,000 and the plan's 259,824 after
+       placement. The plan named one inverter per register as the main cause.
+       The layouts show 31,173 such inverters, 42,741 hold buffers and 63,056
+       repair buffers, of which 26,730 fan out to the slices' bank pins and
+       13,685 repeat the top's spine buses.
+     - minor
+     - The plan's size is corrected to about 40,600 cells a slice and 69,000
+       at the top, with a breakdown by unit and by cause. The cell count is
+       not a target, and the design is neither padded nor cut.
+     - the counts of the synthesized netlists and final layouts in the runs
+       record Clean rebuild and whole sign-off
+   * - R24
+     - Two routes of the top's second pass, with the same tree script and
+       another placement, left 103.3 and 113.5 ps between slice and top
+       registers at SS, over the 100 ps target, where the signed-off build
+       reads 50.5 ps. The tree builder bounds skew on estimated wires only,
+       and routing spread the top's own registers over 105 to 117 ps.
+     - serious
+     - None in A0 or B0, because the tree is frozen with about 49 ps of
+       margin. The plan states how the tree is balanced, and a new placement
+       of the top must be rebalanced until the skew check passes.
+     - the project's skew check in ``make signoff``, the top's final report
+       at each corner, the runs record Top route, second pass
+   * - R25
+     - Each slice reserves 644 of its 1,928 M6 tracks for the ingress bus, but
+       the bus is repeated in the spine and runs there. The routed top uses
+       1.4% of the bands' track length and at most 127 of a slice's 644
+       tracks across any cut, while the spine grew from 36.2 to 60.2 um
+       (13,961 um2, 7.7% of the die).
+     - minor
+     - None in A0 or B0, whose outlines and pins are frozen. The plan records
+       the cost and names the reservation as the first candidate for area
+       recovery in a later derivative.
+     - the M6 counts of the routed slice and top in the plan's section
+       Reserved M6 bands, the runs record Top route, second pass

@@ -66,14 +66,277 @@ as one hardened block. A total is the top and six slices. The top hardly
 changes with ``STREAMS``, because its storage does not depend on it (14,880
 registers at every value).
 
-Every count is above its estimate, and the block comes to about 259,800 placed
-cells against the estimate of about 165,000. Each ASAP7 scan flop has only an
-inverted output, and synthesis keeps every register's polarity, which adds
-about one inverter a register. Placement then adds buffers, 4,550 in each
-slice and 20,703 at the top, where the 768-bit broadcast bus and the egress
-buses need repeaters along the spine and the ``scan_en`` tree reaches every
-flop. The runs records Slice trial synthesis, Top trial synthesis and the
-placement records give the counts in detail.
+The placed totals count the cells before the clock tree and the routed
+repair. The routed block is larger.
+
+Routed size
+~~~~~~~~~~~
+
+The routed block at ``STREAMS`` = 8 holds 312,634 standard cells, 40,601 in
+each slice and 69,028 at the top, against the estimate of about 165,000
+(25,000 a slice and 14,500 at the top). These counts take every standard cell
+of the final netlists, buffers, clock tree and ties included. They leave out
+the 24 banks, the six slice instances, the tap cells (1,887 in each slice and
+6,668 at the top, 17,990 in all) and the fillers. With the taps the block
+holds 330,624 cells. No cell was added to reach a size, and none was left
+out to meet the estimate.
+
+The tables below come from the synthesized netlists and the final layouts of
+the signed-off build. Registers and clock gates belong to the unit that their
+names give. An inverter that reads a register's output belongs to that
+register's unit. Any other cell is shared equally among the units whose
+registers or pins it feeds. The routed column counts the cells that layout
+added in the same way, apart from the clock tree.
+
+.. list-table:: Slice cells by unit
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - inverters on register outputs
+     - other logic and clock gates
+     - synthesized
+     - routed
+   * - input queue (``u_input``)
+     - 1,800
+     - 1,785
+     - 1,365
+     - 4,950
+     - 7,949
+   * - write buffer (``u_write_buffer``)
+     - 2,404
+     - 354
+     - 1,588
+     - 4,346
+     - 7,353
+   * - selects into the bank pins (``u_banks``)
+     - 6
+     - 14
+     - 5,839
+     - 5,859
+     - 9,812
+   * - window check (``u_window``)
+     - 532
+     - 530
+     - 2,135
+     - 3,197
+     - 4,188
+   * - release (``u_release``)
+     - 528
+     - 383
+     - 2,399
+     - 3,310
+     - 3,851
+   * - output register and FIFO (``u_output``)
+     - 771
+     - 771
+     - 1,079
+     - 2,621
+     - 3,684
+   * - gap timers and requests (``u_gap``)
+     - 260
+     - 145
+     - 1,746
+     - 2,151
+     - 2,451
+   * - reset and configuration registers
+     - 57
+     - 51
+     - 46
+     - 154
+     - 429
+   * - logic at the output pins
+     - 0
+     - 0
+     - 28
+     - 28
+     - 426
+   * - clock tree
+     -
+     -
+     -
+     - 0
+     - 458
+   * - slice
+     - 6,358
+     - 4,033
+     - 16,225
+     - 26,616
+     - 40,601
+
+.. list-table:: Top cells by unit
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - inverters on register outputs
+     - other logic and clock gates
+     - synthesized
+     - routed
+   * - ingress buffers, three links
+     - 9,099
+     - 1,276
+     - 9,546
+     - 19,921
+     - 28,377
+   * - 3:1 selects at the slices' insert pins
+     - 0
+     - 0
+     - 1,538
+     - 1,538
+     - 7,789
+   * - merge
+     - 1,551
+     - 1,543
+     - 1,690
+     - 4,784
+     - 7,804
+   * - relay
+     - 771
+     - 771
+     - 11
+     - 1,553
+     - 2,387
+   * - egress skid buffers
+     - 1,545
+     - 1,546
+     - 815
+     - 3,906
+     - 8,539
+   * - retransmit arbiter and output stage
+     - 533
+     - 520
+     - 763
+     - 1,816
+     - 3,700
+   * - registers and counters
+     - 1,233
+     - 1,139
+     - 3,913
+     - 6,285
+     - 7,289
+   * - APB front end
+     - 82
+     - 81
+     - 87
+     - 250
+     - 649
+   * - dispatcher
+     - 51
+     - 86
+     - 253
+     - 390
+     - 428
+   * - reset, initial credits and scan pins
+     - 15
+     - 13
+     - 16
+     - 44
+     - 251
+   * - clock tree
+     -
+     -
+     -
+     - 0
+     - 1,815
+   * - top
+     - 14,880
+     - 6,975
+     - 18,632
+     - 40,487
+     - 69,028
+
+The routed column of the 3:1 selects holds the repeaters of the broadcast
+bus, and that of the ingress buffers the repeaters from the ingress pins to
+the buffer entries, because that is where those wires end.
+
+.. list-table:: Cells by cause
+   :header-rows: 1
+
+   * - cause
+     - each slice
+     - top
+     - block
+   * - registers
+     - 6,358
+     - 14,880
+     - 53,028
+   * - inverters on register outputs
+     - 4,033
+     - 6,975
+     - 31,173
+   * - other synthesized logic and clock gates
+     - 16,225
+     - 18,632
+     - 115,982
+   * - hold buffers
+     - 6,272
+     - 5,109
+     - 42,741
+   * - repeaters of the spine buses
+     -
+     - 13,685
+     - 13,685
+   * - repair buffers on the bank pins
+     - 4,455
+     -
+     - 26,730
+   * - other repair buffers, ``scan_en`` trees included
+     - 2,593
+     - 7,083
+     - 22,641
+   * - port buffers
+     - 570
+     - 886
+     - 4,306
+   * - clock tree
+     - 458
+     - 1,815
+     - 4,563
+   * - ties on constant outputs
+     - 23
+     -
+     - 138
+   * - synthesized cells that repair removed or rebuilt, net
+     - -386
+     - -37
+     - -2,353
+   * - routed total
+     - 40,601
+     - 69,028
+     - 312,634
+   * - tap cells, not in the total
+     - 1,887
+     - 6,668
+     - 17,990
+
+Three causes account for most of the difference from the estimate. Every
+ASAP7 flop has only an inverted output and synthesis keeps each register's
+polarity, so 4,033 inverters in a slice and 6,975 at the top read a
+register's output. That is 63% and 47% of the registers rather than one
+each, since the ingress entries (1,276 inverters for 9,099 registers) and the
+write buffer (354 for 2,404) mostly feed their read selects without one.
+Without these inverters a slice would come to 22,583 cells, below its
+estimate, while the top's registers alone pass its estimate.
+
+Hold repair adds 6,272 buffers to each slice and 5,109 to the top. In the
+slice 4,502 of them sit on scan paths between neighbouring flops, 716 behind
+the insert and configuration pins and 519 on the bank pins. At the top 2,245
+sit on scan paths, 2,219 in the egress stages and 644 behind the ingress
+pins.
+
+Repair buffers are the third cause. In each slice 4,455 of its 7,048 fan the
+write data, addresses and enables out to the four banks in their two stacks.
+At the top 13,685 of 20,768 repeat the spine buses (6,192 on the ingress
+broadcast bus, 4,843 on the egress buses, 1,735 on the retransmit requests
+and 915 on the configuration and event wires), and 3,470 more fan each
+ingress pin out to the ten entries of its buffer. The ``scan_en`` trees take
+149 buffers in a slice and 855 at the top.
+
+The plan's size is therefore about 40,600 cells a slice and 69,000 at the
+top, about 312,600 in all. The cell count is not a target of the
+specification, and the design is neither padded nor cut to meet the estimate
+(design review, R23).
 
 Function
 --------
@@ -590,7 +853,7 @@ the trial layout, the global route left 8,668 gcell edges over capacity and
 detailed routing stopped near 39,000 violations. The 60.2 um spine is used up
 to 74% on M4 and 67% on M6 across a cut line, and routes without violations
 (top_route_2 in runs/). The reserved M6 bands over the slices stay almost
-unused, and remain free for an ECO.
+unused, and remain free for an ECO (section Reserved M6 bands below).
 
 The west port region holds the three ingress buffers (7,680 flops, about
 2,800 um2 as SDFHx1), their selects and the bus register, about 3,500 um2 in
@@ -652,6 +915,51 @@ The APB front end stands beside its pins in the east port region. The
 configuration registers hold one copy for each slice, and each copy is placed
 near its slice's pins. The retransmit arbiter and its output stage sit in the
 middle of the spine, by column 1.
+
+Reserved M6 bands
+~~~~~~~~~~~~~~~~~
+
+Each slice keeps 644 of its 1,928 M6 tracks free for the top, in the two
+bands of the slice floorplan, so that the ingress bus could run over the
+rows. The bus runs in the spine instead, because its repeaters can stand only
+there, and the spine grew from the 36.2 um of the trial layout to 60.2 um to
+hold it beside the egress buses (design review, R20). The counts below are
+taken from the routed slice and the routed top of the signed-off build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - top wires in the bands of one slice, most across any vertical cut
+     - 0 to 127 of 644 tracks (19.7%, at the east edge of slice 2)
+   * - the same, mean over the slice's width
+     - 0 to 17.2 tracks (2.7% at most)
+   * - top wire in the bands of all six slices
+     - 9,338 um, 1.4% of the bands' track length
+   * - slice M6 wire outside the bands, most across any vertical cut
+     - 603 of 1,283 tracks (47.0%, mean 22.6%)
+   * - slice gcell edges over the router's adjusted capacity
+     - 163, all between 49.3 and 75.0 um from the slice's south edge, none in
+       or beside a band
+   * - die area of the spine's growth, 24.0 x 581.7 um
+     - 13,961 um2, 7.7% of the 180,474 um2 die
+
+The top's wires crowd the bands most at the west end of column 0 and the east
+end of column 2, where they turn toward the port regions. Away from the outer
+20 um of the rows no cut carries more than 56 (8.7%). The bands cost the slice
+nothing that these figures show. Its own M6 wiring fits in the other two
+thirds of the tracks with room to spare, its congestion lies around the read
+fields in the middle, and placement under the bands is not blocked. The
+slice's outline is set by the 50% utilization, so releasing the bands alone
+would not shrink it. What the choice costs is the spine's extra 24 um.
+
+The reservation is the first candidate for area recovery in a later
+derivative. If the top's ingress bus used the bands, which needs repeater
+sites inside the slices under them, the spine could return toward the
+36.2 um of the trial layout. This was neither tried nor estimated further,
+and A0 and B0 keep both outlines and the bands as they are (design review,
+R25).
 
 Slice port budgets
 ------------------
@@ -872,7 +1180,8 @@ budget. In ``shift`` mode every scan pin has 3.0 ns.
 The slice's tree balances its flops and the SRAM clock pins together, with no
 separate tree for the macros, because the banks' read data meets the bypass
 registers at the output register. The top's tree brings its own flops to the
-slices' insertion delay, so that top and slice flops stay within 100 ps.
+slices' insertion delay, so that top and slice flops stay within 100 ps, as
+the section Top tree against the slices below describes.
 
 Every path between the two clocks passes a two-flop synchronizer or is
 sampled only after a synchronized request or acknowledge. These crossings, and
@@ -881,6 +1190,75 @@ sampled only after a synchronized request or acknowledge. These crossings, and
 ``set_false_path -hold``. The bound keeps the APB holding registers, the
 request and acknowledge and the read data within a cycle of their receiver,
 well inside the two cycles that the synchronizer adds.
+
+Top tree against the slices
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The six slices' ``clk`` pins are sinks of the top's ``core_clk`` tree. The
+tree builder reads each slice's insertion delay from the slice's timing view
+and drives the pin that much early, so that the slices' registers, and not
+their pins, are balanced against the top's registers. The views of the routed
+slice put its registers 217.7 to 241.7 ps after the pin at SS (mean
+229.6 ps) and 128.5 to 145.2 ps after it at FF (mean 136.5 ps). The tree is
+built from LVT buffers, BUFx4 to BUFx24 with a BUFx24 at the root, in clusters
+of at most 24 sinks within 25 um, on clock wires estimated with M5's
+resistance and capacitance, with a skew bound of 60 ps and a slew bound of
+45 ps at the registers.
+
+The target is the specification's 100 ps between top and slice flops. The
+top's final report measures it at each corner as the largest distance between
+a slice's mean register arrival (its pin arrival plus the view's mean) and
+the earliest or latest top register. The project's skew check measures it on
+the flat timing of both netlists, over the registers on both sides of every
+slice pin, and fails ``make signoff`` above 100 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - top registers at SS
+     - slice registers at SS
+     - top to slice at SS
+     - top to slice at FF
+   * - signed-off top, at the clock tree on estimated wires
+     - 613.3 to 646.0 ps
+     - 617.3 to 623.1 ps
+     - 28.7 ps
+     -
+   * - signed-off top, routed
+     - 585.3 to 647.2 ps
+     - 596.2 to 603.1 ps
+     - 51.0 ps (50.5 ps flat)
+     - 24.7 ps (23.7 ps flat)
+   * - earlier route of the same pass
+     - 608.7 to 713.8 ps
+     - 610.5 to 638.5 ps
+     - 103.3 ps
+     - 58.5 ps
+   * - earlier route of the same pass
+     - 608.0 to 725.2 ps
+     - 611.7 to 648.4 ps
+     - 113.5 ps
+     - 66.7 ps
+
+The signed-off tree keeps about 49 ps of margin at SS and 75 ps at FF.
+
+The two earlier routes used the same tree script and settings, but the RTL
+before the change of design review R22, and so another synthesis and
+placement. In all three routed builds the slices' registers sit 15 to 59 ps
+before the top's mean. The difference lies in the top's own registers, which
+spread over 105.1 and 117.2 ps after routing against 61.9 ps in the
+signed-off build, and the top-to-slice figure follows the latest top
+register. The tree builder holds its bound on estimated wires only, where the
+signed-off top spread over 32.7 ps. Routing widened that spread by a
+different amount for each placement, and the run logs do not show which
+branches came out late in the earlier builds.
+
+The tree is frozen from A0 on. B0 adds and moves data cells only, so it keeps
+the signed-off tree and its 50.5 ps, which its own sign-off and skew check
+measure again. A later derivative that places the top again must expect
+anything from about 50 to 115 ps from the same script, and must rebalance the
+tree until the skew check passes (design review, R24).
 
 Resets
 ------
