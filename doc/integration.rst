@@ -1,0 +1,346 @@
+Artesian-SEQ integration notes
+==============================
+
+Artesian-SEQ is one hard macro, ``seq_top``, which you place once in the
+processor between the feed-handler and NIC clusters and the strategy tiles.
+It holds six hardened slices (``seq_slice``, instances ``g_slice[0].u_slice``
+to ``g_slice[5].u_slice``), each with four ``fakeram7_64x256`` banks, and the
+top's own logic in a horizontal spine between the two rows of slices. The
+macro is 581.742 x 310.23 um. Ingress pins stand on the west edge, egress pins
+on the east edge, and the retransmit, APB, clock, reset and test pins on the
+north edge. The block routes on M2 to M7 and carries its supply straps on M7,
+M8 and M9. What the ports do is specified in the interface specification, and
+the plan derives the floorplan and clocking.
+
+Views
+-----
+
+``make signoff-build`` rebuilds both levels from the RTL, and
+``make handoff`` then writes the views of each revision into
+``build/handoff/<revision>/<level>/``, for the revisions ``a0`` and ``b0``
+and the levels ``seq_top`` and ``seq_slice``, with a manifest of the files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files of each level
+     - use at the processor
+   * - layout
+     - ``<level>.gds``
+     - the top's GDS already contains the six slices
+   * - abstract
+     - ``<level>.lef``
+     - place ``seq_top`` and connect its pins
+   * - timing
+     - ``<level>_ss.lib``, ``<level>_tt.lib``, ``<level>_ff.lib``
+     - time the processor against ``seq_top``
+   * - netlist
+     - ``<level>.v``
+     - the top's netlist instances ``seq_slice``, whose netlist instances
+       the banks
+   * - parasitics
+     - ``<level>_ss.spef``, ``<level>_tt.spef``, ``<level>_ff.spef``
+     - flat timing, with the slice's parasitics read once for each instance
+   * - constraints
+     - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - the block's own modes, with the port budgets below
+
+The banks of the ASAP7 platform come without a layout. The GDS holds each
+bank as an empty cell of its name, so the chip's GDS merge must supply it, and
+DRC and LVS have treated the banks as black boxes.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - source
+     - ``func``
+     - ``shift``
+   * - ``core_clk``
+     - ``clk``
+     - the processor's core clock
+     - 1.176 ns (850 MHz)
+     - 10 ns
+   * - ``apb_clk``
+     - ``pclk``
+     - the APB clock, asynchronous to ``core_clk``
+     - 10 ns (100 MHz)
+     - 10 ns
+
+Each clock port is timed as driven by a BUFx4. Inside the block every path
+between the two clocks passes a synchronizer or a request and acknowledge
+handshake, so you need no timing relation between ``clk`` and ``pclk``.
+
+Every port budget counts from the mean clock arrival at the top's registers of
+its clock, not from the clock pin. Sign-off measured these arrivals on the
+signed-off A0 layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mean arrival at SS
+     - at TT
+     - at FF
+   * - ``core_clk``
+     - 593.3 ps
+     - 457.1 ps
+     - 378.2 ps
+   * - ``apb_clk``
+     - 172.4 ps
+     - 130.9 ps
+     - 107.7 ps
+
+Treat ``clk`` as a sink whose insertion delay is the ``core_clk`` arrival of
+each corner, so that the block's registers are clocked with those of the
+neighbouring tiles, and ``pclk`` likewise. The hand-off SDC of each mode
+counts the budgets from one register near the mean and states that
+register's arrival at each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget outside the block, in and out
+   * - ``ing*``
+     - ``core_clk``
+     - 530 ps
+   * - ``egr*``
+     - ``core_clk``
+     - 470 ps
+   * - ``rtx_*``
+     - ``core_clk``
+     - 590 ps
+   * - APB3
+     - ``apb_clk``
+     - 4.0 ns
+   * - ``scan_in[7:0]``, ``scan_out[7:0]`` in ``func``
+     - ``core_clk``
+     - 590 ps
+   * - ``scan_in[8]``, ``scan_out[8]`` in ``func``
+     - ``apb_clk``
+     - 4.0 ns
+   * - every scan pin in ``shift``
+     - its chain's clock
+     - 3.0 ns
+
+The minimum delay of every port is 0. Each input is timed as driven by a
+BUFx4 at the pin, and each output as loaded with 4 fF. ``rst_n`` and
+``presetn`` have no budget. Each is bounded to one core period (1.176 ns)
+from the ideal edge of its own clock, with no hold check.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - minimum length
+     - logic leaves reset
+   * - ``rst_n``
+     - core, every slice and the top's core logic
+     - 8 ``clk`` cycles, with ``clk`` running
+     - 4 cycles after the first ``clk`` edge that samples it high
+   * - ``presetn``
+     - APB front end
+     - 4 ``pclk`` cycles, with ``pclk`` running
+     - 2 cycles after the first ``pclk`` edge that samples it high
+
+Both resets may be asserted at any time. Each passes a two-flop synchronizer
+in its own domain on both edges, and in test mode (``test_mode`` high) the pin
+drives the logic directly. While the core is in reset, ``ingN_credit``,
+``egrN_valid`` and ``rtx_valid`` stay low and the block loses every message
+that it holds. A reset of one domain alone leaves the other running, as the
+interface specification gives in its section Clocks, resets and reset
+behaviour.
+
+The ingress links need one rule from you. Connect the reset of each ingress
+sender to ``rst_n``. While ``rst_n`` is low a sender must send nothing and
+must clear its credit count, because the block empties its buffers and returns
+the ten initial credits again after the reset. The first of those credit
+pulses comes at least 8 cycles after the first ``clk`` edge that samples
+``rst_n`` high, and the ten come in consecutive cycles. A sender that keeps
+its credits across the block's reset can overflow its ten-entry buffer, and
+the block never refuses a message.
+
+Scan
+----
+
+Every flop is a scan flop except the 8 synchronizer flops, which no chain
+contains. Chains never cross a clock domain, so there are no lockup latches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - contents
+     - flops
+     - inverts
+   * - 0 to 3
+     - ``core_clk``
+     - chain 0 to 3 of slices 0, 1 and 2, then 1,849 or 1,850 top flops
+     - 6,616, 6,619, 6,616, 6,620
+     - chain 1
+   * - 4 to 7
+     - ``core_clk``
+     - chain 0 to 3 of slices 3, 4 and 5, then 1,849 or 1,850 top flops
+     - 6,616, 6,619, 6,616, 6,620
+     - chain 5
+   * - 8
+     - ``apb_clk``
+     - the APB domain's flops
+     - 78
+     - no
+
+ASAP7's scan flop has only an inverted output, so every stage inverts. A
+chain inverts when its flops and the inverters between them add up to an odd
+number, which holds for chains 1 and 5 of the routed A0 netlist. Your pattern
+generator must trace the chains from the netlist.
+
+Shift at 100 MHz on both clocks, with ``scan_en`` and ``test_mode`` both
+high. ``scan_en`` is also the test enable of every clock gate. In functional
+operation hold both low. The constraints time two modes, ``func`` and
+``shift``, and no mode of its own times a capture cycle with ``test_mode``
+high. No test patterns come with the block, and only shifting through every
+chain was simulated.
+
+Power
+-----
+
+The block's supply pins are its bumps. Each is a 16 um pad on an M9 strap, and
+the drop analysis fed each pad at three points 6 um apart along the strap.
+Place the chip's bumps on these pads, or repeat the drop analysis with yours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bumps
+     - columns, x of the strap's centre
+     - rows, y of the pad's centre
+   * - VDD
+     - 78
+     - 16.340 um and every 46.764 um, 13 columns
+     - 17.48 um and every 50 um, 6 rows
+   * - VSS
+     - 78
+     - 10.497 um and every 46.764 um, 13 columns
+     - 38.58 um and every 50 um, 6 rows
+
+The specification's limit of 3% static drop per rail (21 mV at TT) is shared
+between the levels, because their drops add. The block was analysed with ideal
+supplies at the bumps, so the drop of the package and of the chip's grid down
+to the bumps comes on top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share of the limit
+     - measured
+   * - each slice
+     - 0.75% (5.25 mV)
+     - 0.62% (4.37 mV)
+   * - top
+     - 2.25% (15.75 mV)
+     - 1.77% (12.41 mV)
+
+At the workload, with all three links at 2.55 Gmsg/s, the block draws
+255.5 mW at TT. Each slice draws 36.7 mW, of which 29.8 mW is in its banks,
+and the top's own cells draw 35.1 mW. The activity comes from a simulation
+without cell delays, so glitch power is left out.
+
+M6 over the slices
+------------------
+
+Inside the block, each slice keeps two bands of M6 free for the top, 8.09 to
+28.70 um and 94.69 to 115.30 um from the edge of the slice that faces away
+from the spine, 644 of its 1,928 tracks. The top may route horizontal M6
+wires there and reach them on M7. It cannot place cells over a slice or in
+the channels between slices, so a wire in a band crosses the whole slice
+unbuffered. The routed A0 top uses 1.4% of the bands' track length.
+
+The band reservation costs the block the 24 um by which the spine grew when
+the ingress bus stayed in the spine, 13,961 um2 or 7.7% of the die, and costs
+the slices nothing that was measured. It is the first candidate for area
+recovery in a later derivative, as the plan explains in its section Reserved
+M6 bands. The processor routes nothing over the block, whose abstract covers
+M1 to M9.
+
+Estimates
+---------
+
+The banks have only a typical timing view, which the slice's constraints
+derate by 10% early and late. These figures rest on it and are estimates:
+
+- every slack of a path through a bank, in the slice's sign-off and in the
+  flat timing of the top;
+- the slice's timing views, and through them every figure of the top that
+  crosses a slice pin;
+- the banks' power, taken from their view and the 5 mW of full load that the
+  specification gives each, and through it the block's power and static
+  drop.
+
+The top was signed off on the slice's timing views. Flat timing of both
+netlists with every instance's parasitics agreed with that within 9 ps for
+setup and 1.1 ps for hold.
+
+A0, as signed off
+-----------------
+
+A0 passed sign-off at both levels from one clean rebuild. These limitations
+remain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - A0
+   * - hold slack at FF
+     - +4.9 ps at the top and +15.0 ps in the slice, over 5 ps of uncertainty
+       (+6.0 ps in flat timing)
+   * - data nets over 90 ps
+     - 99 at the top and 3 in each slice at SS, none over 120 ps
+   * - hold endpoints under 10 ps of slack
+     - 1 at SS and 9 at FF at the top
+   * - skew between top and slice flops
+     - 50.5 ps at SS against 100 ps. Other placements of the same tree
+       script gave up to 113.5 ps, so the figure belongs to this layout,
+       whose tree is frozen
+   * - banks
+     - no layout and a typical-only timing view
+   * - DRC
+     - run on 378 of the top's 1,888 windows and 47 of the slice's 234, with
+       the rules that stock blocks also break not judged
+   * - LVS
+     - metal and vias traced to the cells' pins, since the kit has no LVS
+       deck, and the slices checked as their pins at the top
+   * - parasitics
+     - one set of extraction rules for the slow and the fast corner
+   * - antennas
+     - not checked, since the kit has no antenna rules
+   * - clock domain crossings
+     - checked by structure, with the handshakes' behaviour left to the
+       testbench
+
+B0
+--
+
+B0 is the hold and slew ECO on the routed A0 databases, for a lower-voltage
+bin with an aging guard band. It raises the hold uncertainty to 10 ps and
+lowers the limit on data-net transition to 90 ps. The clock tree, the banks,
+the pins and both outlines stay as in A0, so B0 places exactly where A0 does
+and keeps its abstract. At most 5% of the instances of a level may change,
+setup stays met at 850 MHz, SLVT stays within 25% of the cells and hold
+buffers under 10% of the cell area. Each B0 database is proved equivalent to
+A0's netlist and signed off again under its own configuration. Its figures
+are recorded in the runs slice_b0 and top_b0 in runs/.
