@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 BUILD ?= build
 
-.PHONY: all synth place ci ci-bench ci-mutants clean
+.PHONY: all synth place ci ci-bench ci-mutants clean handoff
 
 all: place
 
@@ -13,6 +13,7 @@ include model/murphi/model.mk
 include flow/slice.mk
 include flow/top.mk
 include checks/checks.mk
+include flow/handoff.mk
 
 synth: slice-synth top-synth
 
