@@ -30,7 +30,7 @@ they do in sign-off, and their files are copies of the SS file.
 SDC: each mode is one file, with the common constraints written in, and
 needs nothing from the sign-off installation. Sign-off placed every port
 budget on the register nearest the registers' mean clock arrival, found
-at each corner by a helper that integration does not have. Each file
+at each corner by a procedure that integration does not have. Each file
 names that register for every corner and gives the mean arrival beside
 it. Set ::sdc_corner to ss, tt or ff before reading a file (ss when
 unset), link the final netlist and propagate the clocks.

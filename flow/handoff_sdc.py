@@ -27,7 +27,7 @@ def inline(path, keep_outside):
         if match and match.group(1).startswith("sdc/"):
             lines.extend(inline(Path(match.group(1)), keep_outside))
         elif match and not keep_outside:
-            # Drop the budget helper, whose budgets are resolved below
+            # Drop the budget procedures, whose budgets are resolved below
             if match.group(1) != "/opt/signoff/sdc.tcl":
                 fail(f"cannot write in {match.group(1)}")
             continue
@@ -109,7 +109,7 @@ def main():
     parser.add_argument("sdc", type=Path)
     parser.add_argument("output", type=Path)
     parser.add_argument("--model", action="store_true",
-                        help="for a timing model: keep the budget helper, drop the driving cells")
+                        help="for a timing model: keep the budget procedures, drop the driving cells")
     parser.add_argument("--arrivals", nargs="*", default=[],
                         help="figure files of the timing sessions, for the shipped file")
     parser.add_argument("--title", default="")
