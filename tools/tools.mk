@@ -80,3 +80,21 @@ define prove_equal
 	@cd $$(realpath $(1)) && $(EQUIV) --config job.yaml > equiv.log 2>&1; \
 	  status=$$?; tail -n 5 equiv.log; exit $$status
 endef
+
+# Prove two netlists of one level equal, register by register, with every
+# input free, the scan inputs too
+# $(1) folder, $(2) top, $(3) golden netlist, $(4) candidate netlist,
+# $(5) libraries, $(6) clocks
+define prove_netlists_equal
+	@rm -rf $(1)
+	@mkdir -p $(1)/in
+	@cp $(3) $(1)/in/golden.v
+	@cp $(4) $(1)/in/candidate.v
+	@echo "equivalence of $(2): $(3) against $(4)"
+	@libs="$(foreach lib,$(5),--lib $$(realpath $(lib)))"; \
+	  cd $$(realpath $(1)) && $(EQUIV) in/golden.v in/candidate.v --top $(2) \
+	  $$libs --paired $(foreach clock,$(6),--clock $(clock)) \
+	  --report report.json --log detail.log --threads $(TOOL_THREADS) --wall $(EQUIV_WALL) > equiv.log 2>&1; \
+	  status=$$?; tail -n 5 equiv.log; exit $$status
+endef
+
