@@ -12,6 +12,7 @@ include tb/tb.mk
 include model/murphi/model.mk
 include flow/slice.mk
 include flow/top.mk
+include flow/eco.mk
 include checks/checks.mk
 include flow/handoff.mk
 

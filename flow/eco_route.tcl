@@ -1,0 +1,33 @@
+# B0 detailed route
+
+source flow/common.tcl
+set level $::env(ECO_LEVEL)
+source flow/${level}_settings.tcl
+source flow/${level}_route_settings.tcl
+source flow/${level}_corners.tcl
+set round $::env(ECO_ROUND)
+load_corners $::env(BUILD_DIR)/12_eco_$round.odb
+
+# Take the guides of the incremental global route
+read_guides $::env(BUILD_DIR)/12_eco_$round.guide
+
+# Route the nets whose wires the repair removed; the others keep theirs
+set violations $::env(BUILD_DIR)/reports/route_drc.rpt
+set passes [expr {[info exists route_passes] ? [list -droute_end_iter $route_passes] : {}}]
+detailed_route -output_drc $violations -verbose 1 {*}$passes
+
+# Check that every signal net with more than one pin has wires
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+if {$unrouted} {
+  fail "$unrouted nets are not routed"
+}
+puts "every signal net is routed"
+
+save_stage 13_eco_route_$round
