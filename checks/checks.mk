@@ -74,7 +74,7 @@ own-reset-x:
 
 # Flat timing of the top's final netlist with the six slices' own, each
 # level with its own parasitics, from the sign-off runs of both levels
-FLAT_BUILD := $(CHECKS_BUILD)/flat
+FLAT_BUILD ?= $(CHECKS_BUILD)/flat
 FLAT_TOP_DIR ?= $(BUILD)/signoff/seq_top
 FLAT_SLICE_DIR ?= $(BUILD)/signoff/seq_slice
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_DIR)/layout/final.v
@@ -85,6 +85,7 @@ FLAT_SLICE_SPEF_SS ?= $(FLAT_SLICE_DIR)/parasitics/SS.spef
 FLAT_SLICE_SPEF_FF ?= $(FLAT_SLICE_DIR)/parasitics/FF.spef
 FLAT_LIBS_SS = $(SS_LIBS)
 FLAT_LIBS_FF = $(FF_LIBS)
+FLAT_SDC ?= seq_top
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
 CHECK_PNR_FLAGS = $(filter-out -threads $(TOOL_THREADS),$(PNR_FLAGS)) -threads $(CHECK_THREADS)
@@ -101,7 +102,7 @@ own-flat-timing:
 	    echo "flat session $$session"; \
 	    CHECK_THREADS=$(CHECK_THREADS) FLAT_MODE=$$mode FLAT_CORNER=$$corner REPORT_DIR=$(FLAT_BUILD)/reports \
 	    LIB_FILES="$$libs" TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$$top_spef \
-	    SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$$slice_spef SDC=sdc/seq_top_$$mode.sdc \
+	    SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$$slice_spef SDC=sdc/$(FLAT_SDC)_$$mode.sdc \
 	    timeout $(CHECK_TIMEOUT) $(PNR) $(CHECK_PNR_FLAGS) -log $(FLAT_BUILD)/$$session.log checks/flat_timing.tcl \
 	      > /dev/null 2>&1; status=$$?; \
 	    verdict=$$(grep -E '^FLAT TIMING (PASS|FAIL)' $(FLAT_BUILD)/$$session.log | tail -n 1); \
@@ -133,20 +134,53 @@ own-layout-top:
 
 # Clock-path slew is measured only where a constraint limits it
 own-clock-slew:
-	@if grep -n -E 'set_max_transition.*-clock_path' $(SLICE_SDC_ALL) $(TOP_SDC_ALL); then \
+	@if grep -n -E 'set_max_transition.*-clock_path' $(SLICE_SDC_ALL) $(TOP_SDC_ALL) $(SLICE_B0_SDC_ALL) $(TOP_B0_SDC_ALL); then \
 	  echo "CLOCK SLEW FAIL: a constraint above limits clock-path slew, and no check measures it yet"; exit 1; \
 	else \
-	  echo "CLOCK SLEW NOT APPLICABLE: no SDC of either level sets set_max_transition -clock_path, so the tree's slew is held by sign-off's clock check alone"; \
+	  echo "CLOCK SLEW NOT APPLICABLE: no SDC of either level or revision sets set_max_transition -clock_path, so the tree's slew is held by sign-off's clock check alone"; \
 	fi
 
-# Rebuild every level to GDS
+# B0 revision
+# The same checks on the B0 databases, with flat timing on the B0
+# constraints. B0 changes no RTL, so the four-state reset check of the RTL
+# serves both revisions.
+.PHONY: own-scan-slice-b0 own-scan-top-b0 own-flat-timing-b0 own-skew-b0 own-layout-slice-b0 own-layout-top-b0
+
+FLAT_B0 := FLAT_BUILD=$(CHECKS_BUILD)/flat_b0 FLAT_TOP_DIR=$(BUILD)/signoff/seq_top_b0 \
+  FLAT_SLICE_DIR=$(BUILD)/signoff/seq_slice_b0 FLAT_SDC=seq_top_b0
+
+own-scan-slice-b0: $(CELL_MODELS)
+	$(call scan_shift,slice_b0,$(SLICE_B0_BUILD)/14_final.v)
+
+own-scan-top-b0: $(CELL_MODELS)
+	$(call scan_shift,top_b0,$(SLICE_B0_BUILD)/14_final.v $(TOP_B0_BUILD)/14_final.v,-DSCAN_TOP)
+
+own-flat-timing-b0:
+	@$(MAKE) --no-print-directory own-flat-timing $(FLAT_B0)
+
+own-skew-b0:
+	@$(MAKE) --no-print-directory own-skew $(FLAT_B0)
+
+own-layout-slice-b0:
+	@test -f $(SLICE_B0_BUILD)/14_final.def || { echo "SLICE LAYOUT TARGETS FAIL: cannot run, no $(SLICE_B0_BUILD)/14_final.def"; exit 1; }
+	python3 checks/layout_targets.py slice $(SLICE_B0_BUILD)/14_final.def $(KIT_LEFS)
+
+own-layout-top-b0:
+	@test -f $(TOP_B0_BUILD)/14_final.def || { echo "TOP LAYOUT TARGETS FAIL: cannot run, no $(TOP_B0_BUILD)/14_final.def"; exit 1; }
+	python3 checks/layout_targets.py top $(TOP_B0_BUILD)/14_final.def $(TOP_B0_LEFS)
+
+# Rebuild every level to GDS, A0 and then B0 with its equivalence proofs
 signoff-build:
 	$(MAKE) slice-gds
 	$(MAKE) top-gds
 
+signoff-build-b0:
+	$(MAKE) slice-b0-gds slice-b0-equiv
+	$(MAKE) top-b0-gds top-b0-equiv
+
 # Whole sign-off of each level, which passes only on SIGNOFF PASS.
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.
-# $(1) design
+# $(1) configuration
 SIGNOFF_FLAGS ?=
 
 define signoff_level
@@ -157,6 +191,8 @@ define signoff_level
 	@tail -n 1 $(CHECKS_BUILD)/logs/$(1).signoff.log | grep -q '^SIGNOFF PASS'
 endef
 
+.PHONY: signoff-slice-b0 signoff-top-b0 signoff-build-b0
+
 signoff-slice:
 	$(call signoff_level,seq_slice)
 
@@ -164,11 +200,22 @@ signoff-top:
 	python3 flow/top_bumps.py $(TOP_BUILD)/reports/bump_points.txt signoff/seq_top.toml --check
 	$(call signoff_level,seq_top)
 
-# The whole sign-off: rebuild, the command on each level one at a time,
-# then every own check, counted at the end
+signoff-slice-b0:
+	$(call signoff_level,seq_slice_b0)
+
+signoff-top-b0:
+	python3 flow/top_bumps.py $(TOP_BUILD)/reports/bump_points.txt signoff/seq_top_b0.toml --check
+	$(call signoff_level,seq_top_b0)
+
+# The whole sign-off: for each revision the rebuild, the command on each
+# level one at a time and every own check, then the hand-off views, all
+# counted at the end
 OWN_CHECKS := own-scan-slice own-scan-top own-reset-x own-flat-timing own-skew own-layout-slice own-layout-top \
               own-clock-slew
-SIGNOFF_STEPS := signoff-build signoff-slice signoff-top $(OWN_CHECKS)
+OWN_CHECKS_B0 := own-scan-slice-b0 own-scan-top-b0 own-flat-timing-b0 own-skew-b0 own-layout-slice-b0 \
+                 own-layout-top-b0
+SIGNOFF_STEPS := signoff-build signoff-slice signoff-top $(OWN_CHECKS) \
+                 signoff-build-b0 signoff-slice-b0 signoff-top-b0 $(OWN_CHECKS_B0) handoff
 
 signoff:
 	@mkdir -p $(CHECKS_BUILD)/logs

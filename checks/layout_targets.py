@@ -16,7 +16,7 @@ UTILIZATION = (0.45, 0.60)
 ASPECT = (1.35, 1.45)
 
 SKIPPED = re.compile(r"^(FILLER|TAPCELL|DECAP)")
-HOLD_BUFFER = re.compile(r"^hold\d+$")
+HOLD_BUFFER = re.compile(r"^hold(_eco)?\d+$")
 CHANNEL_MAX = 12.0
 SLICE_MASTER = "seq_slice"
 
