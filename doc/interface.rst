@@ -336,9 +336,35 @@ The top returns a credit for every message that leaves the buffer for a
 slice, and for every unknown-stream message, which is dropped. At most one
 credit returns per link and cycle.
 
-Messages of one link for one slice keep their order. Messages for different
-slices can overtake each other, so a slice that is busy never blocks messages
-for the others.
+Dispatch order
+~~~~~~~~~~~~~~
+
+In every cycle the top sends each slice at most one message and takes at most
+one message from each link. A slice can take a message while the top holds
+one of its insert credits. While the slice's input queue issues, each credit
+can be spent again five cycles after it was spent, so the six credits let a
+slice take a message in every cycle. A slice runs out of credits only while
+its write buffer has stopped the queue.
+
+The three links choose one after another. The link that chooses first
+changes every cycle, from link 0 to link 1, to link 2 and back to link 0, and
+the other two follow in the same rotation. Each link looks at the slices that
+can take a message and that no link before it has taken in the cycle. Among
+them it takes the slice of the oldest message that it holds, and sends that
+message. A message can be sent from the cycle after the one in which it
+arrives.
+
+The rule has these consequences, which you can check at the pins:
+
+- Messages of one link for one slice leave the link in arrival order.
+- A link never sends a message while it holds an older one for a slice that
+  can take a message and takes none in that cycle.
+- A link that holds a message for such a slice sends a message in that cycle.
+- Once a message is the oldest that its link holds, it is sent within three
+  cycles, as long as its slice keeps a credit.
+
+A slice that is busy therefore never blocks the messages for the others, and
+every link chooses first in every third cycle.
 
 Egress links
 ~~~~~~~~~~~~
@@ -350,8 +376,19 @@ at the rising edge of ``clk``. Once ``egrN_valid`` is high it stays high, with
 ``egrN_data`` unchanged, until the message moves. ``egrN_valid`` never depends
 on ``egrN_ready`` in the same cycle. ``egrN_ready`` may change in any cycle.
 
-With both slices of a pair holding messages, the top takes them
-alternately. Messages of one stream leave in sequence order.
+Each slice of a pair offers its released messages to the top in release
+order, and the link carries at most one message a cycle. While both slices
+offer a message, the top takes one from each in turn, so a slice never sends
+two messages in a row while the other has one waiting. A slice whose partner
+offers nothing has the whole link. Messages of one stream leave in sequence
+order.
+
+Between a slice's release and the egress pins a message passes the slice's
+output FIFO of three entries and two entries each in the merge, the relay and
+the skid buffer, nine in all. A slice that has more than nine messages that
+can leave without waiting for a missing one, counting those released and not
+yet out of the pins, therefore offers a message in every cycle. While both
+slices of a pair have that many, the pair's link alternates between them.
 
 Retransmit link
 ~~~~~~~~~~~~~~~
