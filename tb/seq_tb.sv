@@ -27,6 +27,7 @@ module seq_tb;
   localparam int PAIRS = 2;
   localparam int ONE_SLICE = 3;
   localparam int MIXED = 4;
+  localparam int ORDER = 5;
 
   // Run options
   string test_name = "workload";
@@ -195,6 +196,27 @@ module seq_tb;
   longint worst_latency = 0;
   longint latency_samples = 0;
 
+  // Dispatch and merge order
+  typedef struct {
+    int link;
+    int slice;
+    longint arrive;
+    longint out;
+  } order_t;
+  bit order_track = 0;
+  int order_slices [3] = '{0, 1, 2};
+  order_t order_log [$];
+  int order_of [longint unsigned];
+  longint order_pulses [][$];
+  bit merge_track = 0;
+  int merge_last [3] = '{-1, -1, -1};
+  int merge_left [6] = '{default: 0};
+  int merge_runs = 0;
+
+  // Timed messages, from the link to the egress pins
+  longint probe_sent [longint unsigned];
+  longint probe_latency [longint unsigned];
+
   // APB master
   longint apb_start_cycle = 0;
   longint apb_end_cycle = 0;
@@ -298,6 +320,15 @@ module seq_tb;
       push_unknown(link);
       return;
     end
+
+    // Each stream has one link, so that every message reaches its slice in sequence order
+    if (traffic == ORDER) begin
+      slice = order_slices[rng.below(3)];
+      stream = stream_of(slice, link + 3 * rng.below((streams - link + 2) / 3));
+      push_message(link, stream, producer_next[stream]);
+      producer_next[stream]++;
+      return;
+    end
     for (int attempt = 0; attempt < 6; attempt++) begin
       slice = plan_slice(link);
       // An idle stream gets two different messages for its second slot and then its head, all on one link: the
@@ -392,6 +423,43 @@ module seq_tb;
     pair_last_sent[link] = sent;
   endfunction
 
+  // Record each message of a dispatch window as it arrives and as it leaves
+  function automatic void order_arrival(int link, bit [255:0] data, longint now);
+    order_t entry;
+    if (data[39:32] >= global_streams)
+      return;
+    entry.link = link;
+    entry.slice = data[39:32] / streams;
+    entry.arrive = now;
+    entry.out = -1;
+    order_of[{data[39:32], data[31:0]}] = order_log.size();
+    order_log.push_back(entry);
+  endfunction
+
+  function automatic void order_departure(bit [255:0] data, longint now);
+    if (order_of.exists({data[39:32], data[31:0]}))
+      order_log[order_of[{data[39:32], data[31:0]}]].out = now;
+  endfunction
+
+  // While both slices of a pair hold more messages ready to leave than the path from a slice to the pins holds (its
+  // output FIFO of three and two entries each in the merge, relay and skid buffer), the pair must alternate
+  function automatic void merge_departure(int link, int stream);
+    int slice;
+    int other;
+    if (stream >= global_streams)
+      return;
+    slice = stream / streams;
+    other = slice < 3 ? slice + 3 : slice - 3;
+    if (merge_last[link] == slice && merge_left[other] > 9)
+      fail($sformatf("egr%0d: two messages in a row from slice %0d while slice %0d still held %0d", link, slice, other,
+                     merge_left[other]));
+    if (merge_last[link] != -1)
+      merge_runs++;
+    merge_last[link] = slice;
+    if (merge_left[slice] > 0)
+      merge_left[slice]--;
+  endfunction
+
   // Core-domain bench: monitors, senders and the retransmit link, in this order every cycle
   always @(negedge clk) begin
     bit ready_now;
@@ -440,6 +508,12 @@ module seq_tb;
           else begin
             model.egress(link, egr_data[link], cycle);
             check_alternation(link, egr_data[link][39:32], model.last_sent);
+            if (order_track)
+              order_departure(egr_data[link], cycle);
+            if (probe_sent.exists({egr_data[link][39:32], egr_data[link][31:0]}))
+              probe_latency[{egr_data[link][39:32], egr_data[link][31:0]}] = cycle - probe_sent[{egr_data[link][39:32], egr_data[link][31:0]}];
+            if (merge_track)
+              merge_departure(link, egr_data[link][39:32]);
           end
           egress_total[link]++;
           last_activity = cycle;
@@ -539,6 +613,10 @@ module seq_tb;
         if (track_latency)
           sent_cycle[{data[39:32], data[31:0]}] = cycle;
         void'(model.judge(data[39:32], data, cycle, link));
+        if (order_track)
+          order_arrival(link, data, cycle);
+        if (probe_sent.exists({data[39:32], data[31:0]}) && probe_sent[{data[39:32], data[31:0]}] < 0)
+          probe_sent[{data[39:32], data[31:0]}] = cycle;
       end
 
       // A credit returned in this cycle is used from the next one
@@ -546,6 +624,8 @@ module seq_tb;
         credit[link]++;
         if (credit_pulses[link].size() < 2 * LINK_CREDITS)
           credit_pulses[link].push_back(cycle);
+        if (order_track)
+          order_pulses[link].push_back(cycle);
         if (credit[link] > LINK_CREDITS)
           fail($sformatf("link %0d: %0d credits, more than the buffer holds", link, credit[link]));
       end
@@ -904,6 +984,160 @@ module seq_tb;
   //==========================================================================
   // pairs
   //==========================================================================
+  // Rebuild the cycle in which each message of the window left its link, from the cycle in which it left the block:
+  // every message is in sequence order on a slice of its own egress link, so all take the same time from the
+  // dispatcher to the pins, and the quickest waited for nothing because the window began with the block idle. The
+  // credit pulses of each link must then follow its dispatches at one fixed distance.
+  task automatic check_dispatch(string where, output longint dispatch [$]);
+    longint delay = -1;
+    longint distance = -1;
+    longint cycles [$];
+    longint pulses [$];
+    bit link_busy [longint];
+    bit slice_busy [longint];
+
+    foreach (order_log[index]) begin
+      if (order_log[index].out < 0) begin
+        fail($sformatf("%s: message %0d of link %0d for slice %0d never left", where, index, order_log[index].link,
+                       order_log[index].slice));
+        return;
+      end
+      if (delay < 0 || order_log[index].out - order_log[index].arrive < delay)
+        delay = order_log[index].out - order_log[index].arrive;
+    end
+    foreach (order_log[index]) begin
+      longint at = order_log[index].out - delay;
+      dispatch.push_back(at);
+      if (link_busy.exists(4 * at + order_log[index].link) || slice_busy.exists(8 * at + order_log[index].slice))
+        fail($sformatf("%s: two messages of link %0d or for slice %0d would have left in cycle %0d", where,
+                       order_log[index].link, order_log[index].slice, at));
+      link_busy[4 * at + order_log[index].link] = 1;
+      slice_busy[8 * at + order_log[index].slice] = 1;
+    end
+
+    for (int link = 0; link < 3; link++) begin
+      cycles.delete();
+      foreach (order_log[index])
+        if (order_log[index].link == link)
+          cycles.push_back(dispatch[index]);
+      cycles.sort();
+      pulses = order_pulses[link];
+      if (pulses.size() != cycles.size()) begin
+        fail($sformatf("%s: link %0d returned %0d credits for %0d messages", where, link, pulses.size(), cycles.size()));
+        continue;
+      end
+      foreach (cycles[index]) begin
+        if (distance < 0)
+          distance = pulses[index] - cycles[index];
+        if (pulses[index] - cycles[index] != distance) begin
+          fail($sformatf("%s: link %0d returned a credit in cycle %0d, %0d cycles after its dispatch in %0d, where others took %0d",
+                         where, link, pulses[index], pulses[index] - cycles[index], cycles[index], distance));
+          break;
+        end
+      end
+    end
+    $display("%s: %0d messages, %0d cycles from dispatch to the egress pins, credits %0d cycles after dispatch", where,
+             order_log.size(), delay, distance);
+  endtask
+
+  // Hold every link of the window to the dispatch rule of the interface specification, with every slice holding an
+  // insert credit throughout: each takes at most one message a cycle and meets no bank stall
+  task automatic check_dispatch_rule(string where, ref longint dispatch [$]);
+    bit taken [longint];
+    bit sent [longint];
+    int faults = 0;
+    longint oldest_from;
+    longint worst_wait = 0;
+    longint passed = 0;
+
+    foreach (order_log[index]) begin
+      taken[8 * dispatch[index] + order_log[index].slice] = 1;
+      sent[4 * dispatch[index] + order_log[index].link] = 1;
+    end
+
+    for (int link = 0; link < 3; link++) begin
+      int members [$];
+      foreach (order_log[index])
+        if (order_log[index].link == link)
+          members.push_back(index);
+      oldest_from = 0;
+      foreach (members[position]) begin
+        int index = members[position];
+        longint at = dispatch[index];
+
+        // Arrival order within one slice
+        for (int earlier = position - 1; earlier >= 0 && earlier >= position - 12; earlier--)
+          if (order_log[members[earlier]].slice == order_log[index].slice && dispatch[members[earlier]] > at && faults < 8) begin
+            faults++;
+            fail($sformatf("%s: link %0d sent a message for slice %0d in cycle %0d ahead of an older one for that slice",
+                           where, link, order_log[index].slice, at));
+          end
+
+        // No older message for a slice that took nothing in that cycle
+        for (int earlier = position - 1; earlier >= 0 && earlier >= position - 12; earlier--) begin
+          int other = members[earlier];
+          if (dispatch[other] > at) begin
+            passed++;
+            if (!taken.exists(8 * at + order_log[other].slice) && faults < 8) begin
+              faults++;
+              fail($sformatf("%s: link %0d sent to slice %0d in cycle %0d while it held an older message for slice %0d, which took none",
+                             where, link, order_log[index].slice, at, order_log[other].slice));
+            end
+          end
+        end
+
+        // No idle cycle while a slice that took nothing waits for this message
+        for (longint waiting = order_log[index].arrive; waiting < at; waiting++)
+          if (!sent.exists(4 * waiting + link) && !taken.exists(8 * waiting + order_log[index].slice) && faults < 8) begin
+            faults++;
+            fail($sformatf("%s: link %0d sent nothing in cycle %0d while it held a message for slice %0d, which took none",
+                           where, link, waiting, order_log[index].slice));
+          end
+
+        // At most three cycles as the oldest message of its link
+        if (order_log[index].arrive > oldest_from)
+          oldest_from = order_log[index].arrive;
+        if (at - oldest_from > worst_wait)
+          worst_wait = at - oldest_from;
+        if (at - oldest_from > 2 && faults < 8) begin
+          faults++;
+          fail($sformatf("%s: link %0d held its oldest message, for slice %0d, from cycle %0d to %0d", where, link,
+                         order_log[index].slice, oldest_from, at));
+        end
+        if (at + 1 > oldest_from)
+          oldest_from = at + 1;
+      end
+    end
+    $display("%s: %0d overtakings checked, at most %0d cycles waited as the oldest message of a link", where, passed,
+             worst_wait);
+  endtask
+
+  // Three links, each at full rate, to the three slices of one row, so that links compete for slices
+  task automatic dispatch_order(int row, int length);
+    longint dispatch [$];
+    string where = $sformatf("dispatch order, row %0d", row);
+
+    quiesce(where);
+    for (int column = 0; column < 3; column++)
+      order_slices[column] = column + 3 * row;
+    for (int stream = 0; stream < global_streams; stream++)
+      producer_next[stream] = model.view[stream].next_out;
+    order_log.delete();
+    order_of.delete();
+    foreach (order_pulses[link])
+      order_pulses[link].delete();
+    $display("%s: slices %0d %0d %0d from all three links", where, order_slices[0], order_slices[1], order_slices[2]);
+    order_track = 1;
+    traffic = ORDER;
+    wait_cycles(length);
+    traffic = IDLE;
+    quiesce(where);
+    order_track = 0;
+    check_dispatch(where, dispatch);
+    if (dispatch.size() == order_log.size())
+      check_dispatch_rule(where, dispatch);
+  endtask
+
   task automatic run_pairs();
     longint from;
     longint sent_before;
@@ -929,6 +1163,10 @@ module seq_tb;
     $display("pairs: slices %0d %0d %0d take every message", pair_slices[0], pair_slices[1], pair_slices[2]);
     wait_cycles(1500);
     drain("pairs");
+
+    // Links competing for the slices of one row
+    dispatch_order(0, 1500);
+    dispatch_order(1, 1500);
     check_counters("pairs");
   endtask
 
@@ -1288,6 +1526,129 @@ module seq_tb;
     end
   endtask
 
+  // Each link of the window alone feeds its slice, so every credit must follow its message at one fixed distance
+  task automatic check_credit_timing(string where);
+    longint distance = -1;
+    int index;
+    for (int link = 0; link < 3; link++) begin
+      index = 0;
+      foreach (order_log[entry])
+        if (order_log[entry].link == link) begin
+          if (index >= order_pulses[link].size()) begin
+            fail($sformatf("%s: link %0d returned %0d credits for more messages", where, link, order_pulses[link].size()));
+            break;
+          end
+          if (distance < 0)
+            distance = order_pulses[link][index] - order_log[entry].arrive;
+          if (order_pulses[link][index] - order_log[entry].arrive != distance) begin
+            fail($sformatf("%s: link %0d returned the credit of its message of cycle %0d in cycle %0d, %0d cycles after it, where earlier ones took %0d",
+                           where, link, order_log[entry].arrive, order_pulses[link][index],
+                           order_pulses[link][index] - order_log[entry].arrive, distance));
+            break;
+          end
+          index++;
+        end
+    end
+    $display("%s: %0d messages, every credit %0d cycles after its message", where, order_log.size(), distance);
+  endtask
+
+  // Send one message of a stream that is next in sequence, to be timed from its link to the egress pins
+  function automatic void send_probe(int link, int stream, bit [31:0] seq);
+    probe_sent[{8'(stream), seq}] = -1;
+    push_message(link, stream, seq);
+  endfunction
+
+  // One row of slices, each fed by its own link. Six streams release their messages from behind stalled egress, so
+  // that their third messages form a run of six releases on the bank. In each of two rounds one of the two other
+  // streams, which keeps its head missing, sends five inserts on the bank into that run. The write buffer then holds
+  // at most five entries, one below the stop, so the slice must take every message at once. Every credit must
+  // return at the same distance from its message, and in the second round the head of that stream and the two
+  // messages behind it, sent at once after the five, must reach the pins as fast as a message into an idle slice.
+  task automatic write_buffer_capacity(int row, int bank, int offset);
+    bit [31:0] gap_head [3][2];
+    int extra [8] = '{1, 2, 5, 6, 9, 10, 13, 14};
+    longint idle_latency [3];
+    string where = $sformatf("write buffer capacity, row %0d, bank %0d", row, bank);
+
+    $display("%s: five inserts %0d cycles after egress resumes", where, offset);
+    probe_sent.delete();
+    probe_latency.delete();
+    for (int column = 0; column < 3; column++) begin
+      int stream = stream_of(column + 3 * row, 0);
+      send_probe(column, stream, model.view[stream].next_out);
+    end
+    quiesce(where);
+    for (int column = 0; column < 3; column++) begin
+      int stream = stream_of(column + 3 * row, 0);
+      idle_latency[column] = probe_latency[{8'(stream), model.view[stream].next_out - 1}];
+    end
+    for (int column = 0; column < 3; column++) begin
+      for (int local_stream = 0; local_stream < 6; local_stream++)
+        void'(head_to_bank(column, stream_of(column + 3 * row, local_stream), (bank + 2) % 4));
+      for (int gap = 0; gap < 2; gap++)
+        gap_head[column][gap] = head_to_bank(column, stream_of(column + 3 * row, 6 + gap), (bank + 1) % 4);
+    end
+    quiesce(where);
+
+    order_log.delete();
+    order_of.delete();
+    foreach (order_pulses[link])
+      order_pulses[link].delete();
+    order_track = 1;
+    for (int round = 0; round < 2; round++) begin
+      foreach (stall_until[egress])
+        stall_until[egress] = cycle + 1000000;
+
+      // The second round ends its releases with the run on the bank, so that nothing competes with the timed messages
+      for (int column = 0; column < 3; column++)
+        for (int index = 0; index < 4 - round; index++)
+          for (int local_stream = 0; local_stream < 6; local_stream++) begin
+            int stream = stream_of(column + 3 * row, local_stream);
+            push_message(column, stream, model.view[stream].next_out + index);
+          end
+      wait_cycles(60);
+      foreach (stall_until[egress])
+        stall_until[egress] = 0;
+      wait_cycles(offset);
+      // Inserts on the bank, then eight on banks that nothing reads or the timed messages
+      for (int column = 0; column < 3; column++) begin
+        int stream = stream_of(column + 3 * row, 6 + round);
+        for (int index = 0; index < 5; index++)
+          push_message(column, stream, gap_head[column][round] + 3 + 4 * index);
+        if (round == 0)
+          foreach (extra[index])
+            push_message(column, stream, gap_head[column][round] + extra[index]);
+        else
+          for (int index = 0; index < 3; index++)
+            send_probe(column, stream, gap_head[column][round] + index);
+      end
+      quiesce(where);
+    end
+    order_track = 0;
+    check_credit_timing(where);
+    for (int column = 0; column < 3; column++) begin
+      int stream = stream_of(column + 3 * row, 7);
+      for (int index = 0; index < 3; index++)
+        if (probe_latency[{8'(stream), gap_head[column][1] + index}] != idle_latency[column])
+          fail($sformatf("%s: stream %0d seq 0x%08h took %0d cycles to the pins, against %0d into an idle slice", where,
+                         stream, gap_head[column][1] + index, probe_latency[{8'(stream), gap_head[column][1] + index}],
+                         idle_latency[column]));
+    end
+
+    // Close the gaps and check that the row is empty
+    for (int column = 0; column < 3; column++)
+      for (int gap = 0; gap < 2; gap++)
+        complete_stream(column, stream_of(column + 3 * row, 6 + gap));
+    quiesce(where);
+    for (int column = 0; column < 3; column++)
+      for (int local_stream = 0; local_stream < streams; local_stream++) begin
+        int stream = stream_of(column + 3 * row, local_stream);
+        if (model.view[stream].state_of(model.view[stream].next_out) != EMPTY || model.view[stream].reach() != model.view[stream].next_out)
+          fail($sformatf("%s: stream %0d still holds messages", where, stream));
+      end
+    probe_sent.delete();
+  endtask
+
   task automatic run_window();
     int late_streams [4] = '{3, 3, 4, 2};
     int late_groups [4] = '{5, 4, 5, 5};
@@ -1421,6 +1782,11 @@ module seq_tb;
     // One row at a time: a run of releases on one bank meets inserts on that bank at a swept offset
     for (int trial = 0; trial < 12; trial++)
       bank_burst(trial % 2, trial / 2 % 4, trial / 2 - 2);
+
+    // One row at a time: the write buffer held one entry below the stop while a stream keeps a gap. Sent three
+    // cycles after egress resumes, the five inserts meet the last five releases of the run on the bank.
+    for (int trial = 0; trial < 8; trial++)
+      write_buffer_capacity(trial % 2, trial / 2, 3);
 
     // Every stream restarts below 2^32 and crosses it
     $display("window: every stream restarted at 0x%08h and sent across 2^32", 32'hFFFF_FFFF - slots + 1);
@@ -2040,6 +2406,36 @@ module seq_tb;
   //==========================================================================
   // backpressure
   //==========================================================================
+  // Both slices of every pair hold a backlog of released messages behind a stalled egress link
+  task automatic merge_order(int rounds);
+    int stream;
+
+    $display("backpressure: both slices of every pair hold %0d messages behind stalled egress", rounds * streams);
+    quiesce("merge order");
+    foreach (stall_until[egress])
+      stall_until[egress] = cycle + 1000000;
+    merge_left = '{default: 0};
+    for (int round = 0; round < rounds; round++)
+      for (int local_stream = 0; local_stream < streams; local_stream++)
+        for (int slice = 0; slice < 6; slice++) begin
+          stream = stream_of(slice, local_stream);
+          push_message((slice + local_stream) % 3, stream, model.view[stream].next_out + round);
+          merge_left[slice]++;
+        end
+    wait_cycles(40 * rounds + 100);
+    merge_last = '{-1, -1, -1};
+    merge_runs = 0;
+    merge_track = 1;
+    foreach (stall_until[egress])
+      stall_until[egress] = 0;
+    quiesce("merge order");
+    merge_track = 0;
+    foreach (merge_left[slice])
+      if (merge_left[slice] != 0)
+        fail($sformatf("merge order: slice %0d kept %0d messages", slice, merge_left[slice]));
+    $display("backpressure: %0d successive egress messages checked for alternation", merge_runs);
+  endtask
+
   task automatic run_backpressure();
     bit [31:0] start;
 
@@ -2078,6 +2474,7 @@ module seq_tb;
     end
     quiesce("backpressure");
     reg_write(GAP_TIMEOUT, 0);
+    merge_order(4);
     check_counters("backpressure");
     $display("backpressure: %0d messages in, %0d out, %0d requests", sent_total[0] + sent_total[1] + sent_total[2],
              egress_total[0] + egress_total[1] + egress_total[2], model.requests.size());
@@ -2602,6 +2999,7 @@ module seq_tb;
     // Dynamic arrays of queues, because the simulator mishandles queue methods on fixed arrays indexed by a variable
     link_queue = new[3];
     credit_pulses = new[3];
+    order_pulses = new[3];
     slice_plan = new[3];
     producer_pool = new[256];
     pclk_phase_ns = 0.1 + (seed * 3.7) - 10.0 * $floor((seed * 3.7) / 10.0);
