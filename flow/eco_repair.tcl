@@ -148,11 +148,11 @@ report_slack "A0 on B0's constraints"
 set slow [slow_nets $slew_target]
 puts "[dict size $slow] data nets over $slew_target ps"
 
-# Stronger driver
+# Stronger driver or repeater
 # A net over the target first gets a stronger driver, up to a few sizes.
-# Where that is not enough the driver keeps its size and a repeater halfway
-# to the loads over the target takes them, which shortens the wire that
-# sets the slew.
+# Where that is not enough, or an earlier round resized the driver, the
+# driver keeps its size and a repeater halfway to the loads over the target
+# takes them, which shortens the wire that sets the slew.
 proc pin_location {pin} {
   set name [get_full_name $pin]
   if {[string first / $name] < 0} {
@@ -199,41 +199,60 @@ proc add_repeater {name} {
 set resized {}
 set repeaters {}
 set unfixed {}
-dict for {name slew} $slow {
-  set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
-  set inst [expr {[llength $driver] == 1 ? [get_property $driver instance] : ""}]
-  if {$inst ne ""} {
-    set master [[sta::sta_to_db_inst $inst] getMaster]
-    if {[$master isBlock] || [$master isSequential]} {
-      set inst ""
+set handled {}
+for {set pass 1} {$pass <= $slew_passes} {incr pass} {
+  if {$pass > 1} {
+    set slow [slow_nets $slew_target]
+  }
+  set count 0
+  dict for {name slew} $slow {
+    if {[dict exists $handled $name]} continue
+    dict set handled $name 1
+    incr count
+    set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
+    set inst [expr {[llength $driver] == 1 ? [get_property $driver instance] : ""}]
+    if {$inst ne ""} {
+      set master [[sta::sta_to_db_inst $inst] getMaster]
+      if {[$master isBlock] || [$master isSequential]} {
+        set inst ""
+      }
+    }
+    set kind "a port, block or register"
+    if {$inst ne ""} {
+      set db_name [[sta::sta_to_db_inst $inst] getName]
+      if {[dict exists $start_cells $db_name] && [lindex [dict get $start_cells $db_name] 0] ne [get_property $inst ref_name]} {
+        set kind "a driver resized in an earlier round"
+        set inst ""
+      }
+    }
+    if {$inst ne ""} {
+      set original [get_property $inst ref_name]
+      set kind $original
+      set steps 0
+      foreach size [larger_sizes $original] {
+        if {$steps == $slew_resize_steps} break
+        replace_cell $inst $size
+        incr steps
+        if {[net_slew $name] <= $slew_target} break
+      }
+      if {$steps && [net_slew $name] <= $slew_target} {
+        dict set resized [[sta::sta_to_db_inst $inst] getName] 1
+        puts [format "slew %-40s %6.1f -> %6.1f ps, %s resized to %s" $name $slew [net_slew $name] \
+          $original [get_property $inst ref_name]]
+        continue
+      }
+      replace_cell $inst $original
+    }
+    set repeater [add_repeater $name]
+    if {$repeater eq ""} {
+      puts [format "slew %-40s %6.1f ps, driven by %s, left as it is" $name $slew $kind]
+      lappend unfixed $name
+    } else {
+      lappend repeaters $repeater
     }
   }
-  set kind "a port, block or register"
-  if {$inst ne ""} {
-    set original [get_property $inst ref_name]
-    set kind $original
-    set steps 0
-    foreach size [larger_sizes $original] {
-      if {$steps == $slew_resize_steps} break
-      replace_cell $inst $size
-      incr steps
-      if {[net_slew $name] <= $slew_target} break
-    }
-    if {$steps && [net_slew $name] <= $slew_target} {
-      dict set resized [[sta::sta_to_db_inst $inst] getName] 1
-      puts [format "slew %-40s %6.1f -> %6.1f ps, %s resized to %s" $name $slew [net_slew $name] \
-        $original [get_property $inst ref_name]]
-      continue
-    }
-    replace_cell $inst $original
-  }
-  set repeater [add_repeater $name]
-  if {$repeater eq ""} {
-    puts [format "slew %-40s %6.1f ps, driven by %s, left as it is" $name $slew $kind]
-    lappend unfixed $name
-  } else {
-    lappend repeaters $repeater
-  }
+  puts "slew pass $pass: $count nets"
+  if {$count == 0} break
 }
 puts "[dict size $resized] drivers resized, [llength $repeaters] repeaters added, [llength $unfixed] nets left"
 report_slack "after the slew repair"

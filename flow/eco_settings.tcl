@@ -10,7 +10,16 @@ set change_share 0.05
 # B0's 90 ps limit, because that extraction and sign-off's differ by a few
 # ps on long spine wires
 set slew_target 85.0
+
+# A resized driver's net is routed again, which raised its slew by up to
+# 16 ps in a trial round. A net whose driver an earlier round resized
+# therefore gets a repeater in the next. Repeaters are kept for such nets
+# and for drivers that no size mends, because a trial that resized only to
+# 72 ps put 118 repeaters into the spine, and the router could not close
+# it. Each pass takes the nets that the one before pushed over, such as
+# those into a larger driver.
 set slew_resize_steps 3
+set slew_passes 3
 set repeater_cell BUFx4_ASAP7_75t_L
 
 # Hold
