@@ -1450,13 +1450,21 @@ stand. Its runs are below.
        ``FIGURE window_cycles``, and must reach 2.55 Gmsg/s each way
    * - ``+test=pairs``
      - traffic to one slice of each pair only, an insert every cycle in each
-       loaded slice, random banks
+       loaded slice, random banks, then in each row all three links at full
+       rate to that row's slices, where each message's dispatch cycle is
+       worked out from its egress cycle, checked against the link's credit
+       pulses and held to the rule of the interface specification's section
+       Dispatch order
    * - ``+test=latency``
      - prints ``FIGURE latency_cycles`` for in-order messages without
        contention, which must be 13 or less
    * - ``+test=window``
      - offsets in and beyond the window, late messages, copies 0, 1 and 2
-       cycles apart on two links, random banks
+       cycles apart on two links, random banks, and for each row and bank a
+       write buffer held one entry below its stop while a stream keeps a
+       gap, where every credit must return at one distance from its message
+       and the messages sent right after the burst must reach the pins in
+       the idle latency
    * - ``+test=gaps``
      - gap timeouts and request ranges, drops beyond a draining window,
        requests that meet in one slice and in consecutive slices
@@ -1464,7 +1472,8 @@ stand. Its runs are below.
      - restarts meeting inserts and releases of the same stream
    * - ``+test=backpressure``
      - egress and retransmit ready held low for long stretches and toggled at
-       random
+       random, and finally 32 messages in each slice behind a stalled egress,
+       where each pair must alternate while both slices hold more than nine
    * - ``+test=apb``
      - register map, refused accesses, counters against events
    * - ``+test=reset_core``
@@ -1485,3 +1494,12 @@ rebuilds every level from a clean checkout and runs it. The project's own
 scripts cover the scan shift simulation through every chain, a four-state
 simulation in which no control output is unknown after reset, flat timing
 across the hierarchy, and the targets that the command does not measure.
+
+Sign-off simulates its mutants on a flattened netlist of the top, without
+assertions or internal names. Assertions in the RTL, and checkers bound to
+it, therefore count only in RTL runs and coverage, and every surviving mutant
+is answered with a test at the pins. The dispatch check assumes that no slice
+runs out of insert credits within its window, which follows from the five-cycle
+credit loop and is not tested on its own. The dispatch-to-pin latency of ten
+cycles and the credit delay of two cycles are measured from an idle message,
+and the tests require them to stay constant.
