@@ -115,7 +115,7 @@ top-early:
 	signoff run signoff/seq_top.toml --early $(BUILD)/seq_top/synth/seq_top.v
 
 # Stages after placement, timed at SS and FF
-SLICE_LATE_FLOW := $(SLICE_FLOW) flow/slice_route_settings.tcl flow/slice_corners.tcl $(PNR_HOOKS)
+SLICE_LATE_FLOW := $(SLICE_FLOW) flow/slice_route_settings.tcl flow/corners.tcl flow/slice_corners.tcl $(PNR_HOOKS)
 SLICE_LATE_ENV = $(SLICE_LAYOUT_ENV) FF_LIB_FILES="$(FF_LIBS)" LAYOUT_HOOKS=$(PNR_HOOKS)
 
 .PHONY: slice-cts slice-repair slice-global-route slice-route slice-final slice-gds \
