@@ -75,3 +75,56 @@ proc check_supplies {{placed 0}} {
   }
   puts "both supplies reach every instance"
 }
+
+# Legalize, with the rails checked on every cell
+proc legalize {} {
+  detailed_placement
+  optimize_mirroring
+  check_placement -verbose
+  check_supplies 1
+}
+
+# Repair slew and load on the data nets with the given ports lifted from
+# case analysis, because repair leaves a net under case analysis unbuffered
+# and scan_en reaches every flop
+proc repair_slew {ports} {
+  unset_case_analysis [get_ports $ports]
+  repair_design -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin
+  set_case_analysis 0 [get_ports $ports]
+}
+
+# Print the worst slacks and the total negative slack under a label
+proc print_slack {label} {
+  puts $label
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+
+# Fail on any signal net with more than one pin that has no wires
+proc check_routed {} {
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  if {$unrouted} {
+    fail "$unrouted nets are not routed"
+  }
+  puts "every signal net is routed"
+}
+
+# Fill every gap in the rows, taps kept, join the new supply pins, and write
+# the stage with its netlist. The database is written before any
+# extraction, which drops the router's patches.
+proc finish_layout {stage} {
+  filler_placement $::filler_cells
+  check_placement -verbose
+  global_connect
+  check_supplies 1
+  save_stage $stage
+  write_verilog -remove_cells [concat [list $::tap_master] $::filler_cells] $::env(BUILD_DIR)/$stage.v
+}

@@ -35,12 +35,8 @@ read_congestion $congestion
 # Repair slew and timing on the routed estimates, with scan_en free while
 # slew is repaired
 estimate_parasitics -global_routing
-puts "before repair"
-report_worst_slack -max
-report_worst_slack -min
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-set_case_analysis 0 [get_ports scan_en]
+print_slack "before repair"
+repair_slew scan_en
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
@@ -54,10 +50,7 @@ read_congestion $congestion
 check_supplies 1
 
 estimate_parasitics -global_routing
-puts "after repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+print_slack "after repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 

@@ -16,10 +16,7 @@ estimate_parasitics -placement
 repair_timing -setup
 
 # Legalize
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-check_supplies 1
+legalize
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -8,20 +8,13 @@ load_corners $::env(BUILD_DIR)/7_cts.odb
 estimate_parasitics -placement
 
 # Report where the tree leaves timing
-puts "before repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+print_slack "before repair"
 
 # Buffer the ports, so that no port meets logic directly
 buffer_ports -inputs -outputs
 
-# Repair data nets to 90 ps. The case analysis on scan_en is lifted for
-# this step alone, because repair leaves a net under case analysis
-# unbuffered, and scan_en reaches every flop.
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-set_case_analysis 0 [get_ports scan_en]
+# Repair data nets to 90 ps
+repair_slew scan_en
 
 # Repair setup at SS, then hold at SS and FF
 estimate_parasitics -placement
@@ -29,16 +22,10 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Legalize
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-check_supplies 1
+legalize
 
 estimate_parasitics -placement
-puts "after repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+print_slack "after repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 

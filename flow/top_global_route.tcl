@@ -134,12 +134,8 @@ puts [read [open $reports/9_global_route.rpt]]
 # the extracted layout.
 estimate_parasitics -global_routing
 settle_constraints -global_routing
-puts "before repair"
-report_worst_slack -max
-report_worst_slack -min
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+print_slack "before repair"
+repair_slew {scan_en test_mode}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
@@ -152,10 +148,7 @@ global_route -end_incremental -congestion_report_file $reports/9_global_route_in
 check_supplies 1
 
 estimate_parasitics -global_routing
-puts "after repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+print_slack "after repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 3 -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1 -corner ff

@@ -20,10 +20,7 @@ estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 # Legalize
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-check_supplies 1
+legalize
 
 estimate_parasitics -placement
 report_worst_slack -max

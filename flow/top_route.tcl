@@ -14,18 +14,7 @@ read_guides $::env(BUILD_DIR)/9_global_route.guide
 set violations $::env(BUILD_DIR)/reports/route_drc.rpt
 detailed_route -output_drc $violations -verbose 1 -droute_end_iter $route_passes
 
-# Check that every signal net with more than one pin has wires
-set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-if {$unrouted} {
-  fail "$unrouted nets are not routed"
-}
-puts "every signal net is routed"
+# Check that every signal net has wires
+check_routed
 
 save_stage 10_route
