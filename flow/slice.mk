@@ -65,7 +65,8 @@ $(eval $(call slice_stage,5_scan_stitch,flow/slice_scan_stitch.tcl,$(SLICE_BUILD
 $(eval $(call slice_stage,6_place,flow/slice_place.tcl,$(SLICE_BUILD)/5_scan_stitch.odb))
 
 # Timing at the slow corner after placement
-$(SLICE_BUILD)/reports/6_place_timing.rpt: $(SLICE_BUILD)/6_place.odb flow/slice_report.tcl
+$(SLICE_BUILD)/reports/6_place_timing.rpt: $(SLICE_BUILD)/6_place.odb flow/slice_report.tcl flow/report.tcl \
+  $(SLICE_FLOW)
 	$(SLICE_LAYOUT_ENV) $(call layout_stage,flow/slice_report.tcl,$(SLICE_BUILD)/logs/6_report.log)
 
 # Equivalence of the stitched netlist with the RTL, with scan_en held low
@@ -163,7 +164,8 @@ $(SLICE_BUILD)/seq_slice.gds: $(SLICE_BUILD)/11_final.odb flow/slice_gds.py
 
 # Timing, tree and size of the final database on extracted wires, at each
 # corner in a session of its own
-$(SLICE_BUILD)/reports/11_final_%.rpt: $(SLICE_BUILD)/11_final.odb flow/slice_final_report.tcl
+$(SLICE_BUILD)/reports/11_final_%.rpt: $(SLICE_BUILD)/11_final.odb flow/slice_final_report.tcl flow/report.tcl \
+  $(SLICE_LATE_FLOW)
 	@echo "report of 11_final at $*"
 	@$(SLICE_LATE_ENV) REPORT_CORNER=$* $(call layout_stage,flow/slice_final_report.tcl,$(SLICE_BUILD)/logs/11_report_$*.log)
 	@cat $@

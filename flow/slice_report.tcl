@@ -1,6 +1,7 @@
 # Slice timing report after placement
 
 source flow/common.tcl
+source flow/report.tcl
 source flow/slice_settings.tcl
 load_stage $::env(BUILD_DIR)/6_place.odb
 estimate_parasitics -placement
@@ -32,21 +33,8 @@ foreach inst [$block getInsts] {
     incr slvt
   }
 }
-set slow_nets 0
-foreach net [get_nets *] {
-  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
-  if {$driver eq "" || [sta::is_clock $driver]} continue
-  if {[get_property $driver slew_max] > 90.0} {
-    incr slow_nets
-  }
-}
-set near_hold 0
-foreach pin [all_registers -data_pins] {
-  set slack [get_property $pin slack_min]
-  if {$slack ne "INF" && $slack < 10.0} {
-    incr near_hold
-  }
-}
+set slow_nets [count_slow_drivers 90.0]
+set near_hold [count_near_hold [all_registers -data_pins] 10.0]
 
 # Write the summary
 set out [open $reports/6_place_timing.rpt w]

@@ -98,7 +98,7 @@ $(eval $(call top_stage,6_place,flow/top_place.tcl,$(TOP_BUILD)/5_scan_stitch.od
 top-report: $(TOP_BUILD)/reports/6_place_timing.rpt
 
 # Timing at the slow corner after placement
-$(TOP_BUILD)/reports/6_place_timing.rpt: $(TOP_BUILD)/6_place.odb flow/top_report.tcl
+$(TOP_BUILD)/reports/6_place_timing.rpt: $(TOP_BUILD)/6_place.odb flow/top_report.tcl flow/report.tcl $(TOP_FLOW)
 	@$(TOP_LAYOUT_ENV) $(call layout_stage,flow/top_report.tcl,$(TOP_BUILD)/logs/6_report.log)
 
 # Floorplan and scan targets of a placed database, after global placement in
@@ -190,7 +190,8 @@ $(TOP_BUILD)/seq_top.gds: $(TOP_BUILD)/11_final.odb $(SLICE_BUILD)/seq_slice.gds
 
 # Timing, tree and size of the final database on extracted wires, at each
 # corner in a session of its own
-$(TOP_BUILD)/reports/11_final_%.rpt: $(TOP_BUILD)/11_final.odb flow/top_final_report.tcl $(TOP_HOOKS)
+$(TOP_BUILD)/reports/11_final_%.rpt: $(TOP_BUILD)/11_final.odb flow/top_final_report.tcl flow/report.tcl \
+  $(TOP_LATE_FLOW) $(TOP_HOOKS)
 	@echo "report of 11_final at $*"
 	@$(TOP_LATE_ENV) REPORT_CORNER=$* $(call layout_stage,flow/top_final_report.tcl,$(TOP_BUILD)/logs/11_report_$*.log)
 	@cat $@

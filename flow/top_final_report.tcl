@@ -1,6 +1,7 @@
 # Top report on extracted wires
 
 source flow/common.tcl
+source flow/report.tcl
 source flow/top_settings.tcl
 source flow/top_route_settings.tcl
 source flow/top_corners.tcl
@@ -8,17 +9,9 @@ source flow/top_corners.tcl
 # Load the final database at one corner, as sign-off times it
 set corner $::env(REPORT_CORNER)
 set stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "11_final"}]
-foreach lef $::env(LEF_FILES) {
-  read_lef $lef
-}
-foreach lib [expr {$corner eq "ff" ? $::env(FF_LIB_FILES) : $::env(LIB_FILES)}] {
-  read_liberty $lib
-}
-read_db $::env(BUILD_DIR)/$stage.odb
+load_final $stage $corner
 
-# Extract the routed wires. The constraints are read once the parasitics
-# stand and the parasitics again behind them, because the port budgets
-# count from the mean clock arrival that the wires give.
+# Extract the routed wires and time them
 set spef $::env(BUILD_DIR)/$stage.$corner.spef
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set extraction clean
@@ -29,22 +22,12 @@ if {[catch {extract_parasitics -ext_model_file $rules} message]} {
   extract_parasitics -ext_model_file $rules {*}[extraction_despite_faults]
   set extraction "with faults kept ($message)"
 }
-write_spef $spef
-read_spef $spef
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-read_spef $spef
+read_extracted $spef
 
 set reports $::env(BUILD_DIR)/reports
-set block [ord::get_db_block]
 
 # Report the worst paths
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
-  > $reports/${stage}_$corner.setup.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/${stage}_$corner.hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_$corner.limits.rpt
-report_clock_skew > $reports/${stage}_$corner.skew.rpt
+write_final_paths $reports/${stage}_$corner
 
 # Compare the top's registers with the slices' own
 with_output_to_variable slice_text {set slice_skew [report_slice_skew $corner]}
@@ -59,61 +42,20 @@ foreach pin [all_registers -clock_pins] {
 }
 
 # Count the data nets over the B0 slew limit of 90 ps
-set slow_nets {}
-foreach pin [get_pins -hierarchical *] {
-  if {[sta::is_clock $pin]} continue
-  set slew [get_property $pin slew_max]
-  if {$slew ne "INF" && $slew > 90.0} {
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ne ""} {
-      dict set slow_nets [get_full_name $net] 1
-    }
-  }
-}
+set slow_nets [count_slow_nets 90.0]
 
 # Count the register endpoints within 10 ps of a hold miss, the slices'
 # inputs among them
-set near_hold 0
 set endpoints [concat [all_registers -data_pins] \
   [get_pins -of_objects [get_cells -filter "ref_name == $slice_master" *] -filter "direction == input"]]
-foreach pin $endpoints {
-  set slack [get_property $pin slack_min]
-  if {$slack ne "INF" && $slack < 10.0} {
-    incr near_hold
-  }
-}
+set near_hold [count_near_hold $endpoints 10.0]
 
 # Sum cells by kind, threshold and hold buffers
-set cells 0
-set slvt 0
-set area 0.0
-set hold_area 0.0
-set hold_cells 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set name [$master getName]
-  if {$name in $filler_cells || [$master isBlock] || $name eq $tap_master} continue
-  set size [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  incr cells
-  set area [expr {$area + $size}]
-  if {[string match *_SL $name]} {
-    incr slvt
-  }
-  if {[string match hold* [$inst getName]]} {
-    incr hold_cells
-    set hold_area [expr {$hold_area + $size}]
-  }
-}
+set summary [cell_summary]
+dict with summary {}
 
 # Count the router's violations
-set violations 0
-set drc_file [open $reports/route_drc.rpt]
-foreach line [split [read $drc_file] "\n"] {
-  if {[string match "violation type:*" $line]} {
-    incr violations
-  }
-}
-close $drc_file
+set violations [count_router_violations $reports/route_drc.rpt]
 
 # Write the summary
 set out [open $reports/${stage}_$corner.rpt w]
@@ -128,7 +70,7 @@ puts $out [format "register_skew_ps %.1f" [expr {$latency_high - $latency_low}]]
 puts $out [format "top_slice_skew_ps %.1f %s" $slice_skew \
   [expr {$slice_skew > $slice_skew_target ? "over the target of $slice_skew_target" : "within the target"}]]
 puts $out [format "register_clock_slew_ps %.1f" $clock_slew]
-puts $out "nets_over_90ps [dict size $slow_nets]"
+puts $out "nets_over_90ps $slow_nets"
 puts $out "hold_endpoints_under_10ps $near_hold"
 puts $out "cells $cells"
 puts $out [format "cell_area_um2 %.1f" $area]
