@@ -153,7 +153,7 @@ SLICE_CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
                   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
                   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 
-$(SLICE_BUILD)/seq_slice.gds: $(SLICE_BUILD)/11_final.odb flow/slice_gds.py
+$(SLICE_BUILD)/seq_slice.gds: $(SLICE_BUILD)/11_final.odb flow/slice_gds.py flow/gds_merge.py
 	@echo "GDS of seq_slice"
 	@klayout -zz -rd design=seq_slice -rd def_file=$(SLICE_BUILD)/11_final.def \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(abspath $(KIT_LEFS))" \

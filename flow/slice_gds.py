@@ -1,46 +1,15 @@
 # Slice GDS merge
 
-import re
+import os
 import sys
 
-import pya
+# Take the shared steps from beside this script
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import gds_merge
 
-# Read the final DEF with the platform's layer map and every LEF
-technology = pya.Technology()
-technology.load(tech_file)
-options = technology.load_layout_options
-options.lefdef_config.lef_files = lef_files.split()
-layout = pya.Layout()
-layout.read(def_file, options)
-top = layout.cell(design)
-print(f"read {def_file}")
+# Read the final DEF and take the cells' layouts from the kit's GDS
+layout, top = gds_merge.read_def(tech_file, lef_files, def_file, design)
+gds_merge.read_cells(layout, gds_files)
 
-# Empty the cells that the LEF views drew, keeping the DEF's vias, and take
-# the cells' layouts from the kit's GDS
-for cell in layout.each_cell():
-    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
-        cell.clear()
-for gds in gds_files.split():
-    layout.read(gds)
-    print(f"merged {gds}")
-
-# Copy the design's own tree, so that the kit's unused cells are left out
-merged = pya.Layout()
-merged.dbu = layout.dbu
-merged.create_cell(design).copy_tree(top)
-
-# Fail on a cell without layout, other than the bank macro, which has none
-errors = 0
-allowed = re.compile(allow_empty)
-for cell in merged.each_cell():
-    if cell.is_empty() and not allowed.match(cell.name):
-        print(f"no layout for {cell.name}")
-        errors += 1
-    if cell.name != design and cell.parent_cells() == 0:
-        print(f"cell {cell.name} is placed nowhere")
-        errors += 1
-if errors:
-    sys.exit(1)
-
-merged.write(out_file)
-print(f"wrote {out_file} with {merged.cells()} cells")
+# Write the slice, whose bank macro alone has no layout
+gds_merge.write_design(layout, top, design, allow_empty, out_file)

@@ -178,7 +178,7 @@ $(eval $(call top_late_stage,11_final,flow/top_finish.tcl,$(TOP_BUILD)/10_route.
 
 # GDS of the final DEF, with the kit's cell layouts and the routed slice's
 # GDS merged as instances. The slices' banks have no layout and stay empty.
-$(TOP_BUILD)/seq_top.gds: $(TOP_BUILD)/11_final.odb $(SLICE_BUILD)/seq_slice.gds flow/top_gds.py
+$(TOP_BUILD)/seq_top.gds: $(TOP_BUILD)/11_final.odb $(SLICE_BUILD)/seq_slice.gds flow/top_gds.py flow/gds_merge.py
 	@echo "GDS of seq_top"
 	@klayout -zz -rd design=seq_top -rd block=seq_slice -rd block_gds=$(SLICE_BUILD)/seq_slice.gds \
 	  -rd def_file=$(TOP_BUILD)/11_final.def -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \

@@ -6,27 +6,17 @@ import sys
 
 import pya
 
-# Read the final DEF with the platform's layer map and every LEF
-technology = pya.Technology()
-technology.load(tech_file)
-options = technology.load_layout_options
-options.lefdef_config.lef_files = lef_files.split()
-layout = pya.Layout()
-layout.read(def_file, options)
-top = layout.cell(design)
-print(f"read {def_file}")
+# Take the shared steps from beside this script
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import gds_merge
 
-# Empty the cells that the LEF views drew, keeping the DEF's vias. The
-# hardened block becomes a ghost cell, so that its own GDS fills it.
-for cell in layout.each_cell():
-    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
-        cell.clear()
+# Read the final DEF. The hardened block becomes a ghost cell, so that its
+# own GDS fills it.
+layout, top = gds_merge.read_def(tech_file, lef_files, def_file, design)
 layout.cell(block).ghost_cell = True
 
 # Take the kit cells' layouts from the kit's GDS
-for gds in gds_files.split():
-    layout.read(gds)
-    print(f"merged {gds}")
+gds_merge.read_cells(layout, gds_files)
 kit_cells = {cell.name for cell in layout.each_cell()
              if cell.cell_index() != top.cell_index() and cell.name != block
              and not cell.name.startswith("VIA_")}
@@ -57,22 +47,5 @@ if layout.cell(block).is_empty():
     sys.exit(1)
 print(f"merged {block_gds}")
 
-# Copy the design's own tree, so that the kit's unused cells are left out
-merged = pya.Layout()
-merged.dbu = layout.dbu
-merged.create_cell(design).copy_tree(top)
-
-# Fail on a cell without layout, other than the bank macro, which has none
-errors = 0
-for cell in merged.each_cell():
-    if cell.is_empty() and not allowed.match(cell.name):
-        print(f"no layout for {cell.name}")
-        errors += 1
-    if cell.name != design and cell.parent_cells() == 0:
-        print(f"cell {cell.name} is placed nowhere")
-        errors += 1
-if errors:
-    sys.exit(1)
-
-merged.write(out_file)
-print(f"wrote {out_file} with {merged.cells()} cells")
+# Write the top, whose slices' banks alone have no layout
+gds_merge.write_design(layout, top, design, allow_empty, out_file)
