@@ -76,6 +76,92 @@ proc check_supplies {{placed 0}} {
   puts "both supplies reach every instance"
 }
 
+# Find a site in the libraries
+proc find_site {name} {
+  set site ""
+  foreach lib [[ord::get_db] getLibs] {
+    if {[$lib findSite $name] ne "NULL"} {
+      set site [$lib findSite $name]
+    }
+  }
+  if {$site eq ""} {
+    fail "no site $name"
+  }
+  return $site
+}
+
+# Return the names of the instances of a master in dictionary order, and
+# fail unless there are as many as expected
+proc instances_of {master count} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend names [$inst getName]
+    }
+  }
+  if {[llength $names] != $count} {
+    fail "expected $count instances of $master, found [llength $names]"
+  }
+  return [lsort -dictionary $names]
+}
+
+# Expand port names to their bits, each name's in dictionary order
+proc port_bits {names} {
+  set bits {}
+  foreach name $names {
+    set ports [lsort -dictionary [lmap port [get_ports $name] {get_full_name $port}]]
+    if {![llength $ports]} {
+      fail "no port $name"
+    }
+    lappend bits {*}$ports
+  }
+  return $bits
+}
+
+# Replace every flop by its scan twin of the same drive and threshold, but
+# for those whose names match keep. The twin has two more pins, which the
+# database cannot swap in place, so each flop is rebuilt under its own name
+# with D, CLK and QN on their nets. Fails on any other flop left without a
+# twin, and returns the names of the flops kept.
+proc swap_scan_flops {{keep ""}} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  set swapped 0
+  set kept {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $::scan_pairs $master]} continue
+    set name [$inst getName]
+    if {$keep ne "" && [regexp $keep $name]} {
+      lappend kept $name
+      continue
+    }
+    set nets {}
+    foreach pin {D CLK QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set twin [odb::dbInst_create $block [$db findMaster [dict get $::scan_pairs $master]] $name]
+    dict for {pin net} $nets {
+      [$twin findITerm $pin] connect $net
+    }
+    [$twin findITerm SE] connect $scan_enable
+    incr swapped
+  }
+  global_connect
+  puts "$swapped flops swapped for scan flops"
+
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock] && ![string match SDF* [$master getName]] &&
+        ![string match ICG* [$master getName]] && !($keep ne "" && [regexp $keep [$inst getName]])} {
+      fail "[$inst getName] ([$master getName]) has no scan twin"
+    }
+  }
+  return $kept
+}
+
 # Legalize, with the rails checked on every cell
 proc legalize {} {
   detailed_placement

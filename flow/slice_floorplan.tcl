@@ -10,11 +10,7 @@ link_design seq_slice
 read_constraints
 
 # Size the die and the core
-foreach lib [[ord::get_db] getLibs] {
-  if {[$lib findSite $site_name] ne "NULL"} {
-    set site [$lib findSite $site_name]
-  }
-}
+set site [find_site $site_name]
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
 set core_width [expr {$core_sites * $site_width}]
@@ -32,16 +28,7 @@ set block [ord::get_db_block]
 set mid_y [expr {$die_height / 2.0}]
 
 # Find the banks
-set banks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $bank_master} {
-    lappend banks [$inst getName]
-  }
-}
-set banks [lsort -dictionary $banks]
-if {[llength $banks] != 4} {
-  fail "expected four banks, found [llength $banks]"
-}
+set banks [instances_of $bank_master 4]
 set bank_width [ord::dbu_to_microns [[[$block findInst [lindex $banks 0]] getMaster] getWidth]]
 set bank_height [ord::dbu_to_microns [[[$block findInst [lindex $banks 0]] getMaster] getHeight]]
 
@@ -110,14 +97,7 @@ foreach bank $banks {
 }
 
 # Place the pins on the north edge in interface order, every fourth M5 track
-set pins {}
-foreach name $pin_order {
-  set bits [lsort -dictionary [lmap port [get_ports $name] {get_full_name $port}]]
-  if {![llength $bits]} {
-    fail "no port $name"
-  }
-  lappend pins {*}$bits
-}
+set pins [port_bits $pin_order]
 if {[llength $pins] != [llength [get_ports *]]} {
   fail "[llength [get_ports *]] ports, of which [llength $pins] are in the pin order"
 }

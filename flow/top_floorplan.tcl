@@ -17,11 +17,7 @@ if {$master eq "NULL"} {
 }
 set slice_width [ord::dbu_to_microns [$master getWidth]]
 set slice_height [ord::dbu_to_microns [$master getHeight]]
-foreach lib [$db getLibs] {
-  if {[$lib findSite $site_name] ne "NULL"} {
-    set site [$lib findSite $site_name]
-  }
-}
+set site [find_site $site_name]
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
 
@@ -49,16 +45,7 @@ puts [format "channels %.3f um, spine %.3f um, west region %.3f um, east region 
 set block [ord::get_db_block]
 
 # Find the slices
-set slices {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $slice_master} {
-    lappend slices [$inst getName]
-  }
-}
-set slices [lsort -dictionary $slices]
-if {[llength $slices] != 6} {
-  fail "expected six slices, found [llength $slices]"
-}
+set slices [instances_of $slice_master 6]
 
 # Place slices 0 to 2 as the north row, mirrored about the x axis so that
 # their pins face the spine, and slices 3 to 5 as the south row as drawn
@@ -212,19 +199,8 @@ place_edge_pins $east_pins $edge_pin_layer east $spine_mid $east_pin_step
 # Retransmit and test over the west port region, clocks, resets and APB
 # over the east one. Chain 8 threads the APB flops, so its pins join the
 # APB group.
-set groups {}
-foreach names [list $north_west_pins $north_east_pins] {
-  set pins {}
-  foreach name $names {
-    set bits [lsort -dictionary [lmap port [get_ports $name] {get_full_name $port}]]
-    if {![llength $bits]} {
-      fail "no port $name"
-    }
-    lappend pins {*}$bits
-  }
-  lappend groups $pins
-}
-lassign $groups west_group east_group
+set west_group [port_bits $north_west_pins]
+set east_group [port_bits $north_east_pins]
 set west_group [lmap pin $west_group {expr {$pin in $apb_chain_pins ? [continue] : $pin}}]
 lappend east_group {*}$apb_chain_pins
 set east_x [expr {$west_x + 2 * $slice_pitch + $slice_width}]
