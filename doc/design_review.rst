@@ -6,9 +6,10 @@ working concrete cases through it, and rows R12 to R15 come from a second
 reading after the first fixes. Rows R16 to R22 are later changes of the
 architecture, made after the trial synthesis, placement and the first routed
 sign-off, and checked against the requirements in the same way. Rows R23 to
-R25 come from a reading of the signed-off A0 design. They correct the plan's
+R26 come from a reading of the signed-off A0 design. They correct the plan's
 size, its account of the top's clock tree and its record of the reserved M6
-bands, and change no design. Every row is a fault shown with its failing
+bands, and add tests, and change no design. Row R27 comes from the first
+sign-off of a B0 trial. Every row is a fault shown with its failing
 case, and the plan has been fixed for each without easing any target.
 
 .. list-table::
@@ -266,3 +267,30 @@ case, and the plan has been fixed for each without easing any target.
        recovery in a later derivative.
      - the M6 counts of the routed slice and top in the plan's section
        Reserved M6 bands, the runs record Top route, second pass
+
+   * - R26
+     - Two mutants survived the testbench. One kept a bank-3 write-buffer
+       entry of slice 5 from draining while its message still left through
+       the bypass, and only stalled the slice's input queue for two cycles.
+       The other reordered the dispatcher's heads for different slices,
+       whose order the interface specification left free, so no check
+       could fail.
+     - minor
+     - The interface specification states the dispatcher's order and the
+       merge's alternation as rules at the pins (section Dispatch order).
+       The pairs run holds the dispatcher to them, the window run holds
+       each write buffer one entry below its stop and requires credits and
+       latency of an idle slice, and the backpressure run requires strict
+       alternation. Both mutants are now caught. The RTL is unchanged.
+     - ``+test=pairs``, ``+test=window``, ``+test=backpressure``, sign-off's
+       mutants check (30 of 30 and 20 of 20)
+   * - R27
+     - B0's 90 ps transition limit, set on every net, failed the frozen
+       clock tree of the top. The input of one trunk buffer of the top's
+       core clock reads 101.1 ps at SS, which A0's 120 ps limit allowed, and
+       no data path was then over 90 ps. The ECO may not change the tree.
+     - minor
+     - The B0 constraints set the 90 ps limit on the clocks' data paths,
+       which is what the specification limits for B0, and the clock tree
+       keeps A0's 120 ps limit.
+     - sign-off's electrical check of the B0 top at every corner and mode

@@ -5,7 +5,7 @@ TOP_B0_BUILD := $(BUILD)/seq_top_b0
 TOP_B0_VIEWS := $(TOP_B0_BUILD)/views
 SLICE_B0_SDC_ALL := sdc/seq_slice_b0_func.sdc sdc/seq_slice_b0_shift.sdc $(SLICE_SDC_ALL)
 TOP_B0_SDC_ALL := sdc/seq_top_b0_func.sdc sdc/seq_top_b0_shift.sdc $(TOP_SDC_ALL)
-ECO_FLOW := flow/common.tcl flow/eco_settings.tcl flow/kit.mk tools/tools.mk
+ECO_FLOW := flow/common.tcl flow/corners.tcl flow/eco_settings.tcl flow/kit.mk tools/tools.mk
 
 .PHONY: slice-b0 slice-b0-gds slice-b0-final-report slice-b0-equiv top-b0-views top-b0 top-b0-gds \
         top-b0-final-report top-b0-equiv b0
@@ -19,7 +19,7 @@ top-b0-final-report: $(TOP_B0_BUILD)/reports/14_final_ss.rpt $(TOP_B0_BUILD)/rep
 b0: slice-b0-gds top-b0-gds slice-b0-final-report top-b0-final-report slice-b0-equiv top-b0-equiv
 
 # Slice
-SLICE_B0_FLOW := $(ECO_FLOW) flow/slice_settings.tcl flow/slice_route_settings.tcl
+SLICE_B0_FLOW := $(ECO_FLOW) flow/slice_settings.tcl flow/slice_route_settings.tcl flow/slice_corners.tcl
 SLICE_B0_ENV = $(SLICE_LATE_ENV) BUILD_DIR=$(SLICE_B0_BUILD) SDC=sdc/seq_slice_b0_func.sdc ECO_LEVEL=slice
 
 # Three rounds, each on what the routing of the one before left: the
@@ -46,7 +46,7 @@ $(eval $(call slice_b0_stage,12_eco_3,flow/eco_repair.tcl,$(SLICE_B0_BUILD)/14_e
 $(eval $(call slice_b0_stage,13_eco_route_3,flow/eco_route.tcl,$(SLICE_B0_BUILD)/12_eco_3.odb,ECO_ROUND=3))
 $(eval $(call slice_b0_stage,14_final,flow/eco_finish.tcl,$(SLICE_B0_BUILD)/13_eco_route_3.odb,ECO_ROUND=3 ECO_FINAL=14_final))
 
-$(SLICE_B0_BUILD)/seq_slice.gds: $(SLICE_B0_BUILD)/14_final.odb flow/slice_gds.py
+$(SLICE_B0_BUILD)/seq_slice.gds: $(SLICE_B0_BUILD)/14_final.odb flow/slice_gds.py flow/gds_merge.py
 	@echo "GDS of the B0 seq_slice"
 	@klayout -zz -rd design=seq_slice -rd def_file=$(SLICE_B0_BUILD)/14_final.def \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(abspath $(KIT_LEFS))" \
@@ -55,7 +55,8 @@ $(SLICE_B0_BUILD)/seq_slice.gds: $(SLICE_B0_BUILD)/14_final.odb flow/slice_gds.p
 	  || { tail -n 20 $(SLICE_B0_BUILD)/logs/gds.log; exit 1; }
 	@tail -n 1 $(SLICE_B0_BUILD)/logs/gds.log
 
-$(SLICE_B0_BUILD)/reports/14_final_%.rpt: $(SLICE_B0_BUILD)/14_final.odb flow/slice_final_report.tcl
+$(SLICE_B0_BUILD)/reports/14_final_%.rpt: $(SLICE_B0_BUILD)/14_final.odb flow/slice_final_report.tcl flow/report.tcl \
+  $(SLICE_LATE_FLOW)
 	@echo "report of the B0 slice at $*"
 	@$(SLICE_B0_ENV) FINAL_STAGE=14_final REPORT_CORNER=$* \
 	  $(call layout_stage,flow/slice_final_report.tcl,$(SLICE_B0_BUILD)/logs/14_report_$*.log)
@@ -92,7 +93,7 @@ $(TOP_B0_LATENCY): $(TOP_B0_VIEWS)/%.latency: $(TOP_B0_VIEWS)/%.lib
 	@test -f $@ || { echo "no $@"; exit 1; }
 
 # Top, timed on the B0 slice's views
-TOP_B0_FLOW := $(ECO_FLOW) flow/top_settings.tcl flow/top_route_settings.tcl
+TOP_B0_FLOW := $(ECO_FLOW) flow/top_settings.tcl flow/top_route_settings.tcl flow/top_corners.tcl
 TOP_B0_LEFS := $(KIT_LEFS) $(TOP_B0_VIEWS)/seq_slice.lef
 TOP_B0_ENV = $(TOP_LATE_ENV) BUILD_DIR=$(TOP_B0_BUILD) SDC=sdc/seq_top_b0_func.sdc ECO_LEVEL=top \
   LEF_FILES="$(TOP_B0_LEFS)" \
@@ -119,7 +120,7 @@ $(eval $(call top_b0_stage,12_eco_3,flow/eco_repair.tcl,$(TOP_B0_BUILD)/14_eco_f
 $(eval $(call top_b0_stage,13_eco_route_3,flow/eco_route.tcl,$(TOP_B0_BUILD)/12_eco_3.odb,ECO_ROUND=3))
 $(eval $(call top_b0_stage,14_final,flow/eco_finish.tcl,$(TOP_B0_BUILD)/13_eco_route_3.odb,ECO_ROUND=3 ECO_FINAL=14_final))
 
-$(TOP_B0_BUILD)/seq_top.gds: $(TOP_B0_BUILD)/14_final.odb $(SLICE_B0_BUILD)/seq_slice.gds flow/top_gds.py
+$(TOP_B0_BUILD)/seq_top.gds: $(TOP_B0_BUILD)/14_final.odb $(SLICE_B0_BUILD)/seq_slice.gds flow/top_gds.py flow/gds_merge.py
 	@echo "GDS of the B0 seq_top"
 	@klayout -zz -rd design=seq_top -rd block=seq_slice -rd block_gds=$(SLICE_B0_BUILD)/seq_slice.gds \
 	  -rd def_file=$(TOP_B0_BUILD)/14_final.def -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -129,7 +130,8 @@ $(TOP_B0_BUILD)/seq_top.gds: $(TOP_B0_BUILD)/14_final.odb $(SLICE_B0_BUILD)/seq_
 	  || { tail -n 20 $(TOP_B0_BUILD)/logs/gds.log; exit 1; }
 	@tail -n 1 $(TOP_B0_BUILD)/logs/gds.log
 
-$(TOP_B0_BUILD)/reports/14_final_%.rpt: $(TOP_B0_BUILD)/14_final.odb flow/top_final_report.tcl $(TOP_HOOKS)
+$(TOP_B0_BUILD)/reports/14_final_%.rpt: $(TOP_B0_BUILD)/14_final.odb flow/top_final_report.tcl flow/report.tcl \
+  $(TOP_LATE_FLOW) $(TOP_HOOKS)
 	@echo "report of the B0 top at $*"
 	@$(TOP_B0_ENV) FINAL_STAGE=14_final REPORT_CORNER=$* \
 	  $(call layout_stage,flow/top_final_report.tcl,$(TOP_B0_BUILD)/logs/14_report_$*.log)

@@ -73,7 +73,7 @@ set change_cap [expr {int($change_share * $counted)}]
 puts "A0 has $counted cells, so at most $change_cap may change"
 
 # Report the worst slack of the loop and of the whole level
-proc report_slack {label} {
+proc report_eco_slack {label} {
   puts [format "%s: setup WNS %.1f ps, hold WNS %.1f ps" $label [sta::worst_slack -max] [sta::worst_slack -min]]
   if {[llength $::loop_endpoints]} {
     set loop [get_pins -quiet -of_objects [get_cells $::loop_endpoints] -filter "direction == input"]
@@ -144,7 +144,7 @@ proc larger_sizes {name} {
   return [lmap size [lsort -integer -index 1 $sizes] {lindex $size 0}]
 }
 
-report_slack "A0 on B0's constraints"
+report_eco_slack "A0 on B0's constraints"
 set slow [slow_nets $slew_target]
 puts "[dict size $slow] data nets over $slew_target ps"
 
@@ -255,7 +255,7 @@ for {set pass 1} {$pass <= $slew_passes} {incr pass} {
   if {$count == 0} break
 }
 puts "[dict size $resized] drivers resized, [llength $repeaters] repeaters added, [llength $unfixed] nets left"
-report_slack "after the slew repair"
+report_eco_slack "after the slew repair"
 
 # Delay a short path where its pins have the most setup slack, so that no
 # pin that a setup-critical path also uses is slowed
@@ -314,7 +314,7 @@ while 1 {
 }
 set left [hold_endpoints $hold_target]
 puts "[expr {[llength $left] / 2}] endpoints stay under $hold_target ps of hold slack"
-report_slack "after the hold repair"
+report_eco_slack "after the hold repair"
 
 # Take the fillers out, and keep them so that those clear of the changes
 # can go back where they were

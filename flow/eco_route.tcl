@@ -16,18 +16,6 @@ set violations $::env(BUILD_DIR)/reports/route_drc.rpt
 set passes [expr {[info exists route_passes] ? [list -droute_end_iter $route_passes] : {}}]
 detailed_route -output_drc $violations -verbose 1 {*}$passes
 
-# Check that every signal net with more than one pin has wires
-set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-if {$unrouted} {
-  fail "$unrouted nets are not routed"
-}
-puts "every signal net is routed"
+check_routed
 
 save_stage 13_eco_route_$round
