@@ -287,8 +287,8 @@ case, and the plan has been fixed for each without easing any target.
    * - R27
      - B0's 90 ps transition limit, set on every net, failed the frozen
        clock tree of the top. The input of one trunk buffer of the top's
-       core clock reads 101.1 ps at SS, which A0's 120 ps limit allowed, and
-       no data path was then over 90 ps. The ECO may not change the tree.
+       core clock reads 101.1 ps at SS, which A0's 120 ps limit allowed. The
+       ECO may not change the tree.
      - minor
      - The B0 constraints set the 90 ps limit on the clocks' data paths,
        which is what the specification limits for B0, and the clock tree
