@@ -223,6 +223,9 @@ for {set pass 1} {$pass <= $slew_passes} {incr pass} {
       if {[dict exists $start_cells $db_name] && [lindex [dict get $start_cells $db_name] 0] ne [get_property $inst ref_name]} {
         set kind "a driver resized in an earlier round"
         set inst ""
+      } elseif {$round == $last_round} {
+        set kind "a driver in the last round"
+        set inst ""
       }
     }
     if {$inst ne ""} {
@@ -256,6 +259,31 @@ for {set pass 1} {$pass <= $slew_passes} {incr pass} {
 }
 puts "[dict size $resized] drivers resized, [llength $repeaters] repeaters added, [llength $unfixed] nets left"
 report_eco_slack "after the slew repair"
+
+# Clock trunks
+# The tree's cells, places and sinks stay as A0 built them. A clock net
+# whose far end passes the slew target is routed again at twice the width
+# and spacing, which about halves its resistance.
+set trunks {}
+foreach pin [get_pins -hierarchical *] {
+  if {![sta::is_clock $pin]} continue
+  set slew [get_property $pin slew_max]
+  if {$slew eq "INF" || $slew <= $slew_target} continue
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {[$net getNonDefaultRule] ne "NULL"} continue
+  dict set trunks [$net getName] [format %.1f $slew]
+}
+if {[dict size $trunks] && [$block findNonDefaultRule eco_clock_trunk] eq "NULL"} {
+  create_ndr -name eco_clock_trunk -width *2 -spacing *2
+}
+dict for {name slew} $trunks {
+  assign_ndr -ndr eco_clock_trunk -net $name
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  puts "clock net $name at $slew ps routed again at double width"
+}
 
 # Delay a short path where its pins have the most setup slack, so that no
 # pin that a setup-critical path also uses is slowed

@@ -20,6 +20,10 @@ set slew_target 85.0
 # those into a larger driver.
 set slew_resize_steps 3
 set slew_passes 3
+
+# The last round adds repeaters only, because no later round would catch a
+# resized driver's net that comes out slower once it is routed again
+set last_round 3
 set repeater_cell BUFx4_ASAP7_75t_L
 
 # Hold
