@@ -169,6 +169,46 @@ own-layout-top-b0:
 	@test -f $(TOP_B0_BUILD)/14_final.def || { echo "TOP LAYOUT TARGETS FAIL: cannot run, no $(TOP_B0_BUILD)/14_final.def"; exit 1; }
 	python3 checks/layout_targets.py top $(TOP_B0_BUILD)/14_final.def $(TOP_B0_LEFS)
 
+# Data-net slew of each B0 level at every mode and corner, from the netlist
+# and parasitics of its sign-off run. Sign-off's timer applies the SDC's
+# data-path limit to the clock network as well, so this check holds data
+# pins to B0's 90 ps and the frozen A0 tree to the 120 ps it was built for.
+# $(1) design, $(2) sign-off run, $(3) SDC prefix, $(4) extra Liberty of
+# each corner, as a pattern with CORNER in it
+SLEW_CORNERS := SS TT FF
+SLEW_LIBS_SS = $(SS_LIBS)
+SLEW_LIBS_TT = $(CORNER_LIBS_tt)
+SLEW_LIBS_FF = $(FF_LIBS)
+
+define slew_limits
+	@mkdir -p $(CHECKS_BUILD)/slew/$(1)
+	@failed=0; \
+	for mode in func shift; do \
+	  for corner in $(SLEW_CORNERS); do \
+	    case $$corner in SS) libs="$(SLEW_LIBS_SS)";; TT) libs="$(SLEW_LIBS_TT)";; FF) libs="$(SLEW_LIBS_FF)";; esac; \
+	    extra=$$(echo "$(4)" | sed "s/CORNER/$$(echo $$corner | tr A-Z a-z)/g"); \
+	    log=$(CHECKS_BUILD)/slew/$(1)/$${mode}_$$corner.log; \
+	    CHECK_THREADS=$(CHECK_THREADS) SLEW_TOP=$(1) SLEW_MODE=$$mode SLEW_CORNER=$$corner \
+	    DATA_LIMIT_PS=90 CLOCK_LIMIT_PS=120 LIB_FILES="$$libs $$extra" NETLIST=$(2)/layout/final.v \
+	    SPEF=$(2)/parasitics/$$corner.spef SDC=sdc/$(3)_$$mode.sdc \
+	    timeout $(CHECK_TIMEOUT) $(PNR) $(CHECK_PNR_FLAGS) -log $$log checks/slew_limits.tcl > /dev/null 2>&1; status=$$?; \
+	    verdict=$$(grep -E '^SLEW (PASS|FAIL)' $$log | tail -n 1); \
+	    echo "  $${verdict:-SLEW FAIL: $$mode $$corner ended with status $$status and no verdict}"; \
+	    if [ $$status -ne 0 ] || [ "$${verdict#SLEW PASS}" = "$$verdict" ]; then failed=$$((failed + 1)); fi; \
+	  done; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "SLEW PASS: $(1), data pins at most 90 ps and clock pins at most 120 ps in both modes at SS, TT and FF"; \
+	else echo "SLEW FAIL: $(1), $$failed of 6 sessions missed or did not run"; exit 1; fi
+endef
+
+.PHONY: own-slew-slice-b0 own-slew-top-b0
+
+own-slew-slice-b0:
+	$(call slew_limits,seq_slice,$(BUILD)/signoff/seq_slice_b0,seq_slice_b0,)
+
+own-slew-top-b0:
+	$(call slew_limits,seq_top,$(BUILD)/signoff/seq_top_b0,seq_top_b0,$(TOP_B0_VIEWS)/seq_slice_CORNER.lib)
+
 # Rebuild every level to GDS, A0 and then B0 with its equivalence proofs
 signoff-build:
 	$(MAKE) slice-gds
@@ -213,7 +253,7 @@ signoff-top-b0:
 OWN_CHECKS := own-scan-slice own-scan-top own-reset-x own-flat-timing own-skew own-layout-slice own-layout-top \
               own-clock-slew
 OWN_CHECKS_B0 := own-scan-slice-b0 own-scan-top-b0 own-flat-timing-b0 own-skew-b0 own-layout-slice-b0 \
-                 own-layout-top-b0
+                 own-layout-top-b0 own-slew-slice-b0 own-slew-top-b0
 SIGNOFF_STEPS := signoff-build signoff-slice signoff-top $(OWN_CHECKS) \
                  signoff-build-b0 signoff-slice-b0 signoff-top-b0 $(OWN_CHECKS_B0) handoff
 

@@ -144,7 +144,7 @@ proc larger_sizes {name} {
   return [lmap size [lsort -integer -index 1 $sizes] {lindex $size 0}]
 }
 
-report_eco_slack "A0 on B0's constraints"
+report_eco_slack "round $round, start on B0's constraints"
 set slow [slow_nets $slew_target]
 puts "[dict size $slow] data nets over $slew_target ps"
 
@@ -259,31 +259,6 @@ for {set pass 1} {$pass <= $slew_passes} {incr pass} {
 }
 puts "[dict size $resized] drivers resized, [llength $repeaters] repeaters added, [llength $unfixed] nets left"
 report_eco_slack "after the slew repair"
-
-# Clock trunks
-# The tree's cells, places and sinks stay as A0 built them. A clock net
-# whose far end passes the slew target is routed again at twice the width
-# and spacing, which about halves its resistance.
-set trunks {}
-foreach pin [get_pins -hierarchical *] {
-  if {![sta::is_clock $pin]} continue
-  set slew [get_property $pin slew_max]
-  if {$slew eq "INF" || $slew <= $slew_target} continue
-  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-  if {[$net getNonDefaultRule] ne "NULL"} continue
-  dict set trunks [$net getName] [format %.1f $slew]
-}
-if {[dict size $trunks] && [$block findNonDefaultRule eco_clock_trunk] eq "NULL"} {
-  create_ndr -name eco_clock_trunk -width *2 -spacing *2
-}
-dict for {name slew} $trunks {
-  assign_ndr -ndr eco_clock_trunk -net $name
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  puts "clock net $name at $slew ps routed again at double width"
-}
 
 # Delay a short path where its pins have the most setup slack, so that no
 # pin that a setup-critical path also uses is slowed
@@ -408,8 +383,8 @@ set out [open $reports/12_eco_${round}_changes.rpt w]
 puts $out "cells_a0 $counted"
 puts $out "change_cap $change_cap"
 puts $out "cells_added [llength $added]"
-puts $out "hold_buffers_added [llength $hold_buffers]"
-puts $out "repeaters_added [llength $repeaters]"
+puts $out "hold_buffers_added [llength [lsearch -all -inline $added hold_eco*]]"
+puts $out "repeaters_added [llength [lsearch -all -inline $added slew_eco*]]"
 puts $out "cells_resized [llength $resized_cells]"
 puts $out "cells_moved [llength $moved]"
 puts $out "cells_removed [llength $removed]"
