@@ -15,8 +15,9 @@ the plan derives the floorplan and clocking.
 Views
 -----
 
-``make signoff-build`` rebuilds both levels from the RTL, and
-``make handoff`` then writes the views of each revision into
+``make signoff-build`` rebuilds both levels of A0 from the RTL,
+``make signoff-build-b0`` runs the B0 ECO on them, and ``make handoff`` then
+writes the views of each revision into
 ``build/handoff/<revision>/<level>/``, for the revisions ``a0`` and ``b0``
 and the levels ``seq_top`` and ``seq_slice``, with a manifest of the files.
 

@@ -1411,9 +1411,9 @@ again. A0 prepares for it as follows.
   stay at 120 ps. The 771 broadcast nets are about 440 um long and have slack
   to spare, so A0's repair would leave them near 120 ps, and each would need
   one more repeater in B0, about 770 changes against the cap of 725 to 1,000
-  instances that the estimates gave the top (design review, R10). The placed
-  top has 60,534 instances, which raises its cap to about 3,000, and the
-  repair keeps that room for hold buffers.
+  instances that the estimates gave the top (design review, R10). The cap is
+  taken from A0's routed cells, taps, fillers and slices aside: 2,030 of the
+  slice's 40,601 and 3,451 of the top's 69,028.
 - The A0 record counts, at each level, the nets over 90 ps and the hold
   endpoints with less than 10 ps of slack, so that the size of B0 is known
   before it starts.
@@ -1423,6 +1423,26 @@ again. A0 prepares for it as follows.
   ``head_ready``, valid and expected-number registers and the bank address),
   where B0's hold buffers will go, because short paths share those endpoints
   with the loop.
+
+B0 ECO
+------
+
+B0 runs as three rounds on each level's routed A0 database, each on what the
+routing of the round before left (``flow/eco.mk``). A round extracts the
+wires, and on the B0 constraints first gives each data net over 85 ps a
+stronger driver, or a repeater halfway to its loads where no size is enough
+or an earlier round resized the driver already; the last round adds
+repeaters only. It then delays each endpoint under its hold target (8 ps in
+the slice, which reads 4 to 6 ps worse in flat timing, and 4 ps at the top)
+with a ``BUFx2`` in front of the pin on the short path that has the most
+setup slack, at least 60 ps. New and resized cells are legalized with every
+other cell locked, the nets whose pins changed are routed again, and the A0
+fillers clear of the changes go back where they were. Clock cells, places
+and wires stay as A0 built them. The B0 constraints raise the hold
+uncertainty to 10 ps and set 90 ps on the clocks' data paths, so the frozen
+tree keeps A0's 120 ps. Each B0 netlist is proved equal to A0's, register by
+register, and each level is signed off again under its B0 configuration.
+The runs records Slice B0 and Top B0 give the figures.
 
 Verification
 ------------

@@ -15,3 +15,5 @@ slice_route_4,route,0.124,0.000,0.015,0,0,12089
 top_place_5,placement,0.062,0.000,0.004,,,140271
 top_route_1,route,-0.469,-76.293,-0.015,8668,38992,141637
 top_route_2,route,0.072,0.000,0.005,263,0,140826
+slice_b0,eco,0.124,0.000,0.010,,0,12089
+top_b0,eco,0.072,0.000,0.004,,0,140837
