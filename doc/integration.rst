@@ -343,5 +343,38 @@ the pins and both outlines stay as in A0, so B0 places exactly where A0 does
 and keeps its abstract. At most 5% of the instances of a level may change,
 setup stays met at 850 MHz, SLVT stays within 25% of the cells and hold
 buffers under 10% of the cell area. Each B0 database is proved equivalent to
-A0's netlist and signed off again under its own configuration. Its figures
-are recorded in the runs slice_b0 and top_b0 in runs/.
+A0's netlist and signed off again under its own configuration. The runs
+records Slice B0 and Top B0 give the ECO, and Clean rebuild of A0 and B0 the
+sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - B0
+   * - sign-off
+     - the slice passes; the top is open on one clock-tree pin, below
+   * - hold slack at FF, 10 ps of uncertainty
+     - +3.6 ps at the top and +10.5 ps in the slice (+4.7 ps in flat timing)
+   * - setup slack at SS
+     - +71.9 ps at the top and +124.4 ps in the slice
+   * - data nets over 90 ps
+     - none at any corner or mode
+   * - clock tree
+     - A0's cells, places and wires. The input of ``clkbuf_2_0__f__16902_``,
+       at the end of a 130 um M6 trunk behind the egress head gate, reads
+       100.9 ps at SS, within A0's 120 ps. The sign-off command holds it to
+       the 90 ps that B0 sets on data paths, so that item stays open as a
+       tool item
+   * - changed cells
+     - 9 in the slice and 308 at the top, against caps of 2,030 and 3,451
+   * - hold buffers added
+     - 9 at the top, in front of ingress entry registers' data pins, none in
+       the slices
+   * - views
+     - the same abstract and pins as A0, and new timing views of the slice,
+       which the B0 top was built and signed off with
+
+B0's timing views of the slice differ from A0's, because the ECO changed
+drivers inside the slice. Use each revision's views with its own netlist and
+SPEF, never A0's views with B0's layout.
