@@ -153,8 +153,17 @@ beyond the slew check above, which stands in for the open tool item.
 Not run or unchecked
 --------------------
 
-``signoff run --release`` was not run on any configuration. Its bars allow
-nothing open, and the B0 top's tool item stays open, so release 1.0 waits.
+After the clean rebuild, ``signoff run --release`` ran in the same clone on
+the two slice configurations, one at a time, each with the record just
+written::
+
+   SIGNOFF PASS seq_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS seq_slice_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+They took 14 and 12 minutes, and ``record`` compared every figure with the
+rows above. The release runs of the two tops were not run. The release bars
+allow nothing open, so the B0 top's run would fail on its tool item, and
+release 1.0 waits.
 The banks have only a typical Liberty view and no GDS, so every figure that
 rests on their timing is an estimate, and DRC and LVS treat them as black
 boxes. DRC ran on a drawn share of each die's windows, as sign-off notes.
