@@ -136,6 +136,11 @@ head slot has filled by then, the count would be zero and the request is
 dropped without using the credit. Messages that the
 NIC then sends twice are dropped as duplicates or late drops.
 
+A slice that holds its request credit and has no other request queued or in
+preparation sends the request of a timeout a fixed number of core cycles after
+the timeout, the same for every stream. Requests that are queued together in
+one slice are all sent, one after another, in an order that is free.
+
 Each slice holds one request credit. It sends a request as a one-cycle pulse
 on ``rtq_valid`` and sends no other until ``rtq_credit`` returns the credit.
 The top holds each slice's request in a register of that slice's own, and
