@@ -264,8 +264,9 @@ package seq_model_pkg;
         return 0;
       end
 
+      // Once a message of the restarted stream has left, the restart has taken effect and every later copy meets it
       mask = judge_view(view[stream], copy.seq);
-      if (dual[stream]) begin
+      if (dual[stream] && old[stream] != null) begin
         // Judged before the restart in the old view, where an accepted copy may be discarded
         old_mask = judge_view(old[stream], copy.seq);
         if (old_mask & ACCEPT)

@@ -1972,6 +1972,9 @@ module seq_tb;
     longint stall_start;
     int stall_count;
     bit [31:0] stall_released;
+    bit [31:0] overrun_first [32];
+    bit [31:0] overrun_end [32];
+    bit overrun_done;
 
     nic_replay = 1;
 
@@ -2091,6 +2094,22 @@ module seq_tb;
       stall_until[link] = cycle + 1000000;
     for (int index = 0; index < 100; index++)
       push_message(0, stream, index);
+
+    // Overrun every window of slice 0 as well, then send a late copy and a duplicate of a stored message of its
+    // first stream, which must leave that stream's drop record as it was
+    $display("gaps: every stream of slice 0 overruns its window in the stall");
+    for (int local_stream = 0; local_stream < streams; local_stream++) begin
+      int overrun = stream_of(0, local_stream);
+      overrun_first[local_stream] = model.view[overrun].next_out;
+      overrun_end[local_stream] = overrun_first[local_stream] + slots + 12 + 2 * local_stream;
+      for (bit [31:0] seq = overrun_first[local_stream]; seq != overrun_end[local_stream]; seq++)
+        push_message(1, overrun, seq);
+    end
+    while (link_queue[1].size() > 0)
+      wait_cycles(1);
+    wait_cycles(20);
+    push_message(1, stream_of(0, 0), overrun_first[0] - 1);
+    push_message(1, stream_of(0, 0), overrun_first[0] + slots / 2);
     dropped = 32'hFFFF_FFFF;
     for (probe = 0; probe < 4 * slots + 16; probe++) begin
       @(posedge clk);
@@ -2113,6 +2132,8 @@ module seq_tb;
       wait_cycles(10);
     settle_requests[stream] = 1;
     settle_requests[stall_stream] = 1;
+    for (int local_stream = 0; local_stream < streams; local_stream++)
+      settle_requests[stream_of(0, local_stream)] = 1;
     wait_cycles(timeout);
     stall_released = model.view[stream].next_out;
     foreach (stall_until[link])
@@ -2121,12 +2142,31 @@ module seq_tb;
     // Each request covers the window after the released messages; no copy is in flight when it arrives
     for (int wait_round = 0; wait_round < 400; wait_round++) begin
       wait_cycles(20);
-      if (model.view[stream].next_out == 100 && dropped != 32'hFFFF_FFFF && model.view[stall_stream].next_out == dropped + 1)
+      overrun_done = 1;
+      for (int local_stream = 0; local_stream < streams; local_stream++)
+        if (model.view[stream_of(0, local_stream)].next_out != overrun_end[local_stream])
+          overrun_done = 0;
+      if (model.view[stream].next_out == 100 && dropped != 32'hFFFF_FFFF && model.view[stall_stream].next_out == dropped + 1
+          && overrun_done)
         break;
     end
     quiesce("stall");
     settle_requests[stream] = 0;
     settle_requests[stall_stream] = 0;
+    for (int local_stream = 0; local_stream < streams; local_stream++) begin
+      int overrun = stream_of(0, local_stream);
+      settle_requests[overrun] = 0;
+      if (model.view[overrun].next_out != overrun_end[local_stream])
+        fail($sformatf("gaps: stream %0d released up to 0x%08h after the stall, expected 0x%08h", overrun,
+                       model.view[overrun].next_out, overrun_end[local_stream]));
+    end
+
+    // Once a stream has released its highest dropped number and holds nothing, its timer stays at zero
+    stall_count = model.requests.size();
+    wait_cycles(3 * timeout);
+    for (int index = stall_count; index < model.requests.size(); index++)
+      fail($sformatf("gaps: stream %0d requested 0x%08h count %0d after it recovered from the stall", model.requests[index].stream,
+                     model.requests[index].first, model.requests[index].count));
     if (model.view[stream].next_out != 100)
       fail($sformatf("gaps: stream %0d released up to %0d of 100 after the stall", stream, model.view[stream].next_out));
     if (dropped != 32'hFFFF_FFFF && model.view[stall_stream].next_out != dropped + 1)
@@ -2182,6 +2222,80 @@ module seq_tb;
     reg_write(GAP_TIMEOUT, 0);
     expect_requests(ranges, first_request, "every stream");
     request_times(first_request, earliest, apb_end_cycle + timeout + 200, "every stream");
+
+    // Gaps of every length in every slice, each closed by one stored message that lies in the upper half of the slot
+    // numbers in even slices and in the lower half in odd ones
+    for (int round = 0; round < 4; round++) begin
+      int length [256];
+      $display("gaps: gap lengths %0d to %0d in every slice", 1 + 8 * round, 8 * round + streams);
+      first_request = model.requests.size();
+      ranges.delete();
+      for (stream = 0; stream < global_streams; stream++) begin
+        int local_stream = stream % streams;
+        int stored = (local_stream + 5 * round) % (slots / 2) + (model.slice_of(stream) % 2 == 0 ? slots / 2 : 0);
+        bit [31:0] head = model.view[stream].next_out;
+        length[stream] = 1 + (8 * round + local_stream) % (slots - 1);
+        while (int'(head % slots) != (stored - length[stream] + slots) % slots) begin
+          push_message(stream % 3, stream, head);
+          head++;
+        end
+      end
+      quiesce("gap lengths");
+      for (stream = 0; stream < global_streams; stream++)
+        push_message(stream % 3, stream, model.view[stream].next_out + length[stream]);
+      quiesce("gap lengths");
+      for (stream = 0; stream < global_streams; stream++)
+        predict(stream, ranges);
+
+      // The NIC replays nothing here, so the timers are stopped before they expire again and the gaps are closed after
+      timeout = 300;
+      reg_write(GAP_TIMEOUT, timeout);
+      earliest = apb_start_cycle + timeout;
+      latest = apb_end_cycle + timeout + 100;
+      wait_cycles(timeout + 150);
+      reg_write(GAP_TIMEOUT, 0);
+      for (stream = 0; stream < global_streams; stream++)
+        complete_stream(stream % 3, stream);
+      quiesce("gap lengths");
+      expect_requests(ranges, first_request, "gap lengths");
+      request_times(first_request, earliest, latest, "gap lengths");
+    end
+
+    // The last stream of every slice requests alone, so that each slice's search for the next request starts again
+    // from stream 0. Two streams of every slice then time out together, and the timers stop before they could time
+    // out again, so each request that they queued must still be sent, exactly once.
+    $display("gaps: the last stream of every slice times out alone, then two streams of every slice together");
+    for (int step = 0; step < 2; step++) begin
+      int waiting [$];
+      first_request = model.requests.size();
+      ranges.delete();
+      waiting.delete();
+      if (step == 1)
+        waiting.push_back(streams - 3);
+      waiting.push_back(streams - 1);
+      for (int slice = 0; slice < 6; slice++)
+        foreach (waiting[position]) begin
+          bit [31:0] first;
+          stream = stream_of(slice, waiting[position]);
+          first = model.view[stream].next_out;
+          for (int offset = 0; offset <= position; offset++)
+            lose_message(stream, first + offset);
+          push_message(slice % 3, stream, first + position + 1);
+        end
+      quiesce("two streams together");
+      for (int slice = 0; slice < 6; slice++)
+        foreach (waiting[position])
+          predict(stream_of(slice, waiting[position]), ranges);
+      timeout = 300;
+      reg_write(GAP_TIMEOUT, timeout);
+      earliest = apb_start_cycle + timeout;
+      wait_cycles(timeout + 100);
+      reg_write(GAP_TIMEOUT, 0);
+      wait_cycles(200);
+      quiesce("two streams together");
+      expect_requests(ranges, first_request, step == 0 ? "last stream alone" : "two streams together");
+      request_times(first_request, earliest, earliest + 200, step == 0 ? "last stream alone" : "two streams together");
+    end
     check_counters("gaps");
   endtask
 
@@ -2265,6 +2379,84 @@ module seq_tb;
     if (model.view[target].next_out != seq + slots)
       fail($sformatf("restart against a write: stream %0d released up to 0x%08h after the restart at 0x%08h", target,
                      model.view[target].next_out, seq));
+  endtask
+
+  // A restart meets the stream's own request while the slice prepares it. A gap opens, and after a swept delay the
+  // RESTART access starts while one link sends a copy of the new expected number in every cycle, each copy with a
+  // payload of its own. Only the copy judged in cycle R is accepted, so the copy that leaves places R against the gap
+  // to the cycle. The returned distance is that of the accepted copy's send cycle from the gap's.
+  task automatic restart_meets_request(int trial, int delay, int pclk_cycles, output longint distance, output bit requested);
+    int slice = trial % 6;
+    int link = slice % 3;
+    int stream = stream_of(slice, (4 + trial / 6) % streams);
+    bit [31:0] old_next = model.view[stream].next_out;
+    bit [31:0] start = old_next + 32'h1000;
+    int first_request = model.requests.size();
+    int first_copy = model.copies.size();
+    int first_delivery = model.deliveries.size();
+    longint previous_start;
+    longint gap_sent = -1;
+    longint accepted_sent = -1;
+    bit restart_done = 0;
+    int copies_sent = 0;
+    int tail = 0;
+
+    // Open the gap a swept number of clk cycles after a pclk edge, and start the access a fixed number of pclk cycles
+    // after that edge, so that the access moves against the gap one clk cycle at a time
+    reg_write(RESTART_SEQ, start);
+    previous_start = apb_start_cycle;
+    @(negedge pclk);
+    fork
+      begin
+        wait_cycles(delay);
+        push_message(link, stream, old_next + 2);
+      end
+      repeat (pclk_cycles)
+        @(negedge pclk);
+    join
+    fork
+      begin
+        model.restart_begin(stream, start, cycle - 16);
+        reg_write(RESTART, stream);
+        restart_done = 1;
+      end
+      begin
+        while (apb_start_cycle == previous_start)
+          @(posedge clk);
+        while (tail < 8) begin
+          link_queue[link].push_back(make_message(stream, start, model.generation[stream] + 5000 + copies_sent, seed));
+          copies_sent++;
+          @(posedge clk);
+          if (restart_done)
+            tail++;
+        end
+      end
+    join
+    model.restart_end(stream);
+    quiesce("restart against a request");
+
+    // Find the gap, the accepted copy and the request
+    for (int index = first_copy; index < model.copies.size(); index++)
+      if (model.copies[index].stream == stream && model.copies[index].seq == old_next + 2 && gap_sent < 0)
+        gap_sent = model.copies[index].sent;
+    for (int index = first_delivery; index < model.deliveries.size(); index++)
+      if (model.deliveries[index].stream == stream && model.deliveries[index].seq == start)
+        accepted_sent = model.copies[model.deliveries[index].cand[0]].sent;
+    requested = 0;
+    for (int index = first_request; index < model.requests.size(); index++) begin
+      if (model.requests[index].stream != stream)
+        continue;
+      if (requested || model.requests[index].first != old_next || model.requests[index].count != 2)
+        fail($sformatf("restart against a request, trial %0d: stream %0d requested 0x%08h count %0d, expected at most one request for 0x%08h count 2",
+                       trial, stream, model.requests[index].first, model.requests[index].count, old_next));
+      requested = 1;
+    end
+    if (gap_sent < 0 || accepted_sent < 0) begin
+      fail($sformatf("restart against a request, trial %0d: stream %0d released no copy of 0x%08h", trial, stream, start));
+      distance = -1;
+    end else begin
+      distance = accepted_sent - gap_sent;
+    end
   endtask
 
   task automatic run_restart();
@@ -2400,6 +2592,61 @@ module seq_tb;
     $display("restart: against an insert about to be written");
     for (int trial = 0; trial < 24; trial++)
       restart_meets_write(trial % 6, trial / 6, 7 + trial / 6 % 2, 3 + trial / 12);
+
+    // Restart against the stream's request in preparation. The slice is idle apart from the stream, so its request
+    // leaves at a fixed distance from the gap, and a restart can remove it only while R comes early enough. Trials
+    // are placed until both outcomes are seen and every distance from two below the last removal to two above the
+    // first kept request has one; no removal may lie at or above a kept request.
+    $display("restart: against a request in preparation");
+    reg_write(GAP_TIMEOUT, 30);
+    begin
+      bit outcome [longint];
+      longint removed_last = -1;
+      longint kept_first = -1;
+      longint target;
+      int delay = 10;
+      for (int trial = 0; trial < 24; trial++) begin
+        longint distance;
+        bit requested;
+        restart_meets_request(trial, delay, 5, distance, requested);
+        $display("restart: R %0d cycles after the gap: request %s", distance, choose(requested, "sent", "removed"));
+        if (distance < 0)
+          break;
+        if (outcome.exists(distance) && outcome[distance] != requested)
+          fail($sformatf("restart against a request: two restarts %0d cycles after the gap, one removed the request and one did not",
+                         distance));
+        outcome[distance] = requested;
+        if (requested && (kept_first < 0 || distance < kept_first))
+          kept_first = distance;
+        if (!requested && distance > removed_last)
+          removed_last = distance;
+
+        // Aim the next trial at the nearest distance still missing
+        if (kept_first < 0)
+          target = distance + 3;
+        else if (removed_last < 0)
+          target = distance - 3;
+        else begin
+          target = -1;
+          for (longint place = removed_last - 2; place <= kept_first + 2 && target < 0; place++)
+            if (!outcome.exists(place))
+              target = place;
+          if (target < 0)
+            break;
+        end
+        delay = distance + delay - target;
+        if (delay < 0)
+          delay = 0;
+        if (delay > 30)
+          delay = 30;
+      end
+      if (kept_first < 0 || removed_last < 0)
+        fail("restart against a request: the trials did not find both outcomes");
+      else if (removed_last >= kept_first)
+        fail($sformatf("restart against a request: a restart %0d cycles after the gap removed the request, one %0d cycles after it did not",
+                       removed_last, kept_first));
+    end
+    reg_write(GAP_TIMEOUT, 0);
     check_counters("restart");
   endtask
 
