@@ -21,11 +21,15 @@ endef
 CELL_MODELS := $(CHECKS_BUILD)/cells/cells.v
 CELL_LIBS := $(filter-out $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(MACRO_LIB),$(SS_LIBS))
 
-$(CELL_MODELS): flow/kit.mk checks/checks.mk
+CELL_MODELS_SCRIPT := read_liberty -ignore_miss_func $(CELL_LIBS); write_verilog -noattr $(CELL_MODELS)
+
+$(CELL_MODELS).sig: FORCE
+	$(call signature,$(CELL_LIBS),$(CELL_MODELS_SCRIPT))
+
+$(CELL_MODELS): $(CELL_MODELS).sig
 	@mkdir -p $(dir $@)
 	@echo "cell models from Liberty"
-	@yosys -q -p "read_liberty -ignore_miss_func $(CELL_LIBS); write_verilog -noattr $@" \
-	  > $(dir $@)yosys.log 2>&1 || { tail -n 20 $(dir $@)yosys.log; exit 1; }
+	@yosys -q -p "$(CELL_MODELS_SCRIPT)" > $(dir $@)yosys.log 2>&1 || { tail -n 20 $(dir $@)yosys.log; exit 1; }
 
 # Scan shift through every chain of a final netlist, with the chain
 # lengths and inversions traced from the netlist itself

@@ -24,16 +24,19 @@ SLICE_B0_ENV = $(SLICE_LATE_ENV) BUILD_DIR=$(SLICE_B0_BUILD) SDC=sdc/seq_slice_b
 
 # Three rounds, each on what the routing of the one before left: the
 # first took 178 nets at the top, the second 38 and the third 3. Each
-# stage's own settings come last.
-# $(1) stage, $(2) script, $(3) database that it starts from, $(4) settings
+# stage's own settings come last. The final stage also records the hashes
+# of the database and the netlist that it wrote, which the hand-off checks.
+# $(1) stage, $(2) script, $(3) database that it starts from, $(4) settings,
+# $(5) record
 define slice_b0_stage
 $(SLICE_B0_BUILD)/$(1).sig: $(3) FORCE
 	$$(call signature,$(3) $(2) $(SLICE_B0_FLOW) $(SLICE_B0_SDC_ALL),$(KIT_LEFS) $(SS_LIBS) $(FF_LIBS) $(4))
 
-$(SLICE_B0_BUILD)/$(1).odb: $(SLICE_B0_BUILD)/$(1).sig
+$(SLICE_B0_BUILD)/$(1).odb $(5) &: $(SLICE_B0_BUILD)/$(1).sig
 	@mkdir -p $(SLICE_B0_BUILD)/logs $(SLICE_B0_BUILD)/reports
 	@echo "layout stage $(1) of the B0 slice"
 	@$$(SLICE_B0_ENV) $(4) $$(call layout_stage,$(2),$(SLICE_B0_BUILD)/logs/$(1).log)
+	$(if $(5),@sha256sum $(SLICE_B0_BUILD)/$(1).odb $(SLICE_B0_BUILD)/$(1).def $(SLICE_B0_BUILD)/$(1).v > $(5))
 endef
 
 $(eval $(call slice_b0_stage,12_eco_1,flow/eco_repair.tcl,$(SLICE_BUILD)/11_final.odb,ECO_ROUND=1 ECO_START=$(SLICE_BUILD)/11_final.odb))
@@ -44,19 +47,29 @@ $(eval $(call slice_b0_stage,13_eco_route_2,flow/eco_route.tcl,$(SLICE_B0_BUILD)
 $(eval $(call slice_b0_stage,14_eco_fill_2,flow/eco_finish.tcl,$(SLICE_B0_BUILD)/13_eco_route_2.odb,ECO_ROUND=2 ECO_FINAL=14_eco_fill_2))
 $(eval $(call slice_b0_stage,12_eco_3,flow/eco_repair.tcl,$(SLICE_B0_BUILD)/14_eco_fill_2.odb,ECO_ROUND=3 ECO_START=$(SLICE_B0_BUILD)/14_eco_fill_2.odb))
 $(eval $(call slice_b0_stage,13_eco_route_3,flow/eco_route.tcl,$(SLICE_B0_BUILD)/12_eco_3.odb,ECO_ROUND=3))
-$(eval $(call slice_b0_stage,14_final,flow/eco_finish.tcl,$(SLICE_B0_BUILD)/13_eco_route_3.odb,ECO_ROUND=3 ECO_FINAL=14_final))
+$(eval $(call slice_b0_stage,14_final,flow/eco_finish.tcl,$(SLICE_B0_BUILD)/13_eco_route_3.odb,ECO_ROUND=3 ECO_FINAL=14_final,\
+  $(SLICE_B0_BUILD)/14_final.v.sha256))
 
-$(SLICE_B0_BUILD)/seq_slice.gds: $(SLICE_B0_BUILD)/14_final.odb flow/slice_gds.py flow/gds_merge.py
+$(SLICE_B0_BUILD)/seq_slice.gds.sig: $(SLICE_B0_BUILD)/14_final.odb FORCE
+	$(call signature,$< $(SLICE_B0_BUILD)/14_final.def flow/slice_gds.py flow/gds_merge.py,$(KIT_LEFS) $(SLICE_CELL_GDS) $(MACRO_NAME))
+
+$(SLICE_B0_BUILD)/seq_slice.gds: $(SLICE_B0_BUILD)/seq_slice.gds.sig
 	@echo "GDS of the B0 seq_slice"
 	@klayout -zz -rd design=seq_slice -rd def_file=$(SLICE_B0_BUILD)/14_final.def \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(abspath $(KIT_LEFS))" \
 	  -rd gds_files="$(SLICE_CELL_GDS)" -rd allow_empty='$(MACRO_NAME)' -rd out_file=$@ \
 	  -r flow/slice_gds.py > $(SLICE_B0_BUILD)/logs/gds.log 2>&1 \
 	  || { tail -n 20 $(SLICE_B0_BUILD)/logs/gds.log; exit 1; }
+	$(call record_inputs,$<,$@)
 	@tail -n 1 $(SLICE_B0_BUILD)/logs/gds.log
 
-$(SLICE_B0_BUILD)/reports/14_final_%.rpt: $(SLICE_B0_BUILD)/14_final.odb flow/slice_final_report.tcl flow/report.tcl \
-  $(SLICE_LATE_FLOW)
+SLICE_B0_FINAL_REPORTS := $(SLICE_B0_BUILD)/reports/14_final_ss.rpt $(SLICE_B0_BUILD)/reports/14_final_ff.rpt
+
+$(SLICE_B0_FINAL_REPORTS:=.sig): $(SLICE_B0_BUILD)/reports/14_final_%.rpt.sig: $(SLICE_B0_BUILD)/14_final.odb FORCE
+	$(call signature,$< $(SLICE_B0_BUILD)/reports/route_drc.rpt flow/slice_final_report.tcl flow/report.tcl \
+	  $(SLICE_LATE_FLOW) $(SLICE_B0_SDC_ALL),$* $(KIT_LEFS) $(SS_LIBS) $(FF_LIBS))
+
+$(SLICE_B0_FINAL_REPORTS): $(SLICE_B0_BUILD)/reports/14_final_%.rpt: $(SLICE_B0_BUILD)/reports/14_final_%.rpt.sig
 	@echo "report of the B0 slice at $*"
 	@$(SLICE_B0_ENV) FINAL_STAGE=14_final REPORT_CORNER=$* \
 	  $(call layout_stage,flow/slice_final_report.tcl,$(SLICE_B0_BUILD)/logs/14_report_$*.log)
@@ -71,26 +84,25 @@ SLICE_B0_DB := $(SLICE_B0_BUILD)/14_final.odb
 
 top-b0-views: $(TOP_B0_SLICE_VIEWS)
 
-$(TOP_B0_VIEWS)/seq_slice.sdc: $(SLICE_B0_SDC_ALL)
+$(TOP_B0_VIEWS)/seq_slice.sdc.sig: FORCE
+	$(call signature,$(SLICE_B0_SDC_ALL),)
+
+$(TOP_B0_VIEWS)/seq_slice.sdc: $(TOP_B0_VIEWS)/seq_slice.sdc.sig
 	@mkdir -p $(TOP_B0_VIEWS)
 	sed -e '\|^source sdc/seq_slice_func.sdc|{r sdc/seq_slice_func.sdc' -e 'd}' sdc/seq_slice_b0_func.sdc \
 	  | sed -e '\|^source sdc/seq_slice_common.sdc|{r sdc/seq_slice_common.sdc' -e 'd}' \
 	  | grep -v '^set_driving_cell' > $@
 
-$(TOP_B0_VIEWS)/seq_slice.lef: $(SLICE_B0_DB) flow/top_slice_abstract.tcl flow/common.tcl
+$(TOP_B0_VIEWS)/seq_slice.lef.sig: $(SLICE_B0_DB) FORCE
+	$(call signature,$< flow/top_slice_abstract.tcl flow/common.tcl,$(KIT_LEFS) $(SS_LIBS))
+
+$(TOP_B0_VIEWS)/seq_slice.lef: $(TOP_B0_VIEWS)/seq_slice.lef.sig
 	@mkdir -p $(TOP_B0_VIEWS)
 	@SLICE_DB=$(SLICE_B0_DB) VIEW_FILE=$@ LEF_FILES="$(KIT_LEFS)" LIB_FILES="$(SS_LIBS)" \
 	  LAYOUT_THREADS=$(TOOL_THREADS) \
 	  $(call layout_stage,flow/top_slice_abstract.tcl,$(TOP_B0_VIEWS)/seq_slice_lef.log)
 
-$(TOP_B0_VIEWS)/seq_slice_%.lib: $(SLICE_B0_DB) $(TOP_B0_VIEWS)/seq_slice.sdc flow/top_slice_timing.tcl flow/common.tcl
-	@SLICE_DB=$(SLICE_B0_DB) VIEW_FILE=$@ VIEW_LIBRARY=seq_slice_$* SDC=$(TOP_B0_VIEWS)/seq_slice.sdc \
-	  LEF_FILES="$(KIT_LEFS)" LIB_FILES="$(CORNER_LIBS_$*)" PLATFORM_DIR=$(PLATFORM_DIR) \
-	  LAYOUT_THREADS=$(TOOL_THREADS) \
-	  $(call layout_stage,flow/top_slice_timing.tcl,$(TOP_B0_VIEWS)/seq_slice_$*.log)
-
-$(TOP_B0_LATENCY): $(TOP_B0_VIEWS)/%.latency: $(TOP_B0_VIEWS)/%.lib
-	@test -f $@ || { echo "no $@"; exit 1; }
+$(foreach corner,ss tt ff,$(eval $(call slice_timing_view,$(TOP_B0_VIEWS),$(SLICE_B0_DB),$(corner))))
 
 # Top, timed on the B0 slice's views
 TOP_B0_FLOW := $(ECO_FLOW) flow/top_settings.tcl flow/top_route_settings.tcl flow/top_corners.tcl
@@ -104,10 +116,11 @@ define top_b0_stage
 $(TOP_B0_BUILD)/$(1).sig: $(3) $(TOP_B0_SLICE_VIEWS) $(TOP_B0_LATENCY) FORCE
 	$$(call signature,$(3) $(2) $(TOP_B0_FLOW) $(TOP_B0_SDC_ALL) $(TOP_B0_SLICE_VIEWS) $(TOP_B0_LATENCY),$(KIT_LEFS) $(SS_LIBS) $(FF_LIBS) $(4))
 
-$(TOP_B0_BUILD)/$(1).odb: $(TOP_B0_BUILD)/$(1).sig
+$(TOP_B0_BUILD)/$(1).odb $(5) &: $(TOP_B0_BUILD)/$(1).sig
 	@mkdir -p $(TOP_B0_BUILD)/logs $(TOP_B0_BUILD)/reports
 	@echo "layout stage $(1) of the B0 top"
 	@$$(TOP_B0_ENV) $(4) $$(call layout_stage,$(2),$(TOP_B0_BUILD)/logs/$(1).log)
+	$(if $(5),@sha256sum $(TOP_B0_BUILD)/$(1).odb $(TOP_B0_BUILD)/$(1).def $(TOP_B0_BUILD)/$(1).v > $(5))
 endef
 
 $(eval $(call top_b0_stage,12_eco_1,flow/eco_repair.tcl,$(TOP_BUILD)/11_final.odb,ECO_ROUND=1 ECO_START=$(TOP_BUILD)/11_final.odb))
@@ -118,9 +131,14 @@ $(eval $(call top_b0_stage,13_eco_route_2,flow/eco_route.tcl,$(TOP_B0_BUILD)/12_
 $(eval $(call top_b0_stage,14_eco_fill_2,flow/eco_finish.tcl,$(TOP_B0_BUILD)/13_eco_route_2.odb,ECO_ROUND=2 ECO_FINAL=14_eco_fill_2))
 $(eval $(call top_b0_stage,12_eco_3,flow/eco_repair.tcl,$(TOP_B0_BUILD)/14_eco_fill_2.odb,ECO_ROUND=3 ECO_START=$(TOP_B0_BUILD)/14_eco_fill_2.odb))
 $(eval $(call top_b0_stage,13_eco_route_3,flow/eco_route.tcl,$(TOP_B0_BUILD)/12_eco_3.odb,ECO_ROUND=3))
-$(eval $(call top_b0_stage,14_final,flow/eco_finish.tcl,$(TOP_B0_BUILD)/13_eco_route_3.odb,ECO_ROUND=3 ECO_FINAL=14_final))
+$(eval $(call top_b0_stage,14_final,flow/eco_finish.tcl,$(TOP_B0_BUILD)/13_eco_route_3.odb,ECO_ROUND=3 ECO_FINAL=14_final,\
+  $(TOP_B0_BUILD)/14_final.v.sha256))
 
-$(TOP_B0_BUILD)/seq_top.gds: $(TOP_B0_BUILD)/14_final.odb $(SLICE_B0_BUILD)/seq_slice.gds flow/top_gds.py flow/gds_merge.py
+$(TOP_B0_BUILD)/seq_top.gds.sig: $(TOP_B0_BUILD)/14_final.odb $(SLICE_B0_BUILD)/seq_slice.gds $(TOP_B0_VIEWS)/seq_slice.lef FORCE
+	$(call signature,$< $(TOP_B0_BUILD)/14_final.def $(SLICE_B0_BUILD)/seq_slice.gds $(TOP_B0_VIEWS)/seq_slice.lef \
+	  flow/top_gds.py flow/gds_merge.py,$(KIT_LEFS) $(SLICE_CELL_GDS) $(MACRO_NAME))
+
+$(TOP_B0_BUILD)/seq_top.gds: $(TOP_B0_BUILD)/seq_top.gds.sig
 	@echo "GDS of the B0 seq_top"
 	@klayout -zz -rd design=seq_top -rd block=seq_slice -rd block_gds=$(SLICE_B0_BUILD)/seq_slice.gds \
 	  -rd def_file=$(TOP_B0_BUILD)/14_final.def -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -128,10 +146,18 @@ $(TOP_B0_BUILD)/seq_top.gds: $(TOP_B0_BUILD)/14_final.odb $(SLICE_B0_BUILD)/seq_
 	  -rd allow_empty='$(MACRO_NAME)' -rd out_file=$@ \
 	  -r flow/top_gds.py > $(TOP_B0_BUILD)/logs/gds.log 2>&1 \
 	  || { tail -n 20 $(TOP_B0_BUILD)/logs/gds.log; exit 1; }
+	$(call record_inputs,$<,$@)
 	@tail -n 1 $(TOP_B0_BUILD)/logs/gds.log
 
-$(TOP_B0_BUILD)/reports/14_final_%.rpt: $(TOP_B0_BUILD)/14_final.odb flow/top_final_report.tcl flow/report.tcl \
-  $(TOP_LATE_FLOW) $(TOP_HOOKS)
+TOP_B0_FINAL_REPORTS := $(TOP_B0_BUILD)/reports/14_final_ss.rpt $(TOP_B0_BUILD)/reports/14_final_ff.rpt
+
+$(TOP_B0_FINAL_REPORTS:=.sig): $(TOP_B0_BUILD)/reports/14_final_%.rpt.sig: $(TOP_B0_BUILD)/14_final.odb \
+    $(TOP_B0_SLICE_VIEWS) $(TOP_B0_LATENCY) FORCE
+	$(call signature,$< $(TOP_B0_BUILD)/reports/route_drc.rpt flow/top_final_report.tcl flow/report.tcl \
+	  $(TOP_LATE_FLOW) $(TOP_HOOKS) $(TOP_B0_SDC_ALL) $(TOP_B0_SLICE_VIEWS) $(TOP_B0_LATENCY),$* \
+	  $(KIT_LEFS) $(SS_LIBS) $(FF_LIBS))
+
+$(TOP_B0_FINAL_REPORTS): $(TOP_B0_BUILD)/reports/14_final_%.rpt: $(TOP_B0_BUILD)/reports/14_final_%.rpt.sig
 	@echo "report of the B0 top at $*"
 	@$(TOP_B0_ENV) FINAL_STAGE=14_final REPORT_CORNER=$* \
 	  $(call layout_stage,flow/top_final_report.tcl,$(TOP_B0_BUILD)/logs/14_report_$*.log)

@@ -1,6 +1,7 @@
 # Slice flow
 
 include flow/kit.mk
+include flow/signature.mk
 
 SLICE_BUILD := $(BUILD)/seq_slice
 SLICE_SYNTH := $(SLICE_BUILD)/synth
@@ -10,7 +11,7 @@ SLICE_SDC_ALL := sdc/seq_slice_func.sdc sdc/seq_slice_shift.sdc sdc/seq_slice_co
 SLICE_FLOW := flow/common.tcl flow/slice_settings.tcl flow/kit.mk
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-report \
-        slice-image slice-equiv slice-check slice-early slice-ci top-early FORCE
+        slice-image slice-equiv slice-check slice-early slice-ci top-early
 
 slice-synth: $(SLICE_SYNTH)/seq_slice.v
 slice-floorplan: $(SLICE_BUILD)/1_floorplan.odb
@@ -18,19 +19,6 @@ slice-pdn: $(SLICE_BUILD)/2_pdn.odb
 slice-global-place: $(SLICE_BUILD)/5_scan_stitch.odb
 slice-place: $(SLICE_BUILD)/6_place.odb
 slice-report: $(SLICE_BUILD)/reports/6_place_timing.rpt
-
-# Content signatures
-# Each stage depends on a signature of its inputs and settings, which is
-# rewritten only when their content changes, so that a file saved again
-# unchanged redoes nothing, and a changed one redoes the stages behind it.
-# $(1) files, $(2) settings
-define signature
-	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(notdir $(basename $@))"; fi
-endef
-
-FORCE:
 
 # Environment of every layout stage
 SLICE_LAYOUT_ENV = BUILD_DIR=$(SLICE_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -65,8 +53,10 @@ $(eval $(call slice_stage,5_scan_stitch,flow/slice_scan_stitch.tcl,$(SLICE_BUILD
 $(eval $(call slice_stage,6_place,flow/slice_place.tcl,$(SLICE_BUILD)/5_scan_stitch.odb))
 
 # Timing at the slow corner after placement
-$(SLICE_BUILD)/reports/6_place_timing.rpt: $(SLICE_BUILD)/6_place.odb flow/slice_report.tcl flow/report.tcl \
-  $(SLICE_FLOW)
+$(SLICE_BUILD)/reports/6_place_timing.rpt.sig: $(SLICE_BUILD)/6_place.odb FORCE
+	$(call signature,$< flow/slice_report.tcl flow/report.tcl $(SLICE_FLOW) $(SLICE_SDC_ALL),$(KIT_LEFS) $(SS_LIBS))
+
+$(SLICE_BUILD)/reports/6_place_timing.rpt: $(SLICE_BUILD)/reports/6_place_timing.rpt.sig
 	$(SLICE_LAYOUT_ENV) $(call layout_stage,flow/slice_report.tcl,$(SLICE_BUILD)/logs/6_report.log)
 
 # Equivalence of the stitched netlist with the RTL, with scan_en held low
@@ -96,7 +86,10 @@ slice-early: $(SLICE_EARLY_DEF:.def=.odb)
 # Picture of the placed slice
 slice-image: doc/images/seq_slice_placed.png
 
-doc/images/seq_slice_placed.png: $(SLICE_BUILD)/6_place.odb flow/slice_image.tcl
+$(SLICE_BUILD)/seq_slice_placed.png.sig: $(SLICE_BUILD)/6_place.odb FORCE
+	$(call signature,$(SLICE_BUILD)/6_place.def flow/slice_image.tcl,$(KIT_LEFS))
+
+doc/images/seq_slice_placed.png: $(SLICE_BUILD)/seq_slice_placed.png.sig
 	@mkdir -p doc/images
 	LEF_FILES="$(KIT_LEFS)" DEF_FILE=$(SLICE_BUILD)/6_place.def IMAGE_FILE=$@ \
 	  $(call draw_layout,flow/slice_image.tcl,$(SLICE_BUILD)/logs/image.log)
@@ -130,22 +123,25 @@ slice-final: $(SLICE_BUILD)/11_final.odb
 slice-gds: $(SLICE_BUILD)/seq_slice.gds
 slice-final-report: $(SLICE_BUILD)/reports/11_final_ss.rpt $(SLICE_BUILD)/reports/11_final_ff.rpt
 
-# $(1) stage, $(2) script, $(3) database that it starts from
+# The final stage also records the hashes of the database and the netlist
+# that it wrote, which the hand-off checks.
+# $(1) stage, $(2) script, $(3) database that it starts from, $(4) record
 define slice_late_stage
 $(SLICE_BUILD)/$(1).sig: $(3) FORCE
 	$$(call signature,$(3) $(2) $(SLICE_LATE_FLOW) $(SLICE_SDC_ALL),$(KIT_LEFS) $(SS_LIBS) $(FF_LIBS))
 
-$(SLICE_BUILD)/$(1).odb: $(SLICE_BUILD)/$(1).sig
+$(SLICE_BUILD)/$(1).odb $(4) &: $(SLICE_BUILD)/$(1).sig
 	@mkdir -p $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports
 	@echo "layout stage $(1)"
 	@$$(SLICE_LATE_ENV) $$(call layout_stage,$(2),$(SLICE_BUILD)/logs/$(1).log)
+	$(if $(4),@sha256sum $(SLICE_BUILD)/$(1).odb $(SLICE_BUILD)/$(1).def $(SLICE_BUILD)/$(1).v > $(4))
 endef
 
 $(eval $(call slice_late_stage,7_cts,flow/slice_cts.tcl,$(SLICE_BUILD)/6_place.odb))
 $(eval $(call slice_late_stage,8_repair,flow/slice_repair.tcl,$(SLICE_BUILD)/7_cts.odb))
 $(eval $(call slice_late_stage,9_global_route,flow/slice_global_route.tcl,$(SLICE_BUILD)/8_repair.odb))
 $(eval $(call slice_late_stage,10_route,flow/slice_route.tcl,$(SLICE_BUILD)/9_global_route.odb))
-$(eval $(call slice_late_stage,11_final,flow/slice_finish.tcl,$(SLICE_BUILD)/10_route.odb))
+$(eval $(call slice_late_stage,11_final,flow/slice_finish.tcl,$(SLICE_BUILD)/10_route.odb,$(SLICE_BUILD)/11_final.v.sha256))
 
 # GDS of the final DEF, with the kit's cell layouts merged as instances.
 # The bank macro has no layout, so it stays an empty cell.
@@ -153,19 +149,29 @@ SLICE_CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
                   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
                   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 
-$(SLICE_BUILD)/seq_slice.gds: $(SLICE_BUILD)/11_final.odb flow/slice_gds.py flow/gds_merge.py
+# The database's hash is recorded beside the GDS for the hand-off.
+$(SLICE_BUILD)/seq_slice.gds.sig: $(SLICE_BUILD)/11_final.odb FORCE
+	$(call signature,$< $(SLICE_BUILD)/11_final.def flow/slice_gds.py flow/gds_merge.py,$(KIT_LEFS) $(SLICE_CELL_GDS) $(MACRO_NAME))
+
+$(SLICE_BUILD)/seq_slice.gds: $(SLICE_BUILD)/seq_slice.gds.sig
 	@echo "GDS of seq_slice"
 	@klayout -zz -rd design=seq_slice -rd def_file=$(SLICE_BUILD)/11_final.def \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(abspath $(KIT_LEFS))" \
 	  -rd gds_files="$(SLICE_CELL_GDS)" -rd allow_empty='$(MACRO_NAME)' -rd out_file=$@ \
 	  -r flow/slice_gds.py > $(SLICE_BUILD)/logs/gds.log 2>&1 \
 	  || { tail -n 20 $(SLICE_BUILD)/logs/gds.log; exit 1; }
+	$(call record_inputs,$<,$@)
 	@tail -n 1 $(SLICE_BUILD)/logs/gds.log
 
 # Timing, tree and size of the final database on extracted wires, at each
 # corner in a session of its own
-$(SLICE_BUILD)/reports/11_final_%.rpt: $(SLICE_BUILD)/11_final.odb flow/slice_final_report.tcl flow/report.tcl \
-  $(SLICE_LATE_FLOW)
+SLICE_FINAL_REPORTS := $(SLICE_BUILD)/reports/11_final_ss.rpt $(SLICE_BUILD)/reports/11_final_ff.rpt
+
+$(SLICE_FINAL_REPORTS:=.sig): $(SLICE_BUILD)/reports/11_final_%.rpt.sig: $(SLICE_BUILD)/11_final.odb FORCE
+	$(call signature,$< $(SLICE_BUILD)/reports/route_drc.rpt flow/slice_final_report.tcl flow/report.tcl \
+	  $(SLICE_LATE_FLOW) $(SLICE_SDC_ALL),$* $(KIT_LEFS) $(SS_LIBS) $(FF_LIBS))
+
+$(SLICE_FINAL_REPORTS): $(SLICE_BUILD)/reports/11_final_%.rpt: $(SLICE_BUILD)/reports/11_final_%.rpt.sig
 	@echo "report of 11_final at $*"
 	@$(SLICE_LATE_ENV) REPORT_CORNER=$* $(call layout_stage,flow/slice_final_report.tcl,$(SLICE_BUILD)/logs/11_report_$*.log)
 	@cat $@
@@ -173,7 +179,10 @@ $(SLICE_BUILD)/reports/11_final_%.rpt: $(SLICE_BUILD)/11_final.odb flow/slice_fi
 # Picture of the routed slice
 slice-routed-image: doc/images/seq_slice_routed.png
 
-doc/images/seq_slice_routed.png: $(SLICE_BUILD)/11_final.odb flow/slice_image.tcl
+$(SLICE_BUILD)/seq_slice_routed.png.sig: $(SLICE_BUILD)/11_final.odb FORCE
+	$(call signature,$(SLICE_BUILD)/11_final.def flow/slice_image.tcl,$(KIT_LEFS))
+
+doc/images/seq_slice_routed.png: $(SLICE_BUILD)/seq_slice_routed.png.sig
 	@mkdir -p doc/images
 	LEF_FILES="$(KIT_LEFS)" DEF_FILE=$(SLICE_BUILD)/11_final.def IMAGE_FILE=$@ \
 	  $(call draw_layout,flow/slice_image.tcl,$(SLICE_BUILD)/logs/routed_image.log)

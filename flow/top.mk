@@ -15,12 +15,18 @@ top-views: $(SLICE_VIEWS)
 
 # Slice constraints without the driving cell, which the timing view would
 # otherwise count into every arc
-$(TOP_VIEWS)/seq_slice.sdc: $(SLICE_SDC_ALL)
+$(TOP_VIEWS)/seq_slice.sdc.sig: FORCE
+	$(call signature,$(SLICE_SDC_ALL),)
+
+$(TOP_VIEWS)/seq_slice.sdc: $(TOP_VIEWS)/seq_slice.sdc.sig
 	@mkdir -p $(TOP_VIEWS)
 	sed -e '\|^source sdc/seq_slice_common.sdc|{r sdc/seq_slice_common.sdc' -e 'd}' $(SLICE_SDC) \
 	  | grep -v '^set_driving_cell' > $@
 
-$(TOP_VIEWS)/seq_slice.lef: $(SLICE_DB) flow/top_slice_abstract.tcl flow/common.tcl
+$(TOP_VIEWS)/seq_slice.lef.sig: $(SLICE_DB) FORCE
+	$(call signature,$< flow/top_slice_abstract.tcl flow/common.tcl,$(KIT_LEFS) $(SS_LIBS))
+
+$(TOP_VIEWS)/seq_slice.lef: $(TOP_VIEWS)/seq_slice.lef.sig
 	@mkdir -p $(TOP_VIEWS)
 	@SLICE_DB=$(SLICE_DB) VIEW_FILE=$@ LEF_FILES="$(KIT_LEFS)" LIB_FILES="$(SS_LIBS)" \
 	  LAYOUT_THREADS=$(TOOL_THREADS) \
@@ -31,13 +37,22 @@ CORNER_LIBS_tt := $(call kit_libs,TT,L) $(call kit_libs,TT,SL) \
                   $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib $(MACRO_LIB)
 CORNER_LIBS_ff := $(FF_LIBS)
 
-# One corner in each session, because a second corner loaded beside the
-# first gives the fast view the slow clock-to-output
-$(TOP_VIEWS)/seq_slice_%.lib: $(SLICE_DB) $(TOP_VIEWS)/seq_slice.sdc flow/top_slice_timing.tcl flow/common.tcl
-	@SLICE_DB=$(SLICE_DB) VIEW_FILE=$@ VIEW_LIBRARY=seq_slice_$* SDC=$(TOP_VIEWS)/seq_slice.sdc \
-	  LEF_FILES="$(KIT_LEFS)" LIB_FILES="$(CORNER_LIBS_$*)" PLATFORM_DIR=$(PLATFORM_DIR) \
+# Timing view and mean clock arrival of one corner, in a session of its
+# own, because a second corner loaded beside the first gives the fast view
+# the slow clock-to-output
+# $(1) views folder, $(2) slice database, $(3) corner
+define slice_timing_view
+$(1)/seq_slice_$(3).lib.sig: $(2) $(1)/seq_slice.sdc FORCE
+	$$(call signature,$(2) $(1)/seq_slice.sdc flow/top_slice_timing.tcl flow/common.tcl,$(KIT_LEFS) $(CORNER_LIBS_$(3)))
+
+$(1)/seq_slice_$(3).lib $(1)/seq_slice_$(3).latency &: $(1)/seq_slice_$(3).lib.sig
+	@SLICE_DB=$(2) VIEW_FILE=$(1)/seq_slice_$(3).lib VIEW_LIBRARY=seq_slice_$(3) SDC=$(1)/seq_slice.sdc \
+	  LEF_FILES="$(KIT_LEFS)" LIB_FILES="$(CORNER_LIBS_$(3))" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  LAYOUT_THREADS=$(TOOL_THREADS) \
-	  $(call layout_stage,flow/top_slice_timing.tcl,$(TOP_VIEWS)/seq_slice_$*.log)
+	  $$(call layout_stage,flow/top_slice_timing.tcl,$(1)/seq_slice_$(3).log)
+endef
+
+$(foreach corner,ss tt ff,$(eval $(call slice_timing_view,$(TOP_VIEWS),$(SLICE_DB),$(corner))))
 
 # Synthesis, with the slices as hardened blocks and the registers kept
 TOP_SYNTH := $(TOP_BUILD)/synth
@@ -51,10 +66,10 @@ TOP_SS_LIBS := $(SS_LIBS) $(TOP_VIEWS)/seq_slice_ss.lib
 
 top-synth: $(TOP_SYNTH)/seq_top.v
 
-$(TOP_BUILD)/synth.sig: FORCE
-	$(call signature,$(TOP_RTL) $(TOP_SDC_ALL) $(SYNTH_SCRIPT) flow/kit.mk tools/tools.mk,$(TOP_SS_LIBS))
+$(TOP_BUILD)/synth.sig: $(TOP_VIEWS)/seq_slice_ss.lib FORCE
+	$(call signature,$(TOP_RTL) $(TOP_SDC_ALL) $(SYNTH_SCRIPT) flow/kit.mk tools/tools.mk $<,$(TOP_SS_LIBS))
 
-$(TOP_SYNTH)/seq_top.v: $(TOP_BUILD)/synth.sig $(TOP_VIEWS)/seq_slice_ss.lib
+$(TOP_SYNTH)/seq_top.v: $(TOP_BUILD)/synth.sig
 	$(call synthesize,seq_top,$(TOP_RTL),$(TOP_SDC),$(TOP_SYNTH),$(TOP_SS_LIBS),scan_out,rst_n presetn)
 	@grep -h "^cells\|^registers\|^area\|^worst" $(TOP_SYNTH)/results.rpt
 
@@ -98,7 +113,10 @@ $(eval $(call top_stage,6_place,flow/top_place.tcl,$(TOP_BUILD)/5_scan_stitch.od
 top-report: $(TOP_BUILD)/reports/6_place_timing.rpt
 
 # Timing at the slow corner after placement
-$(TOP_BUILD)/reports/6_place_timing.rpt: $(TOP_BUILD)/6_place.odb flow/top_report.tcl flow/report.tcl $(TOP_FLOW)
+$(TOP_BUILD)/reports/6_place_timing.rpt.sig: $(TOP_BUILD)/6_place.odb $(SLICE_VIEWS) FORCE
+	$(call signature,$< flow/top_report.tcl flow/report.tcl $(TOP_FLOW) $(TOP_SDC_ALL) $(SLICE_VIEWS),$(KIT_LEFS) $(SS_LIBS))
+
+$(TOP_BUILD)/reports/6_place_timing.rpt: $(TOP_BUILD)/reports/6_place_timing.rpt.sig
 	@$(TOP_LAYOUT_ENV) $(call layout_stage,flow/top_report.tcl,$(TOP_BUILD)/logs/6_report.log)
 
 # Floorplan and scan targets of a placed database, after global placement in
@@ -122,7 +140,10 @@ top-place-early: $(TOP_EARLY_DEF:.def=.odb) $(SLICE_VIEWS)
 .PHONY: top-image
 top-image: doc/images/seq_top_place.png
 
-doc/images/seq_top_place.png: $(TOP_BUILD)/6_place.odb flow/top_image.tcl
+$(TOP_BUILD)/seq_top_place.png.sig: $(TOP_BUILD)/6_place.odb $(TOP_VIEWS)/seq_slice.lef FORCE
+	$(call signature,$(TOP_BUILD)/6_place.def $(TOP_VIEWS)/seq_slice.lef flow/top_image.tcl,$(KIT_LEFS))
+
+doc/images/seq_top_place.png: $(TOP_BUILD)/seq_top_place.png.sig
 	@mkdir -p doc/images
 	LEF_FILES="$(TOP_LEFS)" DEF_FILE=$(TOP_BUILD)/6_place.def IMAGE_FILE=$(TOP_BUILD)/seq_top_place.png \
 	  $(call draw_layout,flow/top_image.tcl,$(TOP_BUILD)/logs/image.log)
@@ -144,10 +165,6 @@ TOP_HOOKS := tools/top_layout_hooks.tcl
 TOP_LATE_ENV = $(TOP_LAYOUT_ENV) FF_LIB_FILES="$(TOP_FF_LIBS)" LAYOUT_HOOKS=$(PNR_HOOKS) \
   TOP_HOOKS=$(TOP_HOOKS) SLICE_VIEW_DIR=$(TOP_VIEWS)
 
-# Each view's session records the slice's own mean clock arrival beside it
-$(TOP_LATENCY): $(TOP_VIEWS)/%.latency: $(TOP_VIEWS)/%.lib
-	@test -f $@ || { echo "no $@"; exit 1; }
-
 .PHONY: top-cts top-repair top-global-route top-route top-final top-gds top-final-report \
         top-routed-image top-signoff
 
@@ -159,26 +176,33 @@ top-final: $(TOP_BUILD)/11_final.odb
 top-gds: $(TOP_BUILD)/seq_top.gds
 top-final-report: $(TOP_BUILD)/reports/11_final_ss.rpt $(TOP_BUILD)/reports/11_final_ff.rpt
 
-# $(1) stage, $(2) script, $(3) database that it starts from
+# The final stage also records the hashes of the database and the netlist
+# that it wrote, which the hand-off checks.
+# $(1) stage, $(2) script, $(3) database that it starts from, $(4) record
 define top_late_stage
 $(TOP_BUILD)/$(1).sig: $(3) $(SLICE_VIEWS) $(TOP_LATENCY) FORCE
 	$$(call signature,$(3) $(2) $(TOP_LATE_FLOW) $(TOP_SDC_ALL) $(SLICE_VIEWS) $(TOP_VIEWS)/seq_slice_ff.lib $(TOP_LATENCY),$(KIT_LEFS) $(SS_LIBS) $(FF_LIBS))
 
-$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).sig
+$(TOP_BUILD)/$(1).odb $(4) &: $(TOP_BUILD)/$(1).sig
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	@echo "layout stage $(1)"
 	@$$(TOP_LATE_ENV) $$(call layout_stage,$(2),$(TOP_BUILD)/logs/$(1).log)
+	$(if $(4),@sha256sum $(TOP_BUILD)/$(1).odb $(TOP_BUILD)/$(1).def $(TOP_BUILD)/$(1).v > $(4))
 endef
 
 $(eval $(call top_late_stage,7_cts,flow/top_cts.tcl,$(TOP_BUILD)/6_place.odb))
 $(eval $(call top_late_stage,8_repair,flow/top_repair.tcl,$(TOP_BUILD)/7_cts.odb))
 $(eval $(call top_late_stage,9_global_route,flow/top_global_route.tcl,$(TOP_BUILD)/8_repair.odb))
 $(eval $(call top_late_stage,10_route,flow/top_route.tcl,$(TOP_BUILD)/9_global_route.odb))
-$(eval $(call top_late_stage,11_final,flow/top_finish.tcl,$(TOP_BUILD)/10_route.odb))
+$(eval $(call top_late_stage,11_final,flow/top_finish.tcl,$(TOP_BUILD)/10_route.odb,$(TOP_BUILD)/11_final.v.sha256))
 
 # GDS of the final DEF, with the kit's cell layouts and the routed slice's
 # GDS merged as instances. The slices' banks have no layout and stay empty.
-$(TOP_BUILD)/seq_top.gds: $(TOP_BUILD)/11_final.odb $(SLICE_BUILD)/seq_slice.gds flow/top_gds.py flow/gds_merge.py
+$(TOP_BUILD)/seq_top.gds.sig: $(TOP_BUILD)/11_final.odb $(SLICE_BUILD)/seq_slice.gds $(TOP_VIEWS)/seq_slice.lef FORCE
+	$(call signature,$< $(TOP_BUILD)/11_final.def $(SLICE_BUILD)/seq_slice.gds $(TOP_VIEWS)/seq_slice.lef \
+	  flow/top_gds.py flow/gds_merge.py,$(KIT_LEFS) $(SLICE_CELL_GDS) $(MACRO_NAME))
+
+$(TOP_BUILD)/seq_top.gds: $(TOP_BUILD)/seq_top.gds.sig
 	@echo "GDS of seq_top"
 	@klayout -zz -rd design=seq_top -rd block=seq_slice -rd block_gds=$(SLICE_BUILD)/seq_slice.gds \
 	  -rd def_file=$(TOP_BUILD)/11_final.def -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -186,12 +210,19 @@ $(TOP_BUILD)/seq_top.gds: $(TOP_BUILD)/11_final.odb $(SLICE_BUILD)/seq_slice.gds
 	  -rd allow_empty='$(MACRO_NAME)' -rd out_file=$@ \
 	  -r flow/top_gds.py > $(TOP_BUILD)/logs/gds.log 2>&1 \
 	  || { tail -n 20 $(TOP_BUILD)/logs/gds.log; exit 1; }
+	$(call record_inputs,$<,$@)
 	@tail -n 1 $(TOP_BUILD)/logs/gds.log
 
 # Timing, tree and size of the final database on extracted wires, at each
 # corner in a session of its own
-$(TOP_BUILD)/reports/11_final_%.rpt: $(TOP_BUILD)/11_final.odb flow/top_final_report.tcl flow/report.tcl \
-  $(TOP_LATE_FLOW) $(TOP_HOOKS)
+TOP_FINAL_REPORTS := $(TOP_BUILD)/reports/11_final_ss.rpt $(TOP_BUILD)/reports/11_final_ff.rpt
+
+$(TOP_FINAL_REPORTS:=.sig): $(TOP_BUILD)/reports/11_final_%.rpt.sig: $(TOP_BUILD)/11_final.odb $(SLICE_VIEWS) \
+    $(TOP_LATENCY) FORCE
+	$(call signature,$< $(TOP_BUILD)/reports/route_drc.rpt flow/top_final_report.tcl flow/report.tcl \
+	  $(TOP_LATE_FLOW) $(TOP_HOOKS) $(TOP_SDC_ALL) $(SLICE_VIEWS) $(TOP_LATENCY),$* $(KIT_LEFS) $(SS_LIBS) $(FF_LIBS))
+
+$(TOP_FINAL_REPORTS): $(TOP_BUILD)/reports/11_final_%.rpt: $(TOP_BUILD)/reports/11_final_%.rpt.sig
 	@echo "report of 11_final at $*"
 	@$(TOP_LATE_ENV) REPORT_CORNER=$* $(call layout_stage,flow/top_final_report.tcl,$(TOP_BUILD)/logs/11_report_$*.log)
 	@cat $@
@@ -199,7 +230,10 @@ $(TOP_BUILD)/reports/11_final_%.rpt: $(TOP_BUILD)/11_final.odb flow/top_final_re
 # Picture of the routed top, drawn fine and then scaled down
 top-routed-image: doc/images/seq_top_routed.png
 
-doc/images/seq_top_routed.png: $(TOP_BUILD)/11_final.odb flow/top_routed_image.tcl
+$(TOP_BUILD)/seq_top_routed.png.sig: $(TOP_BUILD)/11_final.odb $(TOP_VIEWS)/seq_slice.lef FORCE
+	$(call signature,$(TOP_BUILD)/11_final.def $(TOP_VIEWS)/seq_slice.lef flow/top_routed_image.tcl,$(KIT_LEFS))
+
+doc/images/seq_top_routed.png: $(TOP_BUILD)/seq_top_routed.png.sig
 	@mkdir -p doc/images
 	LEF_FILES="$(TOP_LEFS)" DEF_FILE=$(TOP_BUILD)/11_final.def IMAGE_FILE=$(TOP_BUILD)/seq_top_routed.png \
 	  $(call draw_layout,flow/top_routed_image.tcl,$(TOP_BUILD)/logs/routed_image.log)
