@@ -274,3 +274,24 @@ signoff:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Release bars on each configuration, after a whole sign-off whose figures
+# were recorded (SIGNOFF_FLAGS=--record), since the release compares them
+# with the record and refuses to write it in the same run
+RELEASE_CONFIGS := seq_slice seq_top seq_slice_b0 seq_top_b0
+
+.PHONY: signoff-release
+
+signoff-release:
+	@mkdir -p $(CHECKS_BUILD)/logs
+	@passed=0; failed=0; \
+	for config in $(RELEASE_CONFIGS); do \
+	  echo "== $$config"; \
+	  signoff run signoff/$$config.toml -j $(CHECK_THREADS) --release --out $(BUILD)/signoff_release/$$config \
+	    > $(CHECKS_BUILD)/logs/$$config.release.log 2>&1; \
+	  tail -n 1 $(CHECKS_BUILD)/logs/$$config.release.log; \
+	  if tail -n 1 $(CHECKS_BUILD)/logs/$$config.release.log | grep -q '^SIGNOFF PASS'; then \
+	    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
