@@ -787,8 +787,10 @@ module seq_tb;
     while (busy()) begin
       wait_cycles(1);
       if (cycle - start > 30000) begin
+        // End the run here, because every later step waits for an idle block too
         fail($sformatf("%s: the block did not become idle (credits %0d %0d %0d)", where, credit[0], credit[1], credit[2]));
-        break;
+        $display("BENCH FAIL: %0d errors", errors + model.errors);
+        $finish;
       end
     end
     model.settle();
