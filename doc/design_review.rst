@@ -9,7 +9,8 @@ sign-off, and checked against the requirements in the same way. Rows R23 to
 R26 come from a reading of the signed-off A0 design. They correct the plan's
 size, its account of the top's clock tree and its record of the reserved M6
 bands, and add tests, and change no design. Row R27 comes from the first
-sign-off of a B0 trial. Every row is a fault shown with its failing
+sign-off of a B0 trial, and row R28 from the answers to the slice's
+surviving mutants after release 1.0. Every row is a fault shown with its failing
 case, and the plan has been fixed for each without easing any target.
 
 .. list-table::
@@ -294,3 +295,25 @@ case, and the plan has been fixed for each without easing any target.
        which is what the specification limits for B0, and the clock tree
        keeps A0's 120 ps limit.
      - sign-off's electrical check of the B0 top at every corner and mode
+   * - R28
+     - Seven mutants of the slice's own draw survived the testbench (3 of
+       30 over all logic, 4 of 20 in control logic). They stopped the gap
+       picker choosing stream 5, lost a stream's drop record, kept a
+       restart from removing the request in preparation, and miscounted a
+       26-slot gap. One took the write buffer's eighth entry out of bank 1's
+       search. The search showed that this entry is never allocated, because
+       the input queue stops issuing while the buffer holds more than five
+       entries and an issued insert arrives one cycle later, so the buffer
+       holds at most seven. The RTL's comment counts one insert too many.
+     - minor
+     - The gaps run drives every stream of slice 0 past its window behind
+       a stalled egress, gaps of every length in every slice and two
+       streams timing out together, and the restart run places a restart in
+       every cycle against the request in preparation. Six mutants are now
+       caught. The eighth write-buffer entry is dead logic in the frozen
+       RTL, so its mutant stays listed as a survivor with the argument in
+       the plan's section Verification, and the entry is a candidate for
+       removal in a later derivative.
+     - ``+test=gaps``, ``+test=restart``, sign-off's mutants check of the
+       slice (29 of 30 with one proved equivalent, 20 of 20) and of the top
+       (30 of 30, 20 of 20), runs record Slice survivors

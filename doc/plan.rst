@@ -1486,10 +1486,22 @@ stand. Its runs are below.
        and the messages sent right after the burst must reach the pins in
        the idle latency
    * - ``+test=gaps``
-     - gap timeouts and request ranges, drops beyond a draining window,
-       requests that meet in one slice and in consecutive slices
+     - gap timeouts and request ranges, gaps of every length up to
+       ``SLOTS`` - 1 in every slice with the stored message in either half of
+       the slot numbers, drops beyond a draining window, every stream of
+       slice 0 overrunning its window behind a stalled egress with a late
+       copy and a duplicate after its last drop and no request once it has
+       recovered, requests that meet in one slice and in consecutive slices,
+       and two streams of every slice that time out together after the last
+       stream alone, whose requests must both be sent although the timers
+       then stop
    * - ``+test=restart``
-     - restarts meeting inserts and releases of the same stream
+     - restarts meeting inserts, releases, buffered writes and pending
+       requests of the same stream, and a restart placed cycle by cycle
+       against the stream's request in preparation, where the cycle is found
+       from copies of the new expected number sent in every cycle, each with
+       a payload of its own, and a restart that comes later after the gap
+       never removes a request that an earlier one kept
    * - ``+test=backpressure``
      - egress and retransmit ready held low for long stretches and toggled at
        random, and finally 32 messages in each slice behind a stalled egress,
@@ -1518,7 +1530,23 @@ across the hierarchy, and the targets that the command does not measure.
 Sign-off simulates its mutants on a flattened netlist of the top, without
 assertions or internal names. Assertions in the RTL, and checkers bound to
 it, therefore count only in RTL runs and coverage, and every surviving mutant
-is answered with a test at the pins. The dispatch check assumes that no slice
+is answered with a test at the pins. Every run also fails when the block
+does not become idle at its end, so that a mutant that stops a timer fails
+at once instead of at the run's time limit.
+
+One mutant of the slice stays listed as a survivor, because no input
+sequence from reset shows it. It takes the write buffer's eighth entry out
+of the search for bank 1's oldest waiting write. An insert reaches the
+buffer from the commit stage, and the input queue issued it one cycle
+earlier only while the buffer held five entries or fewer. The buffer gains
+at most one entry a cycle, so it holds at most six when such an insert
+arrives and seven after it. The lowest free entry is always taken, so the
+eighth entry is never allocated and its valid bit stays 0 from reset. It is
+therefore never a candidate for any bank, with or without the mutant. The
+restart check relies on the interface specification's fixed distance from a
+timeout to its request in an idle slice.
+
+The dispatch check assumes that no slice
 runs out of insert credits within its window, which follows from the five-cycle
 credit loop and is not tested on its own. The dispatch-to-pin latency of ten
 cycles and the credit delay of two cycles are measured from an idle message,
