@@ -298,8 +298,8 @@ setup and 1.1 ps for hold.
 A0, as signed off
 -----------------
 
-A0 passed sign-off at both levels from one clean rebuild. These limitations
-remain.
+A0 passed sign-off at both levels from one clean rebuild, and the sign-off
+command's release bars in release 1.0. These limitations remain.
 
 .. list-table::
    :header-rows: 1
@@ -353,7 +353,9 @@ sign-off.
    * - item
      - B0
    * - sign-off
-     - the slice passes; the top is open on one clock-tree pin, below
+     - the slice passes, and passes the release bars of release 1.0; the
+       top is open on one clock-tree pin, below, and fails the release bars
+       on it
    * - hold slack at FF, 10 ps of uncertainty
      - +3.6 ps at the top and +10.5 ps in the slice (+4.7 ps in flat timing)
    * - setup slack at SS
