@@ -153,3 +153,9 @@ simulations on every run on purpose and were left as they are. A GDS or a
 scaled picture that is written again always changes its bytes, because both
 writers stamp the time, so whatever depends on the slice GDS is redone with
 it.
+
+Two weaknesses remain. The stage signatures name the kit's LEF and Liberty
+files by path without hashing them, so a kit changed in place redoes
+nothing. A rule that fails now loses its output, so a failed stage leaves no
+database to inspect; run its script by hand on the previous stage's database
+to look at it.
