@@ -70,4 +70,6 @@ holding data pins to 90 ps and clock pins to 120 ps in both modes at SS, TT
 and FF. It passed in the clean run.
 
 ``make signoff-release`` now runs the same four commands and counts the
-verdicts. It was added after these runs and has not been run yet.
+verdicts. It was added after these runs. Its first run, on the clean rebuild
+of commit ``8794a5d``, gave the same four verdicts (runs record Clean rebuild
+after release 1.0).

@@ -48,3 +48,13 @@ moved.
 The one survivor left in the slice's draw is the mutant of the write
 buffer's eighth entry, which is never allocated (plan, section
 Verification). Every other figure equals release 1.0's.
+
+``make signoff-release CHECK_THREADS=12`` then ran the release bars on the
+four configurations in the same clone, one after another, in 103 minutes.
+It printed the same verdicts as release 1.0 and ended ``3 passed, 1 failed``,
+failing on the B0 top's listed tool item as expected::
+
+   SIGNOFF PASS seq_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS seq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS seq_slice_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL seq_top_b0 (not signed off): 30 passed; failed: electrical; not applicable: antenna, rebuilt, faults
