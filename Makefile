@@ -13,6 +13,7 @@ include model/murphi/model.mk
 include flow/slice.mk
 include flow/top.mk
 include flow/eco.mk
+include flow/tree_report.mk
 include checks/checks.mk
 include flow/handoff.mk
 
