@@ -136,13 +136,59 @@ own-layout-top:
 	@test -f $(TOP_BUILD)/11_final.def || { echo "TOP LAYOUT TARGETS FAIL: cannot run, no $(TOP_BUILD)/11_final.def"; exit 1; }
 	python3 checks/layout_targets.py top $(TOP_BUILD)/11_final.def $(TOP_LEFS)
 
-# Clock-path slew is measured only where a constraint limits it
+# Slew of every pin of one level at each mode and corner, from its final
+# netlist and parasitics, appended to a recipe line that sets failed=0.
+# Clock pins are held to the SDC's clock-path limit, which sign-off's timer
+# replaces with the data-path limit wherever the clock is propagated.
+# $(1) design, $(2) netlist, $(3) folder of the corners' SPEF, $(4) SDC
+# prefix, $(5) extra Liberty of each corner, as a pattern with CORNER in it,
+# $(6) cells of hard blocks, $(7) data-pin limit in ps, or empty where
+# sign-off holds data pins, $(8) log folder
+SLEW_CORNERS := SS TT FF
+SLEW_LIBS_SS = $(SS_LIBS)
+SLEW_LIBS_TT = $(CORNER_LIBS_tt)
+SLEW_LIBS_FF = $(FF_LIBS)
+
+define slew_sessions
+mkdir -p $(8); \
+	for mode in func shift; do \
+	  for corner in $(SLEW_CORNERS); do \
+	    case $$corner in SS) libs="$(SLEW_LIBS_SS)";; TT) libs="$(SLEW_LIBS_TT)";; FF) libs="$(SLEW_LIBS_FF)";; esac; \
+	    extra=$$(echo "$(5)" | sed "s/CORNER/$$(echo $$corner | tr A-Z a-z)/g"); \
+	    log=$(8)/$${mode}_$$corner.log; \
+	    rm -f $$log; \
+	    CHECK_THREADS=$(CHECK_THREADS) SLEW_TOP=$(1) SLEW_MODE=$$mode SLEW_CORNER=$$corner \
+	    DATA_LIMIT_PS="$(7)" BLOCK_CELLS="$(6)" LIB_FILES="$$libs $$extra" NETLIST=$(2) \
+	    SPEF=$(3)/$$corner.spef SDC=sdc/$(4)_$$mode.sdc \
+	    timeout $(CHECK_TIMEOUT) $(PNR) $(CHECK_PNR_FLAGS) -log $$log checks/slew_limits.tcl > /dev/null 2>&1; status=$$?; \
+	    verdict=$$(grep -E '^SLEW (PASS|FAIL)' $$log 2> /dev/null | tail -n 1); \
+	    grep -E '^clock pins: ' $$log 2> /dev/null | sed 's/^/  $(1) '$$mode' '$$corner' /'; \
+	    echo "  $${verdict:-SLEW FAIL: $(1) $$mode $$corner ended with status $$status and no verdict}"; \
+	    if [ $$status -ne 0 ] || [ "$${verdict#SLEW PASS}" = "$$verdict" ]; then failed=$$((failed + 1)); fi; \
+	  done; \
+	done
+endef
+
+# The limit that the sessions of the log folders $(1) read from the SDC
+slew_clock_limit = $$(sed -n 's/^clock-path limit: \([0-9.]*\) ps.*/\1/p' $(addsuffix /*.log,$(1)) | sort -u | paste -s -d /)
+
+# Clock-path slew of each A0 level, from the sign-off runs' layouts
+CLOCK_SLEW_BUILD ?= $(CHECKS_BUILD)/clock_slew
+CLOCK_SLEW_SLICE_DIR ?= $(BUILD)/signoff/seq_slice
+CLOCK_SLEW_SLICE_NETLIST ?= $(CLOCK_SLEW_SLICE_DIR)/layout/final.v
+CLOCK_SLEW_SLICE_SPEF ?= $(CLOCK_SLEW_SLICE_DIR)/parasitics
+CLOCK_SLEW_TOP_DIR ?= $(BUILD)/signoff/seq_top
+CLOCK_SLEW_TOP_NETLIST ?= $(CLOCK_SLEW_TOP_DIR)/layout/final.v
+CLOCK_SLEW_TOP_SPEF ?= $(CLOCK_SLEW_TOP_DIR)/parasitics
+CLOCK_SLEW_TOP_VIEWS ?= $(TOP_VIEWS)
+
 own-clock-slew:
-	@if grep -n -E 'set_max_transition.*-clock_path' $(SLICE_SDC_ALL) $(TOP_SDC_ALL) $(SLICE_B0_SDC_ALL) $(TOP_B0_SDC_ALL); then \
-	  echo "CLOCK SLEW FAIL: a constraint above limits clock-path slew, and no check measures it yet"; exit 1; \
-	else \
-	  echo "CLOCK SLEW NOT APPLICABLE: no SDC of either level or revision sets set_max_transition -clock_path, so the tree's slew is held by sign-off's clock check alone"; \
-	fi
+	@failed=0; \
+	$(call slew_sessions,seq_slice,$(CLOCK_SLEW_SLICE_NETLIST),$(CLOCK_SLEW_SLICE_SPEF),seq_slice,,,,$(CLOCK_SLEW_BUILD)/seq_slice); \
+	$(call slew_sessions,seq_top,$(CLOCK_SLEW_TOP_NETLIST),$(CLOCK_SLEW_TOP_SPEF),seq_top,$(CLOCK_SLEW_TOP_VIEWS)/seq_slice_CORNER.lib,seq_slice,,$(CLOCK_SLEW_BUILD)/seq_top); \
+	if [ $$failed -eq 0 ]; then \
+	  echo "CLOCK SLEW PASS: seq_slice and seq_top, clock pins at most $(call slew_clock_limit,$(CLOCK_SLEW_BUILD)/seq_slice $(CLOCK_SLEW_BUILD)/seq_top) ps in both modes at SS, TT and FF"; \
+	else echo "CLOCK SLEW FAIL: $$failed of 12 sessions over the clock-path limit or did not run"; exit 1; fi
 
 # B0 revision
 # The same checks on the B0 databases, with flat timing on the B0
@@ -173,45 +219,36 @@ own-layout-top-b0:
 	@test -f $(TOP_B0_BUILD)/14_final.def || { echo "TOP LAYOUT TARGETS FAIL: cannot run, no $(TOP_B0_BUILD)/14_final.def"; exit 1; }
 	python3 checks/layout_targets.py top $(TOP_B0_BUILD)/14_final.def $(TOP_B0_LEFS)
 
-# Data-net slew of each B0 level at every mode and corner, from the netlist
-# and parasitics of its sign-off run. Sign-off's timer applies the SDC's
-# data-path limit to the clock network as well, so this check holds data
-# pins to B0's 90 ps and the frozen A0 tree to the 120 ps it was built for.
-# $(1) design, $(2) sign-off run, $(3) SDC prefix, $(4) extra Liberty of
-# each corner, as a pattern with CORNER in it
-SLEW_CORNERS := SS TT FF
-SLEW_LIBS_SS = $(SS_LIBS)
-SLEW_LIBS_TT = $(CORNER_LIBS_tt)
-SLEW_LIBS_FF = $(FF_LIBS)
+# Slew of each B0 level, from its sign-off run. The timer gives the frozen
+# tree B0's data-path limit, so this check holds data pins to that 90 ps and
+# clock pins to the clock-path limit of the SDC.
+# $(1) design, $(2) netlist, $(3) folder of the corners' SPEF, $(4) SDC
+# prefix, $(5) extra Liberty pattern, $(6) cells of hard blocks
+SLEW_B0_BUILD ?= $(CHECKS_BUILD)/slew
+SLEW_B0_DATA_LIMIT := 90
+SLEW_SLICE_B0_DIR ?= $(BUILD)/signoff/seq_slice_b0
+SLEW_SLICE_B0_NETLIST ?= $(SLEW_SLICE_B0_DIR)/layout/final.v
+SLEW_SLICE_B0_SPEF ?= $(SLEW_SLICE_B0_DIR)/parasitics
+SLEW_TOP_B0_DIR ?= $(BUILD)/signoff/seq_top_b0
+SLEW_TOP_B0_NETLIST ?= $(SLEW_TOP_B0_DIR)/layout/final.v
+SLEW_TOP_B0_SPEF ?= $(SLEW_TOP_B0_DIR)/parasitics
+SLEW_TOP_B0_VIEWS ?= $(TOP_B0_VIEWS)
 
 define slew_limits
-	@mkdir -p $(CHECKS_BUILD)/slew/$(1)
 	@failed=0; \
-	for mode in func shift; do \
-	  for corner in $(SLEW_CORNERS); do \
-	    case $$corner in SS) libs="$(SLEW_LIBS_SS)";; TT) libs="$(SLEW_LIBS_TT)";; FF) libs="$(SLEW_LIBS_FF)";; esac; \
-	    extra=$$(echo "$(4)" | sed "s/CORNER/$$(echo $$corner | tr A-Z a-z)/g"); \
-	    log=$(CHECKS_BUILD)/slew/$(1)/$${mode}_$$corner.log; \
-	    CHECK_THREADS=$(CHECK_THREADS) SLEW_TOP=$(1) SLEW_MODE=$$mode SLEW_CORNER=$$corner \
-	    DATA_LIMIT_PS=90 CLOCK_LIMIT_PS=120 LIB_FILES="$$libs $$extra" NETLIST=$(2)/layout/final.v \
-	    SPEF=$(2)/parasitics/$$corner.spef SDC=sdc/$(3)_$$mode.sdc \
-	    timeout $(CHECK_TIMEOUT) $(PNR) $(CHECK_PNR_FLAGS) -log $$log checks/slew_limits.tcl > /dev/null 2>&1; status=$$?; \
-	    verdict=$$(grep -E '^SLEW (PASS|FAIL)' $$log | tail -n 1); \
-	    echo "  $${verdict:-SLEW FAIL: $$mode $$corner ended with status $$status and no verdict}"; \
-	    if [ $$status -ne 0 ] || [ "$${verdict#SLEW PASS}" = "$$verdict" ]; then failed=$$((failed + 1)); fi; \
-	  done; \
-	done; \
-	if [ $$failed -eq 0 ]; then echo "SLEW PASS: $(1), data pins at most 90 ps and clock pins at most 120 ps in both modes at SS, TT and FF"; \
+	$(call slew_sessions,$(1),$(2),$(3),$(4),$(5),$(6),$(SLEW_B0_DATA_LIMIT),$(SLEW_B0_BUILD)/$(1)); \
+	if [ $$failed -eq 0 ]; then \
+	  echo "SLEW PASS: $(1), data pins at most $(SLEW_B0_DATA_LIMIT) ps and clock pins at most $(call slew_clock_limit,$(SLEW_B0_BUILD)/$(1)) ps in both modes at SS, TT and FF"; \
 	else echo "SLEW FAIL: $(1), $$failed of 6 sessions missed or did not run"; exit 1; fi
 endef
 
 .PHONY: own-slew-slice-b0 own-slew-top-b0
 
 own-slew-slice-b0:
-	$(call slew_limits,seq_slice,$(BUILD)/signoff/seq_slice_b0,seq_slice_b0,)
+	$(call slew_limits,seq_slice,$(SLEW_SLICE_B0_NETLIST),$(SLEW_SLICE_B0_SPEF),seq_slice_b0,,)
 
 own-slew-top-b0:
-	$(call slew_limits,seq_top,$(BUILD)/signoff/seq_top_b0,seq_top_b0,$(TOP_B0_VIEWS)/seq_slice_CORNER.lib)
+	$(call slew_limits,seq_top,$(SLEW_TOP_B0_NETLIST),$(SLEW_TOP_B0_SPEF),seq_top_b0,$(SLEW_TOP_B0_VIEWS)/seq_slice_CORNER.lib,seq_slice)
 
 # Rebuild every level to GDS, A0 and then B0 with its equivalence proofs
 signoff-build:
