@@ -10,8 +10,11 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# Data net transition
+# Net transition
+# B0 freezes the tree and holds each of its pins to 90 ps, so the tree is
+# built to 80 ps, which keeps 10 ps at SS for extraction and B0's rerouting
 set_max_transition 120 [current_design]
+set_max_transition -clock_path 80 [all_clocks]
 
 # Drivers and loads
 # Each input is driven by a BUFx4 of the neighbouring tile or pad region at
