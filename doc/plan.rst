@@ -1140,6 +1140,9 @@ The two modes hold ``scan_en`` by case analysis, at 0 in ``func`` and at 1 in
    * - maximum transition, data nets
      - 120 ps
      - 90 ps
+   * - maximum transition, clock tree (project's, see Clock transition)
+     - 80 ps
+     - 80 ps, frozen
    * - clock skew within a slice
      - 80 ps
      - frozen
@@ -1190,6 +1193,47 @@ sampled only after a synchronized request or acknowledge. These crossings, and
 ``set_false_path -hold``. The bound keeps the APB holding registers, the
 request and acknowledge and the read data within a cycle of their receiver,
 well inside the two cycles that the synchronizer adds.
+
+Clock transition
+~~~~~~~~~~~~~~~~
+
+B0 freezes A0's tree, and B0's sign-off holds every pin of a propagated tree
+to the 90 ps data-net limit at SS, TT and FF, because its timer gives the
+pins of a propagated clock the data-path limit. The 90 ps stands for the
+lower-voltage bin's aging, which slows clock edges as much as data edges. No
+B0 change may rebuild or repair the tree, so the tree that A0 builds must
+already meet 90 ps, with some room.
+
+Both levels' constraints therefore set ``set_max_transition -clock_path 80``
+on every clock, in both modes of A0 and, by inheritance, of B0. The 80 ps
+keeps 10 ps at SS, about 11% of the limit, for two effects that the tree
+stage cannot see. The stages judge the tree on their own extraction, and
+sign-off extracts the routed layout again. B0 then reroutes data nets beside
+the frozen tree, which changes the coupling on its wires. The specification
+gives no clock transition limit of its own, so 80 ps is the project's.
+
+The tree stage aims at 45 ps on the register clock pins, but it judges the
+tree's inner nets on placement estimates, which read a fifth of the routed
+slew on the top's long branches (16 ps against 87 ps on one BUFx8 branch).
+The global route stage therefore upsizes each tree buffer, one size a round,
+until no clock pin that it drives reads over 70 ps on the routed estimates,
+which read about 5 ps above the extracted layout. In the slice, no tree wire
+may run more than 80 um between two cells, and each bank's clock feed gets
+relays at that spacing. A wire-dominated edge grows with the square of the
+wire's length, so 80 um of wire gives about 40 ps, plus the driving cell's
+own edge. The same bound at the top added tree levels, which moved the top's
+registers 75 ps later against the slices' and took the top-to-slice skew to
+100.4 ps, so the top relies on upsizing alone.
+
+Release 1.0 had neither step. Its top tree ran 130 um of M6 from
+``clkbuf_0__16902_`` (BUFx24) to a BUFx4 branch buffer, which read 101.9 ps
+at SS, and the slice's longest bank feed, 158 um, read 89.8 ps at its relay
+input.
+
+The project's clock-slew check reads every pin of the tree (buffers, gates,
+the slices' clock pins at the top, and register and bank clock pins) on
+sign-off's extraction, in both modes at SS, TT and FF, at both levels of both
+revisions, and fails ``make signoff`` above 80 ps.
 
 Top tree against the slices
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1341,7 +1385,12 @@ each other, by the lengths of its segments. The top's core flops are cut
 into a northern half for chains 0 to 3 and a southern half for chains 4 to 7,
 and each half into four stripes from east to west. Each segment ends at the
 side of its stripe nearer its scan output pin, because that pin has the
-retransmit link's budget in ``func`` mode. The ninth chain
+retransmit link's budget in ``func`` mode. The scan output pins stand
+together in the north-west corner, so the second placement, which sees the
+stitched nets, would pull each chain's last flop towards them. It holds those
+nine flops where the first placement put them, beside their loads and their
+clock gate's other flops. Release 1.0 did not, and the last flop of chain 0
+moved 181 um west, behind a 130 um clock trunk. The ninth chain
 (``scan_in[8]``, ``scan_out[8]``) holds the APB domain's flops alone (design
 review, R7).
 

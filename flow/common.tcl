@@ -179,6 +179,39 @@ proc repair_slew {ports} {
   set_case_analysis 0 [get_ports $ports]
 }
 
+# Upsize the tree's buffers, one size a round, until no clock pin that
+# they drive reads over the aim. The tree stage sees its wires through
+# placement estimates, which read a fifth of the routed slew on the top's
+# long branches, so the drivers are sized again on the routed estimates.
+proc upsize_clock_buffers {aim sizes} {
+  set upsized 0
+  for {set round 1} {$round < [llength $sizes]} {incr round} {
+    set swaps {}
+    foreach output [get_pins -hierarchical */Y] {
+      if {![sta::is_clock $output]} continue
+      set inst [get_property $output instance]
+      set size [lsearch -exact $sizes [get_property $inst ref_name]]
+      if {$size < 0 || $size == [llength $sizes] - 1} continue
+      set worst 0.0
+      foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $load slew_max])}]
+      }
+      if {$worst > $aim} {
+        lappend swaps [list $inst [lindex $sizes [expr {$size + 1}]] $worst]
+      }
+    }
+    if {![llength $swaps]} break
+    foreach swap $swaps {
+      lassign $swap inst master worst
+      replace_cell $inst $master
+      puts [format "  %s to %s, loads at %.1f ps" [get_full_name $inst] $master $worst]
+    }
+    incr upsized [llength $swaps]
+    estimate_parasitics -global_routing
+  }
+  puts "$upsized tree buffers upsized"
+}
+
 # Print the worst slacks and the total negative slack under a label
 proc print_slack {label} {
   puts $label

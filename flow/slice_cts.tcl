@@ -28,6 +28,7 @@ if {[llength $banks] != 4} {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
+  -distance_between_buffers $clock_buffer_distance \
   {*}[clock_tree_bounds $clock_skew_bound $clock_slew_bound]
 
 # Return the driving instance of a net, or an empty string
@@ -130,6 +131,40 @@ puts [format "registers' mean clock arrival %.1f ps, banks aimed at %.1f ps" $re
 # that brings the bank's clock nearest its aim.
 set clearance [ord::microns_to_dbu [expr {$bank_halo + 0.5}]]
 set buffer_master [[ord::get_db] findMaster $bank_clock_buffer]
+
+# Chain relays from a bank's tap to its driver, evenly spaced, so that no
+# feed wire is longer than the tree's own. Unrelayed, a 158 um feed read
+# 89.8 ps at the driver's input at SS.
+proc relay_feed {name tap driver feed_net} {
+  global block buffer_master clock_buffer_distance
+  set input [$driver findITerm A]
+  $input disconnect
+  set index 1
+  while {[set relay [$block findInst "${name}_clock_relay_$index"]] ne "NULL"} {
+    set net [[$relay findITerm Y] getNet]
+    odb::dbInst_destroy $relay
+    odb::dbNet_destroy $net
+    incr index
+  }
+  lassign [$tap getLocation] tap_x tap_y
+  lassign [$driver getLocation] end_x end_y
+  set length [expr {abs($end_x - $tap_x) + abs($end_y - $tap_y)}]
+  set count [expr {int(ceil(double($length) / [ord::microns_to_dbu $clock_buffer_distance])) - 1}]
+  set net $feed_net
+  for {set index 1} {$index <= $count} {incr index} {
+    set share [expr {double($index) / ($count + 1)}]
+    set relay [odb::dbInst_create $block $buffer_master "${name}_clock_relay_$index"]
+    $relay setLocation [expr {round($tap_x + $share * ($end_x - $tap_x))}] \
+      [expr {round($tap_y + $share * ($end_y - $tap_y))}]
+    $relay setPlacementStatus PLACED
+    [$relay findITerm A] connect $net
+    set net [odb::dbNet_create $block "${name}_clock_feed_$index"]
+    $net setSigType CLOCK
+    [$relay findITerm Y] connect $net
+  }
+  $input connect $net
+  return $count
+}
 foreach bank $banks {
   set name [$bank getName]
   set pin [$bank findITerm $bank_clock_pin]
@@ -168,7 +203,6 @@ foreach bank $banks {
   set feed_net [odb::dbNet_create $block "${name}_clock_feed"]
   $feed_net setSigType CLOCK
   [$tap findITerm Y] connect $feed_net
-  [$driver findITerm A] connect $feed_net
   set input [$tap findITerm A]
   set sta_pin [get_pins "$name/$bank_clock_pin"]
   set level [[$nearest findITerm A] getNet]
@@ -182,6 +216,7 @@ foreach bank $banks {
     }
     $tap setLocation $x $y
     $input connect $level
+    relay_feed $name $tap $driver $feed_net
     estimate_parasitics -placement
     set arrival [get_property $sta_pin arrival_max_rise]
     puts [format "  bank %s from %s: %.1f ps" $name [$level getName] $arrival]
@@ -196,7 +231,8 @@ foreach bank $banks {
   }
   $tap setLocation {*}$chosen_place
   $input connect $chosen
-  puts [format "bank %s fed from %s, %.1f ps" $name [$chosen getName] $chosen_arrival]
+  set relays [relay_feed $name $tap $driver $feed_net]
+  puts [format "bank %s fed from %s through %d relays, %.1f ps" $name [$chosen getName] $relays $chosen_arrival]
 }
 global_connect
 

@@ -35,6 +35,7 @@ read_congestion $congestion
 # Repair slew and timing on the routed estimates, with scan_en free while
 # slew is repaired
 estimate_parasitics -global_routing
+upsize_clock_buffers $clock_upsize_aim $clock_buffers
 print_slack "before repair"
 repair_slew scan_en
 repair_timing -setup -setup_margin $setup_margin

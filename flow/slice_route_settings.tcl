@@ -14,6 +14,12 @@ set clock_skew_bound 60
 set clock_slew_bound 45
 set bank_clock_pin clk
 
+# Tree wires stay under 80 um between cells, bank feeds included, and
+# buffers are upsized at global route until no clock pin reads over 70 ps,
+# so that the extracted tree keeps 10 ps below the 80 ps clock-path limit
+set clock_buffer_distance 80
+set clock_upsize_aim 70
+
 # Each bank's clock is aimed 30 ps ahead of the registers' mean arrival,
 # within the skew target, because every bank input needs 50 ps of hold and
 # the read path from the bank is the longer one

@@ -134,6 +134,7 @@ puts [read [open $reports/9_global_route.rpt]]
 # the extracted layout.
 estimate_parasitics -global_routing
 settle_constraints -global_routing
+upsize_clock_buffers $clock_upsize_aim $clock_buffers
 print_slack "before repair"
 repair_slew {scan_en test_mode}
 repair_timing -setup -setup_margin $setup_margin

@@ -4,8 +4,32 @@ source flow/common.tcl
 source flow/top_settings.tcl
 load_stage $::env(BUILD_DIR)/5_scan_stitch.odb
 
+# Hold each chain's last flop where the first placement put it. Its scan
+# output net runs to the pin group in the north-west corner, and placed
+# again with that net, the last flop of chain 0 moved 181 um west of its
+# gated bank, behind a 130 um clock trunk.
+set block [ord::get_db_block]
+set chain_ends {}
+foreach port [$block getBTerms] {
+  if {![string match {scan_out*} [$port getName]]} continue
+  foreach iterm [[$port getNet] getITerms] {
+    set flop [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match SDF* [[$flop getMaster] getName]]} {
+      $flop setPlacementStatus FIRM
+      lappend chain_ends $flop
+    }
+  }
+}
+if {[llength $chain_ends] != $scan_core_chains + 1} {
+  fail "found [llength $chain_ends] chain ends, expected [expr {$scan_core_chains + 1}]"
+}
+puts "[llength $chain_ends] chain ends held in place"
+
 # Place again around the stitched chains
 global_placement -density $place_density -timing_driven -incremental
+foreach flop $chain_ends {
+  $flop setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 
 # Repair slew, load and fanout, then setup under ideal clocks

@@ -17,14 +17,20 @@ set clock_skew_bound 60
 set clock_slew_bound 45
 set slice_clock_pin clk
 
+# Tree buffers are upsized at global route until no clock pin reads over
+# 60 ps. Detailed routing lengthened some long branches, and one read
+# 80.1 ps extracted after 70 ps on the routed estimates.
+set clock_upsize_aim 60
+
 # Skew between the top's registers and the slices' own, in ps
 set slice_skew_target 100
 
 # Timing repair
-# Hold is repaired 10 ps past the 5 ps uncertainty at both corners, so that
-# each corner timed alone on extracted wires keeps hold
+# Hold is repaired 15 ps past the 5 ps uncertainty at both corners, so that
+# each corner timed alone on extracted wires keeps hold. With 10 ps, ingress
+# port paths into late branches of the upsized tree missed by 4.9 ps at FF.
 set setup_margin 10
-set hold_margin 10
+set hold_margin 15
 
 # Global route
 # A quarter of every layer held back, as in the slice, left 60,000 gcell
