@@ -6,3 +6,17 @@
 proc clock_tree_bounds {skew slew} {
   return [list -max_skew $skew -max_slew $slew]
 }
+
+# Repair hold on the extracted wires of a routed layout, reroute the
+# changed nets and extract again, keeping only rounds that gain. Setup is
+# left alone unless it fails, and slew and load are not repaired here.
+proc repair_routed_hold {margin rules route_options} {
+  repair_routed_timing -hold_margin $margin -skip_design -rounds 2 \
+    -extract_args [list -ext_model_file $rules] -route_args $route_options
+}
+
+# Even out the standing clock trees on the current wire estimates, judged
+# by skew, within the same bounds as the tree stage
+proc even_clock_trees {skew slew} {
+  repair_clock_tree -max_skew $skew -max_slew $slew -judge_by skew
+}
