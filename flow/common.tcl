@@ -179,6 +179,21 @@ proc repair_slew {ports} {
   set_case_analysis 0 [get_ports $ports]
 }
 
+# Keep the buffers on the ports through the later repairs, which may
+# remove a port's buffer where a flop or gate alone takes the port
+proc keep_port_buffers {} {
+  set kept 0
+  foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {[$port getSigType] ne "SIGNAL" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      [$iterm getInst] setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "$kept port buffers kept"
+}
+
 # Upsize the tree's buffers, one size a round, until no clock pin that
 # they drive reads over the aim. The tree stage sees its wires through
 # placement estimates, which read a fifth of the routed slew on the top's

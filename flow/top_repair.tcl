@@ -11,8 +11,11 @@ settle_constraints -placement
 # Report where the tree leaves timing
 print_slack "before repair"
 
-# Buffer the ports, so that no port meets logic directly
+# Buffer the ports, so that no port meets logic directly. The timing
+# repair at global route removed the buffers of rst_n and presetn, which
+# feed a synchronizer's first flop, so every port buffer is kept.
 buffer_ports -inputs -outputs
+keep_port_buffers
 
 # Repair data nets to 90 ps
 repair_slew {scan_en test_mode}
@@ -20,7 +23,7 @@ repair_slew {scan_en test_mode}
 # Repair setup at SS, then hold at SS and FF
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $placement_hold_margin
 
 # Legalize
 legalize

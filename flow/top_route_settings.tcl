@@ -18,19 +18,24 @@ set clock_slew_bound 45
 set slice_clock_pin clk
 
 # Tree buffers are upsized at global route until no clock pin reads over
-# 60 ps. Detailed routing lengthened some long branches, and one read
-# 80.1 ps extracted after 70 ps on the routed estimates.
-set clock_upsize_aim 60
+# 50 ps. Detailed routing lengthens some long branches, which read up to
+# 16 ps more once extracted than on the routed estimates.
+set clock_upsize_aim 50
 
 # Skew between the top's registers and the slices' own, in ps
 set slice_skew_target 100
 
 # Timing repair
-# Hold is repaired 15 ps past the 5 ps uncertainty at both corners, so that
-# each corner timed alone on extracted wires keeps hold. With 10 ps, ingress
-# port paths into late branches of the upsized tree missed by 4.9 ps at FF.
+# Hold is repaired past the 5 ps uncertainty at both corners: by 5 ps on
+# placement estimates, which see a third of the routed tree's spread, by
+# 15 ps on the routed estimates, and by 5 ps again once routed and
+# extracted, where the ingress ports read up to 17 ps worse than routed
+# estimates. The routed estimates' margin gives hold buffers in place of
+# the placement's, and a routed repair to 15 ps took the share to 9.7%.
 set setup_margin 10
+set placement_hold_margin 5
 set hold_margin 15
+set routed_hold_margin 5
 
 # Global route
 # A quarter of every layer held back, as in the slice, left 60,000 gcell
