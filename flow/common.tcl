@@ -180,14 +180,19 @@ proc repair_slew {ports} {
 }
 
 # Keep the buffers on the ports through the later repairs, which may
-# remove a port's buffer where a flop or gate alone takes the port
+# remove a port's buffer where a flop or gate alone takes the port. Ports
+# that meet logic directly, such as those under case analysis, are left
+# free, so that repair may buffer them.
 proc keep_port_buffers {} {
   set kept 0
   foreach port [[ord::get_db_block] getBTerms] {
     set net [$port getNet]
     if {[$port getSigType] ne "SIGNAL" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-    foreach iterm [$net getITerms] {
-      [$iterm getInst] setDoNotTouch 1
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set inst [[lindex $iterms 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
       incr kept
     }
   }

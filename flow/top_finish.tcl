@@ -6,5 +6,13 @@ source flow/top_route_settings.tcl
 source flow/top_corners.tcl
 load_corners $::env(BUILD_DIR)/10_route.odb
 
+# Free the port buffers that the repairs kept, so that the B0 changes can
+# size them
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
+
 # Fill the rows and write the final database
 finish_layout 11_final
