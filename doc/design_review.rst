@@ -9,8 +9,8 @@ sign-off, and checked against the requirements in the same way. Rows R23 to
 R26 come from a reading of the signed-off A0 design. They correct the plan's
 size, its account of the top's clock tree and its record of the reserved M6
 bands, and add tests, and change no design. Row R27 comes from the first
-sign-off of a B0 trial, and row R28 from the answers to the slice's
-surviving mutants after release 1.0. Every row is a fault shown with its failing
+sign-off of a B0 trial and was brought up to date after release 1.0, and row
+R28 from the answers to the slice's surviving mutants after release 1.0. Every row is a fault shown with its failing
 case, and the plan has been fixed for each without easing any target.
 
 .. list-table::
@@ -289,12 +289,28 @@ case, and the plan has been fixed for each without easing any target.
      - B0's 90 ps transition limit, set on every net, failed the frozen
        clock tree of the top. The input of one trunk buffer of the top's
        core clock reads 101.1 ps at SS, which A0's 120 ps limit allowed. The
-       ECO may not change the tree.
-     - minor
-     - The B0 constraints set the 90 ps limit on the clocks' data paths,
-       which is what the specification limits for B0, and the clock tree
-       keeps A0's 120 ps limit.
-     - sign-off's electrical check of the B0 top at every corner and mode
+       ECO may not change the tree. Set on the clocks' data paths alone, the
+       limit still failed in release 1.0: the sign-off timer gives every pin
+       of a propagated tree the data-path limit, and
+       ``clkbuf_2_0__f__16902_/A`` read 100.9 ps at SS, 95.4 ps at TT and
+       93.1 ps at FF. The pin sat at the end of a 130 um unbuffered trunk
+       behind the egress head gate of merge 1. Its one register was the last
+       flop of scan chain 0, which the second placement had pulled 181 um
+       west, towards the scan output pins in the north-west corner, and no
+       constraint held the tree's slew.
+     - serious
+     - A0's constraints set an 80 ps clock-path limit, which the B0
+       constraints inherit, and the project's clock-slew check holds every
+       tree pin of both levels and revisions to it. The top holds its chain
+       ends in place during the second placement, and both levels size the
+       tree again on routed estimates. The slice bounds its tree wires and
+       relays its bank feeds (plan, section Clock transition). A0 was
+       rebuilt for release 1.1. The worst tree pin is now 78.2 ps at the top
+       and 56.3 ps in the slice, and the B0 top passes sign-off's
+       electrical check.
+     - sign-off's electrical check of the B0 top at every corner and mode,
+       ``make own-clock-slew``, ``make own-slew-top-b0``, runs record Clock
+       tree and chain ends
    * - R28
      - Seven mutants of the slice's own draw survived the testbench (3 of
        30 over all logic, 4 of 20 in control logic). They stopped the gap

@@ -1216,16 +1216,36 @@ The tree stage aims at 45 ps on the register clock pins, but it judges the
 tree's inner nets on placement estimates, which read a fifth of the routed
 slew on the top's long branches (16 ps against 87 ps on one BUFx8 branch).
 The global route stage therefore upsizes each tree buffer, one size a round,
-until no clock pin that it drives reads over 70 ps on the routed estimates,
-which read about 5 ps above the extracted layout. In the slice, no tree wire
-may run more than 80 um between two cells, and each bank's clock feed gets
-relays at that spacing. A wire-dominated edge grows with the square of the
-wire's length, so 80 um of wire gives about 40 ps, plus the driving cell's
-own edge. The same bound at the top added tree levels, which moved the top's
-registers 75 ps later against the slices' and took the top-to-slice skew to
-100.4 ps, so the top relies on upsizing alone.
+until no clock pin that it drives reads over an aim on the routed estimates.
+The aim is 70 ps in the slice. At the top it is 50 ps, because detailed
+routing lengthens some long branches, which then read up to 16 ps more once
+extracted. In the slice, no tree wire may run more than 80 um between two
+cells, and each bank's clock feed gets relays at that spacing. A
+wire-dominated edge grows with the square of the wire's length, so 80 um of
+wire gives about 40 ps, plus the driving cell's own edge.
 
-Release 1.0 had neither step. Its top tree ran 130 um of M6 from
+The top takes no such bound. At 80 um it added tree levels, which moved the
+top's registers 75 ps later against the slices' and took the top-to-slice
+skew to 100.4 ps, and at 110 um the skew was 90.5 ps at SS with hold at FF
+down to 4.3 ps. Instead, the top's last chain flops are held in place during
+the second placement (section Scan and clock gating), and at global route the
+tree is upsized, evened out by skew, and upsized again. The upsized branches
+arrive earlier, and without the evening the routed estimates placed 7,000
+more hold buffers. Hold is then repaired once more on the extracted layout
+after detailed routing, because the routed estimates read the ingress ports'
+hold at FF up to 17 ps better than extraction.
+
+The longest nets of the top's ungated trunk stay at 220 to 250 um behind
+BUFx24 drivers, which no larger cell can mend. Sign-off's extraction reads
+them up to 13 ps above the layout's own, and the worst, the input of
+``clkbuf_9_3__f_clk``, reads 78.2 ps at SS in A0 and 78.3 ps in B0. The top
+therefore keeps only 1.7 ps below the project's 80 ps, but 11.7 ps below
+B0's 90 ps. A repeater in front of such a net's far pins, placed at global
+route, moved whole branches and took the skew to over 500 ps, and the
+router's own repair of long clock nets added BUFx3 repeaters and 126 ps of
+insertion delay, so neither is used.
+
+Release 1.0 had none of these steps. Its top tree ran 130 um of M6 from
 ``clkbuf_0__16902_`` (BUFx24) to a BUFx4 branch buffer, which read 101.9 ps
 at SS, and the slice's longest bank feed, 158 um, read 89.8 ps at its relay
 input.

@@ -1,5 +1,5 @@
-Clock tree and chain ends, release 1.0
-======================================
+Clock tree and chain ends
+=========================
 
 The B0 top of release 1.0 fails sign-off's slew check on one pin of the
 frozen clock tree. This record measures the clock trees and the scan chain
@@ -116,5 +116,75 @@ been rebuilt since its sign-off parasitics were extracted::
 After
 -----
 
-The rebuilt layout, with chain ends held in place and long tree nets
-buffered, is reported in this section.
+The cause above was confirmed in the databases between the stages. Chain 0's
+last flop stood at x = 359.3 um after stitching and at x = 177.8 um after the
+second, incremental placement, and chain 4's moved from 287.0 to 220.4 um.
+The other chain ends moved less than 10 um, and the slice's chain ends, which
+stand at the north edge beside their pins, moved less than 10 um. The fix is
+in the layout scripts (plan, sections Clock transition and Scan and clock
+gating):
+
+- The second placement of the top holds its nine chain ends in place.
+- The slice's tree wires run at most 80 um between cells, and each bank's
+  clock feed gets relays at that spacing.
+- At global route, each level upsizes its tree buffers on the routed
+  estimates, 70 ps in the slice and 50 ps at the top, and the top's tree is
+  evened out by skew between two upsizing passes.
+- The top repairs hold once more on the extracted layout after routing.
+
+``make tree-report`` on the rebuilt A0 layout, with the parasitics of
+sign-off's slack and electrical checks run on it in the working build
+(folders ``signoff_try/seq_slice_a0`` and ``signoff_try/seq_top_a0``), read
+7,358 clock pins in the slice and 18,698 at the top::
+
+   worst clock pin u_output.u_fifo.g_entry[0].u_gate.u_cell/CLK at 56.3 ps, trunk 46.5 um
+   worst clock pin clkbuf_9_3__f_clk/A at 78.2 ps, trunk 120.6 um
+
+=====  ==============================  ========  ========
+level  worst clock pin                 1.0       1.1
+=====  ==============================  ========  ========
+slice  slew at SS                      89.8 ps   56.3 ps
+slice  trunk length                    157.8 um  46.5 um
+top    slew at SS                      101.9 ps  78.2 ps
+top    trunk length                    147.2 um  120.6 um
+=====  ==============================  ========  ========
+
+Every chain end now lies within 15 um of its one functional load and
+within 13 um of its leaf buffer. Chain 0 ends at
+``u_regs.cfg_restart_seq[56]``, an ungated flop at x = 353.9 um, where the
+first placement put it. The slice's ``scan_out[1]`` is driven through an
+inverter that timing repair put on the chain's last net, which the report
+does not trace through, so its row reads "no flop drives it". The scan
+shift check traces the chain through it.
+
+These subtrees have a worst pin over 60 ps:
+
+=====  ===================================================  =====  =====  =====  =====
+level  subtree                                              sinks  slew   wire   trunk
+=====  ===================================================  =====  =====  =====  =====
+top    ``clk``, ungated                                     2388   78.2   245.8  120.6
+top    ``g_ingress[1].u_ingress.g_entry[9].u_gate.u_cell``  256    70.6   203.3  61.7
+top    ``g_ingress[1].u_ingress.g_entry[0].u_gate.u_cell``  256    63.5   187.8  65.6
+top    ``g_ingress[1].u_ingress.g_entry[5].u_gate.u_cell``  256    62.1   158.3  62.4
+top    ``g_ingress[2].u_ingress.g_entry[1].u_gate.u_cell``  256    61.8   8.0    9.3
+=====  ===================================================  =====  =====  =====  =====
+
+No subtree of the slice reads over 56.3 ps. The top's worst pin is the input
+of a branch buffer of the ungated core tree, at the end of a 245.8 um net
+driven by a BUFx24, the largest clock buffer. The layout's own extraction
+reads it at 64.8 ps, 13.4 ps under sign-off's, so the upsizing at global
+route could not see it. It leaves 1.8 ps below the project's 80 ps limit and
+11.8 ps below B0's 90 ps.
+
+Tried and dropped, each on the top at global route or on the routed top:
+
+=======================================================  ==========================================================
+trial                                                    result
+=======================================================  ==========================================================
+tree wires bounded to 80 um                              top-to-slice skew 100.4 ps at SS, hold at FF -0.1 ps
+tree wires bounded to 110 um                             skew 90.5 ps, register skew 113.4 ps, hold at FF 4.3 ps
+router's repair of clock nets over 100 um                BUFx3 repeaters, registers 126 ps later, skew 90.9 ps
+repeater ahead of the far pins of largest-size drivers   branches moved, top-to-slice skew 558 ps
+upsizing to 70 ps, tree not evened                       worst tree pin 80.1 ps on the layout's own extraction
+upsizing to 60 ps, tree not evened, routed hold to 15    hold buffers 10.0% of cell area
+=======================================================  ==========================================================
