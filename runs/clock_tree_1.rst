@@ -135,7 +135,9 @@ gating):
 ``make tree-report`` on the rebuilt A0 layout, with the parasitics of
 sign-off's slack and electrical checks run on it in the working build
 (folders ``signoff_try/seq_slice_a0`` and ``signoff_try/seq_top_a0``), read
-7,358 clock pins in the slice and 18,698 at the top::
+7,358 clock pins in the slice and 18,698 at the top. The same report on the
+databases and sign-off parasitics of the clean rebuild ``signoff_clean_4``
+was identical line for line::
 
    worst clock pin u_output.u_fifo.g_entry[0].u_gate.u_cell/CLK at 56.3 ps, trunk 46.5 um
    worst clock pin clkbuf_9_3__f_clk/A at 78.2 ps, trunk 120.6 um
