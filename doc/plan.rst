@@ -1262,8 +1262,9 @@ The six slices' ``clk`` pins are sinks of the top's ``core_clk`` tree. The
 tree builder reads each slice's insertion delay from the slice's timing view
 and drives the pin that much early, so that the slices' registers, and not
 their pins, are balanced against the top's registers. The views of the routed
-slice put its registers 217.7 to 241.7 ps after the pin at SS (mean
-229.6 ps) and 128.5 to 145.2 ps after it at FF (mean 136.5 ps). The tree is
+slice of release 1.1 put its registers 232.2 to 268.2 ps after the pin at SS
+(mean 249.2 ps) and 132.2 to 156.2 ps after it at FF (mean 145.3 ps), against
+217.7 to 241.7 ps and 128.5 to 145.2 ps in release 1.0. The tree is
 built from LVT buffers, BUFx4 to BUFx24 with a BUFx24 at the root, in clusters
 of at most 24 sinks within 25 um, on clock wires estimated with M5's
 resistance and capacitance, with a skew bound of 60 ps and a slew bound of
@@ -1284,16 +1285,26 @@ slice pin, and fails ``make signoff`` above 100 ps.
      - slice registers at SS
      - top to slice at SS
      - top to slice at FF
-   * - signed-off top, at the clock tree on estimated wires
+   * - release 1.0 top, at the clock tree on estimated wires
      - 613.3 to 646.0 ps
      - 617.3 to 623.1 ps
      - 28.7 ps
      -
-   * - signed-off top, routed
+   * - release 1.0 top, routed
      - 585.3 to 647.2 ps
      - 596.2 to 603.1 ps
      - 51.0 ps (50.5 ps flat)
      - 24.7 ps (23.7 ps flat)
+   * - release 1.1 top, at the clock tree on estimated wires
+     - 674.8 to 704.2 ps
+     -
+     -
+     -
+   * - release 1.1 top, routed, tree evened and upsized
+     - 622.9 to 711.8 ps
+     - 641.1 to 657.2 ps
+     - 70.7 ps (55.2 ps flat)
+     - 56.1 ps
    * - earlier route of the same pass
      - 608.7 to 713.8 ps
      - 610.5 to 638.5 ps
@@ -1305,7 +1316,11 @@ slice pin, and fails ``make signoff`` above 100 ps.
      - 113.5 ps
      - 66.7 ps
 
-The signed-off tree keeps about 49 ps of margin at SS and 75 ps at FF.
+Release 1.0's tree kept about 49 ps of margin at SS and 75 ps at FF, and
+release 1.1's keeps 29.3 ps at SS and 43.9 ps at FF on the final report's
+measure, 44.8 ps on the flat check's. The own skew check reads only the
+registers on both sides of each slice pin, so it reads less than the final
+report, which takes the farthest top register of all.
 
 The two earlier routes used the same tree script and settings, but the RTL
 before the change of design review R22, and so another synthesis and
@@ -1319,8 +1334,8 @@ different amount for each placement, and the run logs do not show which
 branches came out late in the earlier builds.
 
 The tree is frozen from A0 on. B0 adds and moves data cells only, so it keeps
-the signed-off tree and its 50.5 ps, which its own sign-off and skew check
-measure again. A later derivative that places the top again must expect
+the signed-off tree, which its own sign-off and skew check measure again
+(56.8 ps flat in release 1.1, 51.1 ps in release 1.0). A later derivative that places the top again must expect
 anything from about 50 to 115 ps from the same script, and must rebalance the
 tree until the skew check passes (design review, R24).
 
@@ -1508,10 +1523,11 @@ setup slack, at least 60 ps. New and resized cells are legalized with every
 other cell locked, the nets whose pins changed are routed again, and the A0
 fillers clear of the changes go back where they were. Clock cells, places
 and wires stay as A0 built them. The B0 constraints raise the hold
-uncertainty to 10 ps and set 90 ps on the clocks' data paths, so the frozen
-tree keeps A0's 120 ps. Each B0 netlist is proved equal to A0's, register by
+uncertainty to 10 ps and set 90 ps on the clocks' data paths, and the frozen
+tree keeps A0's 80 ps clock-path limit (section Clock transition). Each B0 netlist is proved equal to A0's, register by
 register, and each level is signed off again under its B0 configuration.
-The runs records Slice B0 and Top B0 give the figures.
+The runs records Slice B0 and Top B0 give the figures of release 1.0, and
+Clean rebuild with the rebuilt clock trees those of release 1.1.
 
 Verification
 ------------
