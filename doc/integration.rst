@@ -89,13 +89,13 @@ signed-off A0 layout.
      - at TT
      - at FF
    * - ``core_clk``
-     - 593.3 ps
-     - 457.1 ps
-     - 378.2 ps
+     - 652.4 ps
+     - 508.6 ps
+     - 423.9 ps
    * - ``apb_clk``
-     - 172.4 ps
-     - 130.9 ps
-     - 107.7 ps
+     - 196.1 ps
+     - 151.9 ps
+     - 125.9 ps
 
 Treat ``clk`` as a sink whose insertion delay is the ``core_clk`` arrival of
 each corner, so that the block's registers are clocked with those of the
@@ -292,14 +292,41 @@ derate by 10% early and late. These figures rest on it and are estimates:
   drop.
 
 The top was signed off on the slice's timing views. Flat timing of both
-netlists with every instance's parasitics agreed with that within 9 ps for
-setup and 1.1 ps for hold.
+netlists with every instance's parasitics read setup at SS 17.1 ps better
+than that (+86.6 ps against +69.5 ps) and hold at FF the same (+11.6 ps).
+At SS it read hold +15.4 ps, against +27.3 ps on the views.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 rebuilds A0's clock trees at both levels, so that B0, which
+freezes them, meets its 90 ps transition limit on every tree pin. The RTL,
+the pins and their order, both outlines, the banks and the port budgets are
+those of release 1.0. What changed for you:
+
+- Both levels' constraints, and the hand-off SDC of each mode and revision,
+  add ``set_max_transition -clock_path 80`` on every clock.
+- The slice's tree, placement and routing are new, and with them its GDS,
+  netlist, SPEF, LEF and timing views. Its registers now sit 232.2 to
+  268.2 ps after its ``clk`` pin at SS (mean 249.2 ps, against 229.6 ps in
+  release 1.0) and 132.2 to 156.2 ps at FF (mean 145.3 ps, against
+  136.5 ps).
+- The top's placement, tree and routing are new, and with them its GDS,
+  netlist, SPEF, LEF and timing views. The mean ``core_clk`` arrival at its
+  registers moved 59.1 ps later at SS and 45.7 ps later at FF, and the
+  ``apb_clk`` arrival 23.7 ps and 18.2 ps later, so the insertion delay that
+  you give ``clk`` and ``pclk`` changes by as much (table in section
+  Clocks).
+- B0 is the same ECO on the new A0 databases, with new views of both levels.
+
+Never mix the views of the two releases, or a release's A0 and B0 views.
 
 A0, as signed off
 -----------------
 
 A0 passed sign-off at both levels from one clean rebuild, and the sign-off
-command's release bars in release 1.0. These limitations remain.
+command's release bars in releases 1.0 and 1.1. The figures below are
+release 1.1's. These limitations remain.
 
 .. list-table::
    :header-rows: 1
@@ -307,16 +334,21 @@ command's release bars in release 1.0. These limitations remain.
    * - item
      - A0
    * - hold slack at FF
-     - +4.9 ps at the top and +15.0 ps in the slice, over 5 ps of uncertainty
-       (+6.0 ps in flat timing)
+     - +11.6 ps at the top and +13.9 ps in the slice, over 5 ps of
+       uncertainty (+11.6 ps in flat timing)
    * - data nets over 90 ps
-     - 99 at the top and 3 in each slice at SS, none over 120 ps
+     - 68 at the top and 5 in each slice at SS, none over 120 ps
    * - hold endpoints under 10 ps of slack
-     - 1 at SS and 9 at FF at the top
+     - none at the top or in the slice
    * - skew between top and slice flops
-     - 50.5 ps at SS against 100 ps. Other placements of the same tree
-       script gave up to 113.5 ps, so the figure belongs to this layout,
-       whose tree is frozen
+     - 55.2 ps at SS against 100 ps in flat timing, and 70.7 ps to the
+       farthest top register. Other placements of the same tree script gave
+       up to 113.5 ps, so the figure belongs to this layout, whose tree is
+       frozen
+   * - clock tree transition
+     - at most 78.2 ps at the top and 56.3 ps in the slice, at SS, against
+       the constraints' 80 ps. The worst pin is the input of
+       ``clkbuf_9_3__f_clk`` on the top's core trunk
    * - banks
      - no layout and a typical-only timing view
    * - DRC
@@ -344,8 +376,8 @@ and keeps its abstract. At most 5% of the instances of a level may change,
 setup stays met at 850 MHz, SLVT stays within 25% of the cells and hold
 buffers under 10% of the cell area. Each B0 database is proved equivalent to
 A0's netlist and signed off again under its own configuration. The runs
-records Slice B0 and Top B0 give the ECO, and Clean rebuild of A0 and B0 the
-sign-off.
+records Slice B0 and Top B0 give release 1.0's ECO, and Clean rebuild with
+the rebuilt clock trees gives release 1.1's ECO and sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -353,26 +385,22 @@ sign-off.
    * - item
      - B0
    * - sign-off
-     - the slice passes, and passes the release bars of release 1.0; the
-       top is open on one clock-tree pin, below, and fails the release bars
-       on it
+     - both levels pass, from the same clean rebuild as A0, and pass the
+       release bars of release 1.1
    * - hold slack at FF, 10 ps of uncertainty
-     - +3.6 ps at the top and +10.5 ps in the slice (+4.7 ps in flat timing)
+     - +6.6 ps at the top and +8.9 ps in the slice (+2.1 ps in flat timing)
    * - setup slack at SS
-     - +71.9 ps at the top and +124.4 ps in the slice
+     - +72.4 ps at the top and +158.9 ps in the slice
    * - data nets over 90 ps
-     - none at any corner or mode
+     - none at any corner or mode, the worst at 88.0 ps
    * - clock tree
-     - A0's cells, places and wires. The input of ``clkbuf_2_0__f__16902_``,
-       at the end of a 130 um M6 trunk behind the egress head gate, reads
-       100.9 ps at SS, within A0's 120 ps. The sign-off command holds it to
-       the 90 ps that B0 sets on data paths, so that item stays open as a
-       tool item
+     - A0's cells, places and wires, at most 78.3 ps at SS. The sign-off
+       command holds every pin of the propagated tree to the 90 ps that B0
+       sets on data paths, and the project's check holds it to 80 ps
    * - changed cells
-     - 9 in the slice and 308 at the top, against caps of 2,030 and 3,451
+     - 15 in the slice and 258 at the top, against caps of 2,030 and 3,451
    * - hold buffers added
-     - 9 at the top, in front of ingress entry registers' data pins, none in
-       the slices
+     - 2 in the slice, none at the top
    * - views
      - the same abstract and pins as A0, and new timing views of the slice,
        which the B0 top was built and signed off with
