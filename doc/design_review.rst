@@ -143,8 +143,8 @@ case, and the plan has been fixed for each without easing any target.
        2% of insert cycles at one insert a cycle with random banks, where
        2.55 Gmsg/s allows 0.04%.
      - serious
-     - Eight entries, stop at six, and any entry whose bank is free is
-       written, oldest first within a bank.
+     - Eight entries (seven from release 1.2, see R28), stop at six, and
+       any entry whose bank is free is written, oldest first within a bank.
      - ``+test=pairs``, ``+test=window``, the slice pipeline model
    * - R15
      - An asynchronous reset assertion that drives synchronous resets can
@@ -326,10 +326,13 @@ case, and the plan has been fixed for each without easing any target.
        a stalled egress, gaps of every length in every slice and two
        streams timing out together, and the restart run places a restart in
        every cycle against the request in preparation. Six mutants are now
-       caught. The eighth write-buffer entry is dead logic in the frozen
-       RTL, so its mutant stays listed as a survivor with the argument in
-       the plan's section Verification, and the entry is a candidate for
-       removal in a later derivative.
+       caught. The eighth write-buffer entry was dead logic in the frozen
+       RTL, so its mutant stayed listed as a survivor in releases 1.0 and
+       1.1. Release 1.2 removes the entry (256 flops and a clock gate in
+       each slice), and the RTL comment and the plan's argument in its
+       sections Write buffer and Verification now count the one insert in
+       flight. That survivor goes because its logic is gone. No test and no
+       setting of the mutant draw changed.
      - ``+test=gaps``, ``+test=restart``, sign-off's mutants check of the
        slice (29 of 30 with one proved equivalent, 20 of 20) and of the top
        (30 of 30, 20 of 20), runs record Slice survivors

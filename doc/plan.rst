@@ -587,11 +587,14 @@ entries never overflow (design review, R4).
 Write buffer
 ~~~~~~~~~~~~
 
-The queue issues from the registered count of the write buffer. When the count
-reaches six, two inserts that were already issued can still arrive, one in W
-and one in C. Eight entries hold them, and the stopped queue returns no more
-credits, so nothing else arrives. A full buffer therefore stalls the top and
-never loses a message (design review, R3).
+The queue issues from the registered count of the write buffer, and only
+while that count is five or less. The insert that it issues reaches the buffer
+from C one cycle later, and the buffer gains at most one entry a cycle, so the
+buffer holds at most six entries when it arrives and seven after it. Seven
+entries hold them, and the stopped queue returns no more credits, so nothing
+else arrives. A full buffer therefore stalls the top and never loses a message
+(design review, R3). Releases up to 1.1 had an eighth entry, which was never
+allocated and was removed in 1.2 (design review, R28).
 
 The stop point sets the throughput. With one insert and one release in every
 cycle and random banks, an insert meets the release's bank in a quarter of
@@ -1619,17 +1622,14 @@ is answered with a test at the pins. Every run also fails when the block
 does not become idle at its end, so that a mutant that stops a timer fails
 at once instead of at the run's time limit.
 
-One mutant of the slice stays listed as a survivor, because no input
-sequence from reset shows it. It takes the write buffer's eighth entry out
-of the search for bank 1's oldest waiting write. An insert reaches the
-buffer from the commit stage, and the input queue issued it one cycle
-earlier only while the buffer held five entries or fewer. The buffer gains
-at most one entry a cycle, so it holds at most six when such an insert
-arrives and seven after it. The lowest free entry is always taken, so the
-eighth entry is never allocated and its valid bit stays 0 from reset. It is
-therefore never a candidate for any bank, with or without the mutant. The
-restart check relies on the interface specification's fixed distance from a
-timeout to its request in an idle slice.
+Up to release 1.1, one mutant of the slice survived, because no input
+sequence from reset showed it. It took the write buffer's eighth entry out
+of the search for bank 1's oldest waiting write, and that entry was never
+allocated (see Write buffer). Release 1.2 removes the entry, so the mutant's
+logic is gone with it. Sign-off draws the slice's mutants from the changed
+RTL with the draw's settings unchanged, and the release 1.2 record gives the
+result. The restart check relies on the interface specification's fixed
+distance from a timeout to its request in an idle slice.
 
 The dispatch check assumes that no slice
 runs out of insert credits within its window, which follows from the five-cycle

@@ -23,10 +23,12 @@ module seq_slice_write_buffer
   output logic [MSG_BITS-1:0]                  bypass_data
 );
 
-  localparam int ENTRIES = 8;
+  // Seven entries are enough. The queue issues only while five or fewer are
+  // taken, and its insert arrives a cycle later, by which time at most one
+  // more has come in.
+  localparam int ENTRIES = 7;
 
-  // Stop the input queue at six entries, because two more inserts can
-  // already be in the window check and commit stages
+  // Stop the input queue at six entries
   localparam logic [3:0] STOP_LEVEL = 4'd6;
 
   logic [ENTRIES-1:0]                valid;
