@@ -20,3 +20,12 @@ proc repair_routed_hold {margin rules route_options} {
 proc even_clock_trees {skew slew} {
   repair_clock_tree -max_skew $skew -max_slew $slew -judge_by skew
 }
+
+# Repair hold on the extracted wires of a routed layout, then slew and load
+# on the nets that the new buffers changed, rerouting and extracting each
+# round and keeping only rounds that gain
+proc repair_routed_hold_and_slew {margin rules route_options design_options} {
+  repair_routed_timing -hold_margin $margin -rounds 3 \
+    -extract_args [list -ext_model_file $rules] -route_args $route_options \
+    -design_args $design_options
+}
