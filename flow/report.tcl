@@ -117,3 +117,54 @@ proc count_router_violations {file} {
   close $drc_file
   return $violations
 }
+
+# Sort a hold endpoint into scan input, the insert-and-release loop's
+# registers, other register data or other (ports, banks, clock gates)
+proc hold_class {pin} {
+  set name [get_full_name $pin]
+  set cell [get_property [get_property $pin instance] ref_name]
+  set port [get_property $pin lib_pin_name]
+  if {![string match SDF* $cell] && ![string match DFF* $cell]} {
+    return other
+  }
+  if {$port eq "SI"} {
+    return scan
+  }
+  if {$port ne "D"} {
+    return other
+  }
+  foreach pattern $::loop_registers {
+    if {[string match $pattern $name]} {
+      return loop
+    }
+  }
+  return data
+}
+
+# Count the hold endpoints of each class under each of a list of slacks in
+# ps, and write one line per class and slack
+proc write_hold_histogram {out limits} {
+  set counts {}
+  set endpoints {}
+  foreach pin [all_registers -data_pins] {
+    lappend endpoints $pin [hold_class $pin]
+  }
+  foreach port [all_outputs] {
+    lappend endpoints $port other
+  }
+  foreach {pin class} $endpoints {
+    set slack [get_property $pin slack_min]
+    if {$slack eq "INF"} continue
+    foreach limit $limits {
+      if {$slack < $limit} {
+        dict incr counts "$class $limit"
+      }
+    }
+  }
+  foreach class {scan loop data other} {
+    foreach limit $limits {
+      set count [expr {[dict exists $counts "$class $limit"] ? [dict get $counts "$class $limit"] : 0}]
+      puts $out "hold_endpoints_under_${limit}ps $class $count"
+    }
+  }
+}

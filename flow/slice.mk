@@ -190,3 +190,9 @@ doc/images/seq_slice_routed.png: $(SLICE_BUILD)/seq_slice_routed.png.sig
 # Whole sign-off of the routed slice
 slice-signoff: $(SLICE_BUILD)/seq_slice.gds
 	signoff run signoff/seq_slice.toml -j $(TOOL_THREADS) --out $(BUILD)/signoff/seq_slice
+
+# Trial hold repair on the routed estimates, counted and not saved
+.PHONY: slice-hold-trial
+slice-hold-trial: $(SLICE_BUILD)/9_global_route.odb
+	@$(SLICE_LATE_ENV) LEVEL=slice $(call layout_stage,flow/hold_trial.tcl,$(SLICE_BUILD)/logs/hold_trial.log)
+	@sed -n '/^trial hold repair/,$$p' $(SLICE_BUILD)/logs/hold_trial.log | head -n 5

@@ -234,9 +234,83 @@ foreach bank $banks {
   set relays [relay_feed $name $tap $driver $feed_net]
   puts [format "bank %s fed from %s through %d relays, %.1f ps" $name [$chosen getName] $relays $chosen_arrival]
 }
+# Walk a chain back from its scan output, past any buffer or inverter that
+# placement put on the way. Repair keeps each load's logic, so every scan
+# input sees its flop's QN. Returns the flops in chain order, the net that
+# feeds the first one, and the cells passed, nearest the scan input first.
+proc chain_flops {output} {
+  set flops {}
+  set buffers {}
+  set net [$output getNet]
+  while 1 {
+    set driver [driver_of $net]
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(BUF|HB|INV)} $master]} {
+      lappend buffers $driver
+      set net [[$driver findITerm A] getNet]
+      continue
+    }
+    if {![string match SDF* $master]} break
+    set flops [linsert $flops 0 $driver]
+    set net [[$driver findITerm SI] getNet]
+  }
+  if {[llength [$net getBTerms]] == 0} {
+    set driver [driver_of $net]
+    set stop [expr {$driver eq "" ? "no driver" : [[$driver getMaster] getName]}]
+    fail "chain ending at [$output getName] stops at [$net getName] ($stop) after [llength $flops] flops"
+  }
+  return [list $flops $net $buffers]
+}
+
+# Restitch each chain so that the flops of one leaf of the tree follow each
+# other, the leaves in the order of their first flop in the old chain. The
+# last flop stays last, so the chain keeps its end beside the scan output.
+# A step from one leaf or gated subtree to the next is an ordinary path of
+# the same edge, timed and repaired for hold with the rest. Ordering the
+# leaves by clock arrival instead, so that every step launched no earlier
+# than it captured, saved 190 scan hold buffers but lengthened the chains'
+# wires and cost more cells and 52 ps of setup.
+set report [open $::env(BUILD_DIR)/reports/scan_leaves.rpt w]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set output [$block findBTerm "scan_out\[$chain\]"]
+  lassign [chain_flops $output] flops head buffers
+  set last [lindex $flops end]
+  set leaves {}
+  foreach flop [lrange $flops 0 end-1] {
+    dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set order [concat {*}[dict values $leaves] [list $last]]
+
+  # Thread the chain in the new order
+  set net $head
+  foreach flop $order {
+    set scan_input [$flop findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $net
+    set net [[$flop findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$flop getName]_scan"]
+      [$flop findITerm QN] connect $net
+    }
+  }
+
+  # Take out buffers and inverters that fed nothing but the old chain
+  foreach buffer $buffers {
+    set net [[$buffer findITerm Y] getNet]
+    if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "chain $chain: [llength $order] flops on [dict size $leaves] leaves"
+  puts $report "chain $chain: [llength $order] flops on [dict size $leaves] leaves, from [[lindex $order 0] getName] to [$last getName]"
+}
+close $report
+
 global_connect
 
-# Legalize the tree and the bank buffers
+# Legalize the tree, the bank buffers and the restitched chains
 detailed_placement
 check_placement -verbose
 check_supplies 1

@@ -70,5 +70,6 @@ puts $out [format "slvt_share_pct %.1f" [expr {100.0 * $slvt / $cells}]]
 puts $out [format "hold_buffer_area_pct %.1f" [expr {100.0 * $hold_area / $area}]]
 puts $out [format "utilization_pct %.1f" [expr {100.0 * ($area + $fixed_area) / $core_area}]]
 puts $out "router_violations $violations"
+write_hold_histogram $out {5 9 13}
 close $out
 puts [read [open $reports/${stage}_$corner.rpt]]

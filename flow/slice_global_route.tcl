@@ -32,14 +32,13 @@ file delete $congestion
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $congestion
 read_congestion $congestion
 
-# Repair slew and timing on the routed estimates, with scan_en free while
+# Repair slew and setup on the routed estimates, with scan_en free while
 # slew is repaired
 estimate_parasitics -global_routing
 upsize_clock_buffers $clock_upsize_aim $clock_buffers
 print_slack "before repair"
 repair_slew scan_en
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 
 # Legalize and route the moved nets again
 global_route -start_incremental

@@ -16,10 +16,9 @@ buffer_ports -inputs -outputs
 # Repair data nets to 90 ps
 repair_slew scan_en
 
-# Repair setup at SS, then hold at SS and FF
+# Repair setup at SS. Hold waits for the routed, extracted layout.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 
 # Legalize
 legalize

@@ -4,6 +4,7 @@ source flow/common.tcl
 source flow/slice_settings.tcl
 source flow/slice_route_settings.tcl
 source flow/slice_corners.tcl
+source $::env(LAYOUT_HOOKS)
 load_corners $::env(BUILD_DIR)/9_global_route.odb
 
 # Take the global route's guides
@@ -12,6 +13,18 @@ read_guides $::env(BUILD_DIR)/9_global_route.guide
 # Route on the tracks
 set violations $::env(BUILD_DIR)/reports/route_drc.rpt
 detailed_route -output_drc $violations -verbose 1
+
+# Repair hold on the extracted wires
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set route_options [list -output_drc $violations -verbose 1]
+repair_routed_hold $routed_hold_margin $rules $route_options
+
+# Repair slew again on the nets that routing and the hold buffers
+# lengthened, holding data nets to B0's 90 ps for this session only, and
+# mend any hold that the new repeaters take
+set_max_transition $routed_slew_limit [current_design]
+repair_routed_hold_and_slew $routed_hold_margin $rules $route_options \
+  [list -slew_margin 0 -cap_margin $repair_cap_margin]
 
 # Check that every signal net has wires
 check_routed

@@ -27,13 +27,13 @@ set bank_clock_buffer BUFx12_ASAP7_75t_L
 set bank_clock_lead 30
 
 # Timing repair
-# Hold is repaired 17 ps past the 5 ps uncertainty at both corners, so that
-# each corner timed alone with extracted wires keeps 10 ps, the room that
-# B0's larger uncertainty and a flat timing of the top take. At 15 ps one
-# port path kept only 4.8 ps at FF, and 20 ps took the hold buffers past
-# 10% of cell area.
+# Hold is repaired once, on the routed and extracted layout, 7 ps past the
+# 5 ps uncertainty at SS and FF. That covers the 0.3 ps by which sign-off's
+# extraction read the slice's worst hold below the flow's own in release
+# 1.1, and the 4 to 6 ps that a slice's hold loses in flat timing of the top.
 set setup_margin 10
-set hold_margin 17
+set routed_hold_margin 7
+set routed_slew_limit 90
 
 # Global route
 set route_adjustment 0.25

@@ -82,6 +82,10 @@ set scan_pairs {
 # Placement
 set place_density 0.60
 
+# Registers of the insert-and-release loop, whose hold endpoints are
+# counted apart: the valid bitmap, the expected numbers and the head state
+set loop_registers {u_release.slot_valid* u_release.expected* u_release.head_ready*}
+
 # Cells that repair may not use, as in synthesis: flops without scan twins,
 # latches, the RVT flavour (present only for the wrapper's clock gate) and
 # the weak x1p and xp cells that the platform bars for routing

@@ -243,3 +243,9 @@ doc/images/seq_top_routed.png: $(TOP_BUILD)/seq_top_routed.png.sig
 top-signoff: $(TOP_BUILD)/seq_top.gds
 	python3 flow/top_bumps.py $(TOP_BUILD)/reports/bump_points.txt signoff/seq_top.toml --check
 	signoff run signoff/seq_top.toml -j $(TOOL_THREADS) --out $(BUILD)/signoff/seq_top
+
+# Trial hold repair on the routed estimates, counted and not saved
+.PHONY: top-hold-trial
+top-hold-trial: $(TOP_BUILD)/9_global_route.odb
+	@$(TOP_LATE_ENV) LEVEL=top $(call layout_stage,flow/hold_trial.tcl,$(TOP_BUILD)/logs/hold_trial.log)
+	@sed -n '/^trial hold repair/,$$p' $(TOP_BUILD)/logs/hold_trial.log | head -n 5

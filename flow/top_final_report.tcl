@@ -78,6 +78,7 @@ puts $out [format "slvt_share_pct %.1f" [expr {100.0 * $slvt / $cells}]]
 puts $out "hold_buffers $hold_cells"
 puts $out [format "hold_buffer_area_pct %.1f" [expr {100.0 * $hold_area / $area}]]
 puts $out "router_violations $violations"
+write_hold_histogram $out {5 9 13}
 puts $out [string trim $slice_text]
 close $out
 puts [read [open $reports/${stage}_$corner.rpt]]

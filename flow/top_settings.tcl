@@ -94,6 +94,10 @@ set scan_pairs {
 # Placement
 set place_density 0.60
 
+# The insert-and-release loop lies inside the slices, so no top register
+# counts as one of its endpoints
+set loop_registers {}
+
 # Cells that repair may not use, as in synthesis
 set dont_use_cells {
   DFFHQx4_* DFFLQ* DFFHQN* DFFASRHQN* DHL* DLL* SDFL* ICG*
