@@ -128,11 +128,8 @@ foreach direction {horizontal vertical} {
 close $out
 puts [read [open $reports/9_global_route.rpt]]
 
-# Repair slew, setup and hold on the routed estimates, with scan_en and
-# test_mode free while slew is repaired. Hold is repaired here again
-# because the routed clock wires spread the registers' arrivals from about
-# 30 ps on placement estimates to 90 ps, which left hold at -9 ps at FF on
-# the extracted layout.
+# Repair slew and setup on the routed estimates, with scan_en and
+# test_mode free while slew is repaired
 estimate_parasitics -global_routing
 settle_constraints -global_routing
 report_slice_skew ss
@@ -145,7 +142,6 @@ report_slice_skew ss
 print_slack "before repair"
 repair_slew {scan_en test_mode}
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 
 # Legalize and route the moved nets again
 global_route -start_incremental

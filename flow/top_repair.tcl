@@ -20,10 +20,9 @@ keep_port_buffers
 # Repair data nets to 90 ps
 repair_slew {scan_en test_mode}
 
-# Repair setup at SS, then hold at SS and FF
+# Repair setup at SS. Hold waits for the routed, extracted layout.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $placement_hold_margin
 
 # Legalize
 legalize

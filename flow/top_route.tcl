@@ -15,11 +15,17 @@ read_guides $::env(BUILD_DIR)/9_global_route.guide
 set violations $::env(BUILD_DIR)/reports/route_drc.rpt
 detailed_route -output_drc $violations -verbose 1 -droute_end_iter $route_passes
 
-# Repair hold again on the extracted wires. The routed estimates of the
-# global route stage read the ingress ports' hold at FF 17 ps better than
-# extraction, which left those paths at -1.8 ps.
-repair_routed_hold $routed_hold_margin $::env(PLATFORM_DIR)/rcx_patterns.rules \
-  [list -output_drc $violations -verbose 1 -droute_end_iter $route_passes]
+# Repair hold on the extracted wires
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set route_options [list -output_drc $violations -verbose 1 -droute_end_iter $route_passes]
+repair_routed_hold $routed_hold_margin $rules $route_options
+
+# Repair slew again on the nets that routing and the hold buffers
+# lengthened, holding data nets to B0's 90 ps for this session only, and
+# mend any hold that the new repeaters take
+set_max_transition $routed_slew_limit [current_design]
+repair_routed_hold_and_slew $routed_hold_margin $rules $route_options \
+  [list -slew_margin 0 -cap_margin $repair_cap_margin]
 
 # Check that every signal net has wires
 check_routed

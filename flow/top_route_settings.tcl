@@ -26,16 +26,13 @@ set clock_upsize_aim 50
 set slice_skew_target 100
 
 # Timing repair
-# Hold is repaired past the 5 ps uncertainty at both corners: by 5 ps on
-# placement estimates, which see a third of the routed tree's spread, by
-# 15 ps on the routed estimates, and by 5 ps again once routed and
-# extracted, where the ingress ports read up to 17 ps worse than routed
-# estimates. The routed estimates' margin gives hold buffers in place of
-# the placement's, and a routed repair to 15 ps took the share to 9.7%.
+# Hold is repaired once, on the routed and extracted layout, 3 ps past the
+# 5 ps uncertainty at SS and FF. That covers the 2.5 ps by which sign-off's
+# extraction read the top's worst hold at FF below the flow's own in
+# release 1.1.
 set setup_margin 10
-set placement_hold_margin 5
-set hold_margin 15
-set routed_hold_margin 5
+set routed_hold_margin 3
+set routed_slew_limit 90
 
 # Global route
 # A quarter of every layer held back, as in the slice, left 60,000 gcell
