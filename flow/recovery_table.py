@@ -339,8 +339,8 @@ def write_outputs(table, notes, checks, out, build):
         lines.append(cells)
     widths = [max(len(str(cell)) for cell in column) for column in zip(header, *lines)]
     rule = "  ".join("=" * width for width in widths)
-    text = [rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)), rule]
-    text += ["  ".join(cell.ljust(width) for cell, width in zip(line, widths)) for line in lines]
+    text = [rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    text += ["  ".join(cell.ljust(width) for cell, width in zip(line, widths)).rstrip() for line in lines]
     text.append(rule)
     (out / "recovery_table.rst").write_text("\n".join(text) + "\n")
     (out / "recovery_checks.txt").write_text("\n".join(checks + notes) + "\n")
