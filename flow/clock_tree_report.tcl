@@ -265,28 +265,78 @@ foreach subtree [lsort -real -decreasing -index 2 $subtrees] {
 }
 write_table $out {subtree sinks slew wire trunk "worst pin" driver} $rows
 
-# Trace each scan output back through buffers to the flop that ends its
-# chain
-puts $out "Scan chain ends: distances (um) from the last flop to the port, its clock driver, its clock gate and its functional loads"
+# Trace a scan output back through buffers and inverters to the scan flop
+# that ends its chain. Return the flop, the counts of buffers and inverters
+# passed and their names, or an empty flop and the reason the trace stopped.
+proc chain_end {port} {
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    return [list "" "the port has no net"]
+  }
+  set buffers 0
+  set inverters 0
+  set passed {}
+  set seen {}
+  while {1} {
+    if {[dict exists $seen [$net getName]]} {
+      return [list "" "the trace loops at net [plain [$net getName]]"]
+    }
+    dict set seen [$net getName] 1
+    set output ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+        break
+      }
+    }
+    if {$output eq ""} {
+      set reason "net [plain [$net getName]] has no driving cell"
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          set reason "net [plain [$net getName]] is driven by the port [plain [$bterm getName]]"
+        }
+      }
+      return [list "" $reason]
+    }
+    set inst [$output getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      if {[[$output getMTerm] getName] ne "QN"} {
+        return [list "" "[pin_name $output] of $master is not the flop's QN"]
+      }
+      return [list $inst $buffers $inverters $passed]
+    }
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master] || [[$output getMTerm] getName] ne "Y"} {
+      return [list "" "[pin_name $output] of $master is neither a buffer, an inverter nor a scan flop"]
+    }
+    dict set passed [$inst getName] 1
+    if {[regexp {^(INV|CKINV)} $master]} {
+      incr inverters
+    } else {
+      incr buffers
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return [list "" "the input A of [plain [$inst getName]] ($master) is not connected"]
+    }
+  }
+}
+
+puts $out "Scan chain ends: buffers and inverters between the last flop and the port, and distances (um) from that flop to the port, its clock driver, its clock gate and its functional loads"
 puts $out ""
 set rows {}
 set ends 0
+set untraced {}
 foreach entry [lsort -dictionary -index 1 [lmap bterm [$block getBTerms] { list $bterm [$bterm getName] }]] {
   lassign $entry port name
   if {![string match scan_out* $name]} continue
-  set net [$port getNet]
-  set flop ""
-  while {$net ne "NULL"} {
-    set driver [net_driver $net]
-    if {$driver eq "" || [$driver getTypeName] eq "dbBTerm"} break
-    if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
-      set flop $driver
-      break
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  if {$flop eq "" || [$flop findITerm CLK] eq "NULL" || [$flop findITerm QN] eq "NULL"} {
-    lappend rows [list [plain $name] "no flop drives it"]
+  set trace [chain_end $port]
+  lassign $trace flop buffers inverters passed
+  if {$flop eq ""} {
+    set reason [lindex $trace 1]
+    puts "[plain $name]: no scan flop found, $reason"
+    lappend rows [list [plain $name] "no scan flop, $reason"]
+    lappend untraced [plain $name]
     continue
   }
   incr ends
@@ -313,7 +363,8 @@ foreach entry [lsort -dictionary -index 1 [lmap bterm [$block getBTerms] { list 
     }
   }
 
-  # Collect the functional loads of QN, through buffers
+  # Collect the functional loads of QN, through buffers and through the
+  # inverters on the way to the port
   set loads {}
   set nets [list [[$flop findITerm QN] getNet]]
   while {[llength $nets]} {
@@ -323,7 +374,7 @@ foreach entry [lsort -dictionary -index 1 [lmap bterm [$block getBTerms] { list 
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [dict exists $passed [$inst getName]]} {
         lappend nets [[$inst findITerm Y] getNet]
       } else {
         lappend loads [distance $flop $inst]
@@ -334,11 +385,11 @@ foreach entry [lsort -dictionary -index 1 [lmap bterm [$block getBTerms] { list 
   lassign [centre $flop] x y
   set nearest [expr {[llength $loads] ? [lindex $loads 0] : "-"}]
   set farthest [expr {[llength $loads] ? [lindex $loads end] : "-"}]
-  lappend rows [list [plain $name] [plain [$flop getName]] [format "%.1f,%.1f" [um $x] [um $y]] [distance $port $flop] \
-    $driver_reach $gate_reach [llength $loads] $nearest $farthest $driver_name $gate_name]
+  lappend rows [list [plain $name] [plain [$flop getName]] [format "%.1f,%.1f" [um $x] [um $y]] $buffers $inverters \
+    [distance $port $flop] $driver_reach $gate_reach [llength $loads] $nearest $farthest $driver_name $gate_name]
 }
-write_table $out {port flop location port driver gate loads nearest farthest "clock driver" "clock gate"} $rows
-puts "$ends scan chain ends"
+write_table $out {port flop location buffers inverters port driver gate loads nearest farthest "clock driver" "clock gate"} $rows
+puts "$ends scan chain ends traced to a scan flop"
 
 # Name the worst clock pin of the level
 set pin_text [get_full_name $worst_pin]
@@ -360,4 +411,12 @@ if {$worst_iterm eq "NULL" || $worst_iterm eq ""} {
   puts [format "worst clock pin %s at %.1f ps, trunk %s um" [pin_name $worst_iterm] $worst_slew $reach]
 }
 close $out
+
+# Fail on any chain end without a scan flop, after the report is written
+if {$ends == 0 && [llength $untraced] == 0} {
+  fail "$level has no scan_out port"
+}
+if {[llength $untraced]} {
+  fail "[llength $untraced] of [expr {$ends + [llength $untraced]}] chain ends of $level not traced to a scan flop: [join $untraced {, }]"
+}
 puts "CLOCK TREE REPORT DONE: $::env(REPORT)"

@@ -31,7 +31,7 @@ define clock_tree_report
 	  $(PNR) $(TREE_PNR_FLAGS) -log $(TREE_REPORT_DIR)/clock_tree_$(1).log flow/clock_tree_report.tcl \
 	  > /dev/null 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ] && grep -q '^CLOCK TREE REPORT DONE' $(TREE_REPORT_DIR)/clock_tree_$(1).log; then \
-	    grep -E '^(worst clock pin|CLOCK TREE REPORT)' $(TREE_REPORT_DIR)/clock_tree_$(1).log; \
+	    grep -E '^(worst clock pin|[0-9]+ scan chain ends|CLOCK TREE REPORT)' $(TREE_REPORT_DIR)/clock_tree_$(1).log; \
 	  else \
 	    tail -n 20 $(TREE_REPORT_DIR)/clock_tree_$(1).log; \
 	    echo "CLOCK TREE REPORT FAIL: $(1) ended with status $$status"; exit 1; \
