@@ -14,6 +14,7 @@ include flow/slice.mk
 include flow/top.mk
 include flow/eco.mk
 include flow/tree_report.mk
+include flow/recovery.mk
 include checks/checks.mk
 include flow/handoff.mk
 

@@ -83,8 +83,10 @@ set scan_pairs {
 set place_density 0.60
 
 # Registers of the insert-and-release loop, whose hold endpoints are
-# counted apart: the valid bitmap, the expected numbers and the head state
-set loop_registers {u_release.slot_valid* u_release.expected* u_release.head_ready*}
+# counted apart: the valid bitmap, the expected numbers, the head state and
+# the arbiter's pointer
+set loop_registers {u_release.slot_valid* u_release.expected* u_release.head_ready*
+  u_release.u_arbiter.after_last*}
 
 # Cells that repair may not use, as in synthesis: flops without scan twins,
 # latches, the RVT flavour (present only for the wrapper's clock gate) and
