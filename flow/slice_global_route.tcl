@@ -33,11 +33,12 @@ global_route -congestion_iterations $congestion_iterations -congestion_report_fi
 read_congestion $congestion
 
 # Repair slew and setup on the routed estimates, with scan_en free while
-# slew is repaired
+# slew is repaired. Hold is left out of this session, as at the repair stage.
 estimate_parasitics -global_routing
 upsize_clock_buffers $clock_upsize_aim $clock_buffers
 print_slack "before repair"
 repair_slew scan_en
+set_false_path -hold -from [all_clocks]
 repair_timing -setup -setup_margin $setup_margin
 
 # Legalize and route the moved nets again

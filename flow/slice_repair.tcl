@@ -16,8 +16,11 @@ buffer_ports -inputs -outputs
 # Repair data nets to 90 ps
 repair_slew scan_en
 
-# Repair setup at SS. Hold waits for the routed, extracted layout.
+# Repair setup at SS. Hold waits for the routed, extracted layout, so it is
+# left out of this session, where setup repair would otherwise mend the
+# ends that miss it.
 estimate_parasitics -placement
+set_false_path -hold -from [all_clocks]
 repair_timing -setup -setup_margin $setup_margin
 
 # Legalize

@@ -20,7 +20,9 @@ keep_port_buffers
 # Repair data nets to 90 ps
 repair_slew {scan_en test_mode}
 
-# Repair setup at SS. Hold waits for the routed, extracted layout.
+# Repair setup at SS. Hold waits for the routed, extracted layout, but
+# setup repair still mends the ends that miss hold outright. Leaving those
+# too for the routed repair cost 755 more hold buffers there.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 
