@@ -5,6 +5,7 @@ source flow/top_settings.tcl
 source flow/top_route_settings.tcl
 source flow/top_corners.tcl
 source $::env(LAYOUT_HOOKS)
+source flow/top_clock_trunk.tcl
 load_corners $::env(BUILD_DIR)/8_repair.odb
 
 set reports $::env(BUILD_DIR)/reports
@@ -136,11 +137,7 @@ puts [read [open $reports/9_global_route.rpt]]
 estimate_parasitics -global_routing
 settle_constraints -global_routing
 report_slice_skew ss
-upsize_clock_buffers $clock_upsize_aim $clock_buffers
-report_slice_skew ss
-even_clock_trees $clock_skew_bound $clock_slew_bound
-estimate_parasitics -global_routing
-upsize_clock_buffers $clock_upsize_aim $clock_buffers
+balance_taps -global_routing
 report_slice_skew ss
 print_slack "before repair"
 repair_slew {scan_en test_mode}

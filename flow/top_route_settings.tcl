@@ -5,22 +5,29 @@
 # with the M5 values in place of the platform's 51 ohm/um. The slices'
 # clock pins stay on the tree, which balances each slice's own insertion
 # delay from its timing view against the top's registers.
-# The trunk crosses the 540 um spine, so the two largest buffers are offered
-# too. They took the registers' mean arrival at SS from 678 to 645 ps.
 set clock_wire_layer M5
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
   BUFx24_ASAP7_75t_L}
 set clock_cluster_size 24
 set clock_cluster_diameter 25
+# Longest net between two tree cells, in um. Unbounded, the subtrees
+# behind the ingress gates kept nets of 120 um that read 89 ps at SS once
+# extracted and came out 20 to 40 ps later than the tree had balanced them.
+set clock_buffer_distance 50
 set clock_skew_bound 60
 set clock_slew_bound 45
 set slice_clock_pin clk
 
-# Tree buffers are upsized at global route until no clock pin reads over
-# 50 ps. Detailed routing lengthens some long branches, which read up to
-# 16 ps more once extracted than on the routed estimates.
-set clock_upsize_aim 50
+# Core clock trunk, from the pin to a tap at each slice column. Repeaters
+# stand at most this far apart, in um, which keeps each segment under the
+# 56 ps that a trunk net may read on the flow's own extraction. Taps whose
+# registers come early are delayed by pad buffers.
+set clock_trunk_buffer BUFx24_ASAP7_75t_L
+set clock_trunk_spacing 80.0
+set clock_leaf_root_buffer BUFx16f_ASAP7_75t_L
+set clock_pad_buffer BUFx4_ASAP7_75t_L
+set clock_pad_limit 8
 
 # Skew between the top's registers and the slices' own, in ps
 set slice_skew_target 100
