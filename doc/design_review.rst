@@ -10,7 +10,10 @@ R26 come from a reading of the signed-off A0 design. They correct the plan's
 size, its account of the top's clock tree and its record of the reserved M6
 bands, and add tests, and change no design. Row R27 comes from the first
 sign-off of a B0 trial and was brought up to date after release 1.0, and row
-R28 from the answers to the slice's surviving mutants after release 1.0. Every row is a fault shown with its failing
+R28 from the answers to the slice's surviving mutants after release 1.0.
+Rows P1 to P5 come from a reading of the power and area recovery plan of
+release 1.2 against the limits, the budgets and the mode changes, before its
+work started. Every row is a fault shown with its failing
 case, and the plan has been fixed for each without easing any target.
 
 .. list-table::
@@ -335,4 +338,66 @@ case, and the plan has been fixed for each without easing any target.
        setting of the mutant draw changed.
      - ``+test=gaps``, ``+test=restart``, sign-off's mutants check of the
        slice (29 of 30 with one proved equivalent, 20 of 20) and of the top
-       (30 of 30, 20 of 20), runs record Slice survivors
+       (30 of 30, 20 of 20), runs record Slice survivors; for the removal,
+       sign-off's mutants check of the slice drawn from release 1.2's RTL
+       (30 of 30, 20 of 20), runs record Release 1.2
+   * - P1
+     - A0 repaired hold a few ps past its 5 ps, but B0 repairs each endpoint
+       to its own target past 10 ps (8 ps in the slice, 4 ps at the top),
+       so every A0 endpoint under 13 or 9 ps in A0's terms needs a B0
+       change. In release 1.1 those endpoints were padded by thousands of
+       A0 hold buffers, and the caps of 2,030 and 3,451 changes came from
+       release 1.0's cell counts.
+     - serious
+     - The final reports count the endpoints under B0's own target by class
+       (scan input, loop registers, other data, other). A class would be
+       repaired in A0 to B0's target where B0 would spend more than half
+       the cap on it with its slew changes. No class comes near it. Both
+       caps are taken from release 1.2's A0 cell counts (plan, sections
+       Hold repair and B0 preparation).
+     - the final reports' hold histograms and the B0 changed-instance
+       counts, runs records Hold repair on the routed layout and Release 1.2
+   * - P2
+     - The slice's 17 ps margin also covered the 4 to 6 ps by which its hold
+       reads worse in flat timing of the top. At a margin of a few ps, an
+       endpoint at +2 ps alone reads -2 to -4 ps flat at FF, and the
+       flat-timing check fails A0.
+     - serious
+     - The slice's routed margin of 7 ps is the sum of the measured
+       extraction difference and the flat loss (plan, section Hold repair).
+     - the flat-timing check at FF on A0 (``make own-flat-timing``), runs
+       record Release 1.2
+   * - P3
+     - A trunk designed to 80 ps cannot meet a 70 ps target read on
+       sign-off's extraction, which read the worst trunk net 13.4 ps above
+       the flow's own, and a gated leaf subtree already read 70.6 ps.
+     - serious
+     - Each trunk segment aims at about 56 ps on the flow's extraction, with
+       coupling to the spine buses counted, and the 70 ps covers the leaf
+       subtrees (plan, section Top clock distribution).
+     - the clock-slew check at SS on sign-off's extraction
+       (``make own-clock-slew``), runs record Top clock distribution
+   * - P4
+     - The clock pin stands over the east port region, about 375 um of
+       trunk east of the west column's tap, four or five stages more than
+       the east tap. Each column's registers hang off their own tap, so the
+       difference becomes register spread and top-to-slice skew.
+     - serious
+     - The trunk runs to the middle column first and splits there east and
+       west with equal stage counts, and each tap's arrival is derived at
+       SS and FF (plan, section Top clock distribution).
+     - the skew check and the register spread at SS on two placements, runs
+       record Top clock distribution
+   * - P5
+     - With hold repaired only after routing, placement and global route
+       show no hold-buffer count, and placement estimates read long clock
+       nets at a fraction of their routed slew, so every trial would pass
+       the early judgement.
+     - serious
+     - A trial hold repair on global-route estimates is counted and thrown
+       away and read against the routed count by a measured offset, the
+       trunk is judged on a trial route extracted as sign-off does, and
+       slew is repaired again after the last hold repair.
+     - ``make slice-hold-trial`` and ``top-hold-trial`` beside the routed
+       counts, runs records Hold repair on the routed layout and Top clock
+       distribution

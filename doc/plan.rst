@@ -1258,6 +1258,59 @@ the slices' clock pins at the top, and register and bank clock pins) on
 sign-off's extraction, in both modes at SS, TT and FF, at both levels of both
 revisions, and fails ``make signoff`` above 80 ps.
 
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired once at each level, after detailed routing, on the layout's
+own extraction at SS and FF, and slew is repaired again behind it. No margin
+then has to cover the difference between estimated and extracted wires, and
+no hold buffer is placed on estimates that routing later proves wrong. Up to
+release 1.1 both levels repaired hold on placement or global-route estimates
+as well, 15 to 17 ps past the uncertainty, and the hold buffers took 8.6% of
+cell area at each level.
+
+A0's repair aims past the 5 ps uncertainty by the sum of what can still move
+an endpoint's hold after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - slice
+     - top
+   * - uncertainty, in the constraints
+     - 5 ps
+     - 5 ps
+   * - sign-off's extraction below the layout's, worst FF endpoint in release
+       1.1 (final report against sign-off)
+     - 0.3 ps (14.2 against 13.9 ps)
+     - 2.5 ps (14.1 against 11.6 ps)
+   * - loss of hold inside a slice in flat timing of the top
+     - 4 to 6 ps
+     -
+   * - margin past the uncertainty (``routed_hold_margin``)
+     - 7 ps
+     - 3 ps
+
+The flat-timing check at FF therefore still finds at least 0.7 ps on a slice
+endpoint that the repair left exactly at its aim.
+
+B0 repairs each endpoint to its own target past its 10 ps uncertainty (8 ps
+in the slice and 4 ps at the top, section B0 ECO), which is 13 and 9 ps in
+A0's terms. Every A0 endpoint below that needs a B0 change. The final reports
+count those endpoints by class (scan input, the insert-and-release loop's
+registers, other register data, and ports, banks and clock gates). Where a
+class's count, with the B0 slew changes, would take more than half of B0's
+cap, A0 repairs that class to B0's target instead. Release 1.2's counts are
+in the runs record Release 1.2, and no class comes near that share, so A0
+repairs every class to the margins above.
+
+A placed or globally routed layout shows no hold-buffer count any more. A
+trial hold repair on the global-route estimates judges a layout before
+detailed routing (``make slice-hold-trial`` and ``top-hold-trial``). It is
+counted and not saved, and its count is read against the routed repair's by
+the offset that the runs record gives.
+
 Top tree against the slices
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
