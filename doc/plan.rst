@@ -1339,6 +1339,134 @@ the signed-off tree, which its own sign-off and skew check measure again
 anything from about 50 to 115 ps from the same script, and must rebalance the
 tree until the skew check passes (design review, R24).
 
+Top clock distribution
+~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 the top's ``core_clk`` reaches its registers and slices
+through a buffered trunk that the clock tree stage lays out from the
+floorplan, and the tree builder only adds the leaf trees below it. The stage
+finds the ``clk`` pin, the slice columns and the spine from the database, so
+the trunk follows the floorplan if the outline moves.
+
+The ``clk`` pin stands on the north edge over the east port region, at
+x = 571.6 um. The trunk runs down the port region to the spine's centre
+line (y = 155.1 um), west along the spine to the middle column
+(x = 295.0 um), and splits there. Each of the three branches starts with a
+buffer beside the split, so that the split net stays short. The east and west
+branches run 187.1 um to the outer columns (x = 107.9 and 482.1 um). The
+middle branch has the same stages and segment lengths, laid back and forth
+beside the split, so every tap sits behind the same number of stages and the
+same length of wire. Each tap buffer drives one net, from which the tree
+builder feeds the column's two slice clock pins and the top's registers and
+clock gates around it. A sink belongs to the column whose centre is nearest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - length
+     - stages
+     - segment
+   * - pin to spine, east port region
+     - 154.9 um
+     - 2
+     - 77.4 um
+   * - spine to the middle column
+     - 276.6 um
+     - 4
+     - 69.2 um
+   * - split to each tap
+     - 187.1 um
+     - 1 + 3
+     - 62.4 um
+
+Every trunk cell is a BUFx24 (LVT). Its output resistance, about 0.3 kOhm
+from the slope of its SS transition table, is small against the 1.2 to
+1.5 kOhm of a segment's wire, so a larger cell would not sharpen the edge,
+while a smaller one would add its own edge to the wire's.
+
+Segment length and slew
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The trunk runs on M4 to M7 in the spine beside the egress and ingress buses.
+You estimate a segment of length L with M5's values at SS, r = 19.3 Ohm/um
+and c = 0.172 fF/um, and the BUFx24 input of 2.27 fF at its end. About half
+of c is coupling to the neighbouring wires, and with bus wires switching on
+both sides it counts twice, so the trunk takes c = 0.258 fF/um. The wire's
+Elmore delay is tau = r L (c L / 2 + 2.27 fF), and the slew at the segment's
+end is the root sum of squares of the driver's edge (24 ps) and 2.2 tau.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - tau
+     - slew, derived
+     - delay, derived
+   * - 77.4 um
+     - 18.3 ps
+     - 46.9 ps
+     - 42.6 ps
+   * - 69.2 um
+     - 15.0 ps
+     - 40.7 ps
+     - 40.3 ps
+   * - 62.4 um
+     - 12.4 ps
+     - 36.4 ps
+     - 38.6 ps
+   * - 93.5 um
+     - 25.9 ps
+     - 61.8 ps
+     - 47.8 ps
+
+Sign-off's extraction read release 1.1's longest trunk net (245.8 um)
+14 ps above the flow's own, so a segment must aim at about 56 ps on the
+flow's figures to stay under 70 ps at sign-off. On the trunk's shorter
+segments the difference is 0.4 to 5 ps. The derivation gives 56 ps at 88 um. Routed segments run
+about 7% longer than their Manhattan length, and a trial spacing of 110 um
+(93.5 um segments) read 76.6 ps on sign-off's extraction on the west branch,
+where the ingress buses are densest. The stage therefore spaces the trunk's
+buffers at most 80 um apart (``clock_trunk_spacing``).
+
+Tap arrivals
+^^^^^^^^^^^^
+
+A stage delay is the BUFx24's own delay, about 30 ps at SS and 20 ps at FF
+for these loads, plus 0.69 tau. Eleven stages lie between the pin and each
+tap buffer's input: the root, two stages down, four along the spine, the
+branch's first buffer and three branch stages. That gives about 429 ps at
+SS and 317 ps at FF. The slices' registers follow their ``clk`` pin by the
+mean insertion delay of their timing view, which the stages read from the
+view's ``.latency`` file (249.2 ps at SS and 145.3 ps at FF for the current
+slice). The tree builder drives each slice pin early by that much against
+the top's registers of the same tap.
+
+The leaf trees are built tap by tap, so their insertion delays differ by
+the registers and gates that each tap clocks. The tree stage and the global
+route stage therefore measure the mean arrival of each tap's registers and
+delay the earlier taps with BUFx4 pad buffers (about 28 ps at SS each)
+until the means agree within half a pad.
+
+Leaf trees
+^^^^^^^^^^
+
+The subtrees behind the 50 clock gates and the APB clock's tree are built
+first, and the taps' trees after them, so that the gated subtrees' insertion
+delay is known when the taps' trees are balanced. Built in one pass, the
+gated subtrees were not balanced and the top's registers spread over
+300 ps. No net between two tree cells runs more than 50 um
+(``clock_buffer_distance``). Without that bound the subtrees behind the
+ingress gates kept nets of 120 um that read 89 ps at SS on sign-off's
+extraction. The global route stage no longer upsizes or evens out the top's
+tree, because upsizing sped up single branches of one tap and spread the
+registers by up to 33 ps.
+
+The targets, at SS on sign-off's extraction, are at most 70 ps at every pin
+of both clocks' trees, the top's registers within 50 ps of each other, and
+the specification's 100 ps between top and slice registers. The run record
+Top clock distribution gives the figures of two placements.
+
 Resets
 ------
 
