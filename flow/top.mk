@@ -159,7 +159,7 @@ top-ci:
 
 # Stages after placement, timed at SS and FF with the slice views of each
 TOP_LATE_FLOW := $(TOP_FLOW) flow/top_route_settings.tcl flow/corners.tcl flow/top_corners.tcl \
-                 flow/top_clock_trunk.tcl $(PNR_HOOKS)
+                 flow/top_clock_trunk.tcl flow/top_cts_trunk.tcl $(PNR_HOOKS)
 TOP_FF_LIBS := $(FF_LIBS) $(TOP_VIEWS)/seq_slice_ff.lib
 TOP_LATENCY := $(TOP_VIEWS)/seq_slice_ss.latency $(TOP_VIEWS)/seq_slice_ff.latency
 TOP_HOOKS := tools/top_layout_hooks.tcl

@@ -53,7 +53,7 @@ proc tap_of {net} {
   set name [$net getName]
   if {![info exists tap_cache($name)]} {
     set tap_cache($name) -1
-    if {[regexp {^clock_tap_(\d+)$} $name -> column]} {
+    if {[regexp {^clock_(?:reg)?tap_(\d+)$} $name -> column]} {
       set tap_cache($name) $column
     } elseif {[set driver [driver_pin $net]] ne ""} {
       set inst [$driver getInst]
@@ -90,11 +90,67 @@ proc tap_means {} {
   return $means
 }
 
-# Delay the earlier taps with pad buffers, one at a time, while each pad
-# brings their registers' mean nearer to the latest tap's, on the given
-# wire estimate. The leaf trees are built tap by tap, so their insertion
-# delays differ by the registers and gates that each tap clocks, and
-# routing moves them again. Pads of an earlier balance are taken out first.
+# Mean arrival at SS of the registers inside each column's slices, each
+# slice's clock pin arrival plus its view's mean
+proc slice_means {} {
+  set sums {}
+  foreach cell [get_cells -filter "ref_name == $::slice_master" *] {
+    set pin [get_pins [get_full_name $cell]/$::slice_clock_pin]
+    set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+    dict lappend sums [tap_of [$iterm getNet]] \
+      [expr {[get_property $pin arrival_max_rise] + [slice_latency ss]}]
+  }
+  set means {}
+  foreach column [lsort [dict keys $sums]] {
+    set arrivals [dict get $sums $column]
+    dict set means $column [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  return $means
+}
+
+# Delay the given load pins with pad buffers, one at a time, while each pad
+# brings the first pin's arrival at SS nearer to an aim. Returns the pads
+# added.
+proc pad_loads {pins prefix aim estimate} {
+  set block [ord::get_db_block]
+  set first [$block findITerm [lindex $pins 0]]
+  set arrival [get_property [get_pins [lindex $pins 0]] arrival_max_rise]
+  set added 0
+  while {$added < $::clock_pad_limit} {
+    set feed [$first getNet]
+    set box [$first getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    insert_buffer -buffer_cell $::clock_pad_buffer -load_pins [get_pins $pins] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clkbuf_pad_${prefix}_ -net_name clock_pad_${prefix}_
+    estimate_parasitics $estimate
+    set padded [get_property [get_pins [lindex $pins 0]] arrival_max_rise]
+
+    # Take the pad out again where it overshoots by more than it gains
+    if {abs($padded - $aim) >= abs($arrival - $aim)} {
+      set pad_net [$first getNet]
+      set pad [[driver_pin $pad_net] getInst]
+      foreach pin $pins {
+        set iterm [$block findITerm $pin]
+        $iterm disconnect
+        $iterm connect $feed
+      }
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $pad_net
+      estimate_parasitics $estimate
+      break
+    }
+    set arrival $padded
+    incr added
+  }
+  return $added
+}
+
+# Balance the columns with pad buffers on the given wire estimate. First
+# each column's register tap is delayed until its top registers meet the
+# column's slice registers, then each tap until its column meets the
+# latest. Pads of an earlier balance are taken out first.
 proc balance_taps {estimate} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
@@ -112,40 +168,44 @@ proc balance_taps {estimate} {
     }
   }
   estimate_parasitics $estimate
+
+  # Bring each column's registers and slices together, delaying whichever
+  # side comes first: the register tap, or the slices' two clock pins
+  set means [tap_means]
+  set aims [slice_means]
+  foreach column [dict keys $means] {
+    if {$column < 0} continue
+    set gap [expr {[dict get $aims $column] - [dict get $means $column]}]
+    if {$gap > 0} {
+      set pins [list clkbuf_regtap_$column/A]
+      set side "register tap"
+    } else {
+      set pins {}
+      foreach iterm [[[[$block findInst clkbuf_tap_$column] findITerm Y] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $::slice_master} {
+          lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+      }
+      set side "slice clock pins"
+    }
+    set start [get_property [get_pins [lindex $pins 0]] arrival_max_rise]
+    set aim [expr {$start + abs($gap)}]
+    set added [pad_loads $pins reg_$column $aim $estimate]
+    puts [format "tap %s: %d pad buffers at the %s, from %.1f to %.1f ps, aim %.1f ps" $column $added \
+      $side $start [get_property [get_pins [lindex $pins 0]] arrival_max_rise] $aim]
+  }
+
+  # Bring the earlier columns to the latest
   set means [tap_means]
   set latest [tcl::mathfunc::max {*}[dict values $means]]
   foreach column [dict keys $means] {
     if {$column < 0} continue
-    set tap_input [[$block findInst clkbuf_tap_$column] findITerm A]
-    set arrival [get_property [get_pins clkbuf_tap_$column/A] arrival_max_rise]
-    set aim [expr {$arrival + $latest - [dict get $means $column]}]
-    set start $arrival
-    set added 0
-    while {$added < $::clock_pad_limit} {
-      set feed [$tap_input getNet]
-      set box [[$block findInst clkbuf_tap_$column] getBBox]
-      insert_buffer -buffer_cell $::clock_pad_buffer -load_pins [get_pins clkbuf_tap_$column/A] \
-        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
-        -buffer_name clkbuf_pad_${column}_ -net_name clock_pad_${column}_
-      estimate_parasitics $estimate
-      set padded [get_property [get_pins clkbuf_tap_$column/A] arrival_max_rise]
-
-      # Take the pad out again where it overshoots by more than it gains
-      if {abs($padded - $aim) >= abs($arrival - $aim)} {
-        set pad_net [$tap_input getNet]
-        set pad [[driver_pin $pad_net] getInst]
-        $tap_input disconnect
-        $tap_input connect $feed
-        odb::dbInst_destroy $pad
-        odb::dbNet_destroy $pad_net
-        estimate_parasitics $estimate
-        break
-      }
-      set arrival $padded
-      incr added
-    }
-    puts [format "tap %s: %d pad buffers, tap input from %.1f to %.1f ps, aim %.1f ps" $column $added $start \
-      $arrival $aim]
+    set cell clkbuf_tap_$column
+    set start [get_property [get_pins $cell/A] arrival_max_rise]
+    set aim [expr {$start + $latest - [dict get $means $column]}]
+    set added [pad_loads [list $cell/A] $column $aim $estimate]
+    puts [format "tap %s: %d pad buffers at the tap, input from %.1f to %.1f ps, aim %.1f ps" \
+      $column $added $start [get_property [get_pins $cell/A] arrival_max_rise] $aim]
   }
   tap_means
 }

@@ -134,7 +134,15 @@ puts [read [open $reports/9_global_route.rpt]]
 estimate_parasitics -global_routing
 settle_constraints -global_routing
 report_slice_skew ss
-balance_taps -global_routing
+if {$clock_distribution eq "trunk"} {
+  balance_taps -global_routing
+} else {
+  upsize_clock_buffers $clock_upsize_aim $clock_buffers
+  report_slice_skew ss
+  even_clock_trees $clock_skew_bound $clock_slew_bound
+  estimate_parasitics -global_routing
+  upsize_clock_buffers $clock_upsize_aim $clock_buffers
+}
 report_slice_skew ss
 print_slack "before repair"
 repair_slew {scan_en test_mode}

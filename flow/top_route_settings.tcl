@@ -5,6 +5,8 @@
 # with the M5 values in place of the platform's 51 ohm/um. The slices'
 # clock pins stay on the tree, which balances each slice's own insertion
 # delay from its timing view against the top's registers.
+# The trunk crosses the 540 um spine, so the two largest buffers are offered
+# too. They took the registers' mean arrival at SS from 678 to 645 ps.
 set clock_wire_layer M5
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
@@ -19,15 +21,28 @@ set clock_skew_bound 60
 set clock_slew_bound 45
 set slice_clock_pin clk
 
+# Tree buffers are upsized at global route until no clock pin reads over
+# 50 ps. Detailed routing lengthens some long branches, which read up to
+# 16 ps more once extracted than on the routed estimates.
+set clock_upsize_aim 50
+
+# Core clock distribution: the tree stage's own tree from the pin (stock),
+# or a buffered trunk to a tap at each slice column (trunk). The trunk met
+# its slew and the top-to-slice skew, but the top's hold buffers took 8.0%
+# of cell area against 5.1% on the stock tree under the same hold repair,
+# so the stock tree stays (runs record Top clock distribution).
+set clock_distribution stock
+
 # Core clock trunk, from the pin to a tap at each slice column. Repeaters
 # stand at most this far apart, in um, which keeps each segment under the
-# 56 ps that a trunk net may read on the flow's own extraction. Taps whose
-# registers come early are delayed by pad buffers.
+# 56 ps that a trunk net may read on the flow's own extraction. Each
+# column's register tap is delayed by pad buffers until its registers meet
+# the slices' registers, which sit a slice tree behind their pins.
 set clock_trunk_buffer BUFx24_ASAP7_75t_L
 set clock_trunk_spacing 80.0
 set clock_leaf_root_buffer BUFx16f_ASAP7_75t_L
 set clock_pad_buffer BUFx4_ASAP7_75t_L
-set clock_pad_limit 8
+set clock_pad_limit 16
 
 # Skew between the top's registers and the slices' own, in ps
 set slice_skew_target 100
