@@ -1398,11 +1398,15 @@ tree until the skew check passes (design review, R24).
 Top clock distribution
 ~~~~~~~~~~~~~~~~~~~~~~
 
-From release 1.2 the top's ``core_clk`` reaches its registers and slices
-through a buffered trunk that the clock tree stage lays out from the
-floorplan, and the tree builder only adds the leaf trees below it. The stage
-finds the ``clk`` pin, the slice columns and the spine from the database, so
-the trunk follows the floorplan if the outline moves.
+The clock tree stage can bring the top's ``core_clk`` to its registers and
+slices through a buffered trunk that it lays out from the floorplan, so that
+the tree builder only adds the leaf trees below it. The stage finds the
+``clk`` pin, the slice columns and the spine from the database, so the trunk
+follows the floorplan if the outline moves. The setting
+``clock_distribution`` chooses between this trunk (``trunk``) and the tree
+builder's own tree from the pin (``stock``). Release 1.2 is built with the
+stock tree, as release 1.1 was, for the reason given at the end of this
+section.
 
 The ``clk`` pin stands on the north edge over the east port region, at
 x = 571.6 um. The trunk runs down the port region to the spine's centre
@@ -1412,9 +1416,10 @@ buffer beside the split, so that the split net stays short. The east and west
 branches run 187.1 um to the outer columns (x = 107.9 and 482.1 um). The
 middle branch has the same stages and segment lengths, laid back and forth
 beside the split, so every tap sits behind the same number of stages and the
-same length of wire. Each tap buffer drives one net, from which the tree
-builder feeds the column's two slice clock pins and the top's registers and
-clock gates around it. A sink belongs to the column whose centre is nearest.
+same length of wire. Each tap buffer drives the column's two slice clock
+pins and a register tap beside it, and the tree builder feeds the top's
+registers and clock gates around the column from the register tap. A sink
+belongs to the column whose centre is nearest.
 
 .. list-table::
    :header-rows: 1
@@ -1494,15 +1499,15 @@ tap buffer's input: the root, two stages down, four along the spine, the
 branch's first buffer and three branch stages. That gives about 429 ps at
 SS and 317 ps at FF. The slices' registers follow their ``clk`` pin by the
 mean insertion delay of their timing view, which the stages read from the
-view's ``.latency`` file (249.2 ps at SS and 145.3 ps at FF for the current
-slice). The tree builder drives each slice pin early by that much against
-the top's registers of the same tap.
-
-The leaf trees are built tap by tap, so their insertion delays differ by
-the registers and gates that each tap clocks. The tree stage and the global
-route stage therefore measure the mean arrival of each tap's registers and
-delay the earlier taps with BUFx4 pad buffers (about 28 ps at SS each)
-until the means agree within half a pad.
+view's ``.latency`` file (255.7 ps at SS and 148.9 ps at FF for the slice
+of release 1.2). The top's registers of a column must arrive as late. BUFx4
+pad buffers (about 28 ps at SS each) in front of the register tap give that
+delay on a path that all of the column's registers share, and where the
+column's registers come later than its slices, the pads go in front of the
+two slice pins instead. The leaf trees are built column by column, so their
+insertion delays differ by the registers and gates that each column clocks.
+The tree stage and the global route stage therefore then delay the earlier
+taps with pads until the columns' means agree within half a pad.
 
 Leaf trees
 ^^^^^^^^^^
@@ -1522,6 +1527,26 @@ The targets, at SS on sign-off's extraction, are at most 70 ps at every pin
 of both clocks' trees, the top's registers within 50 ps of each other, and
 the specification's 100 ps between top and slice registers. The run record
 Top clock distribution gives the figures of two placements.
+
+Outcome
+^^^^^^^
+
+The trunk met its own slew (42.3 ps at most on sign-off's extraction) and
+the top-to-slice target, but it cost hold buffers. With every sink on the
+tap, the top's registers sat nine tree levels below it, 822 to 872 ps after
+the pin at SS against 623 to 712 ps on the stock tree, and the hold buffers
+took 12.5% of the top's cell area under release 1.1's hold repair. The
+register taps cut that to 8.0% under release 1.2's routed-only hold
+repair, with the registers within 66 ps of each other on the flow's
+extraction and 30 ps between top and slice. On the same hold repair and
+slice, the stock tree took 2.3%. Most of the trunk's hold buffers went on
+the ingress entries' data inputs from the ports. The port budgets count
+from the registers' mean clock arrival, and the entries' gated subtrees in
+the west port region arrived up to 87 ps after it at FF, with the late
+derate acting on the longer insertion delay. Evening out the taps' trees
+by skew as well left 8.5%. The trunk therefore stays a setting and the
+release keeps the stock tree, and the targets of this section stand open
+with these figures (runs record Top clock distribution).
 
 Resets
 ------
@@ -1680,8 +1705,9 @@ again. A0 prepares for it as follows.
   to spare, so A0's repair would leave them near 120 ps, and each would need
   one more repeater in B0, about 770 changes against the cap of 725 to 1,000
   instances that the estimates gave the top (design review, R10). The cap is
-  taken from A0's routed cells, taps, fillers and slices aside: 2,030 of the
-  slice's 40,601 and 3,451 of the top's 69,028.
+  taken from A0's routed cells, taps, fillers and slices aside. Release 1.2
+  takes it from its own A0: 1,703 of the slice's 34,079 and 3,341 of the
+  top's 66,822 (2,030 and 3,451 up to release 1.1).
 - The A0 record counts, at each level, the nets over 90 ps and the hold
   endpoints with less than 10 ps of slack, so that the size of B0 is known
   before it starts.

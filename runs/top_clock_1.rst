@@ -231,3 +231,63 @@ DRC, LVS and the remaining checks. The flow's own final report was run on
 the main layout only. Its extraction reads the top's registers over 49.6 ps and 71.4 ps
 between top and slice, and setup +36.9 ps and hold +30.0 ps in its final
 report.
+
+Register taps and the decision
+------------------------------
+
+The four attempts above ran the hold repair of release 1.1 (on placement
+and global-route estimates and again once routed). Three more builds ran
+the routed-only hold repair of release 1.2 (plan, section Hold repair) on
+release 1.2's slice, all on the main placement. They were read on the
+flow's own extraction (``make top-final-report``), not on sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - hold buffers (share of cell area)
+     - setup / hold at SS, hold at FF
+     - registers at SS
+     - top to slice at SS, global route
+   * - attempt 3 as committed, every sink on the tap
+     - 14,701 (10.0%)
+     - +20.2 / +22.4, +10.9 ps
+     - 855.0 to 912.3 ps
+     - 67.0 ps
+   * - 5, slices on the tap, registers behind a padded register tap
+     - 11,806 (8.0%)
+     - +66.6 / +18.9, +2.8 ps
+     - 807.9 to 874.2 ps
+     - 30.3 ps
+   * - 6, as 5 with the taps' trees evened out by skew at global route
+     - 12,589 (8.5%)
+     - +57.2 / +21.1, +5.4 ps
+     - 809.3 to 869.4 ps
+     - 69.2 ps
+   * - the stock tree of release 1.1, same hold repair
+     - 2,983 (2.3%)
+     - +45.0 / +4.1, +3.1 ps
+     - 633.7 to 716.9 ps
+     - 41.3 ps
+
+A build between 3 and 5 padded only the register taps and left the middle
+column's slices 125 ps before the top's registers at global route. It held
+5,404 hold buffers, but setup ended at -6.5 ps and hold at FF at -9.8 ps,
+so it is no candidate.
+
+Before the routed hold repair of build 3, 370 of the 400 worst hold
+endpoints at FF were the data inputs of the ingress entries, fed straight
+from the ``ing*_data`` ports. The port budgets count from the registers'
+mean clock arrival (501.7 ps at FF in that build), and the entries' gated
+subtrees in the west port region arrived at up to 589.1 ps, with the late
+derate acting on the whole insertion delay. The register taps shortened
+the unshared part of the registers' clock paths, but the entries stayed
+late, and the trunk's 420 ps ahead of the leaf trees made every derate
+larger than on the stock tree.
+
+The stock tree took a quarter of the trunk's hold buffers on the same hold
+repair, so it stays for release 1.2 (``clock_distribution stock`` in
+``flow/top_route_settings.tcl``), and the trunk stays a setting. The
+section's targets (70 ps at every tree pin, 50 ps of register spread, both
+on two placements) stand open with the figures of this record and of the
+release 1.2 record.
