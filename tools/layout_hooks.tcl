@@ -8,11 +8,13 @@ proc clock_tree_bounds {skew slew} {
 }
 
 # Repair hold on the extracted wires of a routed layout, reroute the
-# changed nets and extract again, keeping only rounds that gain. Setup is
+# changed nets and extract again, keeping only rounds that gain. Every net
+# is extracted exactly, because the quick extraction of most nets read the
+# top's hold at FF 2.7 ps better than the final report's. Setup is
 # left alone unless it fails, and slew and load are not repaired here.
 proc repair_routed_hold {margin rules route_options} {
   repair_routed_timing -hold_margin $margin -skip_design -rounds 2 \
-    -extract_args [list -ext_model_file $rules] -route_args $route_options
+    -extract_args [list -ext_model_file $rules -exact] -route_args $route_options
 }
 
 # Even out the standing clock trees on the current wire estimates, judged
@@ -26,6 +28,6 @@ proc even_clock_trees {skew slew} {
 # round and keeping only rounds that gain
 proc repair_routed_hold_and_slew {margin rules route_options design_options} {
   repair_routed_timing -hold_margin $margin -rounds 3 \
-    -extract_args [list -ext_model_file $rules] -route_args $route_options \
+    -extract_args [list -ext_model_file $rules -exact] -route_args $route_options \
     -design_args $design_options
 }
