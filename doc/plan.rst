@@ -1281,19 +1281,23 @@ an endpoint's hold after it:
    * - uncertainty, in the constraints
      - 5 ps
      - 5 ps
-   * - sign-off's extraction below the layout's, worst FF endpoint in release
-       1.1 (final report against sign-off)
-     - 0.3 ps (14.2 against 13.9 ps)
-     - 2.5 ps (14.1 against 11.6 ps)
+   * - sign-off's extraction below the layout's, worst FF endpoint (final
+       report against sign-off)
+     - 0.3 ps in release 1.1 (14.2 against 13.9 ps)
+     - 2.5 ps in release 1.1 (14.1 against 11.6 ps), 4.0 ps on the egress
+       relays' outputs in release 1.2 (3.1 against -0.9 ps)
    * - loss of hold inside a slice in flat timing of the top
      - 4 to 6 ps
      -
    * - margin past the uncertainty (``routed_hold_margin``)
      - 7 ps
-     - 3 ps
+     - 6 ps
 
 The flat-timing check at FF therefore still finds at least 0.7 ps on a slice
-endpoint that the repair left exactly at its aim.
+endpoint that the repair left exactly at its aim. The top's first build of
+release 1.2, repaired 3 ps past the uncertainty, missed sign-off's hold at
+FF by 0.9 ps on 11 of those egress endpoints, so the top keeps 2 ps over
+the largest difference measured.
 
 B0 repairs each endpoint to its own target past its 10 ps uncertainty (8 ps
 in the slice and 4 ps at the top, section B0 ECO), which is 13 and 9 ps in

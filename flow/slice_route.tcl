@@ -1,6 +1,7 @@
 # Slice detailed route
 
 source flow/common.tcl
+source flow/report.tcl
 source flow/slice_settings.tcl
 source flow/slice_route_settings.tcl
 source flow/slice_corners.tcl
@@ -14,8 +15,15 @@ read_guides $::env(BUILD_DIR)/9_global_route.guide
 set violations $::env(BUILD_DIR)/reports/route_drc.rpt
 detailed_route -output_drc $violations -verbose 1
 
-# Repair hold on the extracted wires
+# Read the constraints again on the extracted wires, so that the port
+# budgets count from the clock arrival of the routed tree. Read on the
+# estimates of the stage before, they put the top's ingress ports 5 to
+# 11 ps off at FF, and the repair left them short by as much.
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
+read_extracted $::env(BUILD_DIR)/10_route.spef
+
+# Repair hold on the extracted wires
 set route_options [list -output_drc $violations -verbose 1]
 repair_routed_hold $routed_hold_margin $rules $route_options
 

@@ -48,12 +48,13 @@ set clock_pad_limit 16
 set slice_skew_target 100
 
 # Timing repair
-# Hold is repaired once, on the routed and extracted layout, 3 ps past the
-# 5 ps uncertainty at SS and FF. That covers the 2.5 ps by which sign-off's
-# extraction read the top's worst hold at FF below the flow's own in
-# release 1.1.
+# Hold is repaired once, on the routed and extracted layout, 6 ps past the
+# 5 ps uncertainty at SS and FF. Sign-off's extraction read the top's
+# worst hold at FF 2.5 ps below the flow's own in release 1.1, and 4.0 ps
+# below it on the egress relays' outputs at a margin of 3 ps, where 11
+# endpoints then missed by up to 0.9 ps.
 set setup_margin 10
-set routed_hold_margin 3
+set routed_hold_margin 6
 set routed_slew_limit 90
 
 # Global route
