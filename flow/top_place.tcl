@@ -39,9 +39,11 @@ repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 estimate_parasitics -placement
 repair_timing -setup
 
-# Repair again the slews that the timing repair's rebuilt logic left
+# Repair again the slews that the timing repair's rebuilt logic left, and
+# cut long wires, those of the ports under case analysis too
 estimate_parasitics -placement
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin \
+  -max_wire_length $max_wire_length -case_ports
 
 # Legalize
 legalize

@@ -94,6 +94,13 @@ set scan_pairs {
 # Placement
 set place_density 0.60
 
+# Longest unbuffered wire after placement, in um, ports under case analysis
+# included. The test mode's net runs from its pin in the north-west to the
+# resets in the north-east, and a 405 um piece of it, routed on M6 above
+# the north slices, read 226 ps at SS once extracted, where no routed
+# repair could mend it.
+set max_wire_length 250
+
 # The insert-and-release loop lies inside the slices, so no top register
 # counts as one of its endpoints
 set loop_registers {}
