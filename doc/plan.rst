@@ -1262,12 +1262,18 @@ Hold repair
 ~~~~~~~~~~~
 
 Hold is repaired once at each level, after detailed routing, on the layout's
-own extraction at SS and FF, and slew is repaired again behind it. No margin
-then has to cover the difference between estimated and extracted wires, and
+own extraction at SS and FF, and slew is repaired again behind it, inside
+the constraints' own limits, so that the nets between 90 and 120 ps stay
+for B0 as before. No margin then has to cover the difference between estimated and extracted wires, and
 no hold buffer is placed on estimates that routing later proves wrong. Up to
 release 1.1 both levels repaired hold on placement or global-route estimates
 as well, 15 to 17 ps past the uncertainty, and the hold buffers took 8.6% of
 cell area at each level.
+
+The route stage extracts the routed wires and reads the constraints again
+before the repair, because the port budgets count from the registers' mean
+clock arrival, and on the estimates of the stage before they put the top's
+ingress inputs 5 to 11 ps off at FF. The repair extracts every net exactly.
 
 A0's repair aims past the 5 ps uncertainty by the sum of what can still move
 an endpoint's hold after it:
@@ -1543,7 +1549,10 @@ took 12.5% of the top's cell area under release 1.1's hold repair. The
 register taps cut that to 8.0% under release 1.2's routed-only hold
 repair, with the registers within 66 ps of each other on the flow's
 extraction and 30 ps between top and slice. On the same hold repair and
-slice, the stock tree took 2.3%. Most of the trunk's hold buffers went on
+slice, the stock tree took 2.3%. Both figures were taken before the routed
+repair was corrected to read the port budgets on the extracted wires and
+to extract every net exactly, which took the stock tree to 6.8%; the trunk
+was not built again after that. Most of the trunk's hold buffers went on
 the ingress entries' data inputs from the ports. The port budgets count
 from the registers' mean clock arrival, and the entries' gated subtrees in
 the west port region arrived up to 87 ps after it at FF, with the late
@@ -1710,8 +1719,8 @@ again. A0 prepares for it as follows.
   one more repeater in B0, about 770 changes against the cap of 725 to 1,000
   instances that the estimates gave the top (design review, R10). The cap is
   taken from A0's routed cells, taps, fillers and slices aside. Release 1.2
-  takes it from its own A0: 1,703 of the slice's 34,079 and 3,341 of the
-  top's 66,822 (2,030 and 3,451 up to release 1.1).
+  takes it from its own A0: 1,710 of the slice's 34,208 and 3,580 of the
+  top's 71,619 (2,030 and 3,451 up to release 1.1).
 - The A0 record counts, at each level, the nets over 90 ps and the hold
   endpoints with less than 10 ps of slack, so that the size of B0 is known
   before it starts.

@@ -110,6 +110,49 @@ Top
      - 490
      - 2,983 (2.3%)
      - 66,822, 10,903.3 um2
+   * - as before, with the corrections below (release 1.2)
+     - 2,519
+     - 7,087
+     - 9,606 (6.8%)
+     - 71,619, 11,450.8 um2
+
+The 2,983 of the fourth build were too few. Sign-off's slack check of that
+layout failed hold at FF by 0.9 ps on 11 endpoints, the egress relays'
+outputs into the egress pin registers, which the flow's final report read
+at +3.1 ps or more. Three causes were found and corrected, in this order:
+
+- The top repaired only 3 ps past the uncertainty, against a difference of
+  4.0 ps or more between the flow's extraction and sign-off's on those
+  endpoints. The top now repairs 6 ps past it.
+- The routed repair extracted most nets quickly and only the critical ones
+  exactly, and read the top's hold at FF 2.7 ps better than the final
+  report (6.1 against 3.4 ps). It now extracts every net exactly.
+- The route stage read the constraints before any extraction, so the port
+  budgets, which count from the registers' mean clock arrival, were set on
+  the global-route estimates. The ingress inputs then read 5 to 11 ps
+  better in the repair than in the final report, which ended at -5.4 ps at
+  FF. Both levels now read the constraints again on the extracted wires
+  before the repair. This brought the hold buffers to their true count.
+
+A further build then failed sign-off's electrical check on the test mode's
+net, which runs from its pin in the north-west to the reset logic in the
+north-east: one repeater stood in the spine and the next in the north-east
+corner, and the 405 um of wire between them, routed on M6 above the north
+slices, read 226 ps at SS (376 ps on sign-off's extraction). The routed
+repair could not mend it, and setting B0's 90 ps as the limit for the slew
+repair's session made it worse. The top now cuts every wire to 250 um after
+placement, the nets of the ports under case analysis included
+(``max_wire_length``), and the routed slew repair works inside the
+constraints' own limits, so that the nets between 90 and 120 ps are left to
+B0, as in release 1.1 (8 at SS in the final build).
+
+The final build holds 9,606 hold buffers at the top, 6.8% of its cell area,
+against 11,934 (8.6%) in release 1.1 and the release's aim of 5%. Of the
+routed repair's buffers, most went on the data inputs of the ingress
+entries, fed straight from the ``ing*_data`` ports, up to 9 on one input:
+the entries' gated subtrees arrive late against the ports' budget, which
+counts from the registers' mean arrival. The aim of 5% is missed and stands
+in ``signoff/pending``.
 
 At the top, leaving the early mending to the routed repair cost 755 hold
 buffers and 2,989 cells, so the top keeps it: setup repair on placement and
@@ -130,39 +173,16 @@ B0's share
 ----------
 
 B0 repairs each endpoint to its target past 10 ps, which is 13 ps in the
-slice and 9 ps at the top in A0's terms. The final reports count the A0
-endpoints below those figures by class:
+slice and 9 ps at the top in A0's terms. The final reports of the release
+1.2 builds count the A0 endpoints below those figures by class (scan
+inputs, the loop's registers, other register data, and ports, banks and
+clock gates). The slice has 3 under 13 ps at FF, all other data, and none
+at SS. The top has none under 9 ps at either corner, and 14 scan inputs
+under 13 ps at FF. Before the corrections above, at a margin of 3 ps, the
+top had 376 scan inputs and 130 other data inputs under 9 ps at FF.
 
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - corner
-     - scan inputs
-     - loop registers
-     - other data
-     - ports, banks, gates
-   * - slice, under 13 ps
-     - FF
-     - 1
-     - 0
-     - 33
-     - 0
-   * - top, under 9 ps
-     - FF
-     - 376
-     - 0
-     - 130
-     - 0
-   * - top, under 9 ps
-     - SS
-     - 11
-     - 0
-     - 0
-     - 0
-
-Half of B0's cap is 851 changes in the slice and 1,670 at the top. No class
+Half of B0's cap is 855 changes in the slice and 1,790 at the top. No class
 comes near that, with B0's slew changes added, so A0 repairs every class to
 its routed margin. The B0 configurations take their caps from these A0
-counts: 5% of 34,079 cells (1,703) in the slice and 5% of 66,822 (3,341) at
+counts: 5% of 34,208 cells (1,710) in the slice and 5% of 71,619 (3,580) at
 the top.

@@ -285,6 +285,13 @@ the unshared part of the registers' clock paths, but the entries stayed
 late, and the trunk's 420 ps ahead of the leaf trees made every derate
 larger than on the stock tree.
 
+All four builds of this table ran the routed repair before three
+corrections (runs record Hold repair on the routed layout): a margin of 6 ps
+in place of 3, exact extraction of every net, and the port budgets read on
+the extracted wires. With them the stock tree took 9,606 hold buffers
+(6.8%). The trunk was not built again with them, so its figures here are
+comparable only with the stock tree's 2.3%.
+
 The stock tree took a quarter of the trunk's hold buffers on the same hold
 repair, so it stays for release 1.2 (``clock_distribution stock`` in
 ``flow/top_route_settings.tcl``), and the trunk stays a setting. The
