@@ -22,8 +22,10 @@ b0: slice-b0-gds top-b0-gds slice-b0-final-report top-b0-final-report slice-b0-e
 SLICE_B0_FLOW := $(ECO_FLOW) flow/slice_settings.tcl flow/slice_route_settings.tcl flow/slice_corners.tcl
 SLICE_B0_ENV = $(SLICE_LATE_ENV) BUILD_DIR=$(SLICE_B0_BUILD) SDC=sdc/seq_slice_b0_func.sdc ECO_LEVEL=slice
 
-# Three rounds, each on what the routing of the one before left: the
-# first took 178 nets at the top, the second 38 and the third 3. Each
+# Four rounds, each on what the routing of the one before left: the
+# first took 178 nets at the top, the second 38 and the third 3. In release
+# 1.2 the third round's routing took one more net of the top to 94.8 ps,
+# which the fourth mends. Each
 # stage's own settings come last. The final stage also records the hashes
 # of the database and the netlist that it wrote, which the hand-off checks.
 # $(1) stage, $(2) script, $(3) database that it starts from, $(4) settings,
@@ -47,7 +49,10 @@ $(eval $(call slice_b0_stage,13_eco_route_2,flow/eco_route.tcl,$(SLICE_B0_BUILD)
 $(eval $(call slice_b0_stage,14_eco_fill_2,flow/eco_finish.tcl,$(SLICE_B0_BUILD)/13_eco_route_2.odb,ECO_ROUND=2 ECO_FINAL=14_eco_fill_2))
 $(eval $(call slice_b0_stage,12_eco_3,flow/eco_repair.tcl,$(SLICE_B0_BUILD)/14_eco_fill_2.odb,ECO_ROUND=3 ECO_START=$(SLICE_B0_BUILD)/14_eco_fill_2.odb))
 $(eval $(call slice_b0_stage,13_eco_route_3,flow/eco_route.tcl,$(SLICE_B0_BUILD)/12_eco_3.odb,ECO_ROUND=3))
-$(eval $(call slice_b0_stage,14_final,flow/eco_finish.tcl,$(SLICE_B0_BUILD)/13_eco_route_3.odb,ECO_ROUND=3 ECO_FINAL=14_final,\
+$(eval $(call slice_b0_stage,14_eco_fill_3,flow/eco_finish.tcl,$(SLICE_B0_BUILD)/13_eco_route_3.odb,ECO_ROUND=3 ECO_FINAL=14_eco_fill_3))
+$(eval $(call slice_b0_stage,12_eco_4,flow/eco_repair.tcl,$(SLICE_B0_BUILD)/14_eco_fill_3.odb,ECO_ROUND=4 ECO_START=$(SLICE_B0_BUILD)/14_eco_fill_3.odb))
+$(eval $(call slice_b0_stage,13_eco_route_4,flow/eco_route.tcl,$(SLICE_B0_BUILD)/12_eco_4.odb,ECO_ROUND=4))
+$(eval $(call slice_b0_stage,14_final,flow/eco_finish.tcl,$(SLICE_B0_BUILD)/13_eco_route_4.odb,ECO_ROUND=4 ECO_FINAL=14_final,\
   $(SLICE_B0_BUILD)/14_final.v.sha256))
 
 $(SLICE_B0_BUILD)/seq_slice.gds.sig: $(SLICE_B0_BUILD)/14_final.odb FORCE
@@ -131,7 +136,10 @@ $(eval $(call top_b0_stage,13_eco_route_2,flow/eco_route.tcl,$(TOP_B0_BUILD)/12_
 $(eval $(call top_b0_stage,14_eco_fill_2,flow/eco_finish.tcl,$(TOP_B0_BUILD)/13_eco_route_2.odb,ECO_ROUND=2 ECO_FINAL=14_eco_fill_2))
 $(eval $(call top_b0_stage,12_eco_3,flow/eco_repair.tcl,$(TOP_B0_BUILD)/14_eco_fill_2.odb,ECO_ROUND=3 ECO_START=$(TOP_B0_BUILD)/14_eco_fill_2.odb))
 $(eval $(call top_b0_stage,13_eco_route_3,flow/eco_route.tcl,$(TOP_B0_BUILD)/12_eco_3.odb,ECO_ROUND=3))
-$(eval $(call top_b0_stage,14_final,flow/eco_finish.tcl,$(TOP_B0_BUILD)/13_eco_route_3.odb,ECO_ROUND=3 ECO_FINAL=14_final,\
+$(eval $(call top_b0_stage,14_eco_fill_3,flow/eco_finish.tcl,$(TOP_B0_BUILD)/13_eco_route_3.odb,ECO_ROUND=3 ECO_FINAL=14_eco_fill_3))
+$(eval $(call top_b0_stage,12_eco_4,flow/eco_repair.tcl,$(TOP_B0_BUILD)/14_eco_fill_3.odb,ECO_ROUND=4 ECO_START=$(TOP_B0_BUILD)/14_eco_fill_3.odb))
+$(eval $(call top_b0_stage,13_eco_route_4,flow/eco_route.tcl,$(TOP_B0_BUILD)/12_eco_4.odb,ECO_ROUND=4))
+$(eval $(call top_b0_stage,14_final,flow/eco_finish.tcl,$(TOP_B0_BUILD)/13_eco_route_4.odb,ECO_ROUND=4 ECO_FINAL=14_final,\
   $(TOP_B0_BUILD)/14_final.v.sha256))
 
 $(TOP_B0_BUILD)/seq_top.gds.sig: $(TOP_B0_BUILD)/14_final.odb $(SLICE_B0_BUILD)/seq_slice.gds $(TOP_B0_VIEWS)/seq_slice.lef FORCE

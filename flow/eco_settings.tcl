@@ -23,7 +23,7 @@ set slew_passes 3
 
 # The last round adds repeaters only, because no later round would catch a
 # resized driver's net that comes out slower once it is routed again
-set last_round 3
+set last_round 4
 set repeater_cell BUFx4_ASAP7_75t_L
 
 # Hold
