@@ -89,13 +89,13 @@ signed-off A0 layout.
      - at TT
      - at FF
    * - ``core_clk``
-     - 652.4 ps
-     - 508.6 ps
-     - 423.9 ps
+     - 663.4 ps
+     - 520.3 ps
+     - 435.4 ps
    * - ``apb_clk``
-     - 196.1 ps
-     - 151.9 ps
-     - 125.9 ps
+     - 196.6 ps
+     - 152.7 ps
+     - 126.8 ps
 
 Treat ``clk`` as a sink whose insertion delay is the ``core_clk`` arrival of
 each corner, so that the block's registers are clocked with those of the
@@ -296,6 +296,34 @@ netlists with every instance's parasitics read setup at SS 17.1 ps better
 than that (+86.6 ps against +69.5 ps) and hold at FF the same (+11.6 ps).
 At SS it read hold +15.4 ps, against +27.3 ps on the views.
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 recovers hold-buffer area and power at both levels. The pins and
+their order, both outlines, the banks, the port budgets' rules and the
+clock-path limit are those of release 1.1. What changed for you:
+
+- The slice's RTL drops the write buffer's eighth entry, which was never
+  used, so its netlist holds 6,086 registers after synthesis against 6,358
+  (256 data flops, a clock gate and the entry's state fewer). Its function
+  at the pins is unchanged. Its placement, tree, scan chain order, routing,
+  GDS, netlist, SPEF, LEF and timing views are new. Its registers now sit
+  244.2 to 270.3 ps after its ``clk`` pin at SS (mean 255.7 ps, against
+  249.2 ps in release 1.1) and 137.8 to 157.3 ps at FF (mean 148.9 ps,
+  against 145.3 ps).
+- The scan chains of the slice keep their ports and lengths, but their
+  order inside the slice is new, so that flops on one leaf of the clock
+  tree follow each other. Test patterns must be generated again from the
+  new netlists.
+- The top's placement, tree and routing are new, and with them its GDS,
+  netlist, SPEF, LEF and timing views. The mean clock arrivals at its
+  registers, from which every port budget counts, moved later: ``core_clk``
+  by 11.0 ps at SS, 11.7 ps at TT and 11.5 ps at FF, and ``apb_clk`` by
+  0.5, 0.8 and 0.9 ps (table in section Clocks), so the insertion delay
+  that you give ``clk`` and ``pclk`` changes by as much. The top's clock
+  tree is built as in release 1.1.
+- B0 is the same ECO on the new A0 databases, with new views of both levels.
+
 Changes in release 1.1
 ----------------------
 
@@ -325,8 +353,9 @@ A0, as signed off
 -----------------
 
 A0 passed sign-off at both levels from one clean rebuild, and the sign-off
-command's release bars in releases 1.0 and 1.1. The figures below are
-release 1.1's. These limitations remain.
+command's release bars in releases 1.0 and 1.1, and the sign-off command again in release 1.2. The
+figures below
+are release 1.2's. These limitations remain.
 
 .. list-table::
    :header-rows: 1
@@ -334,21 +363,21 @@ release 1.1's. These limitations remain.
    * - item
      - A0
    * - hold slack at FF
-     - +11.6 ps at the top and +13.9 ps in the slice, over 5 ps of
-       uncertainty (+11.6 ps in flat timing)
+     - +10.7 ps at the top and +12.7 ps in the slice, over 5 ps of
+       uncertainty (+6.2 ps in flat timing)
    * - data nets over 90 ps
-     - 68 at the top and 5 in each slice at SS, none over 120 ps
+     - 8 at the top and none in the slice at SS on the layout's own
+       extraction, none over 120 ps
    * - hold endpoints under 10 ps of slack
      - none at the top or in the slice
    * - skew between top and slice flops
-     - 55.2 ps at SS against 100 ps in flat timing, and 70.7 ps to the
-       farthest top register. Other placements of the same tree script gave
-       up to 113.5 ps, so the figure belongs to this layout, whose tree is
-       frozen
+     - 62.1 ps at SS against 100 ps in flat timing. Other placements of
+       the same tree script gave up to 113.5 ps in release 1.1, so the
+       figure belongs to this layout, whose tree is frozen
    * - clock tree transition
-     - at most 78.2 ps at the top and 56.3 ps in the slice, at SS, against
+     - at most 78.9 ps at the top and 66.8 ps in the slice, at SS, against
        the constraints' 80 ps. The worst pin is the input of
-       ``clkbuf_9_3__f_clk`` on the top's core trunk
+       ``clkbuf_5_0__f_clk`` on the top's core tree
    * - banks
      - no layout and a typical-only timing view
    * - DRC
@@ -376,8 +405,9 @@ and keeps its abstract. At most 5% of the instances of a level may change,
 setup stays met at 850 MHz, SLVT stays within 25% of the cells and hold
 buffers under 10% of the cell area. Each B0 database is proved equivalent to
 A0's netlist and signed off again under its own configuration. The runs
-records Slice B0 and Top B0 give release 1.0's ECO, and Clean rebuild with
-the rebuilt clock trees gives release 1.1's ECO and sign-off.
+records Slice B0 and Top B0 give release 1.0's ECO, Clean rebuild with the
+rebuilt clock trees gives release 1.1's, and Clean rebuild of release 1.2
+gives release 1.2's ECO, which has four rounds.
 
 .. list-table::
    :header-rows: 1
@@ -385,22 +415,23 @@ the rebuilt clock trees gives release 1.1's ECO and sign-off.
    * - item
      - B0
    * - sign-off
-     - both levels pass, from the same clean rebuild as A0, and pass the
-       release bars of release 1.1
+     - both levels pass, from the same clean rebuild as A0. The project's
+       flat-timing check of B0 fails at FF by 0.9 ps on one ingress input
+       of the top, which sign-off of the B0 top alone reads at +5.7 ps
    * - hold slack at FF, 10 ps of uncertainty
-     - +6.6 ps at the top and +8.9 ps in the slice (+2.1 ps in flat timing)
+     - +5.7 ps at the top and +7.4 ps in the slice (-0.9 ps in flat timing)
    * - setup slack at SS
-     - +72.4 ps at the top and +158.9 ps in the slice
+     - +70.0 ps at the top and +237.6 ps in the slice
    * - data nets over 90 ps
-     - none at any corner or mode, the worst at 88.0 ps
+     - none at any corner or mode
    * - clock tree
-     - A0's cells, places and wires, at most 78.3 ps at SS. The sign-off
-       command holds every pin of the propagated tree to the 90 ps that B0
+     - A0's cells, places and wires, at most 80 ps at SS, TT and FF. The
+       sign-off command holds every pin of the propagated tree to the 90 ps that B0
        sets on data paths, and the project's check holds it to 80 ps
    * - changed cells
-     - 15 in the slice and 258 at the top, against caps of 2,030 and 3,451
+     - 3 in the slice and 148 at the top, against caps of 1,710 and 3,580
    * - hold buffers added
-     - 2 in the slice, none at the top
+     - none at either level
    * - views
      - the same abstract and pins as A0, and new timing views of the slice,
        which the B0 top was built and signed off with
