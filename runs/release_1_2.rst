@@ -19,8 +19,19 @@ for byte.
 Release runs
 ------------
 
-The release bars (``make signoff-release``) had not finished on this build
-when this record was first written.
+``make signoff-release CHECK_THREADS=12 TOOL_THREADS=12`` was started in
+the clean clone at 12:39, on the databases and recorded figures of
+``signoff_clean_5``, one configuration after another. Its first verdict
+came after 13 minutes::
+
+   SIGNOFF PASS seq_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release runs of ``seq_top``, ``seq_slice_b0`` and ``seq_top_b0`` take
+about 90 minutes more and had not ended when this record was landed, so
+release 1.2 is signed off under the release bars for the A0 slice only.
+The three others passed the sign-off command in the clean rebuild (runs
+record Clean rebuild of release 1.2) but still need their release runs, on
+the same build, before they count as released.
 
 Before and after
 ----------------
