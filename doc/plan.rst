@@ -1306,8 +1306,9 @@ FF by 0.9 ps on 11 of those egress endpoints, so the top keeps 2 ps over
 the largest difference measured.
 
 B0 repairs each endpoint to its own target past its 10 ps uncertainty (8 ps
-in the slice and 4 ps at the top, section B0 ECO), which is 13 and 9 ps in
-A0's terms. Every A0 endpoint below that needs a B0 change. The final reports
+in the slice and 4 ps at the top, 22 ps on the top's paths from its input
+ports, section B0 ECO), which is 13 and 9 ps in A0's terms. Every A0
+endpoint below that needs a B0 change. The final reports
 count those endpoints by class (scan input, the insert-and-release loop's
 registers, other register data, and ports, banks and clock gates). Where a
 class's count, with the B0 slew changes, would take more than half of B0's
@@ -1734,16 +1735,24 @@ again. A0 prepares for it as follows.
 B0 ECO
 ------
 
-B0 runs as three rounds on each level's routed A0 database, each on what the
+B0 runs as four rounds on each level's routed A0 database, each on what the
 routing of the round before left (``flow/eco.mk``). A round extracts the
 wires, and on the B0 constraints first gives each data net over 85 ps a
 stronger driver, or a repeater halfway to its loads where no size is enough
 or an earlier round resized the driver already; the last round adds
 repeaters only. It then delays each endpoint under its hold target (8 ps in
-the slice, which reads 4 to 6 ps worse in flat timing, and 4 ps at the top)
-with a ``BUFx2`` in front of the pin on the short path that has the most
-setup slack, at least 60 ps. New and resized cells are legalized with every
-other cell locked, the nets whose pins changed are routed again, and the A0
+the slice, which reads 4 to 6 ps worse in flat timing, and 4 ps at the top,
+with 22 ps on the paths from the top's input ports) with a ``BUFx2`` in front
+of the pin on the short path that has the most setup slack, at least 60 ps.
+The ports' target comes from release 1.2's B0 builds. The flat-timing check
+read the worst ingress input at -0.9 ps at FF on the first, which repaired
+the top to 4 ps, and at 0.3 ps on a trial that held the ports to 15 ps in
+the repair's session, which loads both corners and read that path at
+17.6 ps. Flat and one corner a session, its register's clock arrives
+23.7 ps later, the port budget's reference pin 10.9 ps later and the data
+4.4 ps sooner: 4 ps, those 17.3 ps and 0.7 ps give 22 ps. New and resized
+cells are legalized with every other cell locked, the nets whose pins
+changed are routed again, and the A0
 fillers clear of the changes go back where they were. Clock cells, places
 and wires stay as A0 built them. The B0 constraints raise the hold
 uncertainty to 10 ps and set 90 ps on the clocks' data paths, and the frozen

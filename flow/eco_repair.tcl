@@ -262,9 +262,13 @@ report_eco_slack "after the slew repair"
 
 # Delay a short path where its pins have the most setup slack, so that no
 # pin that a setup-critical path also uses is slowed
-proc delay_short_branch {endpoint} {
+proc delay_short_branch {endpoint from_ports} {
   set target [expr {[string first / $endpoint] < 0 ? [get_ports $endpoint] : [get_pins $endpoint]}]
-  set path_end [lindex [find_timing_paths -path_delay min -to $target -group_path_count 1] 0]
+  if {$from_ports} {
+    set path_end [lindex [find_timing_paths -path_delay min -from [all_inputs] -to $target -group_path_count 1] 0]
+  } else {
+    set path_end [lindex [find_timing_paths -path_delay min -to $target -group_path_count 1] 0]
+  }
   set best ""
   set best_setup -1e9
   foreach pin [[$path_end path] pins] {
@@ -286,11 +290,24 @@ proc delay_short_branch {endpoint} {
   return [[sta::sta_to_db_inst $buffer] getName]
 }
 
-proc hold_endpoints {target} {
+# Endpoints under the hold target, then those that paths from the input
+# ports reach under the ports' target: {endpoint slack from_ports ...}
+proc hold_endpoints {target port_target} {
   set ends {}
+  set seen {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
                       -slack_max $target -sort_by_slack] {
-    lappend ends [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
+    set name [get_full_name [get_property $path_end endpoint]]
+    dict set seen $name 1
+    lappend ends $name [get_property $path_end slack] 0
+  }
+  if {$port_target > $target} {
+    foreach path_end [find_timing_paths -path_delay min -from [all_inputs] -group_path_count 100000 \
+                        -endpoint_path_count 1 -slack_max $port_target -sort_by_slack] {
+      set name [get_full_name [get_property $path_end endpoint]]
+      if {[dict exists $seen $name]} continue
+      lappend ends $name [get_property $path_end slack] 1
+    }
   }
   return $ends
 }
@@ -299,13 +316,13 @@ proc hold_endpoints {target} {
 set hold_buffers {}
 set tries {}
 while 1 {
-  set ends [hold_endpoints $hold_target]
+  set ends [hold_endpoints $hold_target $port_hold_target]
   set progress 0
-  foreach {endpoint slack} $ends {
+  foreach {endpoint slack from_ports} $ends {
     if {[dict exists $tries $endpoint] && [dict get $tries $endpoint] >= $hold_cells_per_endpoint} continue
     dict incr tries $endpoint
-    puts [format "hold %s at %.1f ps" $endpoint $slack]
-    set buffer [delay_short_branch $endpoint]
+    puts [format "hold %s at %.1f ps%s" $endpoint $slack [expr {$from_ports ? " from the ports" : ""}]]
+    set buffer [delay_short_branch $endpoint $from_ports]
     if {$buffer ne ""} {
       lappend hold_buffers $buffer
       set progress 1
@@ -315,8 +332,8 @@ while 1 {
   }
   if {!$progress} break
 }
-set left [hold_endpoints $hold_target]
-puts "[expr {[llength $left] / 2}] endpoints stay under $hold_target ps of hold slack"
+set left [hold_endpoints $hold_target $port_hold_target]
+puts "[expr {[llength $left] / 3}] endpoints stay under $hold_target ps of hold slack, or $port_hold_target ps from the ports"
 report_eco_slack "after the hold repair"
 
 # Take the fillers out, and keep them so that those clear of the changes

@@ -31,6 +31,17 @@ set repeater_cell BUFx4_ASAP7_75t_L
 # slice keeps 8 ps, because its hold reads 4 to 6 ps worse in flat timing of
 # the top than alone; the top keeps 4 ps.
 set hold_target [dict get {slice 8.0 top 4.0} $::env(ECO_LEVEL)]
+
+# Paths from the top's input ports keep 22 ps. The project's flat timing of
+# the top with its slices, one corner a session and with the slices' own
+# clock networks in place of their views, reads them much lower than this
+# two-corner session does. On release 1.2's B0 top the worst ingress input
+# read 17.6 ps here at FF and 0.3 ps flat: flat, its register's clock
+# arrived 23.7 ps later, the reference pin of the port budget 10.9 ps later
+# and the data 4.4 ps sooner. 4 ps, those 17.3 ps and 0.7 ps give 22 ps.
+# The slice's own ports are timed inside the flat top, so the slice keeps
+# its one target.
+set port_hold_target [dict get {slice 8.0 top 22.0} $::env(ECO_LEVEL)]
 set hold_cell BUFx2_ASAP7_75t_L
 set hold_cells_per_endpoint 4
 
