@@ -113,6 +113,21 @@ def binding(data, name):
     return result
 
 
+def endpoint_unit(endpoint):
+    """The unit of a binding endpoint: its first level of hierarchy, or the
+    first two under a generate loop, without indices; 'ports' for a port."""
+    if not endpoint:
+        return "none"
+    if "/" not in endpoint:
+        return "ports"
+    parts = re.sub(r"\[\d+\]", "", endpoint.rsplit("/", 1)[0]).split(".")
+    if len(parts) == 1:
+        return "level"
+    if parts[0].startswith("g_"):
+        return ".".join(parts[:2])
+    return parts[0]
+
+
 def power(build, level, revision, kinds):
     """Power by group from sign-off's instance table, with the macro power that sign-off adds."""
     name = config(level, revision)
@@ -214,6 +229,12 @@ def tabulate(build, data):
                 table.add(level, revision, f"hold_{group}", len(members), "", source)
                 table.add(level, revision, f"hold_{group}_area",
                           sum(area[row["instance"]] for row in members), "um2", source)
+            units = {}
+            for row in holds:
+                unit = endpoint_unit(bound[row["instance"]]["endpoint"])
+                units[unit] = units.get(unit, 0) + 1
+            for unit, count in sorted(units.items(), key=lambda item: (-item[1], item[0])):
+                table.add(level, revision, f"hold_unit_{unit}", count, "", source)
             for corner in ("SS", "FF"):
                 members = [row for row in holds if bound[row["instance"]]["corner"] == corner]
                 table.add(level, revision, f"hold_bound_{corner}", len(members), "", source)
