@@ -55,3 +55,13 @@ recovery-table:
 	$(foreach name,seq_slice seq_slice_b0 seq_top seq_top_b0,$(foreach corner,SS FF,\
 	  $(call recovery_timing,$(name),$(corner))))
 	@python3 flow/recovery_table.py --build $(RECOVERY_BUILD) --data $(RECOVERY_DATA) --out $(RECOVERY_DIR)
+
+# Where the hold buffers of one layout lead, by unit and pin, without
+# timing: make hold-ends HOLD_DB=path/to/database.odb
+.PHONY: hold-ends
+hold-ends:
+	@test -f "$(HOLD_DB)" || { echo "HOLD ENDS FAIL: cannot run, no database '$(HOLD_DB)'"; exit 1; }
+	@HOLD_DB=$(HOLD_DB) $(PNR) $(RECOVERY_PNR_FLAGS) -log $(BUILD)/hold_ends.log flow/hold_ends.tcl > /dev/null 2>&1; \
+	  status=$$?; grep -A100 '^unit ' $(BUILD)/hold_ends.log | grep -v '^\[' ; \
+	  if [ $$status -ne 0 ] || ! grep -q '^HOLD ENDS DONE' $(BUILD)/hold_ends.log; then \
+	    echo "HOLD ENDS FAIL: ended with status $$status"; exit 1; fi
