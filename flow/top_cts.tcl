@@ -26,6 +26,29 @@ if {$clock_distribution eq "trunk"} {
     {*}[clock_tree_bounds $clock_skew_bound $clock_slew_bound]
 }
 
+# Delay each slice's clock pin, so that the slices' registers, which the
+# tree puts 25 to 44 ps before the top's mean at SS, move towards it
+if {$slice_clock_delays > 0} {
+  estimate_parasitics -placement
+  report_slice_skew ss
+  foreach slice [get_cells -filter "ref_name == $slice_master" *] {
+    set pin [get_pins [get_full_name $slice]/$slice_clock_pin]
+    for {set i 0} {$i < $slice_clock_delays} {incr i} {
+      set buffer [insert_buffer -buffer_cell $slice_clock_delay_cell -load_pins [list $pin] \
+        -buffer_name clkdly -net_name clkdly_net]
+      foreach iterm [[sta::sta_to_db_inst $buffer] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          $net setSigType CLOCK
+        }
+      }
+    }
+  }
+  global_connect
+  estimate_parasitics -placement
+  report_slice_skew ss
+}
+
 # Walk a chain back from its scan output through the top's flops, past any
 # buffer that placement put on the way. Returns the flops in chain order,
 # the net that feeds the first one, and the buffers passed.
@@ -67,7 +90,23 @@ for {set chain 0} {$chain <= $scan_core_chains} {incr chain} {
   foreach flop [lrange $flops 0 end-1] {
     dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
   }
-  set order [concat {*}[dict values $leaves] [list $last]]
+  if {$scan_leaf_order eq "arrival"} {
+    # Bins of clock arrival, later bins first, and the old order inside a
+    # bin, so that a crossing between bins launches from a later leaf into
+    # an earlier one and the chain sweeps its region once a bin
+    set ranked {}
+    set index 0
+    dict for {leaf members} $leaves {
+      set times [lmap flop $members {get_property [sta::db_to_sta_pin [$flop findITerm CLK]] arrival_max_rise}]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      lappend ranked [list [expr {int(floor($mean / $scan_arrival_bin))}] $index $members]
+      incr index
+    }
+    set ranked [lsort -integer -decreasing -index 0 $ranked]
+    set order [concat {*}[lmap item $ranked {lindex $item 2}] [list $last]]
+  } else {
+    set order [concat {*}[dict values $leaves] [list $last]]
+  }
   set net $head
   foreach flop $order {
     set scan_input [$flop findITerm SI]

@@ -21,6 +21,16 @@ set clock_skew_bound 60
 set clock_slew_bound 45
 set slice_clock_pin clk
 
+# Delay cells in front of each slice's clock pin after the tree, 0 for none
+set slice_clock_delays 0
+set slice_clock_delay_cell BUFx4_ASAP7_75t_L
+
+# Order of the leaves in each restitched chain: place (that of their first
+# flop in the old chain) or arrival (bins of scan_arrival_bin ps of clock
+# arrival, later bins first)
+set scan_leaf_order place
+set scan_arrival_bin 10.0
+
 # Tree buffers are upsized at global route until no clock pin reads over
 # 50 ps. Detailed routing lengthens some long branches, which read up to
 # 16 ps more once extracted than on the routed estimates.
