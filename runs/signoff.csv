@@ -55,19 +55,19 @@ seq_top_b0,bench_egress_msgs,18000
 seq_top_b0,bench_ingress_msgs,18000
 seq_top_b0,bench_latency_cycles,10
 seq_top_b0,bench_window_cycles,6000
-seq_top_b0,cell_area_um2,11454.8
+seq_top_b0,cell_area_um2,11504.3
 seq_top_b0,core_area_um2,178552
 seq_top_b0,die_area_um2,180474
-seq_top_b0,eco_cells_changed,148
+seq_top_b0,eco_cells_changed,822
 seq_top_b0,egress_gmsg_s,2.55102
 seq_top_b0,excepted_endpoints,4738
 seq_top_b0,exceptions,10
-seq_top_b0,hold_slack_ns,0.005699
+seq_top_b0,hold_slack_ns,0.0057
 seq_top_b0,ingress_gmsg_s,2.55102
 seq_top_b0,max_delays_ns,1.176
 seq_top_b0,period_ns,1.176
-seq_top_b0,power_mw,256.675
-seq_top_b0,setup_slack_ns,0.070042
+seq_top_b0,power_mw,256.866
+seq_top_b0,setup_slack_ns,0.070353
 seq_top_b0,synth_cells,39359
 seq_top_b0,timed_endpoints,65162
-seq_top_b0,wire_length_um,1.20895e+06
+seq_top_b0,wire_length_um,1.20955e+06
