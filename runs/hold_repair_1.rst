@@ -147,12 +147,15 @@ constraints' own limits, so that the nets between 90 and 120 ps are left to
 B0, as in release 1.1 (8 at SS in the final build).
 
 The final build holds 9,606 hold buffers at the top, 6.8% of its cell area,
-against 11,934 (8.6%) in release 1.1 and the release's aim of 5%. Of the
-routed repair's buffers, most went on the data inputs of the ingress
-entries, fed straight from the ``ing*_data`` ports, up to 9 on one input:
-the entries' gated subtrees arrive late against the ports' budget, which
-counts from the registers' mean arrival. The aim of 5% is missed and stands
-in ``signoff/pending``.
+against 11,934 (8.6%) in release 1.1 and the release's aim of 5%. This
+record first said that most of the routed repair's buffers went on the
+data inputs of the ingress entries, fed straight from the ``ing*_data``
+ports. That was read from part of the repair's log and is wrong: counted
+by the endpoint that binds each buffer (``make recovery-table``), the
+ingress units take 4,237 (2,135 on data inputs, 2,102 on scan inputs), the
+egress merge registers behind the slices' outputs 3,133 and the ports 792
+(runs record Top hold buffers: slice clock delay and chain order by
+arrival). The aim of 5% is missed and stands in ``signoff/pending``.
 
 At the top, leaving the early mending to the routed repair cost 755 hold
 buffers and 2,989 cells, so the top keeps it: setup repair on placement and
