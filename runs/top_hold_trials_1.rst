@@ -59,6 +59,10 @@ Both changes are settings of the tree stage, off in release 1.2
   a later leaf into an earlier one, which adds to hold, and the chain sweeps
   its region once a bin.
 
+With both settings off, the tree stage as committed (``eee2907``) rebuilds
+release 1.2's top: ``make top-final TOOL_THREADS=3`` in the working build
+gave a final database equal byte for byte to ``signoff_clean_6``'s.
+
 Each trial is ``make top-final top-final-report TOOL_THREADS=3`` in a clone
 of ``620bd15`` with the settings shown, from the tree stage on, with the
 same synthesis, placement and slice as release 1.2. The baseline built the
