@@ -24,6 +24,16 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules
 read_extracted $::env(BUILD_DIR)/10_route.spef
 
+# Hold the ingress inputs' paths further past the routed margin, where
+# B0's target for the paths from the ports asks more than B0's cap allows
+# it to add (plan, section Hold repair). The flow's session only: the
+# constraints themselves stay as they are.
+if {$routed_port_hold_extra > 0} {
+  set ingress [get_ports {ing0_valid ing1_valid ing2_valid ing0_data[*] ing1_data[*] ing2_data[*]}]
+  set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$routed_port_hold_extra}] $ingress
+  puts "ingress inputs held $routed_port_hold_extra ps past the routed margin"
+}
+
 # Repair hold on the extracted wires
 set route_options [list -output_drc $violations -verbose 1 -droute_end_iter $route_passes]
 repair_routed_hold $routed_hold_margin $rules $route_options

@@ -65,6 +65,10 @@ set slice_skew_target 100
 # endpoints then missed by up to 0.9 ps.
 set setup_margin 10
 set routed_hold_margin 6
+
+# Further hold margin on the ingress inputs' paths in the routed repair, in
+# ps; 0 in release 1.2
+set routed_port_hold_extra 0
 set routed_slew_limit 90
 
 # Global route
