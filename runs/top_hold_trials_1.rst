@@ -239,6 +239,51 @@ inputs under B0's 22 ps target for the paths from the ports, where release
 then has A0 repair that class to B0's target, which would add those
 buffers to A0's count.
 
+A0 taking the ports' share
+--------------------------
+
+The plan's rule has A0 repair a class to B0's target where B0 would
+otherwise need more than half of its cap. The route stage now has a
+setting for that, ``routed_port_hold_extra`` (0 in release 1.2), which
+holds the ingress inputs' paths that many ps past the routed margin in the
+flow's session. The trial with the 5 ps bins, a routed margin of 12 ps and
+15 ps more on the ingress inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - hold buffers (share of cell area)
+     - cells, cell area
+     - setup at SS, hold at SS and FF
+     - register spread SS, top to slice SS
+     - nets over 90 ps at SS
+     - SLVT
+   * - as above, ingress inputs 15 ps further
+     - 4,218 (3.0%)
+     - 66,659, 11,548.8 um2
+     - +53.0, +16.8, +12.1 ps
+     - 87.4, 71.7 ps
+     - 22
+     - 5.0%
+
+Its B0 (``make top-gds top-b0-gds top-b0-equiv TOOL_THREADS=3``) changed
+139 cells against a cap of 3,332, and was proved equal to its A0. The same
+part of sign-off and the project's checks gave::
+
+   A0  PASS  electrical, parasitics, slack; setup_slack_ns=0.06419 hold_slack_ns=0.009018
+   A0  FLAT TIMING PASS: every mode at SS and FF (hold at FF +3.0 ps)
+   A0  TOP LAYOUT TARGETS PASS: SLVT 5.0% of cells, hold buffers 3.0% of cell area, 0 missed
+   B0  PASS  electrical, parasitics, slack; setup_slack_ns=0.050493 hold_slack_ns=0.001269
+   B0  FLAT TIMING FAIL: func FF setup WNS 261.9 ps, hold WNS -3.9 ps
+   B0  TOP LAYOUT TARGETS PASS: SLVT 5.0% of cells, hold buffers 3.0% of cell area, 0 missed
+
+B0's flat timing failed at FF on paths inside the egress merge,
+``g_egress[0].u_merge.second_data[221]`` to ``out_data[221]`` and its
+neighbours, which B0 repairs to 4 ps past its uncertainty on the top's own
+timing; flat, they read up to 8 ps lower. B0's top target would have to
+cover that loss, as the slice's does.
+
 Status
 ------
 
@@ -246,11 +291,13 @@ The 5 ps trial reaches the aim of 5% on the flow's extraction with the cell
 area about that of release 1.2, but fails the flat-timing check at FF by
 0.9 ps. With the routed margin at 12 ps it takes 2.5% and passes the parts
 of sign-off that were run and the flat-timing check, but leaves B0 more
-than its cap on the ports' paths. It was found after
-release 1.2's clean rebuild had started, and a further clean rebuild and
-release run did not fit in the same working session, so release 1.2 keeps
-the settings off and the aim of 5% stays open in ``signoff/pending``. The
-next build sets ``slice_clock_delays`` 1 and ``scan_leaf_order arrival``
-with 5 ps bins, repairs the top's paths from the input ports in A0 to B0's
-target as the plan's rule asks, counts the hold buffers again, and takes
+than its cap on the ports' paths. With the ingress inputs held 15 ps
+further in A0 it takes 3.0%, B0 changes 139 cells, and every check run
+passes but B0's flat timing, by 3.9 ps at FF inside the egress merge. None
+of it is in release 1.2: it was found after release 1.2's clean rebuild had
+started, and a further clean rebuild and release run did not fit in the
+same working session. The aim of 5% stays open in ``signoff/pending``. The
+next build sets ``slice_clock_delays`` 1, ``scan_leaf_order arrival`` with
+5 ps bins, ``routed_hold_margin`` 12 and ``routed_port_hold_extra`` 15,
+raises B0's top target to cover the flat loss inside the top, and takes
 both revisions through the whole sign-off.
