@@ -284,6 +284,19 @@ neighbours, which B0 repairs to 4 ps past its uncertainty on the top's own
 timing; flat, they read up to 8 ps lower. B0's top target would have to
 cover that loss, as the slice's does.
 
+With B0's top target raised from 4 to 10 ps on the same A0, B0 changed 837
+cells (cap 3,332) and took the top's hold buffers to 3.4% of cell area.
+Sign-off's timing checks of B0 passed (setup +54.1 ps, hold +1.4 ps), and
+flat timing failed at FF by less::
+
+   FLAT TIMING FAIL: func FF setup WNS 263.3 ps, hold WNS -1.2 ps
+
+now on a path from a slice's output FIFO,
+``g_slice[0].u_slice/u_output.u_fifo.g_entry[0].entry_data[141]``, into
+``g_egress[0].u_merge.out_data[141]``. The flat loss on the paths between
+slice and top is larger than inside the top here, since the slices' clock
+pins now sit behind the new delay cells.
+
 Status
 ------
 
@@ -293,11 +306,13 @@ area about that of release 1.2, but fails the flat-timing check at FF by
 of sign-off that were run and the flat-timing check, but leaves B0 more
 than its cap on the ports' paths. With the ingress inputs held 15 ps
 further in A0 it takes 3.0%, B0 changes 139 cells, and every check run
-passes but B0's flat timing, by 3.9 ps at FF inside the egress merge. None
+passes but B0's flat timing, by 3.9 ps at FF inside the egress merge, and
+by 1.2 ps on a path from a slice with B0's top target at 10 ps. None
 of it is in release 1.2: it was found after release 1.2's clean rebuild had
 started, and a further clean rebuild and release run did not fit in the
 same working session. The aim of 5% stays open in ``signoff/pending``. The
 next build sets ``slice_clock_delays`` 1, ``scan_leaf_order arrival`` with
 5 ps bins, ``routed_hold_margin`` 12 and ``routed_port_hold_extra`` 15,
-raises B0's top target to cover the flat loss inside the top, and takes
-both revisions through the whole sign-off.
+measures the flat loss of B0 by path class (inside the top, slice to top,
+ports) and sets B0's top targets from it, and takes both revisions through
+the whole sign-off.
