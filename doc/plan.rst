@@ -1322,6 +1322,22 @@ detailed routing (``make slice-hold-trial`` and ``top-hold-trial``). It is
 counted and not saved, and its count is read against the routed repair's by
 the offset that the runs record gives.
 
+Release 1.2's top holds 9,606 hold buffers, 6.8% of its cell area, against
+the release's aim of 5%. By the endpoint that binds them, the ingress units
+take 4,237 (2,135 data inputs, 2,102 scan inputs) and the egress merge
+registers behind the slices' outputs 3,133: the tree puts the slices'
+registers 25 to 44 ps before the top's mean at SS, and a restitched chain
+crosses from earlier to later leaves. Three settings, off in release 1.2,
+answer those causes: a delay cell in front of each slice's clock pin
+(``slice_clock_delays``), the chains' leaves in bins of clock arrival with
+the later bins first (``scan_leaf_order arrival``), and a further hold
+margin on the ingress inputs in the routed repair
+(``routed_port_hold_extra``), so that A0 and not B0 takes the ports'
+share. The runs record Top hold buffers: slice clock delay and chain order
+by arrival gives their trials, from 1.5% to 3.4% of cell area, and the
+flat-timing misses of B0 that are still to be closed before a release can
+use them.
+
 Top tree against the slices
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
