@@ -1334,7 +1334,7 @@ the later bins first (``scan_leaf_order arrival``), and a further hold
 margin on the ingress inputs in the routed repair
 (``routed_port_hold_extra``), so that A0 and not B0 takes the ports'
 share. The runs record Top hold buffers: slice clock delay and chain order
-by arrival gives their trials, from 1.5% to 3.4% of cell area, and the
+by arrival gives their trials, from 1.5% to 5.7% of cell area, and the
 flat-timing misses of B0 that are still to be closed before a release can
 use them.
 
