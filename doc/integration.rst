@@ -322,7 +322,11 @@ clock-path limit are those of release 1.1. What changed for you:
   0.5, 0.8 and 0.9 ps (table in section Clocks), so the insertion delay
   that you give ``clk`` and ``pclk`` changes by as much. The top's clock
   tree is built as in release 1.1.
-- B0 is the same ECO on the new A0 databases, with new views of both levels.
+- B0 is the same ECO on the new A0 databases, with new views of both
+  levels. The B0 top also repairs the paths from its input ports to a
+  larger hold target, which puts 666 hold buffers on the ingress entries'
+  data inputs, so that flat timing of the top with its slices keeps its
+  hold at FF (plan, section B0 ECO).
 
 Changes in release 1.1
 ----------------------
@@ -345,7 +349,11 @@ those of release 1.0. What changed for you:
   ``apb_clk`` arrival 23.7 ps and 18.2 ps later, so the insertion delay that
   you give ``clk`` and ``pclk`` changes by as much (table in section
   Clocks).
-- B0 is the same ECO on the new A0 databases, with new views of both levels.
+- B0 is the same ECO on the new A0 databases, with new views of both
+  levels. The B0 top also repairs the paths from its input ports to a
+  larger hold target, which puts 666 hold buffers on the ingress entries'
+  data inputs, so that flat timing of the top with its slices keeps its
+  hold at FF (plan, section B0 ECO).
 
 Never mix the views of the two releases, or a release's A0 and B0 views.
 
@@ -353,9 +361,8 @@ A0, as signed off
 -----------------
 
 A0 passed sign-off at both levels from one clean rebuild, and the sign-off
-command's release bars in releases 1.0 and 1.1, and the sign-off command again in release 1.2. The
-figures below
-are release 1.2's. These limitations remain.
+command's release bars, in releases 1.0, 1.1 and 1.2. The figures below are
+release 1.2's. These limitations remain.
 
 .. list-table::
    :header-rows: 1
@@ -407,7 +414,7 @@ buffers under 10% of the cell area. Each B0 database is proved equivalent to
 A0's netlist and signed off again under its own configuration. The runs
 records Slice B0 and Top B0 give release 1.0's ECO, Clean rebuild with the
 rebuilt clock trees gives release 1.1's, and Clean rebuild of release 1.2
-gives release 1.2's ECO, which has four rounds.
+with the B0 port target gives release 1.2's ECO, which has four rounds.
 
 .. list-table::
    :header-rows: 1
@@ -415,13 +422,13 @@ gives release 1.2's ECO, which has four rounds.
    * - item
      - B0
    * - sign-off
-     - both levels pass, from the same clean rebuild as A0. The project's
-       flat-timing check of B0 fails at FF by 0.9 ps on one ingress input
-       of the top, which sign-off of the B0 top alone reads at +5.7 ps
+     - both levels pass, from the same clean rebuild as A0, and so does the
+       project's flat-timing check of B0
    * - hold slack at FF, 10 ps of uncertainty
-     - +5.7 ps at the top and +7.4 ps in the slice (-0.9 ps in flat timing)
+     - +5.7 ps at the top and +7.4 ps in the slice (+2.9 ps in flat timing,
+       on an ingress input)
    * - setup slack at SS
-     - +70.0 ps at the top and +237.6 ps in the slice
+     - +70.4 ps at the top and +237.6 ps in the slice
    * - data nets over 90 ps
      - none at any corner or mode
    * - clock tree
@@ -429,9 +436,10 @@ gives release 1.2's ECO, which has four rounds.
        sign-off command holds every pin of the propagated tree to the 90 ps that B0
        sets on data paths, and the project's check holds it to 80 ps
    * - changed cells
-     - 3 in the slice and 148 at the top, against caps of 1,710 and 3,580
+     - 3 in the slice and 822 at the top, against caps of 1,710 and 3,580
    * - hold buffers added
-     - none at either level
+     - none in the slice, 666 at the top, on the ingress entries' data
+       inputs
    * - views
      - the same abstract and pins as A0, and new timing views of the slice,
        which the B0 top was built and signed off with

@@ -1,37 +1,43 @@
 Release 1.2
 ===========
 
-Release 1.2 is commit ``367dd30``, tagged ``v1.2``. It is the block's first
+Release 1.2 is commit ``620bd15``, tagged ``v1.2``. It is the block's first
 power and area recovery: the slice loses the write buffer's never-used
 eighth entry, the slice's scan chains follow its clock tree's leaves, and
 both levels repair hold once, on the routed and extracted layout, in place
 of 15 to 17 ps on placement and global-route estimates. The top keeps
 release 1.1's clock tree (runs record Top clock distribution).
 
-The clean rebuild is ``signoff_clean_5`` (runs record Clean rebuild of
-release 1.2), in two parts in one fresh clone: ``make signoff`` built and
-signed off A0 at commit ``a917c9a``, then stopped in the B0 ECO, and after
-the B0 fixes of ``7c6b195`` and ``367dd30``, which change no A0 input, the
-B0 steps and the hand-off ran by name in the same clone. Every final
-database, DEF file and netlist of A0 and B0 equals the working build's byte
-for byte.
+The clean rebuild is ``signoff_clean_6`` (runs record Clean rebuild of
+release 1.2 with the B0 port target), one ``make signoff`` in a fresh clone
+with an empty build folder, which ended ``23 passed, 0 failed``. An earlier
+clean rebuild, ``signoff_clean_5`` (runs record Clean rebuild of release
+1.2), ran in two parts and failed the project's flat-timing check of B0 at
+FF by 0.9 ps; ``620bd15`` repairs the B0 top's paths from its input ports
+to a larger hold target, which changes only the B0 top. Every final
+database, DEF file and netlist of A0 and B0 of ``signoff_clean_6`` equals
+the working build's byte for byte, and A0 and the B0 slice equal
+``signoff_clean_5``'s.
 
 Release runs
 ------------
 
-``make signoff-release CHECK_THREADS=12 TOOL_THREADS=12`` was started in
-the clean clone at 12:39, on the databases and recorded figures of
-``signoff_clean_5``, one configuration after another. Its first verdict
-came after 13 minutes::
+``make signoff-release CHECK_THREADS=12 TOOL_THREADS=12`` ran in the clean
+clone from 16:35 to 18:25 (110 minutes), on the databases and recorded
+figures of ``signoff_clean_6``, one configuration after another::
 
    SIGNOFF PASS seq_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS seq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS seq_slice_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS seq_top_b0: 31 passed; not applicable: antenna, rebuilt, faults
+   4 passed, 0 failed
 
-The release runs of ``seq_top``, ``seq_slice_b0`` and ``seq_top_b0`` take
-about 90 minutes more and had not ended when this record was landed, so
-release 1.2 is signed off under the release bars for the A0 slice only.
-The three others passed the sign-off command in the clean rebuild (runs
-record Clean rebuild of release 1.2) but still need their release runs, on
-the same build, before they count as released.
+So release 1.2 is signed off under the release bars at both levels and
+revisions.
+
+An earlier release run on ``signoff_clean_5``'s build passed the A0 slice
+(``SIGNOFF PASS seq_slice: 29 passed``) and was cut off in the A0 top, when
+that session ended.
 
 Before and after
 ----------------
@@ -39,7 +45,7 @@ Before and after
 Release 1.1's figures come from ``runs/recovery_1_1.csv`` and the record
 Clean rebuild with the rebuilt clock trees (``signoff_clean_4``); release
 1.2's from ``runs/recovery_1_2.csv``, which ``make recovery-table`` wrote
-from the clean build, and from ``signoff_clean_5``. Cells count placed
+from the clean build of ``signoff_clean_6``, and from that run. Cells count placed
 standard cells without taps and fillers. Power is sign-off's at TT on the
 workload's activity; the block's is the top's run with its six slices
 counted at their own runs' figures. The register spread is the registers'
@@ -167,37 +173,37 @@ slack at SS and FF, over 5 ps of uncertainty in A0 and 10 ps in B0.
      - 40,561
      - 34,208
      - 74,383
-     - 71,635
+     - 72,310
    * - cells changed by the ECO (cap)
      - 15 (2,030)
      - 3 (1,710): 0 added, 2 resized, 1 moved
      - 258 (3,451)
-     - 148 (3,580): 16 added, 95 resized, 37 moved
+     - 822 (3,580): 691 added, 96 resized, 35 moved
    * - hold buffers added by the ECO
      - 2
      - 0
      - 0
-     - 0
+     - 666, on the ingress entries' inputs from the ports
    * - hold buffers, share of cell area
      - 8.64%
      - 2.77%
      - 8.58%
-     - 6.82%
+     - 7.22%
    * - power at TT
      - 36.7 mW
      - 36.721 mW
-     - 256.9 mW
-     - 256.675 mW
+     - 256.887 mW
+     - 256.866 mW
    * - setup at SS
      - +158.9 ps
      - +237.6 ps
      - +72.4 ps
-     - +70.0 ps (+56.7 ps flat)
+     - +70.4 ps (+62.9 ps flat)
    * - hold at SS, FF
      - +22.7, +8.9 ps
      - +22.9, +7.4 ps
      - +21.3, +6.6 ps (+2.1 ps flat at FF)
-     - +19.8, +5.7 ps (-0.9 ps flat at FF)
+     - +19.8, +5.7 ps (+2.9 ps flat at FF)
 
 The block's cells fell by 12.9% and its cell area by 9.0%, and its power at
 TT by 0.18 mW (0.07%), so both fall as the release asks. The hold buffers'
@@ -215,12 +221,17 @@ Targets of the release
      - result
    * - A0 hold buffers at most 5% of cell area
      - met in the slice (2.77%), missed at the top (6.83%), listed in
-       ``signoff/pending``
+       ``signoff/pending``; trials after the rebuild started reached 2.5%
+       with a delay at each slice clock pin and the chains' leaves ordered
+       by arrival, but left B0 over its cap (runs record Top hold buffers:
+       slice clock delay and chain order by arrival)
    * - B0 hold buffers under 10%, at most 5% of instances changed
-     - met: 2.77% and 3 of 1,710 in the slice, 6.82% and 148 of 3,580 at
+     - met: 2.77% and 3 of 1,710 in the slice, 7.22% and 822 of 3,580 at
        the top
    * - block cell area and TT workload power lower than in 1.1
-     - met: 42,272.7 against 46,446.7 um2, 256.658 against 256.842 mW
+     - met: A0 42,272.7 against 46,446.7 um2 and 256.658 against
+       256.842 mW; B0 42,326.4 against 46,456.9 um2 and 256.866 against
+       256.887 mW, 0.021 mW under 1.1 after B0's 666 hold buffers
    * - clock-path, skew, SLVT and slew targets
      - met at both levels and revisions (own checks and sign-off)
    * - setup at 850 MHz
@@ -233,32 +244,38 @@ Targets of the release
 
 Slacks that fell by more than 10 ps against release 1.1:
 
-- The top's flat setup at SS fell from +86.6 to +56.5 ps. Its worst path now
+- The top's flat setup at SS fell from +86.6 to +56.5 ps in A0. Its worst path now
   runs from ``g_ingress[2].u_ingress.g_entry[4].data_q[154]``, the last flop
   of chain 5, to ``scan_out[5]``, timed in func mode with the retransmit
   link's 590 ps budget. That entry's gated subtree arrives after the top's
   registers' mean, from which the budget counts. Sign-off's setup of the top
   alone stayed at +69.4 ps.
-- The B0 top's flat hold at FF fell from +2.1 to -0.9 ps, and the project's
-  flat-timing check fails B0 (below).
 
 The B0 flat-timing check
 ------------------------
 
-``make own-flat-timing-b0`` failed in the clean rebuild::
+``make own-flat-timing-b0`` failed in ``signoff_clean_5``::
 
    FLAT TIMING FAIL: func FF setup WNS 267.1 ps, hold WNS -0.9 ps
    FLAT TIMING FAIL: shift FF setup WNS 689.8 ps, hold WNS -0.9 ps
 
-The endpoint is ``g_ingress[0].u_ingress.g_entry[6].data_q[44]``, fed from
-``ing0_data[44]``, with 10 ps of uncertainty. Sign-off of the B0 top alone
-reads its worst hold at FF +5.7 ps. The constraints count the port budgets
-from a register near the mean clock arrival of every register in the
-timed netlist. In the flat netlist the slices' registers count too, and the
-reference sits at 396.0 ps at FF, where sign-off of the top alone counts
-from the top's own registers, 435.4 ps. B0 repairs the top's hold to 4 ps past its
-10 ps on the top's own timing, which leaves these ingress inputs under the
-flat check's reading. Either B0 takes that difference into its target for
-the top's input ports, as A0 does for the slice's flat loss, or the flat
-check counts the budgets from the top's registers alone; neither was done
-in this release. The miss stands in ``signoff/pending`` with its figure.
+The endpoint was ``g_ingress[0].u_ingress.g_entry[6].data_q[44]``, fed
+from ``ing0_data[44]``, with 10 ps of uncertainty, while sign-off of the B0
+top alone read its worst hold at FF +5.7 ps. B0 repaired the top to 4 ps
+past its uncertainty in its own session, which loads both corners and read
+that path at 17.6 ps. The flat check, one corner a session with the
+slices' own clock networks in place of their views, read the register's
+clock 23.7 ps later, the port budget's reference pin 10.9 ps later and the
+data 4.4 ps sooner. A trial that held the ports to 15 ps in B0's session
+moved that endpoint only to +0.3 ps. B0 now holds the top's paths from its
+input ports to 22 ps (plan, section B0 ECO), which put 666 delays on the
+ingress entries' data inputs, and the check passes in ``signoff_clean_6``::
+
+   FLAT TIMING PASS: func FF setup WNS 267.3 ps, hold WNS 2.9 ps
+   FLAT TIMING PASS: shift FF setup WNS 689.8 ps, hold WNS 2.9 ps
+
+The worst flat hold of B0 is +2.9 ps at FF, on ``ing0_data[176]`` into
+``g_ingress[0].u_ingress.g_entry[9].data_q[176]``, against +2.1 ps in
+release 1.1. The difference between B0's two-corner session and the
+one-corner flat check is measured on that build, not derived, so the
+target is a fitted margin.
