@@ -5,7 +5,7 @@ CHECK_THREADS := 4
 CHECK_TIMEOUT := 1800
 
 .PHONY: signoff signoff-build signoff-slice signoff-top own-scan-slice own-scan-top own-reset-x \
-        own-flat-timing own-skew own-layout-slice own-layout-top own-clock-slew
+        own-flat-timing own-skew own-layout-slice own-layout-top own-clock-slew own-spares
 
 # Judge a check's log by its exit status and its last verdict line
 # $(1) log, $(2) verdict word
@@ -136,6 +136,25 @@ own-layout-top:
 	@test -f $(TOP_BUILD)/11_final.def || { echo "TOP LAYOUT TARGETS FAIL: cannot run, no $(TOP_BUILD)/11_final.def"; exit 1; }
 	python3 checks/layout_targets.py top $(TOP_BUILD)/11_final.def $(TOP_LEFS)
 
+# Spare cells of each final layout: every spare placed, tied and unused,
+# or, with a patch's list of used spares, those connected as listed and the
+# rest still tied and unused; and at the top the revision code's tie cells
+# side by side
+SPARE_SLICE_DEF ?= $(SLICE_BUILD)/11_final.def
+SPARE_TOP_DEF ?= $(TOP_BUILD)/11_final.def
+SPARE_TOP_USED ?=
+
+# $(1) level, $(2) DEF, $(3) the placement stage's cluster report, $(4) LEF
+# files, $(5) list of used spares, if any
+define spare_check
+	@for file in $(2) $(3) $(5); do test -f $$file || { echo "SPARE CELLS FAIL: cannot run, no $$file"; exit 1; }; done
+	python3 checks/spare_cells.py $(1) $(2) $(3) $(4) $(if $(5),--used $(5))
+endef
+
+own-spares:
+	$(call spare_check,slice,$(SPARE_SLICE_DEF),$(SLICE_BUILD)/reports/spare_clusters.rpt,$(KIT_LEFS))
+	$(call spare_check,top,$(SPARE_TOP_DEF),$(TOP_BUILD)/reports/spare_clusters.rpt,$(TOP_LEFS),$(SPARE_TOP_USED))
+
 # Slew of every pin of one level at each mode and corner, from its final
 # netlist and parasitics, appended to a recipe line that sets failed=0.
 # Clock pins are held to the SDC's clock-path limit, which sign-off's timer
@@ -194,7 +213,8 @@ own-clock-slew:
 # The same checks on the B0 databases, with flat timing on the B0
 # constraints. B0 changes no RTL, so the four-state reset check of the RTL
 # serves both revisions.
-.PHONY: own-scan-slice-b0 own-scan-top-b0 own-flat-timing-b0 own-skew-b0 own-layout-slice-b0 own-layout-top-b0
+.PHONY: own-scan-slice-b0 own-scan-top-b0 own-flat-timing-b0 own-skew-b0 own-layout-slice-b0 own-layout-top-b0 \
+        own-spares-b0
 
 FLAT_B0 := FLAT_BUILD=$(CHECKS_BUILD)/flat_b0 FLAT_TOP_DIR=$(BUILD)/signoff/seq_top_b0 \
   FLAT_SLICE_DIR=$(BUILD)/signoff/seq_slice_b0 FLAT_SDC=seq_top_b0
@@ -218,6 +238,11 @@ own-layout-slice-b0:
 own-layout-top-b0:
 	@test -f $(TOP_B0_BUILD)/14_final.def || { echo "TOP LAYOUT TARGETS FAIL: cannot run, no $(TOP_B0_BUILD)/14_final.def"; exit 1; }
 	python3 checks/layout_targets.py top $(TOP_B0_BUILD)/14_final.def $(TOP_B0_LEFS)
+
+# Spare cells of each B0 level, which the repair may not use, size or move
+own-spares-b0:
+	$(call spare_check,slice,$(SLICE_B0_BUILD)/14_final.def,$(SLICE_BUILD)/reports/spare_clusters.rpt,$(KIT_LEFS))
+	$(call spare_check,top,$(TOP_B0_BUILD)/14_final.def,$(TOP_BUILD)/reports/spare_clusters.rpt,$(TOP_B0_LEFS))
 
 # Slew of each B0 level, from its sign-off run. The timer gives the frozen
 # tree B0's data-path limit, so this check holds data pins to that 90 ps and
@@ -292,9 +317,9 @@ signoff-top-b0:
 # level one at a time and every own check, then the hand-off views, all
 # counted at the end
 OWN_CHECKS := own-scan-slice own-scan-top own-reset-x own-flat-timing own-skew own-layout-slice own-layout-top \
-              own-clock-slew
+              own-clock-slew own-spares
 OWN_CHECKS_B0 := own-scan-slice-b0 own-scan-top-b0 own-flat-timing-b0 own-skew-b0 own-layout-slice-b0 \
-                 own-layout-top-b0 own-slew-slice-b0 own-slew-top-b0
+                 own-layout-top-b0 own-slew-slice-b0 own-slew-top-b0 own-spares-b0
 SIGNOFF_STEPS := signoff-build signoff-slice signoff-top $(OWN_CHECKS) \
                  signoff-build-b0 signoff-slice-b0 signoff-top-b0 $(OWN_CHECKS_B0) handoff
 

@@ -3,6 +3,7 @@
 
 import re
 import sys
+from pathlib import Path
 
 SLVT_SHARE_MAX = 0.25
 HOLD_AREA_SHARE_MAX = 0.10
@@ -19,6 +20,8 @@ SKIPPED = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 HOLD_BUFFER = re.compile(r"^hold(_eco)?\d+$")
 CHANNEL_MAX = 12.0
 SLICE_MASTER = "seq_slice"
+SPARE_SETTINGS = Path(__file__).resolve().parent.parent / "flow" / "spare_settings.tcl"
+SPARE_PREFIX = re.search(r"^set spare_prefix (\S+)", SPARE_SETTINGS.read_text(), re.M).group(1)
 
 
 def read_sizes(paths, kind):
@@ -44,9 +47,10 @@ def main(level, def_path, *lef_paths):
         if not condition:
             failures.append(message)
 
-    # Count cells by kind, fillers, taps and blocks aside
-    cells = slvt = 0
-    cell_area = hold_area = fixed_area = 0.0
+    # Count cells by kind, fillers, taps and blocks aside. Spares count as
+    # cells, never as repair buffers.
+    cells = slvt = spares = 0
+    cell_area = hold_area = fixed_area = spare_area = 0.0
     unknown = set()
     for name, master in re.findall(r"^\s*- (\S+) (\S+)", section, re.M):
         if master not in sizes:
@@ -61,7 +65,10 @@ def main(level, def_path, *lef_paths):
         cell_area += area
         if master.endswith("_SL"):
             slvt += 1
-        if HOLD_BUFFER.match(name):
+        if name.startswith(SPARE_PREFIX):
+            spares += 1
+            spare_area += area
+        elif HOLD_BUFFER.match(name):
             hold_area += area
     check(not unknown, f"every master has a LEF size {sorted(unknown)[:3]}")
     check(cells > 0, f"{cells} cells, {cell_area:.1f} um2")
@@ -71,6 +78,8 @@ def main(level, def_path, *lef_paths):
     check(slvt / cells <= SLVT_SHARE_MAX, f"SLVT share {100 * slvt / cells:.1f}% of cells ({slvt}), at most {100 * SLVT_SHARE_MAX:.0f}%")
     check(hold_area / cell_area < HOLD_AREA_SHARE_MAX,
           f"hold buffers {100 * hold_area / cell_area:.1f}% of cell area ({hold_area:.1f} um2), under {100 * HOLD_AREA_SHARE_MAX:.0f}%")
+    print(f"info  spares {100 * spares / cells:.2f}% of cells ({spares}), "
+          f"{100 * spare_area / cell_area:.2f}% of cell area ({spare_area:.1f} um2)")
 
     # Outline and utilization of the slice's core, the extent of its rows
     if level == "slice":

@@ -4,11 +4,26 @@
 import re
 import sys
 from collections import defaultdict
+from pathlib import Path
 
 PASS_CELLS = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTING = re.compile(r"^(INV|CKINV)")
 FLOP_CELLS = re.compile(r"^SDFH")
+ANY_FLOP = re.compile(r"^(SDF|DFF)")
 SLICE_MODULE = "seq_slice"
+SPARE_SETTINGS = Path(__file__).resolve().parent.parent / "flow" / "spare_settings.tcl"
+SPARE_PREFIX = re.search(r"^set spare_prefix (\S+)", SPARE_SETTINGS.read_text(), re.M).group(1)
+
+
+def scan_flops(netlist):
+    """Scan flops of a module and the spare flops that stand outside its chains"""
+    flops = spares = 0
+    for name, (cell, _) in netlist.instances.items():
+        if name.lstrip("\\").startswith(SPARE_PREFIX) and ANY_FLOP.match(cell):
+            spares += 1
+        elif FLOP_CELLS.match(cell):
+            flops += 1
+    return flops, spares
 
 
 def modules(text):
@@ -165,9 +180,9 @@ def main(slice_path, top_path=None, out_path=None):
         print(f"slice chain {chain}: {length} flops, {'inverting' if inversion else 'not inverting'}")
         lines.append((chain, length, inversion))
     level = "slice"
-    flops = sum(1 for cell, _ in slice_netlist.instances.values() if FLOP_CELLS.match(cell))
+    flops, spares = scan_flops(slice_netlist)
     stitched = sum(length for _, length, _ in lines)
-    print(f"slice: {stitched} of {flops} scan flops in the chains")
+    print(f"slice: {stitched} of {flops} scan flops in the chains, {spares} spare flops left out")
     failures += stitched != flops
     if top_path and not failures:
         level = "top"
@@ -186,9 +201,11 @@ def main(slice_path, top_path=None, out_path=None):
                   f"{', through ' + through if through else ''}")
             lines.append((chain, length, inversion))
         slices_placed = sum(1 for cell, _ in top_netlist.instances.values() if cell == SLICE_MODULE)
-        flops = slices_placed * stitched + sum(1 for cell, _ in top_netlist.instances.values() if FLOP_CELLS.match(cell))
+        top_flops, top_spares = scan_flops(top_netlist)
+        flops = slices_placed * stitched + top_flops
         top_stitched = sum(length for _, length, _ in lines)
-        print(f"top: {top_stitched} of {flops} scan flops in the chains, {slices_placed} slices")
+        print(f"top: {top_stitched} of {flops} scan flops in the chains, {slices_placed} slices, "
+              f"{top_spares + slices_placed * spares} spare flops left out ({top_spares} of the top's own)")
         failures += top_stitched != flops
 
     # Write the chain table for the testbench

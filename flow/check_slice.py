@@ -4,11 +4,17 @@
 import re
 import sys
 from collections import defaultdict
+from pathlib import Path
 
 # Bounds that the flow must keep
 UTILIZATION = (0.45, 0.60)
 ASPECT = (1.35, 1.45)
 BAND_SHARE = 1.0 / 3.0
+
+
+def spare_prefix():
+    text = (Path(__file__).resolve().parent / "spare_settings.tcl").read_text()
+    return re.search(r"^set spare_prefix (\S+)", text, re.M).group(1)
 
 
 def read_settings(path):
@@ -141,10 +147,16 @@ def main(def_path, settings_path, *lef_paths):
     check(bool(bands) and mirrored, f"{len(bands)} M6 bands symmetric about mid-height")
 
     # Scan: every flop a scan flop, in balanced chains from scan_in to
-    # scan_out, through buffers that repair may have added
-    flops = {name for name, (master, *_) in components.items() if master.startswith("SDF")}
-    buffers = {name for name, (master, *_) in components.items() if re.match(r"(BUF|HB|INV)", master)}
-    plain = [name for name, (master, *_) in components.items() if re.match(r"(DFF|DHL|DLL)", master)]
+    # scan_out, through buffers that repair may have added. The spare flops
+    # stand outside the chains.
+    prefix = spare_prefix()
+    spares = {name for name, (master, *_) in components.items()
+              if name.startswith(prefix) and re.match(r"(SDF|DFF|DHL|DLL)", master)}
+    print(f"info  {len(spares)} spare flops left out of the scan targets")
+    flops = {name for name, (master, *_) in components.items() if master.startswith("SDF") and name not in spares}
+    buffers = {name for name, (master, *_) in components.items()
+               if re.match(r"(BUF|HB|INV)", master) and not name.startswith(prefix)}
+    plain = [name for name, (master, *_) in components.items() if re.match(r"(DFF|DHL|DLL)", master) and name not in spares]
     check(not plain, f"{len(plain)} flops without scan {plain[:3]}")
     driver, readers, port_net = {}, defaultdict(list), {}
     for item in parts["NETS"]:

@@ -5,6 +5,7 @@ set level $::env(ECO_LEVEL)
 source flow/${level}_settings.tcl
 source flow/${level}_route_settings.tcl
 source flow/eco_settings.tcl
+source flow/spare_settings.tcl
 set round $::env(ECO_ROUND)
 
 # Load A0's final database at both corners
@@ -144,6 +145,37 @@ proc larger_sizes {name} {
   return [lmap size [lsort -integer -index 1 $sizes] {lindex $size 0}]
 }
 
+# Hold every dont_touch cell, spare and revision tie cell as it is. The
+# final stage of the top frees the dont_touch cells for this repair, so
+# the spares and revision ties are also found by name.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst isDoNotTouch] || [string first $spare_prefix $name] == 0 || [regexp $revision_tie_pattern $name]} {
+    dict set held $name 1
+  }
+}
+puts "[dict size $held] dont_touch, spare and revision tie cells held"
+
+proc held_pin {pin} {
+  set inst [get_property $pin instance]
+  return [expr {$inst ne "" && [dict exists $::held [[sta::sta_to_db_inst $inst] getName]]}]
+}
+
+# A net is held where it is dont_touch or any of its pins is on a held cell
+proc held_net {name} {
+  set net [get_nets $name]
+  if {[[sta::sta_to_db_net $net] isDoNotTouch]} {
+    return 1
+  }
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[held_pin $pin]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 report_eco_slack "round $round, start on B0's constraints"
 set slow [slow_nets $slew_target]
 puts "[dict size $slow] data nets over $slew_target ps"
@@ -209,6 +241,11 @@ for {set pass 1} {$pass <= $slew_passes} {incr pass} {
     if {[dict exists $handled $name]} continue
     dict set handled $name 1
     incr count
+    if {[held_net $name]} {
+      puts [format "slew %-40s %6.1f ps, on a held cell, left as it is" $name $slew]
+      lappend unfixed $name
+      continue
+    }
     set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
     set inst [expr {[llength $driver] == 1 ? [get_property $driver instance] : ""}]
     if {$inst ne ""} {
@@ -274,6 +311,7 @@ proc delay_short_branch {endpoint from_ports} {
   foreach pin [[$path_end path] pins] {
     set name [get_full_name $pin]
     if {[string first / $name] < 0 || [get_property $pin direction] ne "input" || [sta::is_clock $pin]} continue
+    if {[held_pin $pin] || [held_net [get_full_name [get_nets -of_objects $pin]]]} continue
     set setup [get_property $pin slack_max]
     if {$setup ne "INF" && $setup > $best_setup} {
       set best $pin
@@ -422,6 +460,10 @@ if {$total > $change_cap} {
 }
 if {[llength $removed]} {
   fail "cells were removed: [lrange $removed 0 9]"
+}
+set touched_held [lmap name [concat $resized_cells $moved] {expr {[dict exists $held $name] ? $name : [continue]}}]
+if {[llength $touched_held]} {
+  fail "held cells were resized or moved: [lrange $touched_held 0 9]"
 }
 
 # Route again every net whose pins changed or moved in this round

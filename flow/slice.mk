@@ -9,6 +9,7 @@ SLICE_RTL := rtl/seq_pkg.sv $(sort $(wildcard rtl/seq_slice*.sv)) rtl/seq_sram.s
 SLICE_SDC := sdc/seq_slice_func.sdc
 SLICE_SDC_ALL := sdc/seq_slice_func.sdc sdc/seq_slice_shift.sdc sdc/seq_slice_common.sdc
 SLICE_FLOW := flow/common.tcl flow/slice_settings.tcl flow/kit.mk
+SPARE_FLOW := flow/spare_cells.tcl flow/spare_settings.tcl
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-report \
         slice-image slice-equiv slice-check slice-early slice-ci top-early
@@ -34,10 +35,11 @@ $(SLICE_SYNTH)/seq_slice.v: $(SLICE_BUILD)/synth.sig
 	@grep -h "^cells\|^registers\|^area\|^worst" $(SLICE_SYNTH)/results.rpt
 
 # Layout stages, each restarted from the database of the one before
-# $(1) stage, $(2) script, $(3) database or netlist that it starts from
+# $(1) stage, $(2) script, $(3) database or netlist that it starts from,
+# $(4) further scripts that it sources
 define slice_stage
 $(SLICE_BUILD)/$(1).sig: $(3) FORCE
-	$$(call signature,$(3) $(2) $(SLICE_FLOW) $(SLICE_SDC_ALL),$(KIT_LEFS) $(SS_LIBS))
+	$$(call signature,$(3) $(2) $(SLICE_FLOW) $(SLICE_SDC_ALL) $(4),$(KIT_LEFS) $(SS_LIBS))
 
 $(SLICE_BUILD)/$(1).odb: $(SLICE_BUILD)/$(1).sig
 	@mkdir -p $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports
@@ -50,7 +52,7 @@ $(eval $(call slice_stage,2_pdn,flow/slice_pdn.tcl,$(SLICE_BUILD)/1_floorplan.od
 $(eval $(call slice_stage,3_scan_swap,flow/slice_scan_swap.tcl,$(SLICE_BUILD)/2_pdn.odb))
 $(eval $(call slice_stage,4_global_place,flow/slice_global_place.tcl,$(SLICE_BUILD)/3_scan_swap.odb))
 $(eval $(call slice_stage,5_scan_stitch,flow/slice_scan_stitch.tcl,$(SLICE_BUILD)/4_global_place.odb))
-$(eval $(call slice_stage,6_place,flow/slice_place.tcl,$(SLICE_BUILD)/5_scan_stitch.odb))
+$(eval $(call slice_stage,6_place,flow/slice_place.tcl,$(SLICE_BUILD)/5_scan_stitch.odb,$(SPARE_FLOW)))
 
 # Timing at the slow corner after placement
 $(SLICE_BUILD)/reports/6_place_timing.rpt.sig: $(SLICE_BUILD)/6_place.odb FORCE
@@ -58,6 +60,20 @@ $(SLICE_BUILD)/reports/6_place_timing.rpt.sig: $(SLICE_BUILD)/6_place.odb FORCE
 
 $(SLICE_BUILD)/reports/6_place_timing.rpt: $(SLICE_BUILD)/reports/6_place_timing.rpt.sig
 	$(SLICE_LAYOUT_ENV) $(call layout_stage,flow/slice_report.tcl,$(SLICE_BUILD)/logs/6_report.log)
+
+# Reach of each spare type at SS on the slice's signal layers, which bounds
+# the nets of a metal-only change
+.PHONY: slice-spare-reach
+slice-spare-reach: $(SLICE_BUILD)/reports/spare_reach.rpt
+
+$(SLICE_BUILD)/reports/spare_reach.rpt.sig: FORCE
+	$(call signature,flow/spare_reach.tcl flow/spare_settings.tcl $(SLICE_FLOW),$(KIT_LEFS) $(SS_LIBS))
+
+$(SLICE_BUILD)/reports/spare_reach.rpt: $(SLICE_BUILD)/reports/spare_reach.rpt.sig
+	@mkdir -p $(SLICE_BUILD)/logs
+	@echo "spare reach of seq_slice"
+	@$(SLICE_LAYOUT_ENV) LEVEL=slice $(call layout_stage,flow/spare_reach.tcl,$(SLICE_BUILD)/logs/spare_reach.log)
+	@cat $@
 
 # Equivalence of the stitched netlist with the RTL, with scan_en held low
 # and the scan outputs taken off both sides
@@ -125,10 +141,11 @@ slice-final-report: $(SLICE_BUILD)/reports/11_final_ss.rpt $(SLICE_BUILD)/report
 
 # The final stage also records the hashes of the database and the netlist
 # that it wrote, which the hand-off checks.
-# $(1) stage, $(2) script, $(3) database that it starts from, $(4) record
+# $(1) stage, $(2) script, $(3) database that it starts from, $(4) record,
+# $(5) further scripts that it sources
 define slice_late_stage
 $(SLICE_BUILD)/$(1).sig: $(3) FORCE
-	$$(call signature,$(3) $(2) $(SLICE_LATE_FLOW) $(SLICE_SDC_ALL),$(KIT_LEFS) $(SS_LIBS) $(FF_LIBS))
+	$$(call signature,$(3) $(2) $(SLICE_LATE_FLOW) $(SLICE_SDC_ALL) $(5),$(KIT_LEFS) $(SS_LIBS) $(FF_LIBS))
 
 $(SLICE_BUILD)/$(1).odb $(4) &: $(SLICE_BUILD)/$(1).sig
 	@mkdir -p $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports
@@ -137,7 +154,7 @@ $(SLICE_BUILD)/$(1).odb $(4) &: $(SLICE_BUILD)/$(1).sig
 	$(if $(4),@sha256sum $(SLICE_BUILD)/$(1).odb $(SLICE_BUILD)/$(1).def $(SLICE_BUILD)/$(1).v > $(4))
 endef
 
-$(eval $(call slice_late_stage,7_cts,flow/slice_cts.tcl,$(SLICE_BUILD)/6_place.odb))
+$(eval $(call slice_late_stage,7_cts,flow/slice_cts.tcl,$(SLICE_BUILD)/6_place.odb,,$(SPARE_FLOW)))
 $(eval $(call slice_late_stage,8_repair,flow/slice_repair.tcl,$(SLICE_BUILD)/7_cts.odb))
 $(eval $(call slice_late_stage,9_global_route,flow/slice_global_route.tcl,$(SLICE_BUILD)/8_repair.odb))
 $(eval $(call slice_late_stage,10_route,flow/slice_route.tcl,$(SLICE_BUILD)/9_global_route.odb))

@@ -4,6 +4,7 @@ source flow/common.tcl
 source flow/slice_settings.tcl
 source flow/slice_route_settings.tcl
 source flow/slice_corners.tcl
+source flow/spare_cells.tcl
 source $::env(LAYOUT_HOOKS)
 load_corners $::env(BUILD_DIR)/6_place.odb 0
 estimate_parasitics -placement
@@ -310,10 +311,15 @@ close $report
 
 global_connect
 
-# Legalize the tree, the bank buffers and the restitched chains
+# Add the spare flops now that the tree stands
+insert_spare_flops
+
+# Legalize the tree, the bank buffers, the restitched chains and the spare
+# flops
 detailed_placement
 check_placement -verbose
 check_supplies 1
+check_spares
 
 # Report the tree
 estimate_parasitics -placement
