@@ -225,7 +225,7 @@ def main():
             gap = right[0] - left[0] - macros[left[1]][0][0]
             check(low_master == settings["spare_tie_low"] and high_master == settings["spare_tie_high"]
                   and abs(low_y - high_y) < 1e-6 and -1e-6 <= gap <= int(settings["revision_gap_sites"]) * site_width + 1e-6,
-                  f"revision bit {bit}: {low_master} and {high_master} in one row, {gap / site_width:.0f} sites apart")
+                  f"revision bit {bit}: {low_master} and {high_master} in one row, {int(round(gap / site_width))} sites apart")
 
     mode = f"{len(used)} used as listed and the rest" if used else "every spare"
     return verdict(f"{len(clusters)} clusters, {len(spares)} spares ({share}), {mode} placed, tied and unused")

@@ -4,6 +4,7 @@
 import re
 import sys
 from collections import defaultdict
+from pathlib import Path
 
 # Bounds that the flow must keep
 CHANNEL_MAX = 12.0
@@ -11,6 +12,11 @@ SPINE_MIN = 36.0
 ROW_UTILIZATION_MAX = 0.60
 REGION_UTILIZATION_MAX = 0.85
 SLICE_CHAINS = 3
+
+
+def spare_prefix():
+    text = (Path(__file__).resolve().parent / "spare_settings.tcl").read_text()
+    return re.search(r"^set spare_prefix (\S+)", text, re.M).group(1)
 
 
 def read_settings(path):
@@ -177,9 +183,15 @@ def main(def_path, settings_path, chains_path, *lef_paths):
     check(set(supply_layers) == {"VDD", "VSS"} and all(layers == {"M9"} for layers in supply_layers.values()),
           f"supply pins on M9 {supply_layers}")
 
-    # Scan: nets, flops and the clock domains
-    flops = {name for name, (master, *_) in components.items() if master.startswith("SDF")}
-    buffers = {name for name, (master, *_) in components.items() if re.match(r"(BUF|HB)", master)}
+    # Scan: nets, flops and the clock domains. The spare flops stand outside
+    # the chains.
+    prefix = spare_prefix()
+    spares = {name for name, (master, *_) in components.items()
+              if name.startswith(prefix) and re.match(r"(SDF|DFF|DHL|DLL)", master)}
+    print(f"info  {len(spares)} spare flops left out of the scan targets")
+    flops = {name for name, (master, *_) in components.items() if master.startswith("SDF") and name not in spares}
+    buffers = {name for name, (master, *_) in components.items()
+               if re.match(r"(BUF|HB)", master) and not name.startswith(prefix)}
     gates = {name for name, (master, *_) in components.items() if master.startswith("ICG")}
     syncs = {name for name in components if re.search(" ".join(settings["sync_pattern"]), name.replace("\\", ""))}
     check(len(syncs) == 8 and not syncs & flops, f"{len(syncs)} synchronizer flops, none a scan flop")

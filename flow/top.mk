@@ -91,10 +91,11 @@ TOP_LAYOUT_ENV = BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
   LAYOUT_THREADS=$(TOOL_THREADS)
 
 # Each stage restarts from the database of the one before
-# $(1) stage, $(2) script, $(3) database or netlist that it starts from
+# $(1) stage, $(2) script, $(3) database or netlist that it starts from,
+# $(4) further scripts that it sources
 define top_stage
 $(TOP_BUILD)/$(1).sig: $(3) $(SLICE_VIEWS) FORCE
-	$$(call signature,$(3) $(2) $(TOP_FLOW) $(TOP_SDC_ALL) $(SLICE_VIEWS),$(KIT_LEFS) $(SS_LIBS))
+	$$(call signature,$(3) $(2) $(TOP_FLOW) $(TOP_SDC_ALL) $(SLICE_VIEWS) $(4),$(KIT_LEFS) $(SS_LIBS))
 
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).sig
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
@@ -107,7 +108,22 @@ $(eval $(call top_stage,2_pdn,flow/top_pdn.tcl,$(TOP_BUILD)/1_floorplan.odb))
 $(eval $(call top_stage,3_scan_swap,flow/top_scan_swap.tcl,$(TOP_BUILD)/2_pdn.odb))
 $(eval $(call top_stage,4_global_place,flow/top_global_place.tcl,$(TOP_BUILD)/3_scan_swap.odb))
 $(eval $(call top_stage,5_scan_stitch,flow/top_scan_stitch.tcl,$(TOP_BUILD)/4_global_place.odb))
-$(eval $(call top_stage,6_place,flow/top_place.tcl,$(TOP_BUILD)/5_scan_stitch.odb))
+$(eval $(call top_stage,6_place,flow/top_place.tcl,$(TOP_BUILD)/5_scan_stitch.odb,$(SPARE_FLOW)))
+
+# Reach of each spare type at SS on the top's signal layers, which bounds
+# the nets of a metal-only change
+.PHONY: top-spare-reach
+top-spare-reach: $(TOP_BUILD)/reports/spare_reach.rpt
+
+$(TOP_BUILD)/reports/spare_reach.rpt.sig: FORCE
+	$(call signature,flow/spare_reach.tcl flow/spare_settings.tcl $(TOP_FLOW),$(KIT_LEFS) $(SS_LIBS))
+
+$(TOP_BUILD)/reports/spare_reach.rpt: $(TOP_BUILD)/reports/spare_reach.rpt.sig
+	@mkdir -p $(TOP_BUILD)/logs
+	@echo "spare reach of seq_top"
+	@BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(KIT_LEFS)" LIB_FILES="$(SS_LIBS)" \
+	  LAYOUT_THREADS=$(TOOL_THREADS) LEVEL=top $(call layout_stage,flow/spare_reach.tcl,$(TOP_BUILD)/logs/spare_reach.log)
+	@cat $@
 
 .PHONY: top-report
 top-report: $(TOP_BUILD)/reports/6_place_timing.rpt
@@ -179,10 +195,11 @@ top-final-report: $(TOP_BUILD)/reports/11_final_ss.rpt $(TOP_BUILD)/reports/11_f
 
 # The final stage also records the hashes of the database and the netlist
 # that it wrote, which the hand-off checks.
-# $(1) stage, $(2) script, $(3) database that it starts from, $(4) record
+# $(1) stage, $(2) script, $(3) database that it starts from, $(4) record,
+# $(5) further scripts that it sources
 define top_late_stage
 $(TOP_BUILD)/$(1).sig: $(3) $(SLICE_VIEWS) $(TOP_LATENCY) FORCE
-	$$(call signature,$(3) $(2) $(TOP_LATE_FLOW) $(TOP_SDC_ALL) $(SLICE_VIEWS) $(TOP_VIEWS)/seq_slice_ff.lib $(TOP_LATENCY),$(KIT_LEFS) $(SS_LIBS) $(FF_LIBS))
+	$$(call signature,$(3) $(2) $(TOP_LATE_FLOW) $(TOP_SDC_ALL) $(SLICE_VIEWS) $(TOP_VIEWS)/seq_slice_ff.lib $(TOP_LATENCY) $(5),$(KIT_LEFS) $(SS_LIBS) $(FF_LIBS))
 
 $(TOP_BUILD)/$(1).odb $(4) &: $(TOP_BUILD)/$(1).sig
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
@@ -191,7 +208,7 @@ $(TOP_BUILD)/$(1).odb $(4) &: $(TOP_BUILD)/$(1).sig
 	$(if $(4),@sha256sum $(TOP_BUILD)/$(1).odb $(TOP_BUILD)/$(1).def $(TOP_BUILD)/$(1).v > $(4))
 endef
 
-$(eval $(call top_late_stage,7_cts,flow/top_cts.tcl,$(TOP_BUILD)/6_place.odb))
+$(eval $(call top_late_stage,7_cts,flow/top_cts.tcl,$(TOP_BUILD)/6_place.odb,,$(SPARE_FLOW)))
 $(eval $(call top_late_stage,8_repair,flow/top_repair.tcl,$(TOP_BUILD)/7_cts.odb))
 $(eval $(call top_late_stage,9_global_route,flow/top_global_route.tcl,$(TOP_BUILD)/8_repair.odb))
 $(eval $(call top_late_stage,10_route,flow/top_route.tcl,$(TOP_BUILD)/9_global_route.odb))

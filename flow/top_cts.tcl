@@ -6,6 +6,7 @@ source flow/top_route_settings.tcl
 source flow/top_corners.tcl
 source $::env(LAYOUT_HOOKS)
 source flow/top_clock_trunk.tcl
+source flow/spare_cells.tcl
 load_corners $::env(BUILD_DIR)/6_place.odb 0
 estimate_parasitics -placement
 
@@ -133,6 +134,9 @@ for {set chain 0} {$chain <= $scan_core_chains} {incr chain} {
 }
 puts "$reordered flops restitched by leaf"
 
+# Add the spare flops now that the tree stands
+insert_spare_flops
+
 # Legalize the tree and hold the trunk where it stands
 detailed_placement
 foreach inst [[ord::get_db_block] getInsts] {
@@ -142,6 +146,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 check_placement -verbose
 check_supplies 1
+check_spares
 
 # Report the tree and the slices against it
 estimate_parasitics -placement

@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/top_settings.tcl
+source flow/spare_cells.tcl
 load_stage $::env(BUILD_DIR)/5_scan_stitch.odb
 
 # Hold each chain's last flop where the first placement put it. Its scan
@@ -32,6 +33,11 @@ foreach flop $chain_ends {
 }
 estimate_parasitics -placement
 
+# Keep the revision code's tie cells and add the spare gates ahead of the
+# repairs, which leave both alone
+keep_revision_ties
+insert_spare_gates top
+
 # Repair slew, load and fanout, then setup under ideal clocks
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
@@ -47,6 +53,8 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin \
 
 # Legalize
 legalize
+check_spares
+check_revision_ties
 
 estimate_parasitics -placement
 report_worst_slack -max
