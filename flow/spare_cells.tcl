@@ -209,7 +209,12 @@ proc insert_spare_gates {level} {
     lappend points {*}[spare_groups [dict get $bins $key] $quota]
   }
 
-  # Add one cluster to every tile that has rows and none yet
+  # Add one cluster to every tile that has room in its rows and none yet
+  set members [list tie_low $spare_tie_low tie_high $spare_tie_high {*}$spare_gates]
+  set width 0
+  foreach {suffix master} $members {
+    incr width [[spare_find_master $master] getWidth]
+  }
   set pieces [spare_row_pieces]
   set core [$block getCoreArea]
   set tile_columns [expr {max(1, int(round([ord::dbu_to_microns [$core dx]] / $spare_tile)))}]
@@ -245,7 +250,7 @@ proc insert_spare_gates {level} {
         set sum_x [expr {$sum_x + ($high - $low) * ($low + $high) / 2.0}]
         set sum_y [expr {$sum_y + ($high - $low) * $y}]
       }
-      if {$length < [ord::microns_to_dbu 20.0]} continue
+      if {$length < $width} continue
       lappend points [list [expr {$sum_x / $length}] [expr {$sum_y / $length}] floor]
       incr floor
     }
@@ -259,11 +264,6 @@ proc insert_spare_gates {level} {
   set regions {}
   foreach point $points {
     lassign $point x y region
-    set members [list tie_low $spare_tie_low tie_high $spare_tie_high {*}$spare_gates]
-    set width 0
-    foreach {suffix master} $members {
-      incr width [[spare_find_master $master] getWidth]
-    }
     set place [spare_snap $pieces [expr {round($x)}] [expr {round($y)}] $width]
     if {$place eq ""} {
       fail "no row holds a spare cluster near [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"

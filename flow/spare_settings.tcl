@@ -29,9 +29,9 @@ set spare_tie_low TIELOx1_ASAP7_75t_L
 set spare_tie_high TIEHIx1_ASAP7_75t_L
 
 # Placement: how many clusters and where
-# The share is taken against the cells at global placement. The tree and
-# the repairs add about a fifth by the final layout, so the spares end
-# near 1% of the level's instances.
+# The share is taken against the cells at global placement, which the
+# tree and the repairs raise by a tenth in the slice and a fifth at the
+# top, so the spares end near 1.1% of each level's final instances.
 set spare_share 0.012
 
 # Clusters go to bins of the target units' cells in proportion to their
