@@ -1,0 +1,80 @@
+# A1 metal-only revision settings
+
+# Layers
+# The patch routes on M2 to M4, with the vias V1 to V3 that join them and
+# reach the cells' M1 pins. M2 to M4 carry most of the top's short local
+# nets, so a patch that stays within the spare clusters of the register
+# unit and the APB front end can be routed there. The clock network, the
+# broadcast and egress buses and the grid's straps lie on M5 and above,
+# and the cells' pins and rails on M1, so every mask from M5 up and M1
+# itself is reused from A0.
+set a1_bottom_layer M2
+set a1_top_layer M4
+set a1_held_layers {M1 M5 V4 M6 V5 M7 V6 M8 V7 M9 V8 Pad V9}
+
+# Detailed routing calls before the stage gives up on violations
+set a1_route_calls 4
+
+# Decode nets that synthesis keeps by name for a metal change. Each is the
+# net at the output of the driver that synthesis gave that name.
+set a1_restart_known u_regs.restart_known
+set a1_refused u_regs.refused
+set a1_write_gap_timeout u_regs.write_gap_timeout
+
+# Revision bit 0 moves from its tie-low cell to the tie-high cell beside it
+set a1_revision_low {u_regs.g_revision[0].u_tie.low}
+set a1_revision_high {u_regs.g_revision[0].u_tie.high}
+
+# APB holding register of the write data. Its scan flops have only QN, so
+# each bit's QN net carries the complement of the data bit.
+set a1_wdata_flops {^u_apb\.hold_wdata\\?\[(\d+)\\?\]}
+
+# Spares
+# Instances are spare_<cluster>_<type> and tie nets spare_<cluster>_low
+# and spare_<cluster>_high. A spare is free while every input is on its
+# cluster's tie-low net and its output is open.
+set a1_spare_pattern {^spare_(\d+)_([a-z0-9_]+)$}
+set a1_spare_flop_type flop
+
+# Loads moved to a new driver, before the patch's gates are connected:
+# net whose loads move, net that takes them
+set a1_moves [list \
+  $a1_restart_known a1_restart_known \
+  $a1_write_gap_timeout a1_write_gap_timeout \
+  $a1_refused a1_refused \
+  $a1_revision_low $a1_revision_high]
+
+# Patch gates, mapped in this order onto the nearest free spare of their
+# cell. An input is an A0 net by name, qn:N for the complement of write data
+# bit N at its holding flop, low or high for the cluster's own tie net, or
+# a net of the patch (a1_*). The wide tests are ORs of the data bits, built
+# as NAND4 gates on the complements:
+#   timeout_wide = |wdata[31:16], restart_wide = timeout_wide | |wdata[15:8]
+#   restart_known' = restart_known & ~restart_wide
+#   write_gap_timeout' = write_gap_timeout & ~timeout_wide
+#   refused' = refused | (write_gap_timeout & timeout_wide)
+# refused' may use the unpatched write enable, because refused only takes
+# effect in an access's perform cycle, which that enable includes.
+set a1_gates {
+  wide_8        NAND4xp75_ASAP7_75t_L {A qn:8  B qn:9  C qn:10 D qn:11}  a1_wide_8
+  wide_12       NAND4xp75_ASAP7_75t_L {A qn:12 B qn:13 C qn:14 D qn:15}  a1_wide_12
+  wide_16       NAND4xp75_ASAP7_75t_L {A qn:16 B qn:17 C qn:18 D qn:19}  a1_wide_16
+  wide_20       NAND4xp75_ASAP7_75t_L {A qn:20 B qn:21 C qn:22 D qn:23}  a1_wide_20
+  wide_24       NAND4xp75_ASAP7_75t_L {A qn:24 B qn:25 C qn:26 D qn:27}  a1_wide_24
+  wide_28       NAND4xp75_ASAP7_75t_L {A qn:28 B qn:29 C qn:30 D qn:31}  a1_wide_28
+  timeout_ok    NOR4xp75_ASAP7_75t_L  {A a1_wide_16 B a1_wide_20 C a1_wide_24 D a1_wide_28}  a1_timeout_narrow
+  timeout_wide  INVx1_ASAP7_75t_L     {A a1_timeout_narrow}  a1_timeout_wide
+  restart_bad   INVx1_ASAP7_75t_L     {A u_regs.restart_known}  a1_restart_unknown
+  restart_ok    NOR4xp75_ASAP7_75t_L  {A a1_wide_8 B a1_wide_12 C a1_timeout_wide D a1_restart_unknown}  a1_restart_known
+  timeout_write AO22x1_ASAP7_75t_L    {A1 u_regs.write_gap_timeout A2 a1_timeout_narrow B1 low B2 low}  a1_write_gap_timeout
+  refuse        AO22x1_ASAP7_75t_L    {A1 u_regs.write_gap_timeout A2 a1_timeout_wide B1 u_regs.refused B2 high}  a1_refused_gate
+  refuse_buffer BUFx4_ASAP7_75t_L     {A a1_refused_gate}  a1_refused
+}
+
+# The refusal drives the 34 loads of the read value's zeroing and the error
+# register, which the AO22x1 alone would drive with a slow edge, so the
+# cluster's buffer drives them.
+
+# Reach of each spare cell at SS, from the spare stage's report. A net
+# driven by another cell is judged by its slew in the record.
+set a1_slew_limit 120.0
