@@ -16,6 +16,7 @@
     "rtl/seq_slice_write_buffer.sv",
     "rtl/seq_sram.sv",
     "rtl/seq_sync.sv",
+    "rtl/seq_tie.sv",
     "rtl/seq_top.sv",
     "rtl/seq_top_apb.sv",
     "rtl/seq_top_dispatch.sv",

@@ -33,6 +33,7 @@
     "files": [
       "rtl/seq_reset_sync.sv",
       "rtl/seq_sync.sv",
+      "rtl/seq_tie.sv",
       "rtl/seq_top.sv",
       "rtl/seq_top_apb.sv",
       "rtl/seq_top_dispatch.sv",

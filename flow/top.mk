@@ -56,7 +56,7 @@ $(foreach corner,ss tt ff,$(eval $(call slice_timing_view,$(TOP_VIEWS),$(SLICE_D
 
 # Synthesis, with the slices as hardened blocks and the registers kept
 TOP_SYNTH := $(TOP_BUILD)/synth
-TOP_RTL := rtl/seq_pkg.sv rtl/seq_sync.sv rtl/seq_reset_sync.sv rtl/seq_clock_gate.sv \
+TOP_RTL := rtl/seq_pkg.sv rtl/seq_sync.sv rtl/seq_reset_sync.sv rtl/seq_clock_gate.sv rtl/seq_tie.sv \
            $(sort $(wildcard rtl/seq_top*.sv))
 TOP_SDC := sdc/seq_top_func.sdc
 TOP_SDC_ALL := sdc/seq_top_func.sdc sdc/seq_top_shift.sdc sdc/seq_top_common.sdc

@@ -31,6 +31,7 @@ module seq_top_regs
 );
 
   localparam logic [31:0] ID_VALUE = {16'h5E0A, 8'(SLICES), 8'(STREAMS)};
+  localparam logic [3:0] REVISION = 4'd0;
   localparam int COUNTERS = 4;
 
   localparam logic [9:0] WORD_ID = 10'h000;
@@ -39,6 +40,7 @@ module seq_top_regs
   localparam logic [9:0] WORD_RESTART_SEQ = 10'h003;
   localparam logic [9:0] WORD_RESTART = 10'h004;
   localparam logic [9:0] WORD_UNKNOWN_DROPS = 10'h005;
+  localparam logic [9:0] WORD_REVISION = 10'h006;
 
   logic                              req_seen;
   logic                              perform;
@@ -47,12 +49,10 @@ module seq_top_regs
   logic [3:0]                        counter_slice;
   logic [1:0]                        counter_index;
   logic [7:0]                        restart_stream;
-  logic                              restart_known;
   logic [2:0]                        restart_slice;
+  logic [3:0]                        revision;
   logic [31:0]                       read_value;
-  logic                              refused;
   logic                              write_ctrl;
-  logic                              write_gap_timeout;
   logic                              write_restart_seq;
   logic                              write_restart;
   logic                              count_clear;
@@ -63,6 +63,12 @@ module seq_top_regs
   logic [1:0]                        unknown_events;
   logic [SLICES-1:0][COUNTERS-1:0]   slice_event;
   logic [SLICES-1:0][COUNTERS-1:0][31:0] slice_count;
+
+  // Keep the decode nets that a metal change to the register map would
+  // gate, so that the change can find them by name in the routed layout
+  (* keep *) logic                   restart_known;
+  (* keep *) logic                   refused;
+  (* keep *) logic                   write_gap_timeout;
 
   // Bring the request into the core domain
   seq_sync u_req_sync (
@@ -83,6 +89,15 @@ module seq_top_regs
   assign restart_stream = apb_wdata[7:0];
   assign restart_slice = 3'(restart_stream >> LOCAL_BITS);
   assign restart_known = restart_stream < 8'(GLOBAL_STREAMS);
+
+  // Revision code, one tie pair a bit
+  for (genvar b = 0; b < 4; b++) begin : g_revision
+    seq_tie #(
+      .VALUE(REVISION[b])
+    ) u_tie (
+      .value(revision[b])
+    );
+  end
 
   // Read value and refusal
   always_comb begin
@@ -107,6 +122,10 @@ module seq_top_regs
       end
       WORD_UNKNOWN_DROPS: begin
         read_value = unknown_count;
+        refused = apb_write;
+      end
+      WORD_REVISION: begin
+        read_value = {28'b0, revision};
         refused = apb_write;
       end
       default: begin
