@@ -5,7 +5,8 @@ TOP_B0_BUILD := $(BUILD)/seq_top_b0
 TOP_B0_VIEWS := $(TOP_B0_BUILD)/views
 SLICE_B0_SDC_ALL := sdc/seq_slice_b0_func.sdc sdc/seq_slice_b0_shift.sdc $(SLICE_SDC_ALL)
 TOP_B0_SDC_ALL := sdc/seq_top_b0_func.sdc sdc/seq_top_b0_shift.sdc $(TOP_SDC_ALL)
-ECO_FLOW := flow/common.tcl flow/corners.tcl flow/report.tcl flow/eco_settings.tcl flow/kit.mk tools/tools.mk
+ECO_FLOW := flow/common.tcl flow/corners.tcl flow/report.tcl flow/eco_settings.tcl flow/spare_settings.tcl \
+            flow/kit.mk tools/tools.mk
 
 .PHONY: slice-b0 slice-b0-gds slice-b0-final-report slice-b0-equiv top-b0-views top-b0 top-b0-gds \
         top-b0-final-report top-b0-equiv b0

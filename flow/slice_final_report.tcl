@@ -23,7 +23,7 @@ write_final_paths $reports/${stage}_$corner
 # Measure the clock at the register clock pins, banks and clock gates aside
 set latencies {}
 set clock_slew 0.0
-foreach pin [all_registers -clock_pins] {
+foreach pin [all_registers -clock_pins -rise_clock core_clk] {
   set cell [get_property [get_property $pin instance] ref_name]
   if {$cell eq $bank_master || [string match ICG* $cell]} continue
   lappend latencies [get_property $pin arrival_max_rise]

@@ -212,7 +212,8 @@ $(eval $(call top_late_stage,7_cts,flow/top_cts.tcl,$(TOP_BUILD)/6_place.odb,,$(
 $(eval $(call top_late_stage,8_repair,flow/top_repair.tcl,$(TOP_BUILD)/7_cts.odb))
 $(eval $(call top_late_stage,9_global_route,flow/top_global_route.tcl,$(TOP_BUILD)/8_repair.odb))
 $(eval $(call top_late_stage,10_route,flow/top_route.tcl,$(TOP_BUILD)/9_global_route.odb))
-$(eval $(call top_late_stage,11_final,flow/top_finish.tcl,$(TOP_BUILD)/10_route.odb,$(TOP_BUILD)/11_final.v.sha256))
+$(eval $(call top_late_stage,11_final,flow/top_finish.tcl,$(TOP_BUILD)/10_route.odb,$(TOP_BUILD)/11_final.v.sha256,\
+  flow/spare_settings.tcl))
 
 # GDS of the final DEF, with the kit's cell layouts and the routed slice's
 # GDS merged as instances. The slices' banks have no layout and stay empty.

@@ -21,7 +21,7 @@ unset_case_analysis [get_ports scan_en]
 
 # Report the tree that the view carries into its clock arcs
 set latencies {}
-foreach pin [all_registers -clock_pins] {
+foreach pin [all_registers -clock_pins -rise_clock core_clk] {
   if {[get_property [get_property $pin instance] ref_name] eq "fakeram7_64x256"} continue
   lappend latencies [get_property $pin arrival_max_rise]
 }
