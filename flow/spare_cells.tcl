@@ -209,6 +209,20 @@ proc insert_spare_gates {level} {
     lappend points {*}[spare_groups [dict get $bins $key] $quota]
   }
 
+  # Bring every target unit up to its minimum, with the added clusters
+  # spread over that unit's own cells
+  foreach {unit pattern} $units {
+    set have [llength [lsearch -all -index 2 $points $unit]]
+    set missing [expr {$::spare_unit_minimum - $have}]
+    if {$missing <= 0} continue
+    set own {}
+    dict for {key members} $bins {
+      lappend own {*}[lsearch -all -inline -index 2 $members $unit]
+    }
+    puts "  unit $unit: $have clusters by its count, $missing more to reach $::spare_unit_minimum"
+    lappend points {*}[spare_groups $own $missing]
+  }
+
   # Add one cluster to every tile that has room in its rows and none yet
   set members [list tie_low $spare_tie_low tie_high $spare_tie_high {*}$spare_gates]
   set width 0

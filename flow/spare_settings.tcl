@@ -40,6 +40,14 @@ set spare_share 0.012
 # its slowest layer).
 set spare_bin 30.0
 
+# Every target unit gets at least this many clusters. A change of the
+# register map starts at the APB holding registers and reduces a 32-bit
+# data word there. A cluster has two four-input gates, so four clusters
+# reduce a word to eight signals beside its registers. With two clusters
+# the APB front end left the trial A1's NOR4, whose reach is 22.8 um,
+# 31.6 um from its load.
+set spare_unit_minimum 4
+
 # Then every tile of about this size, in um, that holds rows and no
 # cluster gets one
 set spare_tile 100.0
