@@ -13,6 +13,8 @@ include model/murphi/model.mk
 include flow/slice.mk
 include flow/top.mk
 include flow/eco.mk
+include eco/eco.mk
+include flow/a1.mk
 include flow/tree_report.mk
 include flow/recovery.mk
 include checks/checks.mk
