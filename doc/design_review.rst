@@ -13,7 +13,10 @@ sign-off of a B0 trial and was brought up to date after release 1.0, and row
 R28 from the answers to the slice's surviving mutants after release 1.0.
 Rows P1 to P5 come from a reading of the power and area recovery plan of
 release 1.2 against the limits, the budgets and the mode changes, before its
-work started. Every row is a fault shown with its failing
+work started. Rows E1 to E5 come from a reading of the plan for spare cells
+and the metal-only revision A1 of release 1.3 against the requirements, the
+limits, the sign-off command's rules for benches, equivalence and frozen
+layouts, and the records of release 1.2. Every row is a fault shown with its failing
 case, and the plan has been fixed for each without easing any target.
 
 .. list-table::
@@ -401,3 +404,64 @@ case, and the plan has been fixed for each without easing any target.
      - ``make slice-hold-trial`` and ``top-hold-trial`` beside the routed
        counts, runs records Hold repair on the routed layout and Top clock
        distribution
+   * - E1
+     - Spare flip-flops set dont_touch before the clock tree is built stop
+       the tree builder. Placed later as scan flops outside the chains, they
+       fail the scan-chain check, which counts every scan flop against
+       those stitched. Either way A0 does not build or does not pass its own
+       checks.
+     - serious
+     - The spare flops enter after the tree stage as plain flops with the
+       clock pin tied and the spares' prefix, and the scan-chain checks
+       leave out exactly those flops and print how many.
+     - A0's scan-chain check and scan shift check, and the spare check's
+       counts (``make own-spares``)
+   * - E2
+     - The unused tie cell of each ``REVISION`` bit drives nothing, so
+       synthesis removes it, and the placement stage's tie repair deletes
+       every tie cell and places one at each load. The routed A0 then holds
+       no tie-high beside bit 0, and A1 cannot read revision 1 without a new
+       cell, which a metal-only change forbids.
+     - serious
+     - Both cells and their nets are kept through synthesis and set
+       dont_touch before the tie repair, and the unused cell is placed
+       beside the used one. The spare check confirms both cells of each bit
+       side by side in the routed A0.
+     - the spare check on A0, and A1's ``REVISION`` read in the bench on the
+       A1 netlists
+   * - E3
+     - A spare check that requires every spare to be tied and unused fails
+       A1 by design, since the patch connects a dozen to thirty spares, so
+       ``make signoff`` cannot pass.
+     - serious
+     - On A1 the check reads the patch's list of used spares, checks them as
+       connected as listed and every other spare as still tied and unused.
+     - the spare check on A1, and once on an A1 with one unlisted spare
+       connected
+   * - E4
+     - Putting A1's logic and tests into the shared RTL and bench behind a
+       define breaks the requirements' rule for ECOs (section Verification
+       and sign-off): the frozen design's RTL and scripts stay as they are.
+     - serious
+     - A0's RTL and bench freeze once the base-layer additions are in. A1's
+       RTL and bench changes are the patch ``eco/seq_top_a1.patch``, which
+       make applies to a copy, with A1's own design file and sign-off
+       configuration (changed nets, spares used, masks changed).
+     - ``git diff`` of ``rtl/`` and ``tb/`` from A0's freeze to release
+       1.3 is empty, and A1's sign-off runs on the patched copy
+   * - E5
+     - The densest spares were aimed at the east port region, but the
+       register unit has about 7,300 routed cells along the spine, its
+       counters near the slices' pins and each slice's configuration copy
+       by that slice's pins. With no cell added or resized, a spare drives
+       only about 50 um at SS within 120 ps (an INVx1), so the nearest spare
+       of a type can leave a patched net over the slew limit or the
+       APB-to-core bound, found only after A0's base layers are fixed.
+     - serious
+     - Cluster density follows a query on the cells of the logic that late
+       changes touch, wherever they stand. Each patched net is bounded by its
+       driver type's reach at SS, and a trial A1 mapping is routed and
+       checked for timing and slew on the candidate A0 before its base
+       layers are released.
+     - the trial mapping's runs record, and A1's slew and timing in
+       sign-off

@@ -465,7 +465,8 @@ addresses are byte addresses of 32-bit words, and ``paddr[1:0]`` are ignored.
      - RW
      - 0
      - bits 15:0, gap timeout in core cycles; 0 stops the gap timers and
-       holds them at zero. Bits 31:16 read 0 and ignore writes.
+       holds them at zero. Bits 31:16 read 0. A write with any of them set
+       is ignored above bit 15 in A0 and B0, and refused in A1.
    * - 0x00C
      - ``RESTART_SEQ``
      - RW
@@ -476,12 +477,19 @@ addresses are byte addresses of 32-bit words, and ``paddr[1:0]`` are ignored.
      - WO
      - none
      - writing bits 7:0 with a global stream number restarts that stream
-       with ``RESTART_SEQ``; bits 31:8 are ignored; reads 0
+       with ``RESTART_SEQ``; reads 0. A write with any of bits 31:8 set is
+       ignored above bit 7 in A0 and B0, and refused in A1.
    * - 0x014
      - ``UNKNOWN_DROPS``
      - RO
      - 0
      - messages dropped at the top for an unknown stream
+   * - 0x018
+     - ``REVISION``
+     - RO
+     - by revision
+     - bits 3:0 the function revision (0 in A0 and B0, 1 in A1); other
+       bits read 0
    * - 0x100 + 0x10 x k
      - ``WINDOW_DROPS_k``
      - RO
@@ -509,7 +517,80 @@ bits and wraps from 0xFFFF_FFFF to 0.
 These accesses are refused with ``pslverr`` high and change nothing: an
 access to an address that is not in the table, a write to an RO register, and
 a write to ``RESTART`` with a stream number of ``6*STREAMS`` or above. A
-refused read returns 0.
+refused access returns 0 on ``prdata``.
+
+Revisions
+~~~~~~~~~
+
+A0 and B0 have the same function, and B0 differs from A0 only in timing. A1
+is a change of the metal layers of A0's top that refuses register writes
+with bits set above their field. Read ``REVISION`` to tell them apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ``REVISION``
+     - write to ``RESTART`` with bits 31:8 not all 0
+     - write to ``GAP_TIMEOUT`` with bits 31:16 not all 0
+   * - A0, B0
+     - 0
+     - bits 31:8 are ignored
+     - bits 31:16 are ignored
+   * - A1
+     - 1
+     - refused
+     - refused
+
+In A1 a refused write to ``RESTART`` restarts no stream in any slice, and a
+refused write to ``GAP_TIMEOUT`` leaves the register and every slice's copy
+of it unchanged, so the gap timers keep their timeout. The outcome at the
+edges of each field is given below, with ``RESTART_SEQ`` already written and
+the stream number 6 taken as an example.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - value written
+     - A0 and B0
+     - A1
+   * - ``RESTART``
+     - 0x0000_0006
+     - restarts stream 6
+     - restarts stream 6
+   * - ``RESTART``
+     - 0x0000_0030 (stream ``6*STREAMS``)
+     - refused
+     - refused
+   * - ``RESTART``
+     - 0x0000_0106 (bit 8 set)
+     - restarts stream 6
+     - refused
+   * - ``RESTART``
+     - 0x8000_0006 (bit 31 set)
+     - restarts stream 6
+     - refused
+   * - ``RESTART``
+     - 0xFFFF_FFFF
+     - refused (stream 255)
+     - refused
+   * - ``GAP_TIMEOUT``
+     - 0x0000_FFFF
+     - 0xFFFF
+     - 0xFFFF
+   * - ``GAP_TIMEOUT``
+     - 0x0001_1170 (70,000)
+     - 0x1170 (4,464)
+     - refused, unchanged
+   * - ``GAP_TIMEOUT``
+     - 0x8000_0100 (bit 31 set)
+     - 0x0100
+     - refused, unchanged
+   * - ``GAP_TIMEOUT``
+     - 0xFFFF_FFFF
+     - 0xFFFF
+     - refused, unchanged
 
 Register access against events
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
