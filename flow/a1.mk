@@ -5,7 +5,7 @@ A1_REACH := $(TOP_BUILD)/reports/spare_reach.rpt
 A1_FLOW := flow/common.tcl flow/report.tcl flow/top_settings.tcl flow/top_route_settings.tcl \
            flow/a1_settings.tcl flow/kit.mk tools/tools.mk
 A1_THREADS := 4
-A1_ENV = BUILD_DIR=$(A1_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(TOP_LEFS)" \
+A1_ENV = BUILD_DIR=$(A1_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(TOP_LEFS)" LIB_FILES="$(TOP_SS_LIBS)" \
   LAYOUT_THREADS=$(A1_THREADS) A1_START=$(A1_START).odb A1_START_DEF=$(A1_START).def A1_REACH=$(A1_REACH)
 
 .PHONY: top-a1-patch top-a1-route top-a1 top-a1-final-report top-a1-record top-a1-gds top-a1-equiv a1
@@ -41,7 +41,8 @@ $(A1_BUILD)/13_route.def: $(A1_BUILD)/13_route.sig
 # Final database, checked against A0's DEF. It also records the hashes
 # of the database and the netlist that it wrote, as A0's final stage does.
 $(A1_BUILD)/14_final.sig: $(A1_BUILD)/13_route.def $(A1_START).def FORCE
-	$(call signature,$(A1_BUILD)/13_route.def $(A1_START).def flow/a1_finish.tcl $(A1_FLOW),$(KIT_LEFS))
+	$(call signature,$(A1_BUILD)/13_route.def $(A1_START).def flow/a1_finish.tcl $(A1_FLOW) \
+	  $(TOP_VIEWS)/seq_slice_ss.lib,$(KIT_LEFS) $(SS_LIBS))
 
 $(A1_BUILD)/14_final.odb $(A1_BUILD)/14_final.v.sha256 &: $(A1_BUILD)/14_final.sig
 	@echo "A1 final database"

@@ -7,18 +7,22 @@ source flow/top_route_settings.tcl
 source flow/a1_settings.tcl
 
 # Read the spliced DEF as the final database
-foreach lef $::env(LEF_FILES) {
-  read_lef $lef
-}
+read_libraries
 read_def $::env(BUILD_DIR)/13_route.def
 set block [ord::get_db_block]
+
+# Give the layers the wire values that A0's database holds, in the units
+# of the libraries, since the kit's LEF has no resistance and the final
+# report's extraction would otherwise guess it from the layers' sizes
+source $::env(PLATFORM_DIR)/setRC.tcl
 check_routed
 check_supplies 1
 save_stage 14_final
 write_verilog -remove_cells [concat [list $tap_master] $filler_cells] $::env(BUILD_DIR)/14_final.v
 
-# Check the whole layout against the router's rules
-set drc $::env(BUILD_DIR)/reports/14_final_drc.rpt
+# Check the whole layout against the router's rules, into the report that
+# the final timing reports count
+set drc $::env(BUILD_DIR)/reports/route_drc.rpt
 drt::check_drc -output_file $drc
 set violations [count_router_violations $drc]
 if {$violations} {
@@ -95,13 +99,15 @@ set components_a1 [split [string trim [dict get $a1 COMPONENTS]] "\n"]
 puts $report "components_a0 [llength $components_a0]"
 puts $report "components_a1 [llength $components_a1]"
 
-# Check that no touched net has wires on a held layer, before or after,
-# since its old wires are taken away and its new ones added. A via counts
-# on its cut layer.
-proc wire_layers {text} {
-  set layers {}
+# Check that the held layers' shapes of every touched net are the same as
+# in A0: its old wires there are kept, and its new ones lie below. A via
+# counts on its cut layer. The statements are compared as written, so a
+# held wire that the router split in two would count as changed.
+proc held_statements {text held} {
+  set kept {}
   foreach statement [regexp -all -inline {(?:ROUTED|NEW)\s+[^\n]*} $text] {
     set tokens [regexp -all -inline {\([^)]*\)|[^\s()]+} $statement]
+    set layers {}
     set points 0
     set patch 0
     foreach token [lrange $tokens 2 end] {
@@ -110,16 +116,20 @@ proc wire_layers {text} {
       } elseif {$token eq "RECT"} {
         set patch 1
       } elseif {$token ni {MASK TAPER VIRTUAL ;} && ![string is integer $token]} {
-        foreach layer [cut_layers $token] {
-          dict set layers $layer 1
-        }
+        lappend layers {*}[cut_layers $token]
       }
     }
     if {$points >= 2 || $patch} {
-      dict set layers [lindex $tokens 1] 1
+      lappend layers [lindex $tokens 1]
+    }
+    foreach layer $layers {
+      if {$layer in $held} {
+        lappend kept [string trimright [join [lrange $tokens 1 end]] " ;"]
+        break
+      }
     }
   }
-  return [dict keys $layers]
+  return [lsort $kept]
 }
 
 proc cut_layers {name} {
@@ -143,15 +153,12 @@ set rerouted 0
 set length 0.0
 foreach name [lsort [dict keys $touched]] {
   incr rerouted
-  foreach {side parts} [list a0 $a0 a1 $a1] {
-    if {![dict exists $parts net:$name]} continue
-    set layers [lsort [wire_layers [dict get $parts net:$name]]]
-    set held [lmap layer $layers {expr {$layer in $a1_held_layers ? $layer : [continue]}}]
-    puts $report "touched $name $side layers [join $layers ,]"
-    if {[llength $held]} {
-      puts $report "held_layer $name $side [join $held ,]"
-      incr faults
-    }
+  set before [expr {[dict exists $a0 net:$name] ? [held_statements [dict get $a0 net:$name] $a1_held_layers] : {}}]
+  set after [held_statements [dict get $a1 net:$name] $a1_held_layers]
+  puts $report "touched $name held_statements [llength $before] [llength $after]"
+  if {$before ne $after} {
+    puts $report "held_layer $name changed: [llength $before] statements in A0, [llength $after] in A1"
+    incr faults
   }
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {

@@ -211,11 +211,15 @@ set gate_master {}
 set gate_output {}
 set drivers_of {}
 set readers_of {}
+set slots {}
 foreach {gate master pins output} $a1_gates {
   set nets {}
   foreach {pin source} $pins {
     if {[regexp {^qn:(\d+)$} $source -> bit]} {
       dict set nets $pin [dict get $complements $bit]
+    } elseif {[regexp {^qn:(\w+)$} $source -> field]} {
+      dict lappend slots $field [list $gate $pin]
+      dict set nets $pin ""
     } elseif {$source in {low high}} {
       dict set nets $pin $source
     } elseif {[string match a1_* $source]} {
@@ -229,6 +233,20 @@ foreach {gate master pins output} $a1_gates {
   dict set gate_master $gate $master
   dict set gate_output $gate [patch_net $output]
   dict set drivers_of $output $gate
+}
+
+# Give each field's bits to its slots, in order at first
+dict for {field range} $a1_fields {
+  lassign $range first last
+  if {![dict exists $slots $field] || [llength [dict get $slots $field]] != $last - $first + 1} {
+    fail "field $field has [llength [dict get $slots $field]] slots for [expr {$last - $first + 1}] bits"
+  }
+  set bit $first
+  foreach slot [dict get $slots $field] {
+    lassign $slot gate pin
+    dict set gate_nets $gate $pin [dict get $complements $bit]
+    incr bit
+  }
 }
 
 # Return the mean of the pins that a gate joins: its inputs' drivers, its
@@ -292,28 +310,67 @@ proc nearest_free {master x y} {
   return [list $best $best_distance]
 }
 
+# Give each field's bits to the slots of the mapped gates, the nearest
+# flop and gate first, and return how many bits moved
+proc assign_bits {} {
+  global slots complements gate_nets mapped a1_fields
+  set moved 0
+  dict for {field range} $a1_fields {
+    lassign $range first last
+    set pairs {}
+    foreach slot [dict get $slots $field] {
+      lassign $slot gate pin
+      lassign [spare_point [dict get $mapped $gate]] spare_x spare_y
+      for {set bit $first} {$bit <= $last} {incr bit} {
+        lassign [pin_point [net_driver [dict get $complements $bit]]] x y
+        lappend pairs [list [expr {abs($x - $spare_x) + abs($y - $spare_y)}] $bit $gate $pin]
+      }
+    }
+    set given {}
+    set filled {}
+    foreach pair [lsort -integer -index 0 $pairs] {
+      lassign $pair cost bit gate pin
+      if {[dict exists $given $bit] || [dict exists $filled $gate,$pin]} continue
+      dict set given $bit 1
+      dict set filled $gate,$pin 1
+      set net [dict get $complements $bit]
+      if {[dict get $gate_nets $gate $pin] ne $net} {
+        dict set gate_nets $gate $pin $net
+        incr moved
+      }
+    }
+  }
+  return $moved
+}
+
 # Map each gate in table order onto the nearest free spare of its cell,
-# then map each again with all its neighbours placed, until no gate moves
+# then map each again with all its neighbours placed, until no gate moves.
+# Then give the data bits to the nearest gates, and map again until no
+# bit moves either.
 set mapped {}
 foreach gate [dict keys $gate_nets] {
   lassign [nearest_free [dict get $gate_master $gate] {*}[gate_anchor $gate]] spare
   dict set mapped $gate $spare
 }
-for {set pass 1} {$pass <= 10} {incr pass} {
-  set moves 0
-  foreach gate [dict keys $gate_nets] {
-    set master [dict get $gate_master $gate]
-    set old [dict get $mapped $gate]
-    dict lappend free $master $old
-    dict unset mapped $gate
-    lassign [nearest_free $master {*}[gate_anchor $gate]] spare
-    dict set mapped $gate $spare
-    if {$spare ne $old} {
-      incr moves
+for {set round 1} {$round <= 10} {incr round} {
+  for {set pass 1} {$pass <= 10} {incr pass} {
+    set moves 0
+    foreach gate [dict keys $gate_nets] {
+      set master [dict get $gate_master $gate]
+      set old [dict get $mapped $gate]
+      dict lappend free $master $old
+      dict unset mapped $gate
+      lassign [nearest_free $master {*}[gate_anchor $gate]] spare
+      dict set mapped $gate $spare
+      if {$spare ne $old} {
+        incr moves
+      }
     }
+    if {!$moves} break
   }
-  puts "mapping pass $pass: $moves gates moved"
-  if {!$moves} break
+  set bits [assign_bits]
+  puts "mapping round $round: $bits data bits moved"
+  if {!$bits} break
 }
 
 # Connect each spare's inputs and output, and list the spare with each of

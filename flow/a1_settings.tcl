@@ -44,12 +44,20 @@ set a1_moves [list \
   $a1_refused a1_refused \
   $a1_revision_low $a1_revision_high]
 
+# Write data fields of the wide tests, first and last bit
+set a1_fields {
+  timeout {16 31}
+  restart {8 15}
+}
+
 # Patch gates, mapped in this order onto the nearest free spare of their
-# cell. An input is an A0 net by name, qn:N for the complement of write data
-# bit N at its holding flop, low or high for the cluster's own tie net, or
-# a net of the patch (a1_*). The wide tests are ORs of the data bits, which
-# NAND gates take from the complements. An AOI22 or OAI22 with two inputs
-# tied low is a NAND2, so that one cluster ORs ten bits:
+# cell. An input is an A0 net by name, qn:FIELD for the complement of one
+# bit of a field at its holding flop, low or high for the cluster's own tie
+# net, or a net of the patch (a1_*). The holding flops stand in no order
+# along the register, so each field's bits go to its gates by place, the
+# nearest flop and gate first. The wide tests are ORs of the data bits,
+# which NAND gates take from the complements. An AOI22 or OAI22 with two
+# inputs tied low is a NAND2, so that one cluster ORs ten bits:
 #   timeout_wide = |wdata[31:16], restart_wide = timeout_wide | |wdata[15:8]
 #   restart_known' = restart_known & ~restart_wide
 #   write_gap_timeout' = write_gap_timeout & ~timeout_wide
@@ -57,33 +65,33 @@ set a1_moves [list \
 # refused' may use the unpatched write enable, because refused only takes
 # effect in an access's perform cycle, which that enable includes.
 set a1_gates {
-  or_16          NAND4xp75_ASAP7_75t_L {A qn:16 B qn:17 C qn:18 D qn:19}            a1_or_16
-  or_20          NAND2x1_ASAP7_75t_L   {A qn:20 B qn:21}                            a1_or_20
-  or_22          AOI22x1_ASAP7_75t_L   {A1 qn:22 A2 qn:23 B1 low B2 low}            a1_or_22
-  or_24          OAI22x1_ASAP7_75t_L   {A1 qn:24 A2 low B1 qn:25 B2 low}            a1_or_24
-  none_16        NOR4xp75_ASAP7_75t_L  {A a1_or_16 B a1_or_20 C a1_or_22 D a1_or_24} a1_none_16
-  or_26          NAND4xp75_ASAP7_75t_L {A qn:26 B qn:27 C qn:28 D qn:29}            a1_or_26
-  or_30          NAND2x1_ASAP7_75t_L   {A qn:30 B qn:31}                            a1_or_30
-  none_26        NOR2x1_ASAP7_75t_L    {A a1_or_26 B a1_or_30}                      a1_none_26
-  timeout_narrow AO22x1_ASAP7_75t_L    {A1 a1_none_16 A2 a1_none_26 B1 low B2 low}  a1_timeout_narrow
-  timeout_ok     BUFx4_ASAP7_75t_L     {A a1_timeout_narrow}                        a1_timeout_ok
-  or_12          NAND4xp75_ASAP7_75t_L {A qn:12 B qn:13 C qn:14 D qn:15}            a1_or_12
-  or_8           NAND2x1_ASAP7_75t_L   {A qn:8 B qn:9}                              a1_or_8
-  or_10          AOI22x1_ASAP7_75t_L   {A1 qn:10 A2 qn:11 B1 low B2 low}            a1_or_10
-  none_8         NOR4xp75_ASAP7_75t_L  {A a1_or_12 B a1_or_8 C a1_or_10 D low}      a1_none_8
-  some_8         INVx1_ASAP7_75t_L     {A a1_none_8}                                a1_some_8
-  timeout_wide   INVx1_ASAP7_75t_L     {A a1_timeout_ok}                            a1_timeout_wide
-  restart_bad    INVx1_ASAP7_75t_L     {A u_regs.restart_known}                     a1_restart_unknown
-  restart_ok     NOR4xp75_ASAP7_75t_L  {A a1_timeout_wide B a1_restart_unknown C a1_some_8 D low} a1_restart_known
+  timeout_or_a   NAND4xp75_ASAP7_75t_L {A qn:timeout B qn:timeout C qn:timeout D qn:timeout} a1_timeout_or_a
+  timeout_or_b   NAND2x1_ASAP7_75t_L   {A qn:timeout B qn:timeout}                           a1_timeout_or_b
+  timeout_or_c   AOI22x1_ASAP7_75t_L   {A1 qn:timeout A2 qn:timeout B1 low B2 low}           a1_timeout_or_c
+  timeout_or_d   OAI22x1_ASAP7_75t_L   {A1 qn:timeout A2 low B1 qn:timeout B2 low}           a1_timeout_or_d
+  timeout_none_a NOR4xp75_ASAP7_75t_L  {A a1_timeout_or_a B a1_timeout_or_b C a1_timeout_or_c D a1_timeout_or_d} a1_timeout_none_a
+  timeout_or_e   NAND4xp75_ASAP7_75t_L {A qn:timeout B qn:timeout C qn:timeout D qn:timeout} a1_timeout_or_e
+  timeout_or_f   NAND2x1_ASAP7_75t_L   {A qn:timeout B qn:timeout}                           a1_timeout_or_f
+  timeout_none_b NOR2x1_ASAP7_75t_L    {A a1_timeout_or_e B a1_timeout_or_f}                 a1_timeout_none_b
+  timeout_narrow AO22x1_ASAP7_75t_L    {A1 a1_timeout_none_a A2 a1_timeout_none_b B1 low B2 low} a1_timeout_narrow
+  timeout_ok     BUFx4_ASAP7_75t_L     {A a1_timeout_narrow}                                 a1_timeout_ok
+  restart_or_a   NAND4xp75_ASAP7_75t_L {A qn:restart B qn:restart C qn:restart D high}       a1_restart_or_a
+  restart_or_b   NAND4xp75_ASAP7_75t_L {A qn:restart B qn:restart C qn:restart D qn:restart} a1_restart_or_b
+  restart_or_c   INVx1_ASAP7_75t_L     {A qn:restart}                                        a1_restart_or_c
+  restart_none   NOR4xp75_ASAP7_75t_L  {A a1_restart_or_a B a1_restart_or_b C a1_restart_or_c D low} a1_restart_none
+  restart_some   INVx1_ASAP7_75t_L     {A a1_restart_none}                                   a1_restart_some
+  timeout_wide   INVx1_ASAP7_75t_L     {A a1_timeout_ok}                                     a1_timeout_wide
+  restart_bad    INVx1_ASAP7_75t_L     {A u_regs.restart_known}                              a1_restart_unknown
+  restart_ok     NOR4xp75_ASAP7_75t_L  {A a1_timeout_wide B a1_restart_unknown C a1_restart_some D low} a1_restart_known
   timeout_write  AO22x1_ASAP7_75t_L    {A1 u_regs.write_gap_timeout A2 a1_timeout_ok B1 low B2 low} a1_write_gap_timeout
   refuse         AO22x1_ASAP7_75t_L    {A1 u_regs.write_gap_timeout A2 a1_timeout_wide B1 u_regs.refused B2 high} a1_refused_gate
-  refuse_buffer  BUFx4_ASAP7_75t_L     {A a1_refused_gate}                          a1_refused
+  refuse_buffer  BUFx4_ASAP7_75t_L     {A a1_refused_gate}                                   a1_refused
 }
 
-# The holding flops of bits 16 to 31 stand some 50 um from the register
-# unit's decode, further than any gate but the buffer reaches, so the
-# timeout test is buffered on its way there. The refusal drives the read
-# value's zeroing and the error register through the cluster's buffer too.
+# The holding flops stand some 30 to 50 um from the register unit's
+# decode, further than any gate but the buffer reaches, so the timeout test
+# is buffered on its way there. The refusal drives the read value's zeroing
+# and the error register through the cluster's buffer too.
 
 # Reach of each spare cell at SS, from the spare stage's report. A net
 # driven by another cell is judged by its slew in the record.
