@@ -13,11 +13,13 @@ module seq_tb;
   localparam bit [11:0] RESTART_SEQ = 12'h00C;
   localparam bit [11:0] RESTART = 12'h010;
   localparam bit [11:0] UNKNOWN_DROPS = 12'h014;
+  localparam bit [11:0] REVISION = 12'h018;
   localparam bit [11:0] WINDOW_DROPS = 12'h100;
   localparam bit [11:0] LATE_DROPS = 12'h104;
   localparam bit [11:0] DUPLICATES = 12'h108;
   localparam bit [11:0] RETRANSMITS = 12'h10C;
 
+  localparam bit [31:0] FUNCTION_REVISION = 32'd0;
   localparam int LINK_CREDITS = 10;
   localparam int LATENCY_LIMIT = 13;
 
@@ -869,6 +871,16 @@ module seq_tb;
     base = now;
   endtask
 
+  // A RESTART write is refused for an unknown stream, and bits 31:8 are ignored
+  function automatic bit restart_refused(bit [31:0] value);
+    return value[7:0] >= global_streams;
+  endfunction
+
+  // A GAP_TIMEOUT write is never refused, and bits 31:16 are ignored
+  function automatic bit gap_timeout_refused(bit [31:0] value);
+    return 0;
+  endfunction
+
   // Restart a stream through RESTART_SEQ and RESTART with nothing else in flight
   task automatic restart_stream(int stream, bit [31:0] start);
     reg_write(RESTART_SEQ, start);
@@ -1651,6 +1663,54 @@ module seq_tb;
     probe_sent.delete();
   endtask
 
+  // One row of slices, each fed by its own link. Seven streams hold four messages each behind stalled egress, with
+  // their heads on bank 1, so that their third messages form a run of seven releases on bank 3. The other stream,
+  // the one that the capacity check's first round uses, keeps its head missing and sends seven inserts on bank 3 into
+  // that run, which fill the write buffer up to its seventh entry. Every waiting insert must then be written to its
+  // bank while that head stays missing, so that the capacity check finds the buffer empty.
+  task automatic fill_write_buffer(int row, int offset);
+    int gap_stream = 6;
+    bit [31:0] gap_head [3];
+    string where = $sformatf("write buffer fill, row %0d", row);
+
+    $display("%s: seven inserts on bank 3 %0d cycles after egress resumes", where, offset);
+    for (int column = 0; column < 3; column++)
+      for (int local_stream = 0; local_stream < streams; local_stream++)
+        if (local_stream == gap_stream)
+          gap_head[column] = head_to_bank(column, stream_of(column + 3 * row, local_stream), 0);
+        else
+          void'(head_to_bank(column, stream_of(column + 3 * row, local_stream), 1));
+    quiesce(where);
+
+    // Releases held back behind the stall
+    foreach (stall_until[egress])
+      stall_until[egress] = cycle + 1000000;
+    for (int column = 0; column < 3; column++)
+      for (int index = 0; index < 4; index++)
+        for (int local_stream = 0; local_stream < streams; local_stream++) begin
+          int stream = stream_of(column + 3 * row, local_stream);
+          if (local_stream != gap_stream)
+            push_message(column, stream, model.view[stream].next_out + index);
+        end
+    wait_cycles(60);
+    foreach (stall_until[egress])
+      stall_until[egress] = 0;
+    wait_cycles(offset);
+
+    // Inserts on bank 3 behind the missing head
+    for (int column = 0; column < 3; column++)
+      for (int index = 0; index < 7; index++)
+        push_message(column, stream_of(column + 3 * row, gap_stream), gap_head[column] + 3 + 4 * index);
+    quiesce(where);
+    for (int column = 0; column < 3; column++)
+      for (int local_stream = 0; local_stream < streams; local_stream++) begin
+        int stream = stream_of(column + 3 * row, local_stream);
+        if (model.view[stream].state_of(model.view[stream].next_out) != EMPTY
+            || local_stream != gap_stream && model.view[stream].reach() != model.view[stream].next_out)
+          fail($sformatf("%s: stream %0d holds messages at 0x%08h", where, stream, model.view[stream].next_out));
+      end
+  endtask
+
   task automatic run_window();
     int late_streams [4] = '{3, 3, 4, 2};
     int late_groups [4] = '{5, 4, 5, 5};
@@ -1789,6 +1849,14 @@ module seq_tb;
     // cycles after egress resumes, the five inserts meet the last five releases of the run on the bank.
     for (int trial = 0; trial < 8; trial++)
       write_buffer_capacity(trial % 2, trial / 2, 3);
+
+    // One row at a time: the same check after the write buffer has filled to its seventh entry on bank 3, which the
+    // inserts reach when they follow the resumed egress by five or six cycles. An entry left waiting there would take
+    // the second round's five inserts to the stop and delay its timed messages.
+    for (int trial = 0; trial < 4; trial++) begin
+      fill_write_buffer(trial % 2, 5 + trial / 2);
+      write_buffer_capacity(trial % 2, 3, 3);
+    end
 
     // Every stream restarts below 2^32 and crosses it
     $display("window: every stream restarted at 0x%08h and sent across 2^32", 32'hFFFF_FFFF - slots + 1);
@@ -2732,9 +2800,109 @@ module seq_tb;
   //==========================================================================
   // apb
   //==========================================================================
+  // Write GAP_TIMEOUT and read back the value that it then holds
+  task automatic write_gap_timeout(bit [31:0] value, ref bit [15:0] timeout);
+    $display("apb: GAP_TIMEOUT written with 0x%08h", value);
+    if (gap_timeout_refused(value)) begin
+      reg_refused(1, GAP_TIMEOUT, value);
+    end else begin
+      reg_write(GAP_TIMEOUT, value);
+      timeout = value[15:0];
+    end
+    reg_expect(GAP_TIMEOUT, timeout);
+  endtask
+
+  // Write GAP_TIMEOUT and check its value at the pins: a one-message gap opened in one stream of every slice is
+  // requested once that many cycles have passed since it opened, and not before. The write comes before the gaps
+  // open, or 100 cycles after while the timers run.
+  task automatic gap_timeout_edge(bit [31:0] value, ref bit [15:0] timeout, input bit running);
+    range_t ranges [$];
+    bit [31:0] head [6];
+    int first_request;
+    longint sent;
+    bit awaited;
+
+    if (!running)
+      write_gap_timeout(value, timeout);
+
+    // Open the gaps
+    first_request = model.requests.size();
+    @(posedge clk);
+    sent = cycle + 1;
+    for (int slice = 0; slice < 6; slice++) begin
+      int stream = stream_of(slice, 3);
+      head[slice] = model.view[stream].next_out;
+      lose_message(stream, head[slice]);
+      push_message(slice % 3, stream, head[slice] + 1);
+    end
+    if (running) begin
+      wait_cycles(100);
+      write_gap_timeout(value, timeout);
+    end
+    awaited = timeout != 0 && timeout <= 5000;
+    if (awaited)
+      for (int slice = 0; slice < 6; slice++)
+        ranges.push_back('{stream_of(slice, 3), head[slice], 1});
+    while (cycle < sent + (awaited ? timeout : 600) + 100)
+      wait_cycles(1);
+
+    // Close the gaps that the timers leave open
+    if (!awaited)
+      for (int slice = 0; slice < 6; slice++)
+        push_message(slice % 3, stream_of(slice, 3), head[slice]);
+    quiesce("GAP_TIMEOUT edge");
+    if (model.requests.size() > first_request)
+      $display("apb: GAP_TIMEOUT holds 0x%04h, %0d requests from %0d to %0d cycles after the gaps opened", timeout,
+               model.requests.size() - first_request, model.requests[first_request].cycle - sent,
+               model.requests[model.requests.size() - 1].cycle - sent);
+    else
+      $display("apb: GAP_TIMEOUT holds 0x%04h, no request", timeout);
+    expect_requests(ranges, first_request, $sformatf("GAP_TIMEOUT 0x%08h", value));
+    request_times(first_request, sent + timeout, sent + timeout + 50, $sformatf("GAP_TIMEOUT 0x%08h", value));
+    for (int slice = 0; slice < 6; slice++)
+      if (model.view[stream_of(slice, 3)].next_out != head[slice] + 2)
+        fail($sformatf("apb: GAP_TIMEOUT 0x%08h: stream %0d released up to 0x%08h, expected 0x%08h", value,
+                       stream_of(slice, 3), model.view[stream_of(slice, 3)].next_out, head[slice] + 2));
+  endtask
+
+  // Write RESTART while a stream holds a stored message behind its missing head. A write that is taken restarts the
+  // stream of bits 7:0 at start and discards that message, and a refused one leaves every stream where it was.
+  task automatic restart_edge(int stream, bit [31:0] value, bit [31:0] start);
+    bit [31:0] head = model.view[stream].next_out;
+    int target = restart_refused(value) ? -1 : int'(value[7:0]);
+
+    $display("apb: RESTART written with 0x%08h", value);
+    push_message(0, stream, head + 1);
+    quiesce("RESTART edge");
+    reg_write(RESTART_SEQ, start);
+    if (target < 0) begin
+      reg_refused(1, RESTART, value);
+    end else begin
+      model.restart_begin(target, start, cycle);
+      reg_write(RESTART, value);
+      model.restart_end(target);
+    end
+    reg_expect(RESTART, 0);
+
+    // Send the missing head, the restarted stream's new number and every other stream's next message
+    push_message(1, stream, head);
+    if (target >= 0)
+      push_message(2, target, start);
+    for (int other = 0; other < global_streams; other++)
+      if (other != stream && other != target)
+        push_message(other % 3, other, model.view[other].next_out);
+    quiesce("RESTART edge");
+    if (target == stream && model.view[stream].next_out != start + 1)
+      fail($sformatf("apb: RESTART 0x%08h: stream %0d released up to 0x%08h, expected a restart at 0x%08h", value, stream,
+                     model.view[stream].next_out, start));
+    if (target != stream && model.view[stream].next_out != head + 2)
+      fail($sformatf("apb: RESTART 0x%08h: stream %0d released up to 0x%08h, expected 0x%08h", value, stream,
+                     model.view[stream].next_out, head + 2));
+  endtask
+
   task automatic run_apb();
     bit [11:0] counters [$];
-    bit [11:0] unmapped [$] = '{12'h018, 12'h01C, 12'h020, 12'h0F0, 12'h0FC, 12'h160, 12'h16C, 12'h200, 12'h800, 12'hFFC};
+    bit [11:0] unmapped [$] = '{12'h01C, 12'h020, 12'h0F0, 12'h0FC, 12'h160, 12'h16C, 12'h200, 12'h800, 12'hFFC};
     bit [31:0] data;
     longint sent_start;
     longint sent_end;
@@ -2745,6 +2913,8 @@ module seq_tb;
     longint end_cycle;
     longint drop_sends [$];
     bit [31:0] patterns [4] = '{32'hA5A5_5A5A, 32'h5A5A_A5A5, 32'hFFFF_FFFF, 32'h0000_0000};
+    bit [31:0] timeout_edges [6] = '{32'h0000_0180, 32'h0001_1170, 32'h8000_0100, 32'h0000_FFFF, 32'hFFFF_FFFF, 32'hA5A5_0000};
+    bit [15:0] timeout;
 
     for (int slice = 0; slice < 6; slice++) begin
       counters.push_back(WINDOW_DROPS + 12'(slice * 16));
@@ -2761,11 +2931,13 @@ module seq_tb;
     reg_expect(RESTART_SEQ, 0);
     reg_expect(RESTART, 0);
     reg_expect(UNKNOWN_DROPS, 0);
+    reg_expect(REVISION, FUNCTION_REVISION);
     foreach (counters[index])
       reg_expect(counters[index], 0);
 
     // Byte address bits are ignored
     reg_expect(ID + 1, {16'h5E0A, 8'd6, 8'(streams)});
+    reg_expect(REVISION + 2, FUNCTION_REVISION);
     reg_expect(ID + 3, {16'h5E0A, 8'd6, 8'(streams)});
     reg_write(GAP_TIMEOUT + 2, 32'h0000_1234);
     reg_expect(GAP_TIMEOUT, 32'h0000_1234);
@@ -2782,9 +2954,7 @@ module seq_tb;
     reg_expect(CTRL, 1);
     reg_write(GAP_TIMEOUT, 32'h0000_ABCD);
     reg_expect(GAP_TIMEOUT, 32'h0000_ABCD);
-    reg_write(GAP_TIMEOUT, 32'hFFFF_FFFF);
-    reg_expect(GAP_TIMEOUT, 32'h0000_FFFF);
-    reg_write(GAP_TIMEOUT, 32'hA5A5_0000);
+    reg_write(GAP_TIMEOUT, 0);
     reg_expect(GAP_TIMEOUT, 0);
     foreach (patterns[index]) begin
       reg_write(RESTART_SEQ, patterns[index]);
@@ -2799,6 +2969,8 @@ module seq_tb;
     end
     reg_refused(1, ID, 32'h0);
     reg_refused(1, UNKNOWN_DROPS, 32'h1234_5678);
+    reg_refused(1, REVISION, 32'hFFFF_FFFF);
+    reg_refused(1, REVISION, 32'h0000_0001);
     foreach (counters[index])
       reg_refused(1, counters[index], 32'hFFFF_FFFF);
     reg_expect(ID, {16'h5E0A, 8'd6, 8'(streams)});
@@ -2806,8 +2978,18 @@ module seq_tb;
     reg_expect(GAP_TIMEOUT, 0);
     reg_expect(RESTART_SEQ, 0);
     reg_expect(UNKNOWN_DROPS, 0);
+    reg_expect(REVISION, FUNCTION_REVISION);
     foreach (counters[index])
       reg_expect(counters[index], 0);
+
+    // Bits above the GAP_TIMEOUT field, written before the gaps open and then while the timers run
+    timeout = 0;
+    foreach (timeout_edges[index])
+      gap_timeout_edge(timeout_edges[index], timeout, 0);
+    write_gap_timeout(32'h0000_0180, timeout);
+    gap_timeout_edge(32'h8000_0100, timeout, 1);
+    reg_write(GAP_TIMEOUT, 0);
+    reg_expect(GAP_TIMEOUT, 0);
 
     // A restart of an unknown stream is refused and restarts nothing
     $display("apb: restart commands");
@@ -2824,17 +3006,13 @@ module seq_tb;
     if (model.view[stream].next_out != 5)
       fail("apb: a refused restart changed stream 0");
 
-    // Restart the last stream through a RESTART write with the ignored bits 31:8 set
-    stream = global_streams - 1;
+    // Bits above the RESTART field
     reg_refused(1, RESTART, 32'hFFFF_FF00 | global_streams);
-    model.restart_begin(stream, 32'h100, cycle);
-    reg_write(RESTART, 32'hFFFF_FF00 | stream);
-    model.restart_end(stream);
-    reg_expect(RESTART, 0);
-    push_message(1, stream, 32'h100);
-    quiesce("apb restart");
-    if (model.view[stream].next_out != 32'h101)
-      fail($sformatf("apb: stream %0d did not restart at 0x100", stream));
+    restart_edge(stream_of(0, 6), 32'h0000_0100 | stream_of(0, 6), 32'h1000);
+    restart_edge(stream_of(3, 5), 32'h0000_0100 | stream_of(3, 5), 32'h0000_0400);
+    restart_edge(stream_of(5, streams - 1), 32'h8000_0000 | stream_of(5, streams - 1), 32'h7FFF_FFF0);
+    restart_edge(stream_of(2, 1), 32'hFFFF_FF00 | stream_of(2, 1), 32'h0100_0000);
+    restart_edge(stream_of(1, 2), 32'hFFFF_FFFF, 32'h2000);
 
     // Counting stops while count_enable is 0
     $display("apb: count_enable");
