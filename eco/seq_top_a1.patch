@@ -56,3 +56,33 @@
    assign count_clear = write_ctrl & apb_wdata[1];
  
    // Handshake and response
+--- a/tb/seq_tb.sv
++++ b/tb/seq_tb.sv
+@@ -19,7 +19,7 @@
+   localparam bit [11:0] DUPLICATES = 12'h108;
+   localparam bit [11:0] RETRANSMITS = 12'h10C;
+ 
+-  localparam bit [31:0] FUNCTION_REVISION = 32'd0;
++  localparam bit [31:0] FUNCTION_REVISION = 32'd1;
+   localparam int LINK_CREDITS = 10;
+   localparam int LATENCY_LIMIT = 13;
+ 
+@@ -871,14 +871,14 @@
+     base = now;
+   endtask
+ 
+-  // A RESTART write is refused for an unknown stream, and bits 31:8 are ignored
++  // A RESTART write is refused for an unknown stream or with any of bits 31:8 set
+   function automatic bit restart_refused(bit [31:0] value);
+-    return value[7:0] >= global_streams;
++    return value[31:8] != 0 || value[7:0] >= global_streams;
+   endfunction
+ 
+-  // A GAP_TIMEOUT write is never refused, and bits 31:16 are ignored
++  // A GAP_TIMEOUT write is refused with any of bits 31:16 set
+   function automatic bit gap_timeout_refused(bit [31:0] value);
+-    return 0;
++    return value[31:16] != 0;
+   endfunction
+ 
+   // Restart a stream through RESTART_SEQ and RESTART with nothing else in flight
