@@ -125,7 +125,10 @@ retransmit request for the stream and the timer starts again from zero. The
 timer also returns to zero whenever its condition is false. While a request
 of a stream is queued and not yet sent, a second timeout of that stream adds
 no second request. A ``GAP_TIMEOUT`` of zero stops every timer, and requests
-already queued are still sent.
+already queued are still sent. A write of ``GAP_TIMEOUT`` does not restart
+the timers that are counting. Each compares its count with the new value
+from the cycle in which the slice takes it, so a timer that has already
+counted as far as the new value expires at once.
 
 A request names the stream's first missing sequence number (``expected[s]``)
 and a count. The count is the number of empty slots from the head up to the
