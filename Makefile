@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 BUILD ?= build
 
-.PHONY: all synth place ci ci-bench ci-mutants clean handoff
+.PHONY: all synth place ci ci-bench ci-mutants ci-a1-bench clean handoff
 
 all: place
 
@@ -32,8 +32,12 @@ ci-bench:
 ci-mutants:
 	signoff run signoff/seq_top.toml -j 8 --only mutants --out $(BUILD)/ci/mutants
 
+# Sign-off's lock, design and bench checks on A1's patched copy
+ci-a1-bench: top-a1-src
+	signoff run signoff/seq_top_a1.toml -j 4 --only lock,design,bench --out $(BUILD)/ci/a1_bench
+
 # Every CI step, in order, counted at the end
-CI_STEPS := ci-bench ci-mutants slice-ci top-early
+CI_STEPS := ci-bench ci-mutants ci-a1-bench slice-ci top-early
 
 ci:
 	@mkdir -p $(BUILD)/ci
