@@ -50,6 +50,9 @@ set a1_fields {
   restart {8 15}
 }
 
+# No gate takes a cluster's tie-high net, whose cell the router may find
+# no way into: a gate that needs a constant one repeats an input instead.
+
 # Patch gates, mapped in this order onto the nearest free spare of their
 # cell. An input is an A0 net by name, qn:FIELD for the complement of one
 # bit of a field at its holding flop, low or high for the cluster's own tie
@@ -75,16 +78,16 @@ set a1_gates {
   timeout_none_b NOR2x1_ASAP7_75t_L    {A a1_timeout_or_e B a1_timeout_or_f}                 a1_timeout_none_b
   timeout_narrow AO22x1_ASAP7_75t_L    {A1 a1_timeout_none_a A2 a1_timeout_none_b B1 low B2 low} a1_timeout_narrow
   timeout_ok     BUFx4_ASAP7_75t_L     {A a1_timeout_narrow}                                 a1_timeout_ok
-  restart_or_a   NAND4xp75_ASAP7_75t_L {A qn:restart B qn:restart C qn:restart D high}       a1_restart_or_a
-  restart_or_b   NAND4xp75_ASAP7_75t_L {A qn:restart B qn:restart C qn:restart D qn:restart} a1_restart_or_b
-  restart_or_c   INVx1_ASAP7_75t_L     {A qn:restart}                                        a1_restart_or_c
+  restart_or_a   NAND4xp75_ASAP7_75t_L {A qn:restart B qn:restart C qn:restart D qn:restart} a1_restart_or_a
+  restart_or_b   NAND2x1_ASAP7_75t_L   {A qn:restart B qn:restart}                           a1_restart_or_b
+  restart_or_c   AOI22x1_ASAP7_75t_L   {A1 qn:restart A2 qn:restart B1 low B2 low}           a1_restart_or_c
   restart_none   NOR4xp75_ASAP7_75t_L  {A a1_restart_or_a B a1_restart_or_b C a1_restart_or_c D low} a1_restart_none
   restart_some   INVx1_ASAP7_75t_L     {A a1_restart_none}                                   a1_restart_some
   timeout_wide   INVx1_ASAP7_75t_L     {A a1_timeout_ok}                                     a1_timeout_wide
   restart_bad    INVx1_ASAP7_75t_L     {A u_regs.restart_known}                              a1_restart_unknown
   restart_ok     NOR4xp75_ASAP7_75t_L  {A a1_timeout_wide B a1_restart_unknown C a1_restart_some D low} a1_restart_known
   timeout_write  AO22x1_ASAP7_75t_L    {A1 u_regs.write_gap_timeout A2 a1_timeout_ok B1 low B2 low} a1_write_gap_timeout
-  refuse         AO22x1_ASAP7_75t_L    {A1 u_regs.write_gap_timeout A2 a1_timeout_wide B1 u_regs.refused B2 high} a1_refused_gate
+  refuse         AO22x1_ASAP7_75t_L    {A1 u_regs.write_gap_timeout A2 a1_timeout_wide B1 u_regs.refused B2 u_regs.refused} a1_refused_gate
   refuse_buffer  BUFx4_ASAP7_75t_L     {A a1_refused_gate}                                   a1_refused
 }
 
