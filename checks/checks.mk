@@ -275,7 +275,73 @@ own-slew-slice-b0:
 own-slew-top-b0:
 	$(call slew_limits,seq_top,$(SLEW_TOP_B0_NETLIST),$(SLEW_TOP_B0_SPEF),seq_top_b0,$(SLEW_TOP_B0_VIEWS)/seq_slice_CORNER.lib,seq_slice)
 
-# Rebuild every level to GDS, A0 and then B0 with its equivalence proofs
+# A1 revision
+# A1 changes the top alone, on A0's slice, and keeps A0's timing, so these
+# checks read A1's top with A0's slice netlist, views and sign-off run, and
+# with A0's constraints. A1 changes the RTL, so the four-state reset check
+# runs on its patched copy.
+.PHONY: own-scan-top-a1 own-reset-x-a1 own-flat-timing-a1 own-skew-a1 own-clock-slew-a1 own-layout-top-a1 \
+        own-spares-a1
+
+own-scan-top-a1: $(CELL_MODELS)
+	$(call scan_shift,top_a1,$(SLICE_FINAL_NETLIST) $(A1_BUILD)/14_final.v,-DSCAN_TOP)
+
+# List the copy's files when the rule runs, because the copy may not exist
+# yet when make reads this file
+RESET_X_A1_BUILD := $(CHECKS_BUILD)/reset_x_a1
+
+own-reset-x-a1:
+	@mkdir -p $(RESET_X_A1_BUILD)
+	@$(MAKE) --no-print-directory top-a1-src > $(RESET_X_A1_BUILD)/sources.log 2>&1 \
+	  || { tail -n 20 $(RESET_X_A1_BUILD)/sources.log; echo "RESET X FAIL: cannot run, the A1 sources were not made"; exit 1; }
+	@{ ls $(A1_SRC)/model/cells/*.sv; echo $(A1_SRC)/rtl/seq_pkg.sv; ls $(A1_SRC)/rtl/*.sv | grep -v '/seq_pkg\.sv$$'; \
+	  echo checks/reset_x_tb.sv; } > $(RESET_X_A1_BUILD)/files.f
+	@echo "four-state simulation of the A1 top's RTL from an unknown start"
+	@timeout $(CHECK_TIMEOUT) $(SIM_FOURSTATE) -f $(RESET_X_A1_BUILD)/files.f $(SIM_FOURSTATE_TOP) reset_x_tb \
+	  $(SIM_FOURSTATE_THREADS) > $(RESET_X_A1_BUILD)/run.log 2>&1; echo $$? > $(RESET_X_A1_BUILD)/run.log.rc
+	@grep -E '^(start|core|APB|checking|cycle|unknown) ' $(RESET_X_A1_BUILD)/run.log || true
+	$(call judge_log,$(RESET_X_A1_BUILD)/run.log,RESET X)
+
+# Flat timing and skew of A1's sign-off run with A0's slice run
+FLAT_A1_BUILD ?= $(CHECKS_BUILD)/flat_a1
+FLAT_A1_TOP_DIR ?= $(BUILD)/signoff/seq_top_a1
+FLAT_A1_SLICE_DIR ?= $(BUILD)/signoff/seq_slice
+FLAT_A1 = FLAT_BUILD=$(FLAT_A1_BUILD) FLAT_TOP_DIR=$(FLAT_A1_TOP_DIR) FLAT_SLICE_DIR=$(FLAT_A1_SLICE_DIR) FLAT_SDC=seq_top
+
+own-flat-timing-a1:
+	@$(MAKE) --no-print-directory own-flat-timing $(FLAT_A1)
+
+own-skew-a1:
+	@$(MAKE) --no-print-directory own-skew $(FLAT_A1)
+
+# Clock-path slew of A1's top from its sign-off run, on A0's slice views.
+# The slice is A0's, which own-clock-slew measures.
+CLOCK_SLEW_A1_BUILD ?= $(CHECKS_BUILD)/clock_slew_a1
+CLOCK_SLEW_A1_DIR ?= $(BUILD)/signoff/seq_top_a1
+CLOCK_SLEW_A1_NETLIST ?= $(CLOCK_SLEW_A1_DIR)/layout/final.v
+CLOCK_SLEW_A1_SPEF ?= $(CLOCK_SLEW_A1_DIR)/parasitics
+
+own-clock-slew-a1:
+	@failed=0; \
+	$(call slew_sessions,seq_top,$(CLOCK_SLEW_A1_NETLIST),$(CLOCK_SLEW_A1_SPEF),seq_top,$(TOP_VIEWS)/seq_slice_CORNER.lib,seq_slice,,$(CLOCK_SLEW_A1_BUILD)); \
+	if [ $$failed -eq 0 ]; then \
+	  echo "CLOCK SLEW PASS: seq_top A1, clock pins at most $(call slew_clock_limit,$(CLOCK_SLEW_A1_BUILD)) ps in both modes at SS, TT and FF"; \
+	else echo "CLOCK SLEW FAIL: seq_top A1, $$failed of 6 sessions over the clock-path limit or did not run"; exit 1; fi
+
+own-layout-top-a1:
+	@test -f $(A1_BUILD)/14_final.def || { echo "TOP LAYOUT TARGETS FAIL: cannot run, no $(A1_BUILD)/14_final.def"; exit 1; }
+	python3 checks/layout_targets.py top $(A1_BUILD)/14_final.def $(TOP_LEFS)
+
+# Spare cells of A1: those in the patch's list connected as listed, every
+# other spare still tied and unused, against A0's clusters
+SPARE_A1_DEF ?= $(A1_BUILD)/14_final.def
+SPARE_A1_USED ?= $(A1_BUILD)/a1_spares.txt
+
+own-spares-a1:
+	$(call spare_check,top,$(SPARE_A1_DEF),$(TOP_BUILD)/reports/spare_clusters.rpt,$(TOP_LEFS),$(SPARE_A1_USED))
+
+# Rebuild every level to GDS, A0, then B0 and A1 with their equivalence
+# proofs
 signoff-build:
 	$(MAKE) slice-gds
 	$(MAKE) top-gds
@@ -283,6 +349,9 @@ signoff-build:
 signoff-build-b0:
 	$(MAKE) slice-b0-gds slice-b0-equiv
 	$(MAKE) top-b0-gds top-b0-equiv
+
+signoff-build-a1:
+	$(MAKE) a1 top-a1-equiv
 
 # Whole sign-off of each level, which passes only on SIGNOFF PASS.
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.
@@ -313,6 +382,13 @@ signoff-top-b0:
 	python3 flow/top_bumps.py $(TOP_BUILD)/reports/bump_points.txt signoff/seq_top_b0.toml --check
 	$(call signoff_level,seq_top_b0)
 
+# A1 keeps A0's power grid, so its bumps are checked against A0's report
+.PHONY: signoff-build-a1 signoff-top-a1
+
+signoff-top-a1:
+	python3 flow/top_bumps.py $(TOP_BUILD)/reports/bump_points.txt signoff/seq_top_a1.toml --check
+	$(call signoff_level,seq_top_a1)
+
 # The whole sign-off: for each revision the rebuild, the command on each
 # level one at a time and every own check, then the hand-off views, all
 # counted at the end
@@ -320,8 +396,11 @@ OWN_CHECKS := own-scan-slice own-scan-top own-reset-x own-flat-timing own-skew o
               own-clock-slew own-spares
 OWN_CHECKS_B0 := own-scan-slice-b0 own-scan-top-b0 own-flat-timing-b0 own-skew-b0 own-layout-slice-b0 \
                  own-layout-top-b0 own-slew-slice-b0 own-slew-top-b0 own-spares-b0
+OWN_CHECKS_A1 := own-scan-top-a1 own-reset-x-a1 own-flat-timing-a1 own-skew-a1 own-clock-slew-a1 \
+                 own-layout-top-a1 own-spares-a1
 SIGNOFF_STEPS := signoff-build signoff-slice signoff-top $(OWN_CHECKS) \
-                 signoff-build-b0 signoff-slice-b0 signoff-top-b0 $(OWN_CHECKS_B0) handoff
+                 signoff-build-b0 signoff-slice-b0 signoff-top-b0 $(OWN_CHECKS_B0) \
+                 signoff-build-a1 signoff-top-a1 $(OWN_CHECKS_A1) handoff
 
 signoff:
 	@mkdir -p $(CHECKS_BUILD)/logs
@@ -340,7 +419,7 @@ signoff:
 # Release bars on each configuration, after a whole sign-off whose figures
 # were recorded (SIGNOFF_FLAGS=--record), since the release compares them
 # with the record and refuses to write it in the same run
-RELEASE_CONFIGS := seq_slice seq_top seq_slice_b0 seq_top_b0
+RELEASE_CONFIGS := seq_slice seq_top seq_slice_b0 seq_top_b0 seq_top_a1
 
 .PHONY: signoff-release
 
