@@ -5,10 +5,11 @@ HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_REVISIONS := a0 b0
+HANDOFF_TOP_REVISIONS := a1
 
-.PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS))
+.PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS) $(HANDOFF_TOP_REVISIONS))
 
-handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
+handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS) $(HANDOFF_TOP_REVISIONS))
 
 # Inputs of each revision
 # They are named by path and not as prerequisites, so that the hand-off
@@ -37,6 +38,22 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(eval HANDOFF_SLICE_VIEWS_$(revision) :
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS_$(revision))/seq_slice_$(corner).lib)))
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,seq_slice seq_top,$(eval \
   HANDOFF_DB_$(level)_$(revision) := $(HANDOFF_DIR_$(level)_$(revision))/$(HANDOFF_STAGE_$(revision)))))
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval HANDOFF_BUILT_FROM_$(revision) := $(HANDOFF_SLICE_VIEWS_$(revision))))
+
+# A1 changes the top alone, in metal, on A0's slice, so it ships the top's
+# views with A0's slice views, and A0's top abstract. Its final stage must
+# have been built on A0's final layout and slow slice view as they stand.
+HANDOFF_STAGE_a1 := 14_final
+HANDOFF_BASE_a1 := a0
+HANDOFF_DIR_seq_top_a1 := $(A1_BUILD)
+HANDOFF_DB_seq_top_a1 := $(A1_BUILD)/$(HANDOFF_STAGE_a1)
+HANDOFF_DB_seq_slice_a1 := $(HANDOFF_DB_seq_slice_a0)
+HANDOFF_VIEWS_a1 := $(HANDOFF_VIEWS_a0)
+HANDOFF_SLICE_VIEWS_a1 := $(HANDOFF_SLICE_VIEWS_a0)
+HANDOFF_SDC_seq_slice_a1 := $(HANDOFF_SDC_seq_slice_a0)
+HANDOFF_SDC_seq_top_a1 := sdc/seq_top
+HANDOFF_SDC_ALL_seq_top_a1 := $(TOP_SDC_ALL)
+HANDOFF_BUILT_FROM_a1 := $(HANDOFF_DB_seq_top_a0).def $(HANDOFF_VIEWS_a0)/seq_slice_ss.lib
 
 # Kit Liberty of each corner, to which the top adds the slice's view
 HANDOFF_LIBS_ss := $(SS_LIBS)
@@ -45,11 +62,12 @@ HANDOFF_LIBS_ff := $(FF_LIBS)
 
 # Check that every input exists and is not empty, that the GDS and the
 # netlist were written from the final database as it stands, by the hashes
-# that the GDS rule and the final stage recorded, and that the slice views
-# are those that the top was built with, as its final stage's signature
-# records them. Then sign the inputs that were checked.
+# that the GDS rule and the final stage recorded, and that the top's final
+# stage was built from the files given (the slice views, or for A1 A0's
+# final layout), as its signature records them. Then sign the inputs that
+# were checked.
 # $(1) files, $(2) records of hashes, $(3) the top's final signature,
-# $(4) slice views
+# $(4) files that the top was built from
 define handoff_inputs
 	@mkdir -p $(dir $@)
 	@for file in $(1) $(2) $(3); do \
@@ -59,10 +77,10 @@ define handoff_inputs
 	  changed=$$(sha256sum --check --quiet $$record 2> /dev/null | sed 's/: FAILED.*//'); \
 	  test -z "$$changed" || { echo "stale input: $$(echo $$changed) changed since $$record was written"; exit 1; }; \
 	done
-	@for view in $(4); do \
-	  recorded=$$(awk -v file=$$view '$$2 == file {print $$1; exit}' $(3)); \
-	  test "$$recorded" = "$$(sha256sum $$view | cut -d ' ' -f 1)" \
-	    || { echo "stale input: $$view is not the view that $(3) records"; exit 1; }; \
+	@for file in $(4); do \
+	  recorded=$$(awk -v file=$$file '$$2 == file {print $$1; exit}' $(3)); \
+	  test "$$recorded" = "$$(sha256sum $$file | cut -d ' ' -f 1)" \
+	    || { echo "stale input: $$file is not the file that $(3) records"; exit 1; }; \
 	done
 	@sha256sum $(1) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
@@ -87,7 +105,7 @@ HANDOFF_INPUTS_$(2)_$(1) := $(HANDOFF_DB_$(2)_$(1)).odb $(HANDOFF_DB_$(2)_$(1)).
 HANDOFF_RECORDS_$(2)_$(1) := $(HANDOFF_DIR_$(2)_$(1))/$(2).gds.sha256 $(HANDOFF_DB_$(2)_$(1)).v.sha256
 
 $(HANDOFF_WORK)/$(1)/$(2)/inputs.sig: FORCE
-	$$(call handoff_inputs,$$(HANDOFF_INPUTS_$(2)_$(1)),$$(HANDOFF_RECORDS_$(2)_$(1)),$(HANDOFF_DIR_seq_top_$(1))/$(HANDOFF_STAGE_$(1)).sig,$(HANDOFF_SLICE_VIEWS_$(1)))
+	$$(call handoff_inputs,$$(HANDOFF_INPUTS_$(2)_$(1)),$$(HANDOFF_RECORDS_$(2)_$(1)),$(HANDOFF_DIR_seq_top_$(1))/$(HANDOFF_STAGE_$(1)).sig,$(HANDOFF_BUILT_FROM_$(1)))
 
 # Copy the GDS and the final netlist
 $$(eval $$(call handoff_copy,$(HANDOFF)/$(1)/$(2)/$(2).gds,$(HANDOFF_DIR_$(2)_$(1))/$(2).gds,\
@@ -163,7 +181,7 @@ HANDOFF_FILES_$(2)_$(1) := $(addprefix $(HANDOFF)/$(1)/$(2)/$(2),.gds .lef .v \
 endef
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_level,$(revision),seq_slice)))
-$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_level,$(revision),seq_top)))
+$(foreach revision,$(HANDOFF_REVISIONS) $(HANDOFF_TOP_REVISIONS),$(eval $(call handoff_level,$(revision),seq_top)))
 
 # Slice views of each revision
 # The slice's abstract and Liberty are copies of the views that the top was
@@ -172,10 +190,9 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(foreach view,seq_slice.lef $(foreach c
   $(eval $(call handoff_copy,$(HANDOFF)/$(revision)/seq_slice/$(view),$(HANDOFF_VIEWS_$(revision))/$(view),\
   $(HANDOFF_WORK)/$(revision)/seq_slice/$(view).sig,$(HANDOFF_WORK)/$(revision)/seq_slice/inputs.sig))))
 
-# Top views of each revision
-# The abstract comes from the top's final database with the slice's
-# abstract loaded, and the Liberty of each corner from its parasitics.
-define handoff_top_views
+# Top abstract of each revision, from the top's final database with the
+# slice's abstract loaded
+define handoff_top_abstract
 $(HANDOFF_WORK)/$(1)/seq_top/seq_top.lef.sig: $(HANDOFF_WORK)/$(1)/seq_top/inputs.sig FORCE
 	$$(call signature,$(HANDOFF_DB_seq_top_$(1)).odb $(HANDOFF_VIEWS_$(1))/seq_slice.lef flow/handoff_abstract.tcl \
 	  flow/common.tcl,$(KIT_LEFS))
@@ -187,7 +204,18 @@ $(HANDOFF)/$(1)/seq_top/seq_top.lef: $(HANDOFF_WORK)/$(1)/seq_top/seq_top.lef.si
 	  LEF_FILES="$(KIT_LEFS) $(HANDOFF_VIEWS_$(1))/seq_slice.lef" LIB_FILES="" \
 	  LAYOUT_THREADS=$(HANDOFF_THREADS) \
 	  $$(call layout_stage,flow/handoff_abstract.tcl,$(HANDOFF_WORK)/$(1)/seq_top/lef.log)
+endef
 
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_top_abstract,$(revision))))
+
+# A metal-only revision keeps every pin, the outline and the layers that
+# the abstract blocks, so its abstract is a copy of its base revision's
+$(foreach revision,$(HANDOFF_TOP_REVISIONS),$(eval $(call handoff_copy,$(HANDOFF)/$(revision)/seq_top/seq_top.lef,\
+  $(HANDOFF)/$(HANDOFF_BASE_$(revision))/seq_top/seq_top.lef,$(HANDOFF_WORK)/$(revision)/seq_top/seq_top.lef.sig,\
+  $(HANDOFF)/$(HANDOFF_BASE_$(revision))/seq_top/seq_top.lef)))
+
+# Timing models of each revision's top, from its parasitics
+define handoff_top_models
 # Constraints of the timing models, without the driving cells
 $(HANDOFF_WORK)/$(1)/seq_top/model.sdc.sig: $(HANDOFF_WORK)/$(1)/seq_top/inputs.sig FORCE
 	$$(call signature,$(HANDOFF_SDC_ALL_seq_top_$(1)) flow/handoff_sdc.py,)
@@ -212,22 +240,27 @@ $$(HANDOFF_MODELS_$(1)): $(HANDOFF)/$(1)/seq_top/seq_top_%.lib: $(HANDOFF_WORK)/
 	  $$(call layout_stage,flow/handoff_timing.tcl,$(HANDOFF_WORK)/$(1)/seq_top/model_$$*.log)
 endef
 
-$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_top_views,$(revision))))
+$(foreach revision,$(HANDOFF_REVISIONS) $(HANDOFF_TOP_REVISIONS),$(eval $(call handoff_top_models,$(revision))))
 
-# Manifest of each revision, which fails on a view that is missing or empty
+# Manifest of each revision, which fails on a view that is missing or empty.
+# A metal-only revision's manifest also lists its base revision's slice
+# views, and is written after the base's.
 # $(1) revision
 define handoff_manifest
-$(HANDOFF_WORK)/$(1)/manifest.txt.sig: $(HANDOFF_FILES_seq_slice_$(1)) $(HANDOFF_FILES_seq_top_$(1)) FORCE
-	$$(call signature,$(HANDOFF_FILES_seq_slice_$(1)) $(HANDOFF_FILES_seq_top_$(1)) flow/handoff_manifest.py,\
+HANDOFF_LISTED_$(1) := $(HANDOFF_FILES_seq_slice_$(1)) $(HANDOFF_FILES_seq_top_$(1)) \
+  $(if $(HANDOFF_BASE_$(1)),$(HANDOFF)/$(HANDOFF_BASE_$(1))/manifest.txt)
+
+$(HANDOFF_WORK)/$(1)/manifest.txt.sig: $$(HANDOFF_LISTED_$(1)) FORCE
+	$$(call signature,$$(HANDOFF_LISTED_$(1)) flow/handoff_manifest.py,\
 	  $(HANDOFF_DB_seq_slice_$(1)) $(HANDOFF_DB_seq_top_$(1)) $(HANDOFF_VIEWS_$(1)))
 
 $(HANDOFF)/$(1)/manifest.txt: $(HANDOFF_WORK)/$(1)/manifest.txt.sig
 	python3 flow/handoff_manifest.py $(HANDOFF)/$(1) --revision $(1) \
 	  --slice-database $(HANDOFF_DB_seq_slice_$(1)) --top-database $(HANDOFF_DB_seq_top_$(1)) \
 	  --views $(HANDOFF_VIEWS_$(1)) --sdc $(HANDOFF_SDC_seq_slice_$(1)) $(HANDOFF_SDC_seq_top_$(1)) \
-	  --output $$@
+	  $(if $(HANDOFF_BASE_$(1)),--base $(HANDOFF_BASE_$(1))) --output $$@
 
 handoff-$(1): $(HANDOFF)/$(1)/manifest.txt
 endef
 
-$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_manifest,$(revision))))
+$(foreach revision,$(HANDOFF_REVISIONS) $(HANDOFF_TOP_REVISIONS),$(eval $(call handoff_manifest,$(revision))))

@@ -36,6 +36,15 @@ it. Set ::sdc_corner to ss, tt or ff before reading a file (ss when
 unset), link the final netlist and propagate the clocks.
 """
 
+BASE_NOTES = """\
+Revision {revision} changes the top alone, in metal, on the {base} slice.
+Its slice views are the {base} views, listed above by their place in the
+{base} folder, and its top abstract is a copy of the {base} abstract,
+because the change keeps every pin, the outline and every layer that the
+abstract blocks. Its timing models and constraints were written on the
+{base} slice views, which its top was built and signed off with.
+"""
+
 
 def fail(message):
     print(f"FAIL: {message}")
@@ -62,7 +71,7 @@ def commit():
 
 def same_parasitics(folder, level):
     """Whether every corner has the one extraction."""
-    return len({sha256(folder / level / f"{level}_{corner}.spef") for corner in CORNERS}) == 1
+    return len({sha256(folder / f"{level}_{corner}.spef") for corner in CORNERS}) == 1
 
 
 def expected_views(args):
@@ -70,22 +79,31 @@ def expected_views(args):
     slice_db, top_db = args.slice_database, args.top_database
     slice_sdc, top_sdc = args.sdc
     views = args.views
-    rows = [
+    slice_rows = [
         ("seq_slice/seq_slice.gds", f"copy of {Path(slice_db).parent}/seq_slice.gds"),
         ("seq_slice/seq_slice.lef", f"copy of {views}/seq_slice.lef"),
         ("seq_slice/seq_slice.v", f"copy of {slice_db}.v"),
     ]
     for corner in CORNERS:
-        rows.append((f"seq_slice/seq_slice_{corner}.lib", f"copy of {views}/seq_slice_{corner}.lib"))
-    rows.append(("seq_slice/seq_slice_ss.spef", f"extracted from {slice_db}.odb"))
+        slice_rows.append((f"seq_slice/seq_slice_{corner}.lib", f"copy of {views}/seq_slice_{corner}.lib"))
+    slice_rows.append(("seq_slice/seq_slice_ss.spef", f"extracted from {slice_db}.odb"))
     for corner in CORNERS[1:]:
-        rows.append((f"seq_slice/seq_slice_{corner}.spef", "copy of seq_slice_ss.spef"))
+        slice_rows.append((f"seq_slice/seq_slice_{corner}.spef", "copy of seq_slice_ss.spef"))
     for mode in MODES:
-        rows.append((f"seq_slice/seq_slice_{mode}.sdc",
-                     f"{slice_sdc}_{mode}.sdc, mean arrival of {slice_db}.odb"))
+        slice_rows.append((f"seq_slice/seq_slice_{mode}.sdc",
+                           f"{slice_sdc}_{mode}.sdc, mean arrival of {slice_db}.odb"))
+
+    # A metal-only revision keeps its base revision's slice and top abstract
+    if args.base:
+        rows = [(f"../{args.base}/{name}", f"{args.base} view, unchanged") for name, _ in slice_rows]
+        top_lef = (f"copy of ../{args.base}/seq_top/seq_top.lef, the {args.base} abstract, "
+                   "since pins, outline and blocked layers are unchanged")
+    else:
+        rows = slice_rows
+        top_lef = f"abstract of {top_db}.odb with {views}/seq_slice.lef"
     rows += [
         ("seq_top/seq_top.gds", f"copy of {Path(top_db).parent}/seq_top.gds"),
-        ("seq_top/seq_top.lef", f"abstract of {top_db}.odb with {views}/seq_slice.lef"),
+        ("seq_top/seq_top.lef", top_lef),
         ("seq_top/seq_top.v", f"copy of {top_db}.v"),
     ]
     for corner in CORNERS:
@@ -107,6 +125,7 @@ def main():
     parser.add_argument("--top-database", required=True)
     parser.add_argument("--views", required=True)
     parser.add_argument("--sdc", nargs=2, required=True, metavar=("SLICE", "TOP"))
+    parser.add_argument("--base", help="revision whose slice and top abstract this metal-only revision keeps")
     parser.add_argument("--output", type=Path)
     args = parser.parse_args()
 
@@ -128,11 +147,13 @@ def main():
         sys.exit(1)
 
     # Check that every corner has the one extraction
-    for level in ("seq_slice", "seq_top"):
-        if not same_parasitics(args.folder, level):
+    slice_folder = args.folder / (f"../{args.base}/seq_slice" if args.base else "seq_slice")
+    for level, folder in (("seq_slice", slice_folder), ("seq_top", args.folder / "seq_top")):
+        if not same_parasitics(folder, level):
             fail(f"the {level} parasitics differ between corners")
 
     # Sign every view
+    width = max(26, max(len(name) for name, _ in rows))
     head, state = commit()
     lines = [
         f"Artesian-SEQ hand-off, revision {args.revision}",
@@ -140,13 +161,16 @@ def main():
         f"commit    {head}, tree {state}",
         f"written   {datetime.now(timezone.utc):%Y-%m-%d %H:%M} UTC",
         "",
-        f"{'file':<26} {'bytes':>11}  {'sha256':<64}  source",
+        f"{'file':<{width}} {'bytes':>11}  {'sha256':<64}  source",
     ]
     for name, source in rows:
         path = args.folder / name
-        lines.append(f"{name:<26} {path.stat().st_size:>11}  {sha256(path)}  {source}")
+        lines.append(f"{name:<{width}} {path.stat().st_size:>11}  {sha256(path)}  {source}")
         print(f"  {name}")
     lines += ["", NOTES]
+    if args.base:
+        title = f"Revision {args.revision}"
+        lines += [title, "-" * len(title), BASE_NOTES.format(revision=args.revision, base=args.base)]
 
     text = "\n".join(lines)
     if args.output:
