@@ -148,9 +148,10 @@ proc spare_groups {cells groups} {
   return $found
 }
 
-# Insert the spare gates of a level after global placement: clusters in
-# the bins of the target units, in proportion to their cells, then one in
-# every tile with rows and no cluster. Each gate has its inputs on the
+# Insert the spare gates of a level after global placement: one cluster in
+# every bin that holds enough registers of a target unit, at least a
+# minimum for each unit, the rest of the count by the bins' registers,
+# then one in every tile with rows and no cluster. Each gate has its inputs on the
 # cluster's tie-low net and its output open, and gates, ties and both tie
 # nets are dont_touch, so that no repair uses or removes them. The
 # legalization that follows places them.
@@ -186,28 +187,20 @@ proc insert_spare_gates {level} {
     puts "  unit $unit: [dict get $found $unit] cells"
   }
 
-  # Give the clusters to the bins by their cell counts, the largest
-  # remainders first
-  set total [tcl::mathop::+ {*}[lmap {key members} $bins {llength $members}]]
-  set quotas {}
-  set given 0
-  set remainders {}
-  dict for {key members} $bins {
-    set share [expr {double($wanted) * [llength $members] / $total}]
-    dict set quotas $key [expr {int($share)}]
-    incr given [expr {int($share)}]
-    lappend remainders [list $key [expr {$share - int($share)}]]
-  }
-  foreach item [lsort -real -decreasing -index 1 $remainders] {
-    if {$given >= $wanted} break
-    dict incr quotas [lindex $item 0]
-    incr given
-  }
+  # Give one cluster to every bin that holds enough of one unit's
+  # registers, at the centre of those registers
   set points {}
-  dict for {key quota} $quotas {
-    if {$quota == 0} continue
-    lappend points {*}[spare_groups [dict get $bins $key] $quota]
+  set quotas {}
+  dict for {key members} $bins {
+    foreach {unit pattern} $units {
+      set own [lsearch -all -inline -index 2 $members $unit]
+      if {[llength $own] < $::spare_bin_registers} continue
+      lappend points {*}[spare_groups $own 1]
+      dict set quotas $key 1
+      break
+    }
   }
+  puts "spare cells: [llength $points] clusters in bins of $::spare_bin_registers or more target registers"
 
   # Bring every target unit up to its minimum, with the added clusters
   # spread over that unit's own cells
@@ -219,9 +212,37 @@ proc insert_spare_gates {level} {
     dict for {key members} $bins {
       lappend own {*}[lsearch -all -inline -index 2 $members $unit]
     }
-    puts "  unit $unit: $have clusters by its count, $missing more to reach $::spare_unit_minimum"
+    puts "  unit $unit: $have clusters in its bins, $missing more to reach $::spare_unit_minimum"
     lappend points {*}[spare_groups $own $missing]
   }
+
+  # Give what is left of the count to the bins by their cell counts, the
+  # largest remainders first
+  set left [expr {$wanted - [llength $points]}]
+  if {$left > 0} {
+    set total [tcl::mathop::+ {*}[lmap {key members} $bins {llength $members}]]
+    set extra {}
+    set given 0
+    set remainders {}
+    dict for {key members} $bins {
+      set share [expr {double($left) * [llength $members] / $total}]
+      dict set extra $key [expr {int($share)}]
+      incr given [expr {int($share)}]
+      lappend remainders [list $key [expr {$share - int($share)}]]
+    }
+    foreach item [lsort -real -decreasing -index 1 $remainders] {
+      if {$given >= $left} break
+      dict incr extra [lindex $item 0]
+      incr given
+    }
+    dict for {key count} $extra {
+      if {$count == 0} continue
+      set already [expr {[dict exists $quotas $key] ? [dict get $quotas $key] : 0}]
+      set groups [spare_groups [dict get $bins $key] [expr {$already + $count}]]
+      lappend points {*}[lrange $groups $already end]
+    }
+  }
+  puts "spare cells: [llength $points] clusters for the target units"
 
   # Add one cluster to every tile that has room in its rows and none yet
   set members [list tie_low $spare_tie_low tie_high $spare_tie_high {*}$spare_gates]

@@ -31,14 +31,23 @@ set spare_tie_high TIEHIx1_ASAP7_75t_L
 # Placement: how many clusters and where
 # The share is taken against the cells at global placement, which the
 # tree and the repairs raise by a tenth in the slice and a fifth at the
-# top, so the spares end near 1.1% of each level's final instances.
+# top, so the spares end near 1.1% of each level's final instances. Where
+# the bins below need more clusters than the share gives, the bins win.
 set spare_share 0.012
 
-# Clusters go to bins of the target units' cells in proportion to their
-# counts. From a cluster at a bin's centre, a 30 um bin puts every cell of
-# the bin within 30 um of wire, inside an INVx1's reach at SS (36 um on M2,
-# its slowest layer).
+# Target registers are counted in bins of this size, in um. From a cluster
+# at the centre of a bin's registers, every one of them lies within 30 um
+# of wire, inside an INVx1's reach at SS (36 um on M2, its slowest layer).
 set spare_bin 30.0
+
+# Every bin with at least this many registers of one target unit gets a
+# cluster first. The APB holding registers spread over about 45 um, and
+# their scan flops' outputs drive about 27 um within the transition limit,
+# so a branch from one of their nets to a cluster two bins away doubled
+# that net in the trial A1 (46 to 93 um, 66 to 138 ps at SS). The share
+# given by register counts alone had put up to six clusters into the
+# densest bin and none into some others.
+set spare_bin_registers 8
 
 # Every target unit gets at least this many clusters. A change of the
 # register map starts at the APB holding registers and reduces a 32-bit
