@@ -58,17 +58,21 @@ set clock_pad_limit 16
 set slice_skew_target 100
 
 # Timing repair
-# Hold is repaired once, on the routed and extracted layout, 6 ps past the
-# 5 ps uncertainty at SS and FF. Sign-off's extraction read the top's
-# worst hold at FF 2.5 ps below the flow's own in release 1.1, and 4.0 ps
-# below it on the egress relays' outputs at a margin of 3 ps, where 11
-# endpoints then missed by up to 0.9 ps.
+# Hold is repaired once, on the routed and extracted layout, 9 ps past the
+# 5 ps uncertainty at SS and FF, which covers B0's 10 ps uncertainty and
+# its own 4 ps target. Sign-off's extraction read the top's worst hold at
+# FF 2.5 ps below the flow's own in release 1.1, and 4.0 ps below it on the
+# egress relays' outputs at a margin of 3 ps, so 6 ps served up to release
+# 1.2. With the spares, an A0 repaired at 6 ps took 2,313 hold buffers and
+# left its B0 3,772 to add, over the cap of 5% of A0's cells.
 set setup_margin 10
-set routed_hold_margin 6
+set routed_hold_margin 9
 
 # Further hold margin on the ingress inputs' paths in the routed repair, in
-# ps; 0 in release 1.2
-set routed_port_hold_extra 0
+# ps, so that A0 repairs them to B0's own target for the ports (22 ps, plan,
+# section B0 ECO). With none, B0 put 3,040 delays on the ingress entries'
+# data inputs of an A0 with spares, over its cap; 0 up to release 1.2.
+set routed_port_hold_extra 13
 set routed_slew_limit 90
 
 # Global route
