@@ -1,15 +1,16 @@
 # A1 layout: the patch on A0's routed top, its routing and final views
 
 A1_START := $(TOP_BUILD)/11_final
-A1_REACH := $(TOP_BUILD)/reports/spare_reach.rpt
+A1_REACH := $(A1_BUILD)/reports/a1_reach.rpt
 A1_FLOW := flow/common.tcl flow/report.tcl flow/top_settings.tcl flow/top_route_settings.tcl \
            flow/a1_settings.tcl flow/kit.mk tools/tools.mk
 A1_THREADS := 4
 A1_ENV = BUILD_DIR=$(A1_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(TOP_LEFS)" LIB_FILES="$(TOP_SS_LIBS)" \
   LAYOUT_THREADS=$(A1_THREADS) A1_START=$(A1_START).odb A1_START_DEF=$(A1_START).def A1_REACH=$(A1_REACH)
 
-.PHONY: top-a1-patch top-a1-route top-a1 top-a1-final-report top-a1-record top-a1-gds top-a1-equiv a1
+.PHONY: top-a1-reach top-a1-patch top-a1-route top-a1 top-a1-final-report top-a1-record top-a1-gds top-a1-equiv a1
 
+top-a1-reach: $(A1_REACH)
 top-a1-patch: $(A1_BUILD)/12_patch.odb
 top-a1-route: $(A1_BUILD)/13_route.def
 top-a1: $(A1_BUILD)/14_final.odb
@@ -17,6 +18,18 @@ top-a1-final-report: $(A1_BUILD)/reports/14_final_ss.rpt $(A1_BUILD)/reports/14_
 top-a1-record: $(A1_BUILD)/reports/14_final_patch.rpt
 top-a1-gds: $(A1_BUILD)/seq_top.gds
 a1: top-a1-gds top-a1-final-report top-a1-record top-a1-equiv
+
+# Reach at SS of every output of the kit's cells, which bounds the patch's
+# nets whichever cell drives them
+$(A1_REACH).sig: FORCE
+	$(call signature,flow/a1_reach.tcl flow/spare_settings.tcl $(A1_FLOW),$(KIT_LEFS) $(SS_LIBS))
+
+$(A1_REACH): $(A1_REACH).sig
+	@mkdir -p $(A1_BUILD)/logs $(A1_BUILD)/reports
+	@echo "reach of the kit's cells for the A1 patch"
+	@BUILD_DIR=$(A1_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(KIT_LEFS)" LIB_FILES="$(SS_LIBS)" \
+	  LAYOUT_THREADS=$(A1_THREADS) $(call layout_stage,flow/a1_reach.tcl,$(A1_BUILD)/logs/12_reach.log)
+	@tail -n 1 $(A1_BUILD)/logs/12_reach.log
 
 # Patch: map the gates onto spares and reconnect their pins
 $(A1_BUILD)/12_patch.sig: $(A1_START).odb $(A1_REACH) $(TOP_VIEWS)/seq_slice.lef FORCE
@@ -26,7 +39,7 @@ $(A1_BUILD)/12_patch.odb: $(A1_BUILD)/12_patch.sig
 	@mkdir -p $(A1_BUILD)/logs $(A1_BUILD)/reports
 	@echo "A1 patch on $(A1_START).odb"
 	@$(A1_ENV) $(call layout_stage,flow/a1_patch.tcl,$(A1_BUILD)/logs/12_patch.log)
-	@grep -E "^gate |spares used" $(A1_BUILD)/logs/12_patch.log
+	@grep -E "^gate |^mapping|spares used|set aside" $(A1_BUILD)/logs/12_patch.log
 
 # Route the touched nets with every other wire held, in a scratch session,
 # and splice their wires into the patched DEF
@@ -36,7 +49,7 @@ $(A1_BUILD)/13_route.sig: $(A1_BUILD)/12_patch.odb FORCE
 $(A1_BUILD)/13_route.def: $(A1_BUILD)/13_route.sig
 	@echo "A1 routing of the touched nets"
 	@$(A1_ENV) $(call layout_stage,flow/a1_route.tcl,$(A1_BUILD)/logs/13_route.log)
-	@grep -E "^held |routed without|^spliced" $(A1_BUILD)/logs/13_route.log
+	@grep -E "^held |^pruned|routed without|^spliced" $(A1_BUILD)/logs/13_route.log
 
 # Final database, checked against A0's DEF. It also records the hashes
 # of the database and the netlist that it wrote, as A0's final stage does.

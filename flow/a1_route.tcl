@@ -16,10 +16,13 @@ foreach lef $::env(LEF_FILES) {
 read_def $::env(BUILD_DIR)/12_patch.def
 set block [ord::get_db_block]
 set touched {}
+set pruned {}
 set file [open $::env(BUILD_DIR)/a1_nets.txt]
 foreach line [split [read $file] "\n"] {
-  if {$line ne ""} {
-    dict set touched [lindex $line 0] 1
+  if {$line eq ""} continue
+  dict set touched [lindex $line 0] 1
+  if {[lindex $line 2] eq "pruned"} {
+    dict set pruned [lindex $line 0] {}
   }
 }
 close $file
@@ -47,11 +50,304 @@ proc shape_layer {shape} {
   }
 }
 
+# Return the entries of the named nets in a DEF's NETS section
+proc pick_entries {path names} {
+  set file [open $path]
+  set entries {}
+  set inside 0
+  set name ""
+  while {[gets $file line] >= 0} {
+    if {!$inside} {
+      set inside [string match "NETS *" $line]
+      continue
+    }
+    if {[string match "END NETS*" $line]} break
+    if {[regexp {^\s+- (\S+)} $line -> next]} {
+      set name [expr {[dict exists $names $next] ? $next : ""}]
+    }
+    if {$name ne ""} {
+      dict append entries $name "$line\n"
+    }
+  }
+  close $file
+  return $entries
+}
+
+# Return the elements of one routing statement of a DEF: wires (wire,
+# layer, two points, their extensions), vias (via, x, y) and patches
+# (rect, layer, box)
+proc statement_elements {statement} {
+  set tech [[ord::get_db] getTech]
+  set tokens [regexp -all -inline {\([^)]*\)|[^\s()]+} $statement]
+  set layer [$tech findLayer [lindex $tokens 0]]
+  set elements {}
+  set point ""
+  set rect 0
+  for {set i 1} {$i < [llength $tokens]} {incr i} {
+    set token [lindex $tokens $i]
+    if {$token in {MASK STYLE TAPERRULE}} {
+      incr i
+      continue
+    }
+    if {$token in {TAPER VIRTUAL ;}} continue
+    if {$token eq "RECT"} {
+      set rect 1
+      continue
+    }
+    if {[string index $token 0] eq "("} {
+      set values [string trim $token "() "]
+      if {$rect} {
+        lassign $point x y
+        lappend elements [list rect $layer $x $y {*}$values]
+        set rect 0
+        continue
+      }
+      lassign $values x y ext
+      if {$x eq "*"} {
+        set x [lindex $point 0]
+      }
+      if {$y eq "*"} {
+        set y [lindex $point 1]
+      }
+      if {$ext eq ""} {
+        set ext [expr {[$layer getWidth] / 2}]
+      }
+      if {$point ne ""} {
+        lappend elements [list wire $layer {*}$point $x $y $ext]
+      }
+      set point [list $x $y $ext]
+      continue
+    }
+    set via [$tech findVia $token]
+    if {$via eq "NULL"} {
+      set via [[ord::get_db_block] findVia $token]
+    }
+    if {$via eq "NULL"} {
+      fail "no via $token"
+    }
+    lassign $point x y
+    lappend elements [list via $via $x $y]
+    foreach box [$via getBoxes] {
+      set box_layer [$box getTechLayer]
+      if {[$box_layer getType] eq "ROUTING" && $box_layer ne $layer} {
+        set next $box_layer
+      }
+    }
+    set layer $next
+  }
+  return $elements
+}
+
+# Routing layers that a via joins, bottom first, and its cut layer
+proc via_layers {via} {
+  set routing {}
+  set cut ""
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {[$layer getType] eq "CUT"} {
+      set cut [$layer getName]
+    } elseif {[$layer getName] ni $routing} {
+      lappend routing [$layer getName]
+    }
+  }
+  return [list {*}[lsort -command {apply {{a b} {
+    expr {[[[[ord::get_db] getTech] findLayer $a] getRoutingLevel] - [[[[ord::get_db] getTech] findLayer $b] getRoutingLevel]}
+  }}} $routing] $cut]
+}
+
+proc group_root {name} {
+  upvar group group
+  while {[dict get $group $name] ne $name} {
+    set name [dict get $group $name]
+  }
+  return $name
+}
+
+# Prune the nets that only lost pins, each a cluster's tie net, before
+# they are routed. Their A0 wires stay, but for every branch that now
+# leads to no pin of the net, which is cut back to where it joins the
+# rest. The wires are a graph of points on layers, joined by wires and
+# vias, and a point on a pin of the net is a terminal. A dead end that is
+# no terminal loses its wire or via until none is left. Nothing on a held
+# layer is cut. The router then starts from what is left, and on the
+# candidate A0 kept 56 to 61 of the 62 to 64 wires and vias of the three
+# tie nets beside the holding flops, where it had routed them anew.
+set pruned_entries [pick_entries $::env(BUILD_DIR)/12_patch.def $pruned]
+foreach name [dict keys $pruned] {
+  set net [$block findNet $name]
+  set text [dict get $pruned_entries $name]
+  set statements {}
+  if {[regexp {\+ ROUTED(.*)$} $text -> body]} {
+    set body [string trim [string trimright $body " ;\n"]]
+    set statements [lmap statement [split [regsub -all {\s+NEW\s+} $body \x01] \x01] {string trim $statement}]
+  }
+
+  # Elements, each with its points and whether it may go. A patch stands
+  # at one point.
+  set elements {}
+  set points {}
+  foreach statement $statements {
+    foreach element [statement_elements $statement] {
+      set kind [lindex $element 0]
+      if {$kind eq "via"} {
+        lassign $element kind via x y
+        lassign [via_layers $via] bottom top cut
+        set ends [list $bottom,$x,$y $top,$x,$y]
+        set fixed [expr {$cut in $a1_held_layers}]
+      } elseif {$kind eq "wire"} {
+        lassign $element kind layer x0 y0 ext0 x1 y1
+        set ends [list [$layer getName],$x0,$y0 [$layer getName],$x1,$y1]
+        set fixed [expr {[$layer getName] in $a1_held_layers}]
+      } else {
+        lassign $element kind layer x y
+        set ends [list [$layer getName],$x,$y]
+        set fixed [expr {[$layer getName] in $a1_held_layers}]
+      }
+      foreach end $ends {
+        dict set points $end 1
+      }
+      lappend elements [list $element $ends $fixed]
+    }
+  }
+
+  # A wire also joins every point that lies on it between its ends
+  set joined {}
+  set number 0
+  foreach item $elements {
+    lassign $item element ends
+    if {[lindex $element 0] eq "wire"} {
+      lassign $element kind layer x0 y0 ext0 x1 y1
+      foreach point [dict keys $points] {
+        lassign [split $point ,] point_layer x y
+        if {$point_layer ne [$layer getName] || $point in $ends} continue
+        if {$x >= min($x0, $x1) && $x <= max($x0, $x1) && $y >= min($y0, $y1) && $y <= max($y0, $y1)} {
+          lappend ends $point
+        }
+      }
+    }
+    dict set joined $number $ends
+    incr number
+  }
+
+  # Terminals: points on a pin that the net keeps
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set boxes {}
+    foreach item [$iterm getGeometries] {
+      lassign $item layer rect
+      lappend boxes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+    lappend pins $boxes
+  }
+  set terminal {}
+  foreach point [dict keys $points] {
+    lassign [split $point ,] layer x y
+    for {set p 0} {$p < [llength $pins]} {incr p} {
+      foreach box [lindex $pins $p] {
+        lassign $box box_layer x0 y0 x1 y1
+        if {$box_layer eq $layer && $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+          dict set terminal $point $p
+        }
+      }
+    }
+  }
+
+  # Cut dead ends back
+  set alive {}
+  dict for {number ends} $joined {
+    dict set alive $number 1
+  }
+  set cut 1
+  while {$cut} {
+    set cut 0
+    set degree {}
+    dict for {number unused} $alive {
+      foreach end [dict get $joined $number] {
+        dict incr degree $end
+      }
+    }
+    dict for {number unused} $alive {
+      if {[lindex [lindex $elements $number] 2]} continue
+      foreach end [dict get $joined $number] {
+        if {[dict get $degree $end] == 1 && ![dict exists $terminal $end]} {
+          dict unset alive $number
+          set cut 1
+          break
+        }
+      }
+    }
+  }
+
+  # Check that what is left joins every pin
+  set group {}
+  foreach point [dict keys $points] {
+    dict set group $point $point
+  }
+  for {set p 0} {$p < [llength $pins]} {incr p} {
+    dict set group pin$p pin$p
+  }
+  dict for {number unused} $alive {
+    set ends [dict get $joined $number]
+    foreach end [lrange $ends 1 end] {
+      dict set group [group_root $end] [group_root [lindex $ends 0]]
+    }
+  }
+  dict for {point p} $terminal {
+    dict set group [group_root $point] [group_root pin$p]
+  }
+  set roots {}
+  for {set p 0} {$p < [llength $pins]} {incr p} {
+    dict set roots [group_root pin$p] 1
+  }
+  if {[dict size $roots] > 1} {
+    puts "pruning $name leaves its pins in [dict size $roots] parts, so it is routed anew"
+    odb::dbWire_destroy [$net getWire]
+    continue
+  }
+
+  # Write what is left as the net's wires, one path for each element,
+  # which the router takes as the start of its route
+  odb::dbWire_destroy [$net getWire]
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  set kept 0
+  for {set number 0} {$number < [llength $elements]} {incr number} {
+    if {![dict exists $alive $number]} continue
+    set element [lindex [lindex $elements $number] 0]
+    set kind [lindex $element 0]
+    if {$kind eq "rect"} {
+      lassign $element kind layer x y x0 y0 x1 y1
+      $encoder newPath $layer ROUTED
+      $encoder addPoint $x $y
+      $encoder addRect $x0 $y0 $x1 $y1
+    } elseif {$kind eq "via"} {
+      lassign $element kind via x y
+      $encoder newPath [[[ord::get_db] getTech] findLayer [lindex [via_layers $via] 0]] ROUTED
+      $encoder addPoint $x $y
+      if {[$via getObjectType] eq "dbTechVia"} {
+        $encoder addTechVia $via
+      } else {
+        $encoder addVia $via
+      }
+    } else {
+      lassign $element kind layer x0 y0 ext0 x1 y1 ext1
+      $encoder newPath $layer ROUTED
+      $encoder addPoint $x0 $y0 $ext0
+      $encoder addPoint $x1 $y1 $ext1
+    }
+    incr kept
+  }
+  $encoder end
+  puts "pruned $name to $kept of [llength $elements] wires and vias"
+}
+
 # Branch the nets that gained a spare's input and have wires on a held
 # layer. The router would route such a net anew on the patch's layers, so
-# the net is held like the others and each new pin gets a net of its own,
-# with a terminal on the nearest wire of the held net on the patch's
-# layers. The branch's wires are added to the held net's in the splice.
+# the net is held like the others and each spare on it gets a net of its
+# own for its pins there, with a terminal on the nearest wire of the held
+# net on the patch's layers. The branch's wires are added to the held
+# net's in the splice.
 set patch_layers {}
 set inside 0
 foreach layer [[[ord::get_db] getTech] getLayers] {
@@ -63,6 +359,35 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
   }
   if {[$layer getName] eq $a1_top_layer} break
 }
+# A terminal sits on the held wire, whose metal shuts it in on its own
+# layer, so the router reaches it only by a via from a crossing track of
+# a neighbouring layer. List those tracks for each of the patch's layers.
+set crossings {}
+foreach name $patch_layers {
+  set layer [[[ord::get_db] getTech] findLayer $name]
+  set index [lsearch -exact $patch_layers $name]
+  set values {}
+  foreach neighbour [lrange $patch_layers [expr {max($index - 1, 0)}] [expr {$index + 1}]] {
+    set other [[[ord::get_db] getTech] findLayer $neighbour]
+    if {[$other getDirection] eq [$layer getDirection]} continue
+    set grid [$block findTrackGrid $other]
+    lappend values {*}[expr {[$layer getDirection] eq "HORIZONTAL" ? [$grid getGridX] : [$grid getGridY]}]
+  }
+  dict set crossings $name [lsort -integer -unique $values]
+}
+
+# Return the crossing nearest a value between two bounds, or nothing
+proc nearest_crossing {values value low high} {
+  set best ""
+  foreach candidate $values {
+    if {$candidate < $low || $candidate > $high} continue
+    if {$best eq "" || abs($candidate - $value) < abs($best - $value)} {
+      set best $candidate
+    }
+  }
+  return $best
+}
+
 set branches {}
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -81,30 +406,48 @@ foreach name [dict keys $touched] {
     }
   }
   if {!$on_held} continue
+  set spare_pins {}
   foreach iterm [$net getITerms] {
-    if {![regexp $a1_spare_pattern [[$iterm getInst] getName]]} continue
-    lassign [$iterm getAvgXY] found x y
+    if {[regexp $a1_spare_pattern [[$iterm getInst] getName]]} {
+      dict lappend spare_pins [[$iterm getInst] getName] $iterm
+    }
+  }
+  dict for {spare iterms} $spare_pins {
+    lassign [[lindex $iterms 0] getAvgXY] found x y
     set best ""
     set best_distance 0
     foreach item $boxes {
       lassign $item layer x0 y0 x1 y1
-      set distance [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
+      set half [expr {[$layer getWidth] / 2}]
+      set values [dict get $crossings [$layer getName]]
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        set cx [nearest_crossing $values $x [expr {$x0 + $half}] [expr {$x1 - $half}]]
+        set cy [expr {($y0 + $y1) / 2}]
+        if {$cx eq ""} continue
+      } else {
+        set cx [expr {($x0 + $x1) / 2}]
+        set cy [nearest_crossing $values $y [expr {$y0 + $half}] [expr {$y1 - $half}]]
+        if {$cy eq ""} continue
+      }
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
       if {$best eq "" || $distance < $best_distance} {
-        set best $item
+        set best [list $layer $cx $cy]
         set best_distance $distance
       }
     }
     if {$best eq ""} {
       fail "net $name has no wire on the patch's layers to branch from"
     }
-    lassign $best layer x0 y0 x1 y1
+    lassign $best layer cx cy
     set size [$layer getWidth]
-    set px [expr {min(max($x - $size / 2, $x0), $x1 - $size)}]
-    set py [expr {min(max($y - $size / 2, $y0), $y1 - $size)}]
+    set px [expr {$cx - $size / 2}]
+    set py [expr {$cy - $size / 2}]
     set branch a1_branch_[dict size $branches]
-    $iterm disconnect
     set stub [odb::dbNet_create $block $branch]
-    $iterm connect $stub
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $stub
+    }
     set terminal [odb::dbBTerm_create $stub $branch]
     $terminal setIoType INPUT
     set pin [odb::dbBPin_create $terminal]
@@ -112,8 +455,9 @@ foreach name [dict keys $touched] {
     $pin setPlacementStatus FIRM
     dict set branches $branch $name
     dict set touched $branch 1
-    puts [format "branch %s of %s to %s/%s from %s at %.3f %.3f" $branch $name [[$iterm getInst] getName] \
-      [[$iterm getMTerm] getName] [$layer getName] [ord::dbu_to_microns $px] [ord::dbu_to_microns $py]]
+    puts [format "branch %s of %s to %s %s from %s at %.3f %.3f" $branch $name $spare \
+      [join [lmap iterm $iterms {[$iterm getMTerm] getName}] ,] [$layer getName] \
+      [ord::dbu_to_microns $px] [ord::dbu_to_microns $py]]
   }
   dict unset touched $name
 }
