@@ -232,6 +232,44 @@ proc upsize_clock_buffers {aim sizes} {
   puts "$upsized tree buffers upsized"
 }
 
+# Put a buffer halfway to the slow loads of each tree net whose driver is
+# already the largest size, which no upsizing can mend. The new buffer
+# takes the next size down.
+proc split_clock_nets {aim sizes} {
+  set largest [lindex $sizes end]
+  set split 0
+  foreach output [get_pins -hierarchical */Y] {
+    if {![sta::is_clock $output]} continue
+    set inst [get_property $output instance]
+    if {[get_property $inst ref_name] ne $largest} continue
+    set slow {}
+    foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      if {[get_property $load slew_max] > $aim} {
+        lappend slow $load
+      }
+    }
+    if {![llength $slow]} continue
+    lassign [lrange [[sta::sta_to_db_pin $output] getAvgXY] end-1 end] x0 y0
+    set x1 0.0
+    set y1 0.0
+    foreach load $slow {
+      lassign [lrange [[sta::sta_to_db_pin $load] getAvgXY] end-1 end] x y
+      set x1 [expr {$x1 + double($x) / [llength $slow]}]
+      set y1 [expr {$y1 + double($y) / [llength $slow]}]
+    }
+    set middle [list [ord::dbu_to_microns [expr {round(($x0 + $x1) / 2)}]] \
+      [ord::dbu_to_microns [expr {round(($y0 + $y1) / 2)}]]]
+    insert_buffer -buffer_cell [lindex $sizes end-1] -load_pins $slow -location $middle \
+      -buffer_name clock_split -net_name clock_split_net
+    puts [format "  %s: buffer at %s for %d of its loads" [get_full_name $inst] $middle [llength $slow]]
+    incr split
+  }
+  puts "$split tree nets split"
+  if {$split} {
+    estimate_parasitics -global_routing
+  }
+}
+
 # Print the worst slacks and the total negative slack under a label
 proc print_slack {label} {
   puts $label

@@ -142,6 +142,7 @@ if {$clock_distribution eq "trunk"} {
   even_clock_trees $clock_skew_bound $clock_slew_bound
   estimate_parasitics -global_routing
   upsize_clock_buffers $clock_upsize_aim $clock_buffers
+  split_clock_nets $clock_split_aim $clock_buffers
 }
 report_slice_skew ss
 print_slack "before repair"

@@ -36,6 +36,12 @@ set scan_arrival_bin 10.0
 # 16 ps more once extracted than on the routed estimates.
 set clock_upsize_aim 50
 
+# A tree net whose driver is already the largest buffer, and whose loads
+# still read over this at global route, gets a buffer halfway to those
+# loads. With spares, the root net of one ingress gate's subtree read
+# 87.4 ps there and 84.3 ps routed, over the 80 ps clock-path limit.
+set clock_split_aim 70
+
 # Core clock distribution: the tree stage's own tree from the pin (stock),
 # or a buffered trunk to a tap at each slice column (trunk). The trunk met
 # its slew and the top-to-slice skew, but the top's hold buffers took 8.0%
