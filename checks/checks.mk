@@ -351,7 +351,7 @@ signoff-build-b0:
 	$(MAKE) top-b0-gds top-b0-equiv
 
 signoff-build-a1:
-	$(MAKE) a1 top-a1-equiv
+	$(MAKE) a1
 
 # Whole sign-off of each level, which passes only on SIGNOFF PASS.
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.

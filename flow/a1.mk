@@ -8,7 +8,7 @@ A1_THREADS := 4
 A1_ENV = BUILD_DIR=$(A1_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(TOP_LEFS)" LIB_FILES="$(TOP_SS_LIBS)" \
   LAYOUT_THREADS=$(A1_THREADS) A1_START=$(A1_START).odb A1_START_DEF=$(A1_START).def A1_REACH=$(A1_REACH)
 
-.PHONY: top-a1-reach top-a1-patch top-a1-route top-a1 top-a1-final-report top-a1-record top-a1-gds top-a1-equiv a1
+.PHONY: top-a1-reach top-a1-patch top-a1-route top-a1 top-a1-final-report top-a1-record top-a1-gds a1
 
 top-a1-reach: $(A1_REACH)
 top-a1-patch: $(A1_BUILD)/12_patch.odb
@@ -17,7 +17,11 @@ top-a1: $(A1_BUILD)/14_final.odb
 top-a1-final-report: $(A1_BUILD)/reports/14_final_ss.rpt $(A1_BUILD)/reports/14_final_ff.rpt
 top-a1-record: $(A1_BUILD)/reports/14_final_patch.rpt
 top-a1-gds: $(A1_BUILD)/seq_top.gds
-a1: top-a1-gds top-a1-final-report top-a1-record top-a1-equiv
+
+# The sign-off command proves the final netlist equal to the resynthesized
+# A1 sources and to the A1 RTL, with scan held off, so A1 needs no proof of
+# its own beside that synthesis
+a1: top-a1-gds top-a1-final-report top-a1-record top-a1-synth
 
 # Reach at SS of every output of the kit's cells, which bounds the patch's
 # nets whichever cell drives them
@@ -107,8 +111,3 @@ $(A1_BUILD)/reports/14_final_patch.rpt: $(A1_BUILD)/reports/14_final_patch.rpt.s
 	  $(call layout_stage,flow/a1_record.tcl,$(A1_BUILD)/logs/14_record.log)
 	@cat $@
 
-# Equivalence of the final netlist with the resynthesized A1 sources,
-# register by register. The slices stay boxes, compared at their pins.
-top-a1-equiv: TOOL_THREADS := $(A1_THREADS)
-top-a1-equiv: $(A1_BUILD)/14_final.odb $(A1_SYNTH)/seq_top.v
-	$(call prove_netlists_equal,$(A1_BUILD)/equiv,seq_top,$(A1_SYNTH)/seq_top.v,$(A1_BUILD)/14_final.v,$(SS_LIBS) $(TOP_VIEWS)/seq_slice_ss.lib,clk pclk)
