@@ -424,6 +424,17 @@ dict for {field members} $collectors {
     dict set groups $field $group [concat $members_so_far $gate]
   }
 }
+set group_of {}
+set nor_gates {}
+dict for {field field_groups} $groups {
+  dict for {group members} $field_groups {
+    foreach gate $members {
+      dict set group_of $gate $group
+    }
+    set readers [dict get $readers_of [dict get $gate_output $group]]
+    dict set nor_gates $group [expr {[llength $readers] == 1 ? [lindex $readers 0] : ""}]
+  }
+}
 puts "[llength $gates] gates in the table, [llength [concat {*}[dict values $collectors]]] of them OR gates"
 
 # Bit inputs of an OR gate on the cell that it stands on
@@ -557,7 +568,8 @@ proc branch_distance {point boxes} {
 }
 
 # A net of the patch lives while its driving gate is mapped, and a gate
-# other than an OR gate while one of its inputs lives
+# other than an OR gate while one of its inputs lives or while it has
+# only tied inputs
 proc live {name} {
   global drivers_of mapped
   return [expr {![dict exists $drivers_of $name] || [dict exists $mapped [dict get $drivers_of $name]]}]
@@ -565,12 +577,15 @@ proc live {name} {
 
 proc gate_alive {gate} {
   global gate_sources
+  set inputs 0
   foreach {pin source} [dict get $gate_sources $gate] {
-    if {$source ne "low" && [live $source]} {
+    if {$source eq "low"} continue
+    if {[live $source]} {
       return 1
     }
+    incr inputs
   }
-  return 0
+  return [expr {!$inputs}]
 }
 
 # Estimate of a net's routed length in dbu, with its pins at the given
@@ -624,11 +639,12 @@ proc net_reach {name} {
 # Nets on a gate's input pins, by pin, on the cell that it stands on. An
 # OR gate's bit inputs take its bits in order, an input left over repeats
 # its first bit, and its other inputs are tied low. An input whose gate
-# is left out repeats the gate's first input that is not. On a smaller
-# cell of its list, a gate's distinct nets take that cell's inputs in
-# order.
+# is left out repeats the gate's first input that is not, except on a NOR
+# gate of a group, where it stays on the cluster's tie-low net and adds no
+# load to another OR gate's net. On a smaller cell of its list, a gate's
+# distinct nets take that cell's inputs in order.
 proc gate_pin_nets {gate} {
-  global gate_sources gate_bits gate_master gate_masters complements bit_gates
+  global gate_sources gate_bits gate_master gate_masters complements bit_gates nor_gates
   set master [dict get $gate_master $gate]
   set chosen {}
   if {[dict exists $bit_gates $gate]} {
@@ -651,9 +667,10 @@ proc gate_pin_nets {gate} {
     }
   }
   set first [lindex [lmap net [dict values $chosen] {expr {$net eq "low" ? [continue] : $net}}] 0]
+  set spare_input [expr {[dict exists $nor_gates $gate] ? "low" : $first}]
   foreach {pin source} [dict get $gate_sources $gate] {
     if {![dict exists $chosen $pin]} {
-      dict set chosen $pin $first
+      dict set chosen $pin $spare_input
     }
   }
   if {$master ne [lindex [dict get $gate_masters $gate] 0]} {
@@ -666,7 +683,8 @@ proc gate_pin_nets {gate} {
     set chosen {}
     set index 0
     foreach pin [input_pins $master] {
-      dict set chosen $pin [lindex $distinct [expr {$index < [llength $distinct] ? $index : 0}]]
+      dict set chosen $pin [expr {$index < [llength $distinct] ? [lindex $distinct $index] :
+        ($spare_input eq "low" ? "low" : [lindex $distinct 0])}]
       incr index
     }
   }
@@ -1335,13 +1353,87 @@ foreach pass {1 2} {
     take_spare $gate $inst
   }
 }
+# Nets of an OR gate with those of its group's NOR gate and buffer
+proc group_nets {gate} {
+  global group_of nor_gates mapped
+  set names [gate_nets $gate]
+  set nor [dict get $group_of $gate]
+  foreach member [list $nor [dict get $nor_gates $nor]] {
+    if {$member ne "" && [dict exists $mapped $member]} {
+      lappend names {*}[gate_nets $member]
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# Best places of an OR gate's NOR gate and buffer with the OR gate on a
+# spare: the NOR gate on any spare of its cells within the group radius
+# of that spare, and the buffer where it stands or on the free buffer
+# nearest the NOR gate. Returns the score, the NOR gate's spare and the
+# buffer's spare, or nothing.
+proc group_move {gate inst names crowd_before} {
+  global group_of nor_gates mapped gate_master spare_point free a1_group_radius a1_ratio_target
+  set nor [dict get $group_of $gate]
+  if {![dict exists $mapped $nor]} {
+    return ""
+  }
+  set buffer [dict get $nor_gates $nor]
+  if {$buffer ne "" && ![dict exists $mapped $buffer]} {
+    set buffer ""
+  }
+  set saved [list $mapped $gate_master]
+  dict set mapped $gate $inst
+  dict set gate_master $gate [[$inst getMaster] getName]
+  set radius [ord::microns_to_dbu $a1_group_radius]
+  lassign [dict get $spare_point $inst] x y
+  set best ""
+  foreach candidate [concat [list [dict get $mapped $nor]] [free_spares $nor]] {
+    if {$candidate eq $inst} continue
+    lassign [dict get $spare_point $candidate] candidate_x candidate_y
+    if {abs($candidate_x - $x) + abs($candidate_y - $y) > $radius} continue
+    dict set mapped $nor $candidate
+    dict set gate_master $nor [[$candidate getMaster] getName]
+    set options [list ""]
+    if {$buffer ne ""} {
+      set options [list [dict get $mapped $buffer]]
+      set nearest [nearest_free $buffer [dict get $spare_point $candidate]]
+      if {$nearest ne "" && $nearest ne $inst && $nearest ne $candidate} {
+        lappend options $nearest
+      }
+    }
+    foreach option $options {
+      if {$option ne ""} {
+        dict set mapped $buffer $option
+        dict set gate_master $buffer [[$option getMaster] getName]
+      }
+      lassign [judge $names] worst sum
+      set worst [expr {max($worst, $a1_ratio_target)}]
+      if {$best eq "" || $worst <= [lindex $best 0 0] + 1e-6} {
+        set trial [list $worst [expr {[crowding] - $crowd_before}] $sum]
+        if {$best eq "" || [ranks_before $trial [lindex $best 0]]} {
+          set best [list $trial $candidate $option]
+        }
+      }
+    }
+    lassign $saved mapped gate_master
+    dict set mapped $gate $inst
+    dict set gate_master $gate [[$inst getMaster] getName]
+  }
+  lassign $saved mapped gate_master
+  return $best
+}
+
 # Search: try each mapped gate on every free spare of its cell within the
 # radius, then give the bits again, until neither changes. A place is
 # judged first by the worst ratio over the gate's nets, counted as no less
 # than the target, then by the change in crowding, then by the sum of the
-# ratios. The best mapping seen, judged on every net, is kept.
+# ratios. An OR gate whose group has a net over the target is also tried
+# with its NOR gate and buffer placed anew, and judged over the whole
+# group's nets, because a group split over two clusters settles where
+# neither the OR gate nor the NOR gate can move alone. The best mapping
+# seen, judged on every net, is kept.
 proc search {} {
-  global gates mapped free gate_master spare_point gate_bits assigned net_gates nets
+  global gates mapped free gate_master spare_point gate_bits assigned net_gates nets bit_gates group_of nor_gates
   global a1_search_radius a1_search_rounds a1_ratio_target
   set radius [ord::microns_to_dbu $a1_search_radius]
   set best_score ""
@@ -1353,8 +1445,17 @@ proc search {} {
       set current [dict get $mapped $gate]
       lassign [dict get $spare_point $current] x y
       set names [gate_nets $gate]
+      set grouped 0
+      if {[dict exists $bit_gates $gate]} {
+        set group_names [group_nets $gate]
+        if {[lindex [judge $group_names] 0] > $a1_ratio_target} {
+          set names $group_names
+          set grouped 1
+          set crowd_before [crowding]
+        }
+      }
       lassign [judge $names] worst sum
-      set best $current
+      set best [list $current "" ""]
       set score [list [expr {max($worst, $a1_ratio_target)}] 0 $sum]
       foreach inst [free_spares $gate] {
         lassign [dict get $spare_point $inst] spare_x spare_y
@@ -1365,16 +1466,35 @@ proc search {} {
         dict set mapped $gate $current
         dict set gate_master $gate $master
         set worst [expr {max($worst, $a1_ratio_target)}]
-        if {$worst > [lindex $score 0] + 1e-6} continue
-        set trial [list $worst [crowding_change $gate $inst] $sum]
-        if {[ranks_before $trial $score]} {
-          set best $inst
-          set score $trial
+        if {$worst <= [lindex $score 0] + 1e-6} {
+          set trial [list $worst [crowding_change $gate $inst] $sum]
+          if {[ranks_before $trial $score]} {
+            set best [list $inst "" ""]
+            set score $trial
+          }
+        }
+        if {$grouped} {
+          set moved [group_move $gate $inst $names $crowd_before]
+          if {$moved ne "" && [ranks_before [lindex $moved 0] $score]} {
+            set best [list $inst {*}[lrange $moved 1 2]]
+            set score [lindex $moved 0]
+          }
         }
       }
-      if {$best ne $current} {
-        take_spare $gate $best
+      lassign $best inst nor_inst buffer_inst
+      if {$inst ne $current} {
+        take_spare $gate $inst
         incr moves
+      }
+      if {$nor_inst ne ""} {
+        set nor [dict get $group_of $gate]
+        if {$nor_inst ne [dict get $mapped $nor]} {
+          take_spare $nor $nor_inst
+        }
+        set buffer [dict get $nor_gates $nor]
+        if {$buffer_inst ne "" && $buffer_inst ne [dict get $mapped $buffer]} {
+          take_spare $buffer $buffer_inst
+        }
       }
     }
     set bits_before $gate_bits
@@ -1511,18 +1631,45 @@ foreach gate $gates {
 }
 close $out
 
+# Does a wire have a shape on a held layer, a via by its cut layer?
+proc on_held_layer {wire} {
+  global a1_held_layers
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {![$shape isVia]} {
+      set layers [list [$shape getTechLayer]]
+    } else {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set layers [lmap box [$via getBoxes] {expr {[[$box getTechLayer] getType] eq "CUT" ? [$box getTechLayer] : [continue]}}]
+    }
+    foreach layer $layers {
+      if {[$layer getName] in $a1_held_layers} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # List the touched nets with the estimate of their routed length. A net
 # that only gained a pin keeps its wires, and the router joins the new pin
 # to them. One that only lost pins keeps its wires too, which the routing
-# stage prunes back to the pins left. Any other net that lost a pin loses
-# its wires and is routed anew.
+# stage prunes back to the pins left. So does one that lost and gained
+# pins with a wire on a held layer, whose new pins the routing stage then
+# branches from what is left (restart_known's jog on M5 on the current
+# A0). Any other net that lost a pin loses its wires and is routed anew.
 set out [open $::env(BUILD_DIR)/a1_nets.txt w]
 foreach name [lsort [dict keys $touched]] {
   set net [dict get $touched $name]
   set wire [$net getWire]
   set kind [expr {$wire eq "NULL" ? "unrouted" : "kept"}]
   if {[dict exists $ripped $name] && $wire ne "NULL"} {
-    if {[dict exists $gained $name]} {
+    if {[dict exists $gained $name] && ![on_held_layer $wire]} {
       odb::dbWire_destroy $wire
       set kind removed
     } else {

@@ -32,6 +32,39 @@ foreach name [dict keys $touched] {
   }
 }
 
+# A wire cut back from a dead end to a via on a held layer leaves that
+# via's pad alone, under the minimum area of the patch's layer (the M4
+# pad of restart_known's M5 jog on the current A0). Such a wire is cut to
+# a stub of the layer's minimum area instead, from the via towards the
+# dead end, and held from then on. Returns the stub, or nothing where the
+# wire does not reach a held via.
+proc held_stub {item dead held_points} {
+  lassign $item element ends fixed
+  if {[lindex $element 0] ne "wire"} {
+    return ""
+  }
+  lassign $element kind layer x0 y0 ext0 x1 y1 ext1
+  set start [lsearch -inline -not -exact [lrange $ends 0 1] $dead]
+  if {$start eq "" || ![dict exists $held_points $start]} {
+    return ""
+  }
+  lassign [split $start ,] name x y
+  set width [$layer getWidth]
+  set length [expr {int(ceil([$layer getArea] / double($width)))}]
+  set pitch [$layer getPitch]
+  set length [expr {(($length + $pitch - 1) / $pitch) * $pitch}]
+  lassign [expr {$x == $x0 && $y == $y0 ? [list $x1 $y1] : [list $x0 $y0]}] far_x far_y
+  set span [expr {abs($far_x - $x) + abs($far_y - $y)}]
+  if {$span <= $length} {
+    return ""
+  }
+  set end_x [expr {$x + ($far_x > $x ? $length : ($far_x < $x ? -$length : 0))}]
+  set end_y [expr {$y + ($far_y > $y ? $length : ($far_y < $y ? -$length : 0))}]
+  set half [expr {$width / 2}]
+  set stub [list wire $layer $x $y $half $end_x $end_y $half]
+  return [list $stub [list $start $name,$end_x,$end_y] 1]
+}
+
 # Return the layer of a wire shape, a via by its cut layer
 set shape_iterator [odb::dbWireShapeItr]
 set shape [odb::dbShape]
@@ -163,15 +196,34 @@ proc group_root {name} {
   return $name
 }
 
-# Prune the nets that only lost pins, each a cluster's tie net, before
-# they are routed. Their A0 wires stay, but for every branch that now
-# leads to no pin of the net, which is cut back to where it joins the
-# rest. The wires are a graph of points on layers, joined by wires and
-# vias, and a point on a pin of the net is a terminal. A dead end that is
-# no terminal loses its wire or via until none is left. Nothing on a held
-# layer is cut. The router then starts from what is left, and on the
+# DEF statement of one element
+proc element_statement {element} {
+  set kind [lindex $element 0]
+  if {$kind eq "via"} {
+    lassign $element kind via x y
+    return "[lindex [via_layers $via] 0] ( $x $y ) [$via getName]"
+  }
+  if {$kind eq "rect"} {
+    lassign $element kind layer x y x0 y0 x1 y1
+    return "[$layer getName] ( $x $y ) RECT ( $x0 $y0 $x1 $y1 )"
+  }
+  lassign $element kind layer x0 y0 ext0 x1 y1 ext1
+  set half [expr {[$layer getWidth] / 2}]
+  set first [expr {$ext0 == $half ? "( $x0 $y0 )" : "( $x0 $y0 $ext0 )"}]
+  set second [expr {$ext1 == $half ? "( $x1 $y1 )" : "( $x1 $y1 $ext1 )"}]
+  return "[$layer getName] $first $second"
+}
+
+# Prune the nets that lost pins, each a cluster's tie net or a net with a
+# wire on a held layer, before they are routed. Their A0 wires stay, but
+# for every branch that now leads to no pin of the net, which is cut back
+# to where it joins the rest. The wires are a graph of points on layers,
+# joined by wires and vias, and a point on a pin of the net is a terminal.
+# A dead end that is no terminal loses its wire or via until none is
+# left. Nothing on a held layer is cut. The router then starts from what is left, and on the
 # candidate A0 kept 56 to 61 of the 62 to 64 wires and vias of the three
 # tie nets beside the holding flops, where it had routed them anew.
+set pruned_wires {}
 set pruned_entries [pick_entries $::env(BUILD_DIR)/12_patch.def $pruned]
 foreach name [dict keys $pruned] {
   set net [$block findNet $name]
@@ -186,8 +238,11 @@ foreach name [dict keys $pruned] {
   # at one point.
   set elements {}
   set points {}
+  set element_statement {}
+  set index 0
   foreach statement $statements {
     foreach element [statement_elements $statement] {
+      lappend element_statement $index
       set kind [lindex $element 0]
       if {$kind eq "via"} {
         lassign $element kind via x y
@@ -208,7 +263,9 @@ foreach name [dict keys $pruned] {
       }
       lappend elements [list $element $ends $fixed]
     }
+    incr index
   }
+  set original $elements
 
   # A wire also joins every point that lies on it between its ends
   set joined {}
@@ -253,24 +310,45 @@ foreach name [dict keys $pruned] {
   }
 
   # Cut dead ends back
+  set held_points {}
+  foreach item $elements {
+    if {[lindex $item 2]} {
+      foreach end [lindex $item 1] {
+        dict set held_points $end 1
+      }
+    }
+  }
   set alive {}
   dict for {number ends} $joined {
     dict set alive $number 1
   }
+  # A patch counts toward no point's degree and goes with the last wire
+  # or via at its point, because a patch on a via's end would otherwise
+  # keep both alive as a dead end
   set cut 1
   while {$cut} {
     set cut 0
     set degree {}
     dict for {number unused} $alive {
+      if {[lindex [lindex $elements $number] 0 0] eq "rect"} continue
       foreach end [dict get $joined $number] {
         dict incr degree $end
       }
     }
     dict for {number unused} $alive {
       if {[lindex [lindex $elements $number] 2]} continue
+      set patch [expr {[lindex [lindex $elements $number] 0 0] eq "rect"}]
       foreach end [dict get $joined $number] {
-        if {[dict get $degree $end] == 1 && ![dict exists $terminal $end]} {
-          dict unset alive $number
+        set count [expr {[dict exists $degree $end] ? [dict get $degree $end] : 0}]
+        if {$count == 1 - $patch && ![dict exists $terminal $end]} {
+          set stub [held_stub [lindex $elements $number] $end $held_points]
+          if {$stub ne ""} {
+            lset elements $number $stub
+            dict set joined $number [lindex $stub 1]
+            dict set points [lindex $stub 1 1] 1
+          } else {
+            dict unset alive $number
+          }
           set cut 1
           break
         }
@@ -295,8 +373,12 @@ foreach name [dict keys $pruned] {
   dict for {point p} $terminal {
     dict set group [group_root $point] [group_root pin$p]
   }
+  # Pins that no wire reached in A0 are new, and the branching below
+  # joins them
   set roots {}
+  set reached [lsort -unique [dict values $terminal]]
   for {set p 0} {$p < [llength $pins]} {incr p} {
+    if {$p ni $reached} continue
     dict set roots [group_root pin$p] 1
   }
   if {[dict size $roots] > 1} {
@@ -340,6 +422,30 @@ foreach name [dict keys $pruned] {
   }
   $encoder end
   puts "pruned $name to $kept of [llength $elements] wires and vias"
+
+  # Keep the wires that are left as DEF statements, for a net that is held
+  # and branched. A statement whose elements all stay is kept as written,
+  # which keeps the held layers' statements equal to A0's.
+  set kept_statements {}
+  for {set index 0} {$index < [llength $statements]} {incr index} {
+    set members [lsearch -all -exact $element_statement $index]
+    set whole 1
+    foreach number $members {
+      if {![dict exists $alive $number] || [lindex $elements $number] ne [lindex $original $number]} {
+        set whole 0
+      }
+    }
+    if {$whole} {
+      lappend kept_statements [lindex $statements $index]
+      continue
+    }
+    foreach number $members {
+      if {[dict exists $alive $number]} {
+        lappend kept_statements [element_statement [lindex [lindex $elements $number] 0]]
+      }
+    }
+  }
+  dict set pruned_wires $name "+ ROUTED [join $kept_statements "\n      NEW "]"
 }
 
 # Branch the nets that gained a spare's input and have wires on a held
@@ -618,6 +724,9 @@ while {[gets $in line] >= 0} {
       append entry "\n$line"
     }
     regsub {\s*;\s*$} $entry "" entry
+    if {[dict exists $pruned_wires $name]} {
+      regsub {\+ ROUTED.*$} $entry [string map {\\ \\\\ & \\&} [dict get $pruned_wires $name]] entry
+    }
     puts -nonewline $out $entry
     foreach branch [dict get $grown $name] {
       puts -nonewline $out "\n      NEW[dict get $branch_wires $branch]"

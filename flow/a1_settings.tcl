@@ -21,9 +21,11 @@ set a1_restart_known u_regs.restart_known
 set a1_refused u_regs.refused
 set a1_write_gap_timeout u_regs.write_gap_timeout
 
-# Revision bit 0 moves from its tie-low cell to the tie-high cell beside it
+# Revision bit 0 moves from its tie-low cell to a spare inverter whose
+# input stays on its cluster's tie-low net. The tie-high cell beside bit 0
+# is not used, because on the current A0 the router finds no access point
+# on its pin under the register unit's M2 and M3 wires.
 set a1_revision_low {u_regs.g_revision[0].u_tie.low}
-set a1_revision_high {u_regs.g_revision[0].u_tie.high}
 
 # APB holding register of the write data. Its scan flops have only QN, so
 # each bit's QN net carries the complement of the data bit.
@@ -41,7 +43,7 @@ set a1_spare_flop_type flop
 set a1_moves [list \
   $a1_restart_known a1_restart_known \
   $a1_write_gap_timeout a1_write_gap_timeout \
-  $a1_revision_low $a1_revision_high]
+  $a1_revision_low a1_revision_one]
 
 # Inverters that take a new input: net that the inverter drives, net of
 # the patch that becomes its input. The refusal reaches the read value's
@@ -89,10 +91,11 @@ set a1_or_cells {
 # OR gates, each group finished by a NOR gate beside them and carried to
 # the register unit's decode by a buffer (BUFx4, 92 um of reach). The
 # mapping gives each bit to a gate by place. A gate that takes no bit is
-# left out, and so is a gate whose inputs' gates are all left out. An
-# input whose gate is left out repeats another input of its own gate,
-# which keeps a NOR, NAND or AND gate's function. The NOR gates stand on
-# a NOR2 or INV where they have that few inputs left.
+# left out, and so is a gate whose inputs' gates are all left out. On a
+# NOR gate an input whose gate is left out stays tied low, and on any
+# other gate it repeats another input of its own gate, which keeps a
+# NAND or AND gate's function. The NOR gates stand on a NOR2 or INV where
+# they have that few inputs left.
 set a1_gates {
   timeout_a_or_a   or qn:timeout a1_timeout_a_or_a
   timeout_a_or_b   or qn:timeout a1_timeout_a_or_b
@@ -126,6 +129,7 @@ set a1_gates {
   refuse_test      NAND2x1_ASAP7_75t_L   {A u_regs.write_gap_timeout B a1_timeout_wide}        a1_refuse_test
   refuse           AO22x1_ASAP7_75t_L    {A1 in:u_regs.refused A2 a1_refuse_test B1 low B2 low} a1_refused_gate
   refuse_buffer    BUFx4_ASAP7_75t_L     {A a1_refused_gate}                                   a1_refused_input
+  revision_one     INVx1_ASAP7_75t_L     {A low}                                               a1_revision_one
 }
 
 # Mapping
@@ -159,6 +163,10 @@ set a1_ratio_target 0.8
 # Each gate is tried on every free spare of its cells within this
 # distance, in um, of its own
 set a1_search_radius 100.0
+
+# An OR gate's NOR gate is tried on every spare within this distance, in
+# um, of the OR gate's new place, when the two move together
+set a1_group_radius 30.0
 
 # Between places of equal ratio, the mapping keeps each spare of the patch
 # under this many neighbours of the patch that abut it in its row, closer
