@@ -428,7 +428,10 @@ case, and the plan has been fixed for each without easing any target.
        beside the used one. The spare check confirms both cells of each bit
        side by side in the routed A0.
      - the spare check on A0, and A1's ``REVISION`` read in the bench on the
-       A1 netlists
+       A1 netlists. On the routed A0 the router found no access point on the
+       tie-high cell's pin under the register unit's wires, so A1 takes bit
+       0 from a spare inverter instead (plan, section Metal-only revision
+       A1)
    * - E3
      - A spare check that requires every spare to be tied and unused fails
        A1 by design, since the patch connects a dozen to thirty spares, so

@@ -16,10 +16,13 @@ Views
 -----
 
 ``make signoff-build`` rebuilds both levels of A0 from the RTL,
-``make signoff-build-b0`` runs the B0 ECO on them, and ``make handoff`` then
+``make signoff-build-b0`` runs the B0 ECO on them, ``make signoff-build-a1``
+makes the metal-only revision A1 of the top, and ``make handoff`` then
 writes the views of each revision into
 ``build/handoff/<revision>/<level>/``, for the revisions ``a0`` and ``b0``
-and the levels ``seq_top`` and ``seq_slice``, with a manifest of the files.
+and the levels ``seq_top`` and ``seq_slice``, and for ``a1`` and the level
+``seq_top``, each with a manifest of the files. A1's top uses A0's slice,
+whose views stand in the ``a0`` folder, and A1's abstract is A0's.
 
 .. list-table::
    :header-rows: 1
@@ -50,6 +53,43 @@ and the levels ``seq_top`` and ``seq_slice``, with a manifest of the files.
 The banks of the ASAP7 platform come without a layout. The GDS holds each
 bank as an empty cell of its name, so the chip's GDS merge must supply it, and
 DRC and LVS have treated the banks as black boxes.
+
+Revisions
+---------
+
+Each revision's function is told by its ``REVISION`` register (0x018).
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - function
+     - ``REVISION``
+     - views that differ from A0's
+   * - A0
+     - the interface specification's, with the register map's wide writes
+       ignored above each field
+     - 0
+     -
+   * - B0
+     - A0's, for the lower-voltage bin
+     - 0
+     - every view of both levels, from the hold and slew ECO
+   * - A1
+     - A0's, with wide writes refused
+     - 1
+     - the top's GDS (M1 to M4 and V1 to V3), netlist, SPEF and timing
+       views; the top's abstract, its constraints and every view of the
+       slice are A0's
+
+In A1, a write to ``RESTART`` with any of bits 31:8 set, or to
+``GAP_TIMEOUT`` with any of bits 31:16 set, completes with ``pslverr`` high
+and 0 on ``prdata`` and changes nothing: no stream restarts and every gap
+timer keeps its timeout. In A0 and B0 the same writes complete without an
+error and use only the field's own bits, so software that writes stream
+0x106 restarts stream 6 and a timeout of 70,000 cycles becomes 4,464. Driver
+software should read ``REVISION`` and, on 0, check the value before it
+writes these two registers.
 
 Clocks
 ------

@@ -1297,7 +1297,7 @@ an endpoint's hold after it:
      -
    * - margin past the uncertainty (``routed_hold_margin``)
      - 7 ps
-     - 6 ps
+     - 9 ps (6 ps up to release 1.2)
 
 The flat-timing check at FF therefore still finds at least 0.7 ps on a slice
 endpoint that the repair left exactly at its aim. The top's first build of
@@ -1313,8 +1313,14 @@ count those endpoints by class (scan input, the insert-and-release loop's
 registers, other register data, and ports, banks and clock gates). Where a
 class's count, with the B0 slew changes, would take more than half of B0's
 cap, A0 repairs that class to B0's target instead. Release 1.2's counts are
-in the runs record Release 1.2, and no class comes near that share, so A0
-repairs every class to the margins above.
+in the runs record Release 1.2, and no class came near that share. On the
+first A0 with spares, repaired at 6 ps, B0 had to add 3,772 cells against
+a cap of 3,256, nearly all of them delays on the ingress entries' data
+inputs from the ports. The top therefore repairs every endpoint 9 ps past
+the uncertainty, B0's own target in A0's terms, and the paths from its
+input ports 13 ps further (``routed_port_hold_extra``), so that A0 and
+not B0 takes the ports' share. B0 then changed 831 cells of the top on the
+working build of release 1.3.
 
 A placed or globally routed layout shows no hold-buffer count any more. A
 trial hold repair on the global-route estimates judges a layout before
@@ -1735,9 +1741,10 @@ again. A0 prepares for it as follows.
   to spare, so A0's repair would leave them near 120 ps, and each would need
   one more repeater in B0, about 770 changes against the cap of 725 to 1,000
   instances that the estimates gave the top (design review, R10). The cap is
-  taken from A0's routed cells, taps, fillers and slices aside. Release 1.2
-  takes it from its own A0: 1,710 of the slice's 34,208 and 3,580 of the
-  top's 71,619 (2,030 and 3,451 up to release 1.1).
+  taken from A0's routed cells, taps, fillers and slices aside, spares
+  included. Release 1.3 takes it from its own A0: 1,743 of the slice's
+  34,873 and 3,335 of the top's 66,700 (1,710 and 3,580 in release 1.2, and
+  2,030 and 3,451 up to release 1.1).
 - The A0 record counts, at each level, the nets over 90 ps and the hold
   endpoints with less than 10 ps of slack, so that the size of B0 is known
   before it starts.
@@ -1776,6 +1783,170 @@ tree keeps A0's 80 ps clock-path limit (section Clock transition). Each B0 netli
 register, and each level is signed off again under its B0 configuration.
 The runs records Slice B0 and Top B0 give the figures of release 1.0, and
 Clean rebuild with the rebuilt clock trees those of release 1.1.
+
+Spare cells
+-----------
+
+Each level's A0 carries spare cells for changes of the metal layers only.
+They stand in clusters of one fixed mix, all LVT, with every input on the
+cluster's tie-low net and every output open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - cell
+     - reach at SS (um)
+   * - two inverters
+     - ``INVx1``
+     - 36.0
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1``
+     - 34.4, 35.9
+   * - four-input NAND and NOR
+     - ``NAND4xp75``, ``NOR4xp75``
+     - 39.5, 22.8
+   * - AOI22, OAI22
+     - ``AOI22x1``, ``OAI22x1``
+     - 32.5, 31.9
+   * - two-input multiplexer
+     - ``AO22x1``, with one of the inverters on the select
+     - 42.7
+   * - XOR2
+     - ``XOR2x1``
+     - 37.1
+   * - buffer, hold buffer
+     - ``BUFx4``, ``HB1xp67``
+     - 91.7, 28.6
+   * - flip-flop
+     - ``DFFHQNx1``
+     - 42.5
+   * - ties
+     - ``TIELOx1`` (drives every input), ``TIEHIx1`` (for later re-ties)
+     -
+
+The kit has no two-input multiplexer cell, so the cluster carries an AO22
+and a second inverter in its place. The four-input gates and the hold
+buffer exist only as ``xp`` cells, which synthesis and repair do not use.
+The spares are placed by script and never sized, so they are kept.
+
+The reach of a type is the longest wire on which it drives one ``NAND2x1``
+input within the 120 ps transition limit at SS, with its own input at
+120 ps, on the slowest of the signal layers M2 to M7 (``make
+top-spare-reach``). A net that a metal change gives to a spare may be no
+longer than its driver's reach. The NOR4 is the weakest, so a change puts a
+stronger gate or the buffer on any longer net.
+
+Gates and ties enter after the incremental global placement of the
+placement stage, before its repairs, as dont_touch cells on dont_touch
+tie nets, so that no repair or tie repair uses, sizes or removes them, and
+legalization then places them. A dont_touch flop would stop the tree
+builder, so the flops enter after the tree is built, with the clock pin
+on the tie-low net and outside the scan chains. Every spare is named
+``spare_<cluster>_<type>``, and the scan-chain checks leave out exactly the
+flops with that prefix and print how many (design review, E1).
+
+Clusters follow the logic that late changes touch, wherever it stands.
+The placement stage finds the registers of the target units by name (the
+register unit with each slice's configuration copy beside that slice's
+pins, the APB front end, the dispatch and retransmit units at the top, and
+the window, release and gap units in the slice) and counts them in bins of
+30 um. Every bin with eight or more registers of one unit gets a cluster at
+the centre of those registers, so that each of them lies within an
+inverter's reach of a cluster. Every unit then gets at least four
+clusters, which is enough to reduce a 32-bit data word with their
+four-input gates beside its registers, and what is left of a share of
+1.2% of the cells at placement follows the bins' register counts. Every
+tile of about 100 um with room in its rows and no cluster then gets one.
+The trial A1 mappings on the first candidates of A0 shaped these rules
+(runs record Spare cells and the trial A1): with clusters shared by
+register count alone, the APB front end had two, a NOR4 of the patch
+stood 31.6 um from its load against its 22.8 um reach, and a holding
+flop's net doubled to 93 um and 138 ps at SS on its branch to a cluster two
+bins away.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters (by region)
+     - spares
+     - share of cells
+     - share of cell area
+   * - ``seq_slice``
+     - 25 (window 13, release 6, gap 6)
+     - 375
+     - 1.08%
+     - 0.87%
+   * - ``seq_top``
+     - 52 (registers 28, retransmit 10, dispatch 5, APB 4, elsewhere 5)
+     - 780
+     - 1.20%
+     - 0.86%
+
+The revision code at the top has a tie-high and a tie-low cell for each
+bit of ``REVISION``, in one wrapper (``rtl/seq_tie.sv``). Synthesis keeps
+both cells and their nets, and the placement stage sets them dont_touch
+before its tie repair, which would otherwise delete every tie cell and
+place a new one at each load, and puts each unused cell beside the used
+one (design review, E2). The register unit also keeps three decode nets by
+name (``restart_known``, ``refused`` and ``write_gap_timeout``), so that a
+change of the register map can find them in the routed layout.
+
+``make own-spares`` checks each level's final layout. It counts the
+spares by type and region, checks each one placed, dont_touch, with every
+input on its cluster's tie-low net and every output open, and checks both
+tie cells of each ``REVISION`` bit side by side. On A1 it reads the patch's
+list of used spares, checks those as connected as listed, and every other
+spare as still tied and unused (design review, E3).
+
+Metal-only revision A1
+----------------------
+
+A1 changes the function of A0's top on its metal layers alone: a write to
+``RESTART`` with any of bits 31:8 set, or to ``GAP_TIMEOUT`` with any of
+bits 31:16 set, is refused, and ``REVISION`` reads 1 (interface
+specification, section Revisions). The slices are A0's. A0's RTL, testbench
+and reference model stay as they were frozen, and A1's changes to the RTL
+and the testbench are the patch ``eco/seq_top_a1.patch``, which make
+applies to a copy under the build folder (``make top-a1-src``). A1's design
+file ``designs/seq_top_a1.json`` names that copy, ``make top-a1-synth``
+synthesizes it, and ``signoff/seq_top_a1.toml`` signs A1 off with the top's
+limits, A0's timing and A0's slice views.
+
+The layout change is a script on A0's routed top (``flow/a1.mk``). Its
+patch stage finds the changed logic by name: the complements of the write
+data at the APB holding registers, the register unit's three kept decode
+nets and the tie pair of ``REVISION`` bit 0. It maps the patch's gates
+onto free spares and checks every net that it touches against the reach of
+its driver at SS, with 1.5 times the estimated length for routing, the
+measured worst ratio of routed to estimated length. Each field's data
+bits are ORed beside their holding registers in up to two groups and
+carried to the decode by a buffer:
+
+- ``restart_known`` becomes ``restart_known`` and not ``restart_wide``;
+- ``write_gap_timeout`` becomes ``write_gap_timeout`` and not
+  ``timeout_wide``;
+- the inverter that drives ``refused`` takes a new input, so that
+  ``refused`` also rises for a ``GAP_TIMEOUT`` write with ``timeout_wide``.
+  This uses the unpatched write enable, which holds the access's perform
+  cycle, the only cycle in which ``refused`` is taken;
+- the loads of ``REVISION`` bit 0 move from its tie-low cell to a spare
+  inverter whose input stays on its cluster's tie-low net. The tie-high
+  cell that A0 keeps beside bit 0 is not used, because on the routed A0 the
+  register unit's M2 and M3 wires over it leave the router no access point
+  on its pin while every other net's wiring is held.
+
+No cell is added, removed, moved or resized, fill included. The route stage
+rips up and routes only the touched nets, on M2 to M4 with the vias V1 to
+V3, in a scratch session from the DEF in which every other net is held as
+special wiring, and splices their wires into the patched layout. A net that
+only gains a pin keeps its wires and gets a branch to it. Every new V1 via
+adds its enclosure on M1, so A1 changes the masks M1 to M4 and V1 to V3,
+and holds M5 to M9, V4 to V8 and every base layer. The final stage checks
+that every cell, pin and held shape equals A0's. A1's goals are no changed
+cell and at most 64 rerouted nets (sign-off's ``frozen`` figures), and the
+spare check counts the spares used against the patch's list.
 
 Verification
 ------------
