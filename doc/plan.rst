@@ -1881,7 +1881,7 @@ bins away.
    * - ``seq_top``
      - 52 (registers 28, retransmit 10, dispatch 5, APB 4, elsewhere 5)
      - 780
-     - 1.20%
+     - 1.17%
      - 0.86%
 
 The revision code at the top has a tie-high and a tie-low cell for each

@@ -131,3 +131,23 @@ that read over 70 ps. On the release candidate it split 4 nets, and the
 worst tree pin read 70.3 ps at SS on the layout's own extraction (``make
 tree-report``). A first try that split every such net over the upsizing
 aim of 50 ps split 42, the trunk among them, and was stopped.
+
+Spare check on bad inputs
+-------------------------
+
+``make own-spares`` and ``own-spares-a1`` (``checks/spare_cells.py``) were
+run on scratch copies of final DEF files with one fault each, and each
+failed:
+
+- a spare input moved to another cluster's tie-low net;
+- a revision tie cell moved 93 sites from its pair;
+- on A1, an unlisted ``spare_10_nand2`` with its input on a write data net
+  and its output driving a new net, which printed::
+
+     FAIL  every unlisted input on its cluster's tie-low net ['spare_10_nand2/A on _01010_']
+     FAIL  every unlisted output unconnected ['spare_10_nand2/Y drives a1_scratch_unlisted']
+     SPARE CELLS FAIL: seq_top, 52 clusters, 780 spares (...), 25 used as listed and the rest placed, tied and unused, 2 missed
+
+Its first run on a real database also found that the spare flops' clock
+pins were not checked, because the check skipped clock-type pins, and the
+check was mended before it landed.
