@@ -3,10 +3,9 @@ Clean rebuild of release 1.3
 
 ``make signoff CHECK_THREADS=12 SIGNOFF_FLAGS=--record TOOL_THREADS=12`` was
 run once, in a fresh clone of commit ``d33efef`` with ``build/`` pointing to
-an empty folder, from 22:19. It builds and checks A0 of both levels, B0 of
-both levels and A1 of the top, then writes the hand-off views. By 01:20
-every sign-off run and own check had passed, and the hand-off step was
-still running when this record was written. Other sign-off runs of the working build shared the
+an empty folder, from 22:19 to 01:21 (182 minutes), and ended ``34 passed,
+0 failed``. It builds and checks A0 of both levels, B0 of both levels and
+A1 of the top, then writes the hand-off views of the three revisions. Other sign-off runs of the working build shared the
 machine for its first 20 minutes.
 
 ::
@@ -41,6 +40,8 @@ machine for its first 20 minutes.
    CLOCK SLEW PASS: seq_top A1, clock pins at most 80 ps in both modes at SS, TT and FF
    TOP LAYOUT TARGETS PASS: SLVT 7.1% of cells, hold buffers 2.1% of cell area, 0 missed
    SPARE CELLS PASS: seq_top, 52 clusters, 780 spares (1.17% of 66700 cells, 0.86% of cell area), 26 used as listed and the rest placed, tied and unused
+   wrote build/handoff/a1/manifest.txt
+   34 passed, 0 failed
 
 Every final database, DEF file and netlist of A0, B0 and A1 equals the
 working build's byte for byte. The record check wrote the figures of all
