@@ -118,8 +118,9 @@ between the two clocks passes a synchronizer or a request and acknowledge
 handshake, so you need no timing relation between ``clk`` and ``pclk``.
 
 Every port budget counts from the mean clock arrival at the top's registers of
-its clock, not from the clock pin. Sign-off measured these arrivals on the
-signed-off A0 layout.
+its clock, not from the clock pin. Sign-off measured these arrivals on
+release 1.3's A0 layout in its clean rebuild. B0 reads them within 0.5 ps
+and A1 within 0.2 ps.
 
 .. list-table::
    :header-rows: 1
@@ -129,13 +130,13 @@ signed-off A0 layout.
      - at TT
      - at FF
    * - ``core_clk``
-     - 663.4 ps
-     - 520.3 ps
-     - 435.4 ps
+     - 649.8 ps
+     - 506.4 ps
+     - 421.6 ps
    * - ``apb_clk``
-     - 196.6 ps
-     - 152.7 ps
-     - 126.8 ps
+     - 186.1 ps
+     - 142.9 ps
+     - 118.1 ps
 
 Treat ``clk`` as a sink whose insertion delay is the ``core_clk`` arrival of
 each corner, so that the block's registers are clocked with those of the
@@ -335,6 +336,32 @@ The top was signed off on the slice's timing views. Flat timing of both
 netlists with every instance's parasitics read setup at SS 17.1 ps better
 than that (+86.6 ps against +69.5 ps) and hold at FF the same (+11.6 ps).
 At SS it read hold +15.4 ps, against +27.3 ps on the views.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 adds spare cells and the ``REVISION`` register to A0 of both
+levels and makes A1 as a metal-only revision of the top. The pins and their
+order, both outlines, the banks, the port budgets' rules and the
+clock-path limit are those of release 1.2. What changed for you:
+
+- The top's register map has ``REVISION`` at 0x018, which reads 0 in A0
+  and B0 and 1 in A1 (section Revisions). 0x018 was refused before.
+- Both levels carry spare cells, named ``spare_<cluster>_<type>``: 375 in
+  the slice and 780 at the top, with every input tied low and every output
+  open. Their flip-flops are outside the scan chains, so the chains keep
+  their lengths, but the placement, trees, chain order inside each level,
+  routing and every view of A0 and B0 are new. Test patterns must be
+  generated again from the new netlists.
+- The slice's registers now sit 245.0 to 274.4 ps after its ``clk`` pin
+  at SS (mean 261.8 ps, against 255.7 ps in release 1.2) and 142.1 to
+  160.9 ps at FF (mean 152.1 ps, against 148.9 ps).
+- The mean clock arrivals at the top's registers moved earlier: ``core_clk``
+  by 13.6 ps at SS, 13.9 ps at TT and 13.8 ps at FF, and ``apb_clk`` by 10.5,
+  9.8 and 8.7 ps (table in section Clocks), so the insertion delay that you
+  give ``clk`` and ``pclk`` changes by as much.
+- A1 differs from A0 in the top's metal layers M1 to M4 and vias V1 to V3
+  only. Its abstract is A0's, and its slice is A0's slice.
 
 Changes in release 1.2
 ----------------------
