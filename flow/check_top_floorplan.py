@@ -194,7 +194,7 @@ def main(def_path, settings_path, chains_path, *lef_paths):
                if re.match(r"(BUF|HB)", master) and not name.startswith(prefix)}
     gates = {name for name, (master, *_) in components.items() if master.startswith("ICG")}
     syncs = {name for name in components if re.search(" ".join(settings["sync_pattern"]), name.replace("\\", ""))}
-    check(len(syncs) == 8 and not syncs & flops, f"{len(syncs)} synchronizer flops, none a scan flop")
+    check(len(syncs) == 10 and not syncs & flops, f"{len(syncs)} synchronizer flops, none a scan flop")
     outputs = {"QN", "Y", "GCLK"}
     slice_names = {name for name, place in components.items() if place[0] == slice_master}
     driver, readers, port_net, net_of = {}, defaultdict(list), {}, {}

@@ -32,6 +32,7 @@ module seq_slice_window
   logic [31:0]              offset_restarted;
   logic                     restarted;
   logic                     released;
+  logic                     vacated;
   logic                     in_window;
   logic                     late;
   logic                     taken;
@@ -75,9 +76,13 @@ module seq_slice_window
   end
 
   // Forward the insert in the commit stage, and treat a restarted window as
-  // empty. The slot released this cycle needs no term, because it lies outside
-  // the window once released.
-  assign taken = ~restarted & (slot_valid[stream][slot] | (commit_valid & commit_stream == stream & commit_slot == slot));
+  // empty. The slot that the stream releases this cycle is free: it is the
+  // window's new far edge, and the message SLOTS ahead of the released one
+  // goes into it. The bank reads the released message at this edge, before
+  // the commit stage writes the new one at the next.
+  assign vacated = released & (slot == base[SLOT_BITS-1:0]);
+  assign taken = ~restarted & ((slot_valid[stream][slot] & ~vacated)
+                             | (commit_valid & commit_stream == stream & commit_slot == slot));
 
   // Judge the message
   assign accept = check_valid & in_window & ~taken;

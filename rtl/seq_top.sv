@@ -82,6 +82,17 @@ module seq_top
     .rst_n    (apb_rst_n)
   );
 
+  // The APB reset, seen in the core domain, so that the core performs no
+  // request that the front end held before its own reset withdrew it
+  logic apb_rst_core_n;
+
+  seq_reset_sync u_apb_reset_core (
+    .clk      (clk),
+    .rst_n_pin(presetn),
+    .test_mode(test_mode),
+    .rst_n    (apb_rst_core_n)
+  );
+
   // Slice connections
   logic [SLICES-1:0]                 ins_valid;
   logic [SLICES-1:0][MSG_BITS-1:0]   ins_data;
@@ -320,6 +331,7 @@ module seq_top
     .clk               (clk),
     .rst_n             (core_rst_n),
     .slice_run         (core_sync_n),
+    .apb_rst_n         (apb_rst_core_n),
     .apb_req           (apb_req),
     .apb_addr          (apb_addr),
     .apb_write         (apb_write),

@@ -9,6 +9,9 @@ module seq_top_regs
   input  logic                          rst_n,
   input  logic                          slice_run,
 
+  // APB reset, synchronized into the core domain
+  input  logic                          apb_rst_n,
+
   // Access from the APB front end, held stable while apb_req is high
   input  logic                          apb_req,
   input  logic [11:0]                   apb_addr,
@@ -43,6 +46,7 @@ module seq_top_regs
   localparam logic [9:0] WORD_REVISION = 10'h006;
 
   logic                              req_seen;
+  logic                              apb_armed;
   logic                              perform;
   logic [9:0]                        word;
   logic                              counter_word;
@@ -77,8 +81,22 @@ module seq_top_regs
     .q  (req_seen)
   );
 
+  // Take requests only once the APB domain has left reset and its request
+  // has been seen low since. A request that the front end held before its
+  // reset withdrew it, such as the one that a flop can power up with, is
+  // then never performed, whichever reset ends first. The core reset leaves
+  // this flop alone, so an access that waits across a core reset is still
+  // performed when the core leaves reset.
+  always_ff @(posedge clk) begin
+    if (!apb_rst_n) begin
+      apb_armed <= 1'b0;
+    end else if (!req_seen) begin
+      apb_armed <= 1'b1;
+    end
+  end
+
   // Perform each access once, in the first cycle that sees the request
-  assign perform = rst_n & req_seen & ~apb_ack;
+  assign perform = rst_n & apb_armed & req_seen & ~apb_ack;
 
   // Address decode
   assign word = apb_addr[11:2];

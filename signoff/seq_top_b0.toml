@@ -156,6 +156,13 @@ modes = ["func"]
 reason = "APB reset pin into its two-flop synchronizer, which passes both edges"
 
 [[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_core.u_sync.first"]
+modes = ["func"]
+reason = "APB reset pin into the core domain's two-flop synchronizer, behind which the core takes requests only once the APB domain has left reset"
+
+[[crossing]]
 scheme = "other"
 from = ["rst_n"]
 to = ["core_stage_n", "slice_rst_n", "u_dispatch.ins_valid", "u_regs.cfg_restart_valid"]
