@@ -37,7 +37,7 @@ ci-a1-bench: top-a1-src
 	signoff run signoff/seq_top_a1.toml -j 4 --only lock,design,bench --out $(BUILD)/ci/a1_bench
 
 # Every CI step, in order, counted at the end
-CI_STEPS := ci-bench ci-mutants ci-a1-bench slice-ci top-early
+CI_STEPS := ci-bench bench bench-fourstate ci-mutants ci-a1-bench slice-ci top-early
 
 ci:
 	@mkdir -p $(BUILD)/ci

@@ -340,6 +340,19 @@ SPARE_A1_USED ?= $(A1_BUILD)/a1_spares.txt
 own-spares-a1:
 	$(call spare_check,top,$(SPARE_A1_DEF),$(TOP_BUILD)/reports/spare_clusters.rpt,$(TOP_LEFS),$(SPARE_A1_USED))
 
+# Every bench run with the bench's covers and forced power-up state, in
+# both simulators, on A0's sources and on A1's patched copy
+.PHONY: own-bench own-bench-a1
+
+own-bench:
+	@$(MAKE) --no-print-directory bench
+	@$(MAKE) --no-print-directory bench-fourstate
+
+own-bench-a1:
+	@$(MAKE) --no-print-directory top-a1-src
+	@$(MAKE) --no-print-directory bench TB_SOURCES=$(A1_SRC) TB_BUILD=$(CHECKS_BUILD)/bench_a1
+	@$(MAKE) --no-print-directory bench-fourstate TB_SOURCES=$(A1_SRC) TB_BUILD=$(CHECKS_BUILD)/bench_a1
+
 # Rebuild every level to GDS, A0, then B0 and A1 with their equivalence
 # proofs
 signoff-build:
@@ -392,11 +405,11 @@ signoff-top-a1:
 # The whole sign-off: for each revision the rebuild, the command on each
 # level one at a time and every own check, then the hand-off views, all
 # counted at the end
-OWN_CHECKS := own-scan-slice own-scan-top own-reset-x own-flat-timing own-skew own-layout-slice own-layout-top \
-              own-clock-slew own-spares
+OWN_CHECKS := own-bench own-scan-slice own-scan-top own-reset-x own-flat-timing own-skew own-layout-slice \
+              own-layout-top own-clock-slew own-spares
 OWN_CHECKS_B0 := own-scan-slice-b0 own-scan-top-b0 own-flat-timing-b0 own-skew-b0 own-layout-slice-b0 \
                  own-layout-top-b0 own-slew-slice-b0 own-slew-top-b0 own-spares-b0
-OWN_CHECKS_A1 := own-scan-top-a1 own-reset-x-a1 own-flat-timing-a1 own-skew-a1 own-clock-slew-a1 \
+OWN_CHECKS_A1 := own-bench-a1 own-scan-top-a1 own-reset-x-a1 own-flat-timing-a1 own-skew-a1 own-clock-slew-a1 \
                  own-layout-top-a1 own-spares-a1
 SIGNOFF_STEPS := signoff-build signoff-slice signoff-top $(OWN_CHECKS) \
                  signoff-build-b0 signoff-slice-b0 signoff-top-b0 $(OWN_CHECKS_B0) \

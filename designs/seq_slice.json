@@ -60,7 +60,8 @@
       "+test=apb +seed=8",
       "+test=reset_core +seed=9",
       "+test=reset_apb +seed=10",
-      "+test=reset_both +seed=11"
+      "+test=reset_both +seed=11",
+      "+test=far_edge +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -224,6 +224,19 @@ module seq_tb;
   longint apb_end_cycle = 0;
   realtime apb_ready_time = 0;
 
+  // Far-edge judgements seen inside each slice
+  int far_meets [6] = '{default: 0};
+  int far_buffered_meets [6] = '{default: 0};
+
+  // Power-up state, forced as the flops may come up, and X where the design starts unknown
+  bit design_unknown = 0;
+  logic power_up_high = 1'b1;
+  logic power_up_low = 1'b0;
+  logic [11:0] power_up_addr = 0;
+  logic [31:0] power_up_value = 0;
+  bit core_left_reset = 0;
+  int perform_unknown = 0;
+
   function automatic void fail(string text);
     errors++;
     if (shown < 40) begin
@@ -659,6 +672,78 @@ module seq_tb;
       if (pready !== 1'b0 || pslverr !== 1'b0 || prdata !== 32'h0)
         fail($sformatf("APB outputs are not quiet in APB reset (pready %b pslverr %b prdata 0x%08h)", pready, pslverr, prdata));
   end
+
+`ifdef SEQ_TB_PROBES
+  // Count the messages that a slice judges SLOTS ahead of their stream's expected number in the cycle in which that
+  // stream is granted a release, and those among them whose released message comes from the write buffer
+  for (genvar k = 0; k < 6; k++) begin : g_far_edge
+    always @(negedge clk) begin
+      bit [255:0] data;
+      int local_stream;
+      if (streams > 0 && dut.g_slice[k].u_slice.u_window.check_valid === 1'b1) begin
+        data = dut.g_slice[k].u_slice.u_window.check_data;
+        local_stream = data[39:32] % streams;
+        if (dut.g_slice[k].u_slice.u_window.grant[local_stream] === 1'b1
+            && data[31:0] === dut.g_slice[k].u_slice.u_window.expected[local_stream] + 32'(slots)) begin
+          far_meets[k]++;
+          if (dut.g_slice[k].u_slice.bypass_hit === 1'b1)
+            far_buffered_meets[k]++;
+        end
+      end
+    end
+  end
+
+  // After a power-up from an unknown state, check that the core's access strobe is known from the cycle in which the
+  // core first leaves reset
+  always @(negedge clk) begin
+    if (design_unknown && test_name == "reset_powerup") begin
+      if (dut.u_regs.rst_n === 1'b1)
+        core_left_reset = 1;
+      if (core_left_reset && $isunknown(dut.u_regs.perform)) begin
+        if (perform_unknown == 0)
+          fail("the core's APB access strobe is unknown after the core left reset");
+        perform_unknown++;
+      end
+    end
+  end
+
+  // Force the APB front end to hold a write with its reset synchronizer high and the core's acknowledge low, as the
+  // flops may power up. Each flop is released before its clock's next edge, which then samples the forced value, so
+  // the caller starts this at time 0 or just after a pclk edge.
+  task automatic hold_power_up_state(bit at_start);
+    force dut.u_apb.req = power_up_high;
+    force dut.u_apb.hold_addr = power_up_addr;
+    force dut.u_apb.hold_write = power_up_high;
+    force dut.u_apb.hold_wdata = power_up_value;
+    force dut.u_apb_reset.u_sync.first = power_up_high;
+    force dut.u_apb_reset.u_sync.q = power_up_high;
+    fork
+      begin
+        #2.5;
+        release dut.u_apb.req;
+        release dut.u_apb.hold_addr;
+        release dut.u_apb.hold_write;
+        release dut.u_apb.hold_wdata;
+        release dut.u_apb_reset.u_sync.first;
+        release dut.u_apb_reset.u_sync.q;
+      end
+      begin
+        // Force the core's flops in the middle of a clk cycle
+        if (!at_start)
+          @(negedge clk);
+        force dut.u_regs.apb_ack = power_up_low;
+        force dut.u_apb_reset_core.u_sync.first = power_up_high;
+        force dut.u_apb_reset_core.u_sync.q = power_up_high;
+        force dut.u_regs.apb_armed = power_up_high;
+        #(period_ns / 4.0);
+        release dut.u_regs.apb_ack;
+        release dut.u_apb_reset_core.u_sync.first;
+        release dut.u_apb_reset_core.u_sync.q;
+        release dut.u_regs.apb_armed;
+      end
+    join_none
+  endtask
+`endif
 
   // One APB3 access; done is 0 when an APB reset ended it
   task automatic apb_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
@@ -3414,6 +3499,244 @@ module seq_tb;
   endtask
 
   //==========================================================================
+  // far_edge
+  //==========================================================================
+  // One round in every slice at once: a stream holds every slot of its window but the head, the head arrives on
+  // link 0 and the message SLOTS ahead of it follows on link 1 after the given spacing. From a spacing of two the
+  // slice judges that message in the cycle in which it releases the head, and must accept it into the freed slot.
+  // With buffered set, another stream's head on the same bank arrives on link 2 a cycle before the head, so that its
+  // release holds the bank when the head is committed and the head is released from the write buffer.
+  task automatic far_edge_round(int round, int spacing, bit buffered, ref longint base [6][3]);
+    int stream [6];
+    int other [6];
+    bit [31:0] head [6];
+    int met_before [6];
+    int buffered_before [6];
+    int met;
+    int from_buffer;
+    string where = $sformatf("far edge, spacing %0d%s", spacing, choose(buffered, ", head from the write buffer", ""));
+
+    $display("far_edge: round %0d, spacing %0d%s", round, spacing, choose(buffered, ", head from the write buffer", ""));
+
+    // Move the heads onto a bank that changes with the round and the slice, then store the rest of each window
+    for (int slice = 0; slice < 6; slice++) begin
+      int bank = (round + slice) % 4;
+      stream[slice] = stream_of(slice, round % streams);
+      other[slice] = stream_of(slice, (round + 1) % streams);
+      head[slice] = head_to_bank(slice % 3, stream[slice], bank);
+      if (buffered)
+        void'(head_to_bank(slice % 3, other[slice], bank));
+    end
+    quiesce(where);
+    for (int slice = 0; slice < 6; slice++)
+      for (int offset = 1; offset < slots; offset++)
+        push_message((slice + offset) % 3, stream[slice], head[slice] + offset);
+    quiesce(where);
+
+    // Start a slice every six cycles
+    met_before = far_meets;
+    buffered_before = far_buffered_meets;
+    for (int step = 0; step < 6 * 6 + 6; step++) begin
+      @(posedge clk);
+      for (int slice = 0; slice < 6; slice++) begin
+        int at = step - 6 * slice - 1;
+        if (buffered && at == -1)
+          push_message(2, other[slice], model.view[other[slice]].next_out);
+        if (at == 0)
+          push_message(0, stream[slice], head[slice]);
+        if (at == spacing)
+          push_message(1, stream[slice], head[slice] + slots);
+      end
+    end
+    wait_cycles(1);
+    quiesce(where);
+
+    // Expect a drop beyond the window below a spacing of two, and otherwise a release after the rest of the window
+    for (int slice = 0; slice < 6; slice++) begin
+      bit dropped = spacing < 2;
+      bit [31:0] reached = model.view[stream[slice]].next_out;
+      longint counted [3] = base[slice];
+      if (reached != head[slice] + slots + !dropped)
+        fail($sformatf("%s: stream %0d released up to 0x%08h, expected 0x%08h", where, stream[slice], reached,
+                       head[slice] + slots + !dropped));
+      expect_drops(slice, where, dropped, 0, 0, counted);
+      base[slice] = counted;
+    end
+
+`ifdef SEQ_TB_PROBES
+    // Confirm that a spacing of two met the head's release, with the head from the write buffer when buffered
+    met = 0;
+    from_buffer = 0;
+    for (int slice = 0; slice < 6; slice++) begin
+      met += far_meets[slice] - met_before[slice];
+      from_buffer += far_buffered_meets[slice] - buffered_before[slice];
+      if (far_meets[slice] - met_before[slice] != (spacing == 2))
+        fail($sformatf("%s: slice %0d judged the message SLOTS ahead in the head's release %0d times, expected %0d", where,
+                       slice, far_meets[slice] - met_before[slice], spacing == 2));
+      else if (spacing == 2 && far_buffered_meets[slice] - buffered_before[slice] != buffered)
+        fail($sformatf("%s: slice %0d released the head %s the write buffer", where, slice,
+                       choose(buffered, "without", "from")));
+    end
+    $display("far_edge: spacing %0d: judged in the head's release in %0d of 6 slices, %0d with the head from the write buffer",
+             spacing, met, from_buffer);
+`endif
+
+    // Expect the drop flag to start the gap timer, whose request covers the whole window from the dropped message
+    if (spacing < 2) begin
+      range_t ranges [$];
+      int first_request = model.requests.size();
+      for (int slice = 0; slice < 6; slice++)
+        ranges.push_back('{stream[slice], head[slice] + slots, slots});
+      reg_write(GAP_TIMEOUT, 100);
+      wait_cycles(300);
+      reg_write(GAP_TIMEOUT, 0);
+      quiesce(where);
+      expect_requests(ranges, first_request, where);
+      for (int slice = 0; slice < 6; slice++)
+        if (model.view[stream[slice]].next_out != head[slice] + slots + 1)
+          fail($sformatf("%s: stream %0d released up to 0x%08h after the request, expected 0x%08h", where, stream[slice],
+                         model.view[stream[slice]].next_out, head[slice] + slots + 1));
+    end
+  endtask
+
+  task automatic run_far_edge();
+    longint base [6][3];
+
+`ifndef SEQ_TB_PROBES
+    $display("far_edge: this build does not see inside the slices, so only the outcomes are checked");
+`endif
+    nic_replay = 1;
+    for (int slice = 0; slice < 6; slice++)
+      read_drops(slice, base[slice][0], base[slice][1], base[slice][2]);
+    for (int round = 0; round < 10; round++)
+      far_edge_round(round, round % 5, round >= 5, base);
+    check_counters("far_edge");
+  endtask
+
+  //==========================================================================
+  // reset_powerup
+  //==========================================================================
+  // Read the registers' reset values after both resets, then check that the counters count
+  task automatic check_power_up(string where);
+    bit [31:0] id;
+
+    $display("reset_powerup: %s: reading the registers", where);
+    reg_read(ID, id);
+    if (id != {16'h5E0A, 8'd6, 8'(streams)})
+      fail($sformatf("%s: ID reads 0x%08h", where, id));
+    reg_expect(CTRL, 1);
+    reg_expect(GAP_TIMEOUT, 0);
+    reg_expect(RESTART_SEQ, 0);
+    reg_expect(RESTART, 0);
+    reg_expect(REVISION, FUNCTION_REVISION);
+
+    // Send a duplicate, a drop beyond the window and a late drop to every slice
+    for (int slice = 0; slice < 6; slice++) begin
+      int stream = stream_of(slice, 1);
+      bit [31:0] head = model.view[stream].next_out;
+      push_message(slice % 3, stream, head + 1);
+      push_message(slice % 3, stream, head + 1);
+      push_message(slice % 3, stream, head + slots);
+    end
+    quiesce(where);
+    for (int slice = 0; slice < 6; slice++) begin
+      int stream = stream_of(slice, 1);
+      push_message(slice % 3, stream, model.view[stream].next_out);
+    end
+    quiesce(where);
+    for (int slice = 0; slice < 6; slice++) begin
+      int stream = stream_of(slice, 1);
+      push_message(slice % 3, stream, model.view[stream].next_out - 1);
+    end
+    quiesce(where);
+    check_counters(where);
+  endtask
+
+  // Assert both resets, the core's first so that its logic is in reset as it is at power-up, then force the state
+  // of a power-up and release the resets after their minimum lengths from that point. With apb_first, presetn rises
+  // first and rst_n is held for its minimum length after it.
+  task automatic power_up_round(bit [11:0] addr, bit [31:0] value, bit apb_first);
+    string where = $sformatf("%s, %s released first", choose(design_unknown, "state unknown",
+                             $sformatf("a write of 0x%08h to 0x%03h held", value, addr)), choose(apb_first, "presetn", "rst_n"));
+    longint unreleased = 64'h1 << 40;
+
+    $display("reset_powerup: %s", where);
+    traffic = IDLE;
+    @(posedge clk);
+    rst_n <= 0;
+    sender_hold = 1;
+    @(posedge clk);
+    first_low = cycle + 1;
+    quiet_from = first_low + 6;
+    quiet_to = unreleased;
+    protocol_off_to = unreleased;
+    wait_cycles(6);
+
+    @(posedge pclk);
+    presetn <= 0;
+    pfirst_low = pcycle + 2;
+    pfirst_high = unreleased;
+`ifdef SEQ_TB_PROBES
+    if (!design_unknown) begin
+      power_up_addr = addr;
+      power_up_value = value;
+    end
+    hold_power_up_state(0);
+`endif
+    fork
+      begin
+        repeat (4)
+          @(posedge pclk);
+        presetn <= 1;
+        pfirst_high = pcycle + 2;
+      end
+      begin
+        if (apb_first) begin
+          @(posedge pclk);
+          while (presetn !== 1'b1)
+            @(posedge pclk);
+        end
+        repeat (8)
+          @(posedge clk);
+        rst_n <= 1;
+        first_high = cycle + 2;
+        quiet_to = first_high + 3;
+        protocol_off_to = first_high + 4;
+      end
+    join
+    model.core_reset();
+    reset_producers();
+
+    // Wait until both domains are out of reset before the first access
+    repeat (3)
+      @(posedge pclk);
+    check_initial_credits();
+    sender_hold = 0;
+    check_power_up(where);
+  endtask
+
+  task automatic run_reset_powerup();
+    bit [11:0] addresses [3] = '{CTRL, GAP_TIMEOUT, RESTART_SEQ};
+    bit [31:0] values [3] = '{32'h0, 32'h0000_0123, 32'hC0DE_0001};
+
+    if (design_unknown)
+      $display("reset_powerup: the design started unknown, and the forced state is unknown too");
+    check_power_up(choose(design_unknown, "power-up, state unknown, rst_n released first",
+                          "power-up, a write of 0x00000000 to 0x004 held, rst_n released first"));
+    nic_replay = 1;
+    for (int round = 1; round < 6; round++) begin
+      traffic = WORKLOAD;
+      reorder = 4;
+      wait_cycles(300);
+      power_up_round(addresses[round % 3], values[round % 3], round >= 3);
+    end
+    drain("reset_powerup");
+    check_counters("reset_powerup");
+    if (design_unknown)
+      $display("reset_powerup: the access strobe was unknown in %0d cycles after the core left reset", perform_unknown);
+  endtask
+
+  //==========================================================================
   // Run
   //==========================================================================
   initial begin
@@ -3436,6 +3759,24 @@ module seq_tb;
       egr_ready[link] = 1;
     end
     $display("run %s: seed %0d, clk %.3f ns, pclk 10 ns from %.2f ns", test_name, seed, period_ns, pclk_phase_ns);
+
+`ifdef SEQ_TB_PROBES
+    // The four-state simulator starts every flop unknown, and the power-up forces of later rounds then hold X too
+    design_unknown = $isunknown(dut.u_apb.req);
+    if (design_unknown) begin
+      power_up_high = 1'bx;
+      power_up_low = 1'bx;
+      power_up_addr = 'x;
+      power_up_value = 'x;
+    end
+
+    // Power up with a write of 0 to CTRL held in the APB front end
+    if (test_name == "reset_powerup" && !design_unknown) begin
+      power_up_addr = CTRL;
+      power_up_value = 0;
+      hold_power_up_state(1);
+    end
+`endif
     fork
       forever #(period_ns / 2.0) clk = ~clk;
       begin
@@ -3471,6 +3812,11 @@ module seq_tb;
       end
     join
 
+    // Keep the power-up run from any access until both domains are out of reset
+    if (test_name == "reset_powerup")
+      repeat (3)
+        @(posedge pclk);
+
     // The first access after the reset reads the sizes
     apb_access(0, ID, 0, id, error, done);
     if (!done || error || id[31:8] != 24'h5E0A06 || !(id[7:0] inside {8'd8, 8'd16, 8'd32})) begin
@@ -3499,6 +3845,8 @@ module seq_tb;
       "reset_core": run_reset_core();
       "reset_apb": run_reset_apb();
       "reset_both": run_reset_both();
+      "far_edge": run_far_edge();
+      "reset_powerup": run_reset_powerup();
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase
 

@@ -1,11 +1,18 @@
 # Testbench targets
 
-TB_BUILD := $(BUILD)/tb
-TB_RUNS := workload pairs latency window gaps restart backpressure apb reset_core reset_apb reset_both
+TB_BUILD ?= $(BUILD)/tb
+TB_SOURCES ?= .
+TB_RUNS := workload pairs latency window gaps restart backpressure apb reset_core reset_apb reset_both far_edge \
+           reset_powerup
 TB_PERIOD_NS := 1.176
 TB_RANDOM_STARTS := 1 2 3
-TB_FILES = $(wildcard model/cells/*.sv) rtl/seq_pkg.sv $(filter-out rtl/seq_pkg.sv,$(wildcard rtl/*.sv)) \
-           model/seq_model_pkg.sv tb/seq_tb.sv
+TB_FILES = $(wildcard $(TB_SOURCES)/model/cells/*.sv) $(TB_SOURCES)/rtl/seq_pkg.sv \
+           $(filter-out $(TB_SOURCES)/rtl/seq_pkg.sv,$(wildcard $(TB_SOURCES)/rtl/*.sv)) \
+           $(TB_SOURCES)/model/seq_model_pkg.sv $(TB_SOURCES)/tb/seq_tb.sv
+
+# Let the bench look inside the design for its covers and the power-up state. Sign-off builds the bench without
+# it, because its rules keep a bench at the design's ports.
+TB_DEFINES := +define+SEQ_TB_PROBES
 
 .PHONY: bench bench-fourstate bench-random
 
@@ -29,7 +36,7 @@ endef
 # Build the bench once, then run every run from the project's root; each run's seed also sets the phase of pclk
 bench:
 	@mkdir -p $(TB_BUILD)/verilator $(TB_BUILD)/logs
-	@printf '%s\n' $(TB_FILES) > $(TB_BUILD)/files.f
+	@printf '%s\n' $(TB_DEFINES) $(TB_FILES) > $(TB_BUILD)/files.f
 	@echo "building the bench"
 	@$(SIM_VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs 2 -f $(TB_BUILD)/files.f \
 	  --top-module seq_tb -Mdir $(TB_BUILD)/verilator -o seq_tb > $(TB_BUILD)/logs/build.log 2>&1 \
@@ -48,7 +55,7 @@ bench:
 # The same runs in the four-state simulator
 bench-fourstate:
 	@mkdir -p $(TB_BUILD)/fourstate
-	@printf '%s\n' $(TB_FILES) > $(TB_BUILD)/files.f
+	@printf '%s\n' $(TB_DEFINES) $(TB_FILES) > $(TB_BUILD)/files.f
 	@seed=0; \
 	for run in $(TB_RUNS); do \
 	  begin=$$(date +%s.%N); seed=$$((seed + 1)); \
@@ -63,7 +70,7 @@ bench-fourstate:
 # Both resets from a random start state of the design, in the four-state simulator
 bench-random:
 	@mkdir -p $(TB_BUILD)/random
-	@printf '%s\n' $(TB_FILES) > $(TB_BUILD)/files.f
+	@printf '%s\n' $(TB_DEFINES) $(TB_FILES) > $(TB_BUILD)/files.f
 	@failed=0; \
 	for start in $(TB_RANDOM_STARTS); do \
 	  log=$(TB_BUILD)/random/reset_both.$$start.log; \
