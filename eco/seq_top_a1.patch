@@ -1,6 +1,6 @@
 --- a/rtl/seq_top_regs.sv
 +++ b/rtl/seq_top_regs.sv
-@@ -31,7 +31,7 @@
+@@ -34,7 +34,7 @@
  );
  
    localparam logic [31:0] ID_VALUE = {16'h5E0A, 8'(SLICES), 8'(STREAMS)};
@@ -9,7 +9,7 @@
    localparam int COUNTERS = 4;
  
    localparam logic [9:0] WORD_ID = 10'h000;
-@@ -69,6 +69,8 @@
+@@ -73,6 +73,8 @@
    (* keep *) logic                   restart_known;
    (* keep *) logic                   refused;
    (* keep *) logic                   write_gap_timeout;
@@ -18,7 +18,7 @@
  
    // Bring the request into the core domain
    seq_sync u_req_sync (
-@@ -90,6 +92,10 @@
+@@ -108,6 +110,10 @@
    assign restart_slice = 3'(restart_stream >> LOCAL_BITS);
    assign restart_known = restart_stream < 8'(GLOBAL_STREAMS);
  
@@ -29,7 +29,7 @@
    // Revision code, one tie pair a bit
    for (genvar b = 0; b < 4; b++) begin : g_revision
      seq_tie #(
-@@ -113,12 +119,13 @@
+@@ -131,12 +137,13 @@
        end
        WORD_GAP_TIMEOUT: begin
          read_value = {16'b0, gap_timeout};
@@ -44,7 +44,7 @@
        end
        WORD_UNKNOWN_DROPS: begin
          read_value = unknown_count;
-@@ -144,9 +151,9 @@
+@@ -162,9 +169,9 @@
  
    // Writes that take effect
    assign write_ctrl = perform & apb_write & (word == WORD_CTRL);
@@ -67,7 +67,7 @@
    localparam int LINK_CREDITS = 10;
    localparam int LATENCY_LIMIT = 13;
  
-@@ -871,14 +871,14 @@
+@@ -956,14 +956,14 @@
      base = now;
    endtask
  

@@ -128,11 +128,11 @@ start = "build/seq_slice/11_final.def"
 keep = ["logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "B0 is a hold and slew ECO on the routed A0 slice"
 
-# At most 5% of A0's 34,873 cells are added, resized or moved
+# At most 5% of A0's 35,454 cells are added, resized or moved
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_resized + cells_moved"
-max = 1743
+max = 1772
 
 [files]
 synth = "build/seq_slice/synth/seq_slice.v"

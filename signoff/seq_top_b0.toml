@@ -188,11 +188,11 @@ start = "build/seq_top/11_final.def"
 keep = ["logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "B0 is a hold and slew ECO on the routed A0 top"
 
-# At most 5% of A0's 66,700 cells are added, resized or moved
+# At most 5% of A0's 70,387 cells are added, resized or moved
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_resized + cells_moved"
-max = 3335
+max = 3519
 
 [files]
 synth = "build/seq_top/synth/seq_top.v"
