@@ -16,7 +16,9 @@ release 1.2 against the limits, the budgets and the mode changes, before its
 work started. Rows E1 to E5 come from a reading of the plan for spare cells
 and the metal-only revision A1 of release 1.3 against the requirements, the
 limits, the sign-off command's rules for benches, equivalence and frozen
-layouts, and the records of release 1.2. Every row is a fault shown with its failing
+layouts, and the records of release 1.2. Rows F1 and F2 are faults of the
+RTL of release 1.3's first candidate, mended in A0's RTL before release 1.3
+with B0 and A1 made again on the new A0. Every row is a fault shown with its failing
 case, and the plan has been fixed for each without easing any target.
 
 .. list-table::
@@ -45,7 +47,7 @@ case, and the plan has been fixed for each without easing any target.
        payload left as E+SLOTS and the real one was dropped as a duplicate.
      - serious
      - The check forwards every insert ahead of it and the release of the
-       current cycle, and no insert lands on a valid or just-released slot.
+       current cycle, and no insert lands on a valid slot.
      - the slice pipeline model, ``+test=window``
    * - R3
      - Three releases from one bank in a row, against three inserts to the
@@ -468,3 +470,34 @@ case, and the plan has been fixed for each without easing any target.
        layers are released.
      - the trial mapping's runs record, and A1's slew and timing in
        sign-off
+   * - F1
+     - Stream s expects E and holds E+1 to E+SLOTS-1. E+SLOTS, judged in the
+       cycle in which E is released, is dropped and counted as a duplicate,
+       because the window check read the bitmap bit of the slot released in
+       that cycle, which is still set. A message sent once inside the window
+       is lost, and since a duplicate sets no drop flag, no retransmit
+       request asks for it.
+     - serious
+     - The check ignores the bit of the slot that its stream releases in the
+       judging cycle. The bank reads the released message at the end of that
+       cycle and the commit stage writes the new one a cycle later, and a
+       release taken from the write buffer retires its entry at once, so the
+       write never overtakes the read.
+     - ``+test=far_edge`` at every spacing from the head, with the head in
+       the bank and in the write buffer. The slice pipeline model already
+       judged this case by the interface's rule, so it did not show the
+       fault of the RTL.
+   * - F2
+     - After a power-up with both resets at their minimum lengths, the core
+       leaves reset about 14 ns after power-up, while the APB reset withdraws
+       the front end's request only 20 to 30 ns after it. A request flop
+       that powers up set, over holding registers that hold a write, is then
+       performed, so a register leaves reset with a value that no master
+       wrote.
+     - serious
+     - The core sees the APB reset through a synchronizer of its own and
+       takes requests only once the APB domain is out of reset and the
+       request has been seen low. The core reset leaves that state alone, so
+       an access that waits across a core reset is still performed.
+     - ``+test=reset_powerup`` from the forced power-up state, and the same
+       run in the four-state simulator with those flops unknown

@@ -197,8 +197,9 @@ Resets
      - 2 cycles after the first ``pclk`` edge that samples it high
 
 Both resets may be asserted at any time. Each passes a two-flop synchronizer
-in its own domain on both edges, and in test mode (``test_mode`` high) the pin
-drives the logic directly. While the core is in reset, ``ingN_credit``,
+in its own domain on both edges. In test mode (``test_mode`` high) the pins
+bypass the synchronizers, so the core logic enters and leaves reset two
+``clk`` cycles after the pin, and the APB logic at the pin. While the core is in reset, ``ingN_credit``,
 ``egrN_valid`` and ``rtx_valid`` stay low and the block loses every message
 that it holds. A reset of one domain alone leaves the other running, as the
 interface specification gives in its section Clocks, resets and reset

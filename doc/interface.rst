@@ -121,8 +121,9 @@ later message stored or dropped beyond the window, recovers only when its
 producer sends again. A restart forgets every loss that the slice had seen.
 
 When the timer reaches ``GAP_TIMEOUT`` cycles, the slice queues one
-retransmit request for the stream and the timer starts again from zero. The
-timer also returns to zero whenever its condition is false. While a request
+retransmit request for the stream and the timer starts again from zero, so
+a gap that stays open is requested every ``GAP_TIMEOUT`` cycles. The timer
+also returns to zero whenever its condition is false. While a request
 of a stream is queued and not yet sent, a second timeout of that stream adds
 no second request. A ``GAP_TIMEOUT`` of zero stops every timer, and requests
 already queued are still sent. A write of ``GAP_TIMEOUT`` does not restart
@@ -151,7 +152,8 @@ returns the credit in the cycle after the request leaves that register for
 the retransmit link's output stage. The output stage holds two requests and
 keeps their order. With requests waiting in several holding registers, the
 top moves them into the output stage round-robin, one a cycle, starting with
-the first slice after the one moved last (slice 0 follows slice 5). Because
+the first slice after the one moved last (slice 0 follows slice 5). After
+reset it starts with slice 0. Because
 the output stage fills while ``rtx_ready`` is low, a slice whose credit came
 back during such a stall can be served again before slices whose requests
 arrived later than its first one.
@@ -163,6 +165,9 @@ A write to ``RESTART`` restarts one stream. The stream's expected number
 becomes the value of ``RESTART_SEQ``, every slot of the stream is emptied,
 and its gap timer, its drop flag and any queued request that has not been
 sent are cleared. A restart takes effect in one core cycle, called R below.
+Restart a stream only when none of its earlier messages can still arrive,
+because one that arrives after R is judged as a message of the restarted
+stream.
 
 .. list-table::
    :header-rows: 1
@@ -203,9 +208,11 @@ event had completed.
      - the release reads the bank; the insert waits in the write buffer and
        is written later. Nothing changes at the pins.
    * - an insert and a release of one stream in one cycle
-     - the insert is judged against the expected number after the release
-   * - an insert and a release of one slot in one cycle
-     - the insert is a late drop
+     - the insert is judged against the expected number after the release,
+       so the number ``SLOTS`` ahead of the released one is accepted into
+       the freed slot
+   * - an insert of the number being released, in the cycle of its release
+     - late drop
    * - a copy one cycle behind its original, which was accepted
      - duplicate
    * - a copy two or more cycles behind its original
@@ -217,8 +224,7 @@ event had completed.
    * - a release whose message still waits in the write buffer
      - the message is taken from the write buffer
 
-No insert is ever written into a slot that holds a message or that was
-released in the same cycle.
+No insert is ever written into a slot that holds a message.
 
 Top-level ports
 ---------------
@@ -396,7 +402,9 @@ output FIFO of three entries and two entries each in the merge, the relay and
 the skid buffer, nine in all. A slice that has more than nine messages that
 can leave without waiting for a missing one, counting those released and not
 yet out of the pins, therefore offers a message in every cycle. While both
-slices of a pair have that many, the pair's link alternates between them.
+slices of a pair have that many, the pair's link alternates between them
+once the messages that the merge, the relay and the skid buffer already hold
+have left.
 
 Retransmit link
 ~~~~~~~~~~~~~~~
@@ -427,13 +435,22 @@ competes with it and ``egrN_ready`` is high. The cycle counts from the
 ``clk`` edge that samples ``ingN_valid`` to the edge at which ``egrN_valid``
 and ``egrN_ready`` move the message.
 
+Throughput
+~~~~~~~~~~
+
+The ingress links together take 2.55 Gmsg/s with streams spread at random
+and senders that send in the cycle after they sample a credit pulse. Each
+egress link carries one message a cycle while its pair has a message to
+release in every cycle.
+
 APB3 port
 ---------
 
 The port follows APB3. It inserts wait states, with ``pready`` low, while an
 access crosses into the core domain and back, and completes each access with
-``pready`` high for one ``pclk`` cycle. ``pready`` rises about four
-``pclk`` cycles after ``psel``. ``pslverr`` is high in the completing cycle
+``pready`` high for one ``pclk`` cycle. ``pready`` is high in the fourth or
+fifth ``pclk`` cycle after the setup cycle, with both clocks at their rated
+frequencies and neither domain in reset. ``pslverr`` is high in the completing cycle
 of an access that was refused.
 
 The port samples ``paddr``, ``pwrite`` and ``pwdata`` in the first cycle in
@@ -627,8 +644,9 @@ reset then passes through two more register stages, so that every core flop
 in the slices and in the top enters and leaves reset in the same cycle. The
 core logic leaves reset 4 cycles after the first ``clk`` edge that samples
 ``rst_n`` high, and the APB logic 2 cycles after the first ``pclk`` edge that
-samples ``presetn`` high. In test mode (``test_mode`` high) the reset pins
-drive the logic directly.
+samples ``presetn`` high. In test mode (``test_mode`` high) the pins bypass
+the synchronizers, so the core logic enters and leaves reset two ``clk``
+cycles after the pin, and the APB logic at the pin.
 
 While the core domain is in reset:
 
@@ -650,6 +668,9 @@ data that the master gave, or not at all. It is never performed with other
 address or data bits.
 
 With both resets asserted together, each domain follows its own rule above.
+From any power-up state, once both resets have been held for their minimum
+lengths, in either order, every register holds its reset value and the core
+performs only accesses that the master issued after the APB reset.
 
 Slice ports
 -----------

@@ -393,8 +393,13 @@ It forwards the release of the current cycle into the stream's expected number
 and the accepted insert in C into the slot's valid bit, and it judges against
 an empty window when a restart of the stream is applied in the same cycle. A
 copy one or two cycles behind its original is therefore judged as if the
-original had completed, and no insert is ever written into a slot that is
-valid or was released in the same cycle (design review, R2). A window drop
+original had completed, and no insert is ever written into a slot that holds
+a message (design review, R2). The slot released in the judging cycle counts
+as free, so the message ``SLOTS`` ahead of the released one is accepted into
+it. The bank reads the released message at the end of that cycle and C
+writes the new one a cycle later, and a release taken from the write buffer
+retires its entry at once, so the read always comes first (design review,
+F1). A window drop
 updates the stream's highest sequence number dropped beyond the window and
 sets its drop flag.
 
@@ -478,7 +483,11 @@ sees through a two-flop synchronizer. The core performs the access once,
 stores read data and error, and raises an acknowledge, which returns through a
 second synchronizer. The front end then completes the access with ``pready``,
 drops its request, and starts no new one until it sees the acknowledge low.
-The registers live in the core domain. ``GAP_TIMEOUT`` reaches every slice
+The core also sees ``presetn`` through a synchronizer of its own, and takes
+requests only once the APB domain is out of reset and the request has been
+seen low since. A request that the front end powered up with, over holding
+registers that have no reset, is then never performed, whichever reset ends
+first (design review, F2). The registers live in the core domain. ``GAP_TIMEOUT`` reaches every slice
 through register stages of equal depth, and a restart goes only to the slice
 that owns the stream. The slices' event pulses are registered once in the top
 before they are counted.
@@ -1638,6 +1647,13 @@ more cycles. That holds its request low for at least 20 ns (17 core cycles),
 so the core sees the request withdrawn and drops its acknowledge, and it
 flushes the front end's acknowledge synchronizer, which has no reset.
 
+The core reset can end before the APB reset does. After a power-up with both
+resets at their minimum lengths the core leaves reset about 14 ns after
+power-up, and the front end's request is withdrawn only 20 to 30 ns after
+it. The core therefore holds off requests while its own copy of ``presetn``
+is low and until it has seen the request low after it. That flop has no core
+reset, so an access that waits across a core reset alone is still performed.
+
 A reset of one domain alone leaves the other running. A core reset makes a
 waiting APB access hold ``pready`` low until the core leaves reset, and an
 APB reset lets the core finish an access that it has seen, once and with the
@@ -1742,8 +1758,8 @@ again. A0 prepares for it as follows.
   one more repeater in B0, about 770 changes against the cap of 725 to 1,000
   instances that the estimates gave the top (design review, R10). The cap is
   taken from A0's routed cells, taps, fillers and slices aside, spares
-  included. Release 1.3 takes it from its own A0: 1,743 of the slice's
-  34,873 and 3,335 of the top's 66,700 (1,710 and 3,580 in release 1.2, and
+  included. Release 1.3 takes it from its own A0: 1,772 of the slice's
+  35,454 and 3,519 of the top's 70,387 (1,710 and 3,580 in release 1.2, and
   2,030 and 3,451 up to release 1.1).
 - The A0 record counts, at each level, the nets over 90 ps and the hold
   endpoints with less than 10 ps of slack, so that the size of B0 is known
