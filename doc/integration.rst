@@ -217,8 +217,9 @@ the block never refuses a message.
 Scan
 ----
 
-Every flop is a scan flop except the 8 synchronizer flops, which no chain
-contains. Chains never cross a clock domain, so there are no lockup latches.
+Every flop is in a scan chain except the 10 synchronizer flops and the spare
+flip-flops, 26 in each slice and 52 in the top's own logic. Chains never
+cross a clock domain, so there are no lockup latches.
 
 .. list-table::
    :header-rows: 1
@@ -231,23 +232,24 @@ contains. Chains never cross a clock domain, so there are no lockup latches.
    * - 0 to 3
      - ``core_clk``
      - chain 0 to 3 of slices 0, 1 and 2, then 1,849 or 1,850 top flops
-     - 6,616, 6,619, 6,616, 6,620
-     - chain 1
+     - 6,412, 6,415, 6,413, 6,415
+     - chains 1, 2 and 3
    * - 4 to 7
      - ``core_clk``
      - chain 0 to 3 of slices 3, 4 and 5, then 1,849 or 1,850 top flops
-     - 6,616, 6,619, 6,616, 6,620
-     - chain 5
+     - 6,412, 6,416, 6,412, 6,416
+     - none
    * - 8
      - ``apb_clk``
      - the APB domain's flops
      - 78
      - no
 
-ASAP7's scan flop has only an inverted output, so every stage inverts. A
-chain inverts when its flops and the inverters between them add up to an odd
-number, which holds for chains 1 and 5 of the routed A0 netlist. Your pattern
-generator must trace the chains from the netlist.
+Each slice chain holds 1,521 or 1,522 flops. ASAP7's scan flop has only an
+inverted output, so every stage inverts. A chain inverts when its flops and
+the inverters between them add up to an odd number, which the table gives
+for the netlists of A0, B0 and A1 of this release. Your pattern generator
+must trace the chains from the netlist that it tests.
 
 Shift at 100 MHz on both clocks, with ``scan_en`` and ``test_mode`` both
 high. ``scan_en`` is also the test enable of every clock gate. In functional
@@ -348,7 +350,7 @@ clock-path limit are those of release 1.2. What changed for you:
 
 - The top's register map has ``REVISION`` at 0x018, which reads 0 in A0
   and B0 and 1 in A1 (section Revisions). 0x018 was refused before.
-- Both levels carry spare cells, named ``spare_<cluster>_<type>``: 375 in
+- Both levels carry spare cells, named ``spare_<cluster>_<type>``: 390 in
   the slice and 780 at the top, with every input tied low and every output
   open. Their flip-flops are outside the scan chains, so the chains keep
   their lengths, but the placement, trees, chain order inside each level,
@@ -379,8 +381,8 @@ clock-path limit are those of release 1.1. What changed for you:
   244.2 to 270.3 ps after its ``clk`` pin at SS (mean 255.7 ps, against
   249.2 ps in release 1.1) and 137.8 to 157.3 ps at FF (mean 148.9 ps,
   against 145.3 ps).
-- The scan chains of the slice keep their ports and lengths, but their
-  order inside the slice is new, so that flops on one leaf of the clock
+- The scan chains of the slice keep their ports, each is 68 flops
+  shorter, and their order inside the slice is new, so that flops on one leaf of the clock
   tree follow each other. Test patterns must be generated again from the
   new netlists.
 - The top's placement, tree and routing are new, and with them its GDS,

@@ -1696,13 +1696,14 @@ review, R7).
    * - chains
      - flops
    * - slice chains 0 to 3
-     - 1,589 to 1,590 (6,358 in all)
+     - 1,521 to 1,522 (6,086 in all)
    * - top chains 0 to 7
-     - 6,616 to 6,620, each three slice chains and 1,849 or 1,850 top flops
+     - 6,412 to 6,416, each three slice chains and 1,849 or 1,850 top flops
    * - top chain 8
      - 78, the APB domain
    * - no chain
-     - the top's 8 synchronizer flops
+     - the top's 10 synchronizer flops, and the spare flip-flops (26 in each
+       slice, 52 in the top)
 
 Chains never cross a clock domain, so no lockup latch is needed. The RTL
 connects the slice chains and ties ``scan_out[8]`` low, and the layout
@@ -1890,15 +1891,15 @@ bins away.
      - share of cells
      - share of cell area
    * - ``seq_slice``
-     - 25 (window 13, release 6, gap 6)
-     - 375
-     - 1.08%
-     - 0.87%
+     - 26 (window 14, release 6, gap 6)
+     - 390
+     - 1.10%
+     - 0.89%
    * - ``seq_top``
-     - 52 (registers 28, retransmit 10, dispatch 5, APB 4, elsewhere 5)
+     - 52 (registers 27, retransmit 11, dispatch 4, APB 5, elsewhere 5)
      - 780
-     - 1.17%
-     - 0.86%
+     - 1.11%
+     - 0.84%
 
 The revision code at the top has a tie-high and a tie-low cell for each
 bit of ``REVISION``, in one wrapper (``rtl/seq_tie.sv``). Synthesis keeps
