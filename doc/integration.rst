@@ -119,8 +119,8 @@ handshake, so you need no timing relation between ``clk`` and ``pclk``.
 
 Every port budget counts from the mean clock arrival at the top's registers of
 its clock, not from the clock pin. Sign-off measured these arrivals on
-release 1.3's A0 layout in its clean rebuild. B0 reads them within 0.5 ps
-and A1 within 0.2 ps.
+release 1.3's A0 layout in its clean rebuild. B0 reads them within 0.6 ps
+and A1 within 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -130,13 +130,13 @@ and A1 within 0.2 ps.
      - at TT
      - at FF
    * - ``core_clk``
-     - 649.8 ps
-     - 506.4 ps
-     - 421.6 ps
+     - 622.0 ps
+     - 482.2 ps
+     - 399.9 ps
    * - ``apb_clk``
-     - 186.1 ps
-     - 142.9 ps
-     - 118.1 ps
+     - 177.5 ps
+     - 137.0 ps
+     - 113.2 ps
 
 Treat ``clk`` as a sink whose insertion delay is the ``core_clk`` arrival of
 each corner, so that the block's registers are clocked with those of the
@@ -294,14 +294,14 @@ to the bumps comes on top.
      - measured
    * - each slice
      - 0.75% (5.25 mV)
-     - 0.62% (4.37 mV)
+     - 0.53% (3.71 mV)
    * - top
      - 2.25% (15.75 mV)
-     - 1.77% (12.41 mV)
+     - 1.78% (12.46 mV)
 
 At the workload, with all three links at 2.55 Gmsg/s, the block draws
-255.5 mW at TT. Each slice draws 36.7 mW, of which 29.8 mW is in its banks,
-and the top's own cells draw 35.1 mW. The activity comes from a simulation
+257.1 mW at TT. Each slice draws 36.9 mW, of which 29.8 mW is in its banks,
+and the top's own cells draw 35.9 mW. The activity comes from a simulation
 without cell delays, so glitch power is left out.
 
 M6 over the slices
@@ -336,32 +336,42 @@ derate by 10% early and late. These figures rest on it and are estimates:
   drop.
 
 The top was signed off on the slice's timing views. Flat timing of both
-netlists with every instance's parasitics read setup at SS 17.1 ps better
-than that (+86.6 ps against +69.5 ps) and hold at FF the same (+11.6 ps).
-At SS it read hold +15.4 ps, against +27.3 ps on the views.
+netlists with every instance's parasitics reads setup at SS 6.2 ps worse
+than that (+51.7 ps against +57.9 ps), so the views are slightly
+optimistic, and hold the same within 0.1 ps (+20.1 ps at SS and +10.2 ps at
+FF, against +20.2 and +10.2 ps).
 
 Changes in release 1.3
 ----------------------
 
 Release 1.3 adds spare cells and the ``REVISION`` register to A0 of both
-levels and makes A1 as a metal-only revision of the top. The pins and their
-order, both outlines, the banks, the port budgets' rules and the
-clock-path limit are those of release 1.2. What changed for you:
+levels, mends two faults of the RTL, and makes A1 as a metal-only revision
+of the top. The pins and their order, both outlines, the banks, the port
+budgets' rules and the clock-path limit are those of release 1.2. What
+changed for you:
 
 - The top's register map has ``REVISION`` at 0x018, which reads 0 in A0
   and B0 and 1 in A1 (section Revisions). 0x018 was refused before.
+- A message ``SLOTS`` ahead of a stream's head, judged in the cycle in which
+  the head is released, is now accepted. Release 1.2 dropped it and counted
+  it as a duplicate (interface specification, section Meeting cases inside
+  a slice).
+- The core now takes ``presetn`` through a synchronizer of its own and
+  performs no APB request until the APB domain is out of reset, so every
+  register holds its reset value after both resets from any power-up
+  state. The top has 10 synchronizer flops, against 8.
 - Both levels carry spare cells, named ``spare_<cluster>_<type>``: 390 in
   the slice and 780 at the top, with every input tied low and every output
   open. Their flip-flops are outside the scan chains, so the chains keep
   their lengths, but the placement, trees, chain order inside each level,
   routing and every view of A0 and B0 are new. Test patterns must be
   generated again from the new netlists.
-- The slice's registers now sit 245.0 to 274.4 ps after its ``clk`` pin
-  at SS (mean 261.8 ps, against 255.7 ps in release 1.2) and 142.1 to
-  160.9 ps at FF (mean 152.1 ps, against 148.9 ps).
+- The slice's registers now sit 242.3 to 268.5 ps after its ``clk`` pin
+  at SS (mean 256.5 ps, against 255.7 ps in release 1.2) and 137.1 to
+  157.6 ps at FF (mean 150.6 ps, against 148.9 ps).
 - The mean clock arrivals at the top's registers moved earlier: ``core_clk``
-  by 13.6 ps at SS, 13.9 ps at TT and 13.8 ps at FF, and ``apb_clk`` by 10.5,
-  9.8 and 8.7 ps (table in section Clocks), so the insertion delay that you
+  by 41.4 ps at SS, 38.1 ps at TT and 35.5 ps at FF, and ``apb_clk`` by 19.1,
+  15.7 and 13.6 ps (table in section Clocks), so the insertion delay that you
   give ``clk`` and ``pclk`` changes by as much.
 - A1 differs from A0 in the top's metal layers M1 to M4 and vias V1 to V3
   only. Its abstract is A0's, and its slice is A0's slice.
@@ -430,9 +440,9 @@ Never mix the views of the two releases, or a release's A0 and B0 views.
 A0, as signed off
 -----------------
 
-A0 passed sign-off at both levels from one clean rebuild, and the sign-off
-command's release bars, in releases 1.0, 1.1 and 1.2. The figures below are
-release 1.2's. These limitations remain.
+A0 passed sign-off at both levels from one clean rebuild in every release,
+and the sign-off command's release bars in releases 1.0 to 1.2. The figures
+below are release 1.3's. These limitations remain.
 
 .. list-table::
    :header-rows: 1
@@ -440,21 +450,20 @@ release 1.2's. These limitations remain.
    * - item
      - A0
    * - hold slack at FF
-     - +10.7 ps at the top and +12.7 ps in the slice, over 5 ps of
-       uncertainty (+6.2 ps in flat timing)
-   * - data nets over 90 ps
-     - 8 at the top and none in the slice at SS on the layout's own
-       extraction, none over 120 ps
-   * - hold endpoints under 10 ps of slack
-     - none at the top or in the slice
+     - +10.2 ps at the top and +9.2 ps in the slice, over 5 ps of
+       uncertainty (+10.2 ps in flat timing)
+   * - setup slack at SS
+     - +57.9 ps at the top and +152.3 ps in the slice (+51.7 ps in flat
+       timing)
    * - skew between top and slice flops
-     - 62.1 ps at SS against 100 ps in flat timing. Other placements of
+     - 63.3 ps at SS against 100 ps in flat timing. Other placements of
        the same tree script gave up to 113.5 ps in release 1.1, so the
        figure belongs to this layout, whose tree is frozen
    * - clock tree transition
-     - at most 78.9 ps at the top and 66.8 ps in the slice, at SS, against
+     - at most 79.9 ps at the top and 65.9 ps in the slice, at SS, against
        the constraints' 80 ps. The worst pin is the input of
-       ``clkbuf_5_0__f_clk`` on the top's core tree
+       ``clkbuf_3_0__f__16866_`` in the tree behind the clock gate of
+       ingress entry 8 of link 2
    * - banks
      - no layout and a typical-only timing view
    * - DRC
@@ -482,9 +491,8 @@ and keeps its abstract. At most 5% of the instances of a level may change,
 setup stays met at 850 MHz, SLVT stays within 25% of the cells and hold
 buffers under 10% of the cell area. Each B0 database is proved equivalent to
 A0's netlist and signed off again under its own configuration. The runs
-records Slice B0 and Top B0 give release 1.0's ECO, Clean rebuild with the
-rebuilt clock trees gives release 1.1's, and Clean rebuild of release 1.2
-with the B0 port target gives release 1.2's ECO, which has four rounds.
+record Clean rebuild of release 1.3 with the RTL mends gives release
+1.3's ECO, which has four rounds.
 
 .. list-table::
    :header-rows: 1
@@ -495,10 +503,10 @@ with the B0 port target gives release 1.2's ECO, which has four rounds.
      - both levels pass, from the same clean rebuild as A0, and so does the
        project's flat-timing check of B0
    * - hold slack at FF, 10 ps of uncertainty
-     - +5.7 ps at the top and +7.4 ps in the slice (+2.9 ps in flat timing,
-       on an ingress input)
+     - +5.1 ps at the top and +7.4 ps in the slice (+5.1 ps in flat
+       timing)
    * - setup slack at SS
-     - +70.4 ps at the top and +237.6 ps in the slice
+     - +57.7 ps at the top and +152.6 ps in the slice
    * - data nets over 90 ps
      - none at any corner or mode
    * - clock tree
@@ -506,10 +514,8 @@ with the B0 port target gives release 1.2's ECO, which has four rounds.
        sign-off command holds every pin of the propagated tree to the 90 ps that B0
        sets on data paths, and the project's check holds it to 80 ps
    * - changed cells
-     - 3 in the slice and 822 at the top, against caps of 1,710 and 3,580
-   * - hold buffers added
-     - none in the slice, 666 at the top, on the ingress entries' data
-       inputs
+     - 110 in the slice (82 added, 25 resized, 3 moved) and 229 at the top
+       (36 added, 133 resized, 60 moved), against caps of 1,772 and 3,519
    * - views
      - the same abstract and pins as A0, and new timing views of the slice,
        which the B0 top was built and signed off with

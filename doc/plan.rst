@@ -1743,6 +1743,13 @@ before the freeze came from the first routed sign-off of the top:
      - gate-level runs of the top from random and all-ones starts failed on
        the slices' assertions before the first reset
 
+Since the freeze, release 1.2 removed the write buffer's unused eighth
+entry, and release 1.3 added ``REVISION`` with its tie cells (design
+review, E2) and mended the window check's far edge and the APB request at
+power-up (design review, F1 and F2), each with a failing test. Release
+1.3's A0 RTL, testbench and model are frozen at ``5358693``, and A1 changes
+them only through its patch (design review, E4).
+
 B0 preparation
 --------------
 
