@@ -78,7 +78,7 @@ Each revision's function is told by its ``REVISION`` register (0x018).
    * - A1
      - A0's, with wide writes refused
      - 1
-     - the top's GDS (M1 to M4 and V1 to V3), netlist, SPEF and timing
+     - the top's GDS (M2 to M4 and V1 to V3), netlist, SPEF and timing
        views; the top's abstract, its constraints and every view of the
        slice are A0's
 
@@ -373,7 +373,7 @@ changed for you:
   by 41.4 ps at SS, 38.1 ps at TT and 35.5 ps at FF, and ``apb_clk`` by 19.1,
   15.7 and 13.6 ps (table in section Clocks), so the insertion delay that you
   give ``clk`` and ``pclk`` changes by as much.
-- A1 differs from A0 in the top's metal layers M1 to M4 and vias V1 to V3
+- A1 differs from A0 in the top's metal layers M2 to M4 and vias V1 to V3
   only. Its abstract is A0's, and its slice is A0's slice.
 
 Changes in release 1.2

@@ -1966,8 +1966,10 @@ rips up and routes only the touched nets, on M2 to M4 with the vias V1 to
 V3, in a scratch session from the DEF in which every other net is held as
 special wiring, and splices their wires into the patched layout. A net that
 only gains a pin keeps its wires and gets a branch to it. Every new V1 via
-adds its enclosure on M1, so A1 changes the masks M1 to M4 and V1 to V3,
-and holds M5 to M9, V4 to V8 and every base layer. The final stage checks
+adds an enclosure on M1, which can change the M1 mask where it leaves the
+pin; in release 1.3 every enclosure lies inside its pin, so A1 changes the
+masks M2 to M4 and V1 to V3, and holds M1, M5 to M9, V4 to V8 and every
+base layer. The final stage checks
 that every cell, pin and held shape equals A0's. A1's goals are no changed
 cell and at most 64 rerouted nets (sign-off's ``frozen`` figures), and the
 spare check counts the spares used against the patch's list.
