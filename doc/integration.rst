@@ -196,7 +196,8 @@ Resets
      - 4 ``pclk`` cycles, with ``pclk`` running
      - 2 cycles after the first ``pclk`` edge that samples it high
 
-Both resets may be asserted at any time. Each passes a two-flop synchronizer
+Both resets may be asserted at any time. At power-up, assert ``presetn`` no
+later than you release ``rst_n``. Each passes a two-flop synchronizer
 in its own domain on both edges. In test mode (``test_mode`` high) the pins
 bypass the synchronizers, so the core logic enters and leaves reset two
 ``clk`` cycles after the pin, and the APB logic at the pin. While the core is in reset, ``ingN_credit``,
@@ -358,8 +359,9 @@ changed for you:
   a slice).
 - The core now takes ``presetn`` through a synchronizer of its own and
   performs no APB request until the APB domain is out of reset, so every
-  register holds its reset value after both resets from any power-up
-  state. The top has 10 synchronizer flops, against 8.
+  register holds its reset value after both resets from any power-up state
+  in which ``presetn`` is asserted no later than ``rst_n`` is released. The
+  top has 10 synchronizer flops, against 8.
 - Both levels carry spare cells, named ``spare_<cluster>_<type>``: 390 in
   the slice and 780 at the top, with every input tied low and every output
   open. Their flip-flops are outside the scan chains, so the chains keep

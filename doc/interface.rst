@@ -669,8 +669,9 @@ address or data bits.
 
 With both resets asserted together, each domain follows its own rule above.
 From any power-up state, once both resets have been held for their minimum
-lengths, in either order, every register holds its reset value and the core
-performs only accesses that the master issued after the APB reset.
+lengths, with ``presetn`` asserted no later than ``rst_n`` is released, every
+register holds its reset value and the core performs only accesses that the
+master issued after the APB reset.
 
 Slice ports
 -----------

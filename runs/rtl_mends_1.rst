@@ -72,6 +72,18 @@ Rounds with ``presetn`` released first pass on the RTL before the mend too,
 because the request is withdrawn before the core leaves reset, so they only
 guard against a regression.
 
+Every round asserts both resets together. The mend holds only when
+``presetn`` is asserted no later than ``rst_n`` is released. With
+``presetn`` high through the core reset and asserted later, ``apb_armed``
+keeps the value that it powered up with, and a request flop that powers up
+set is performed in the core's first cycle out of reset, before the APB
+reset withdraws it. Until the APB domain has been reset, such a request
+cannot be told from an access that waits across a core reset alone, which
+the core must perform. The interface specification (section Clocks, resets
+and reset behaviour) and the integration notes (section Resets) therefore
+state that order. This case was read from the RTL and was not simulated,
+and no bench run asserts the resets in that order.
+
 Runs
 ----
 
