@@ -2048,6 +2048,20 @@ stand. Its runs are below.
      - ``presetn`` alone at its minimum length, in each cycle of an access
    * - ``+test=reset_both``
      - both resets together, from a random start state
+   * - ``+test=far_edge``
+     - a message ``SLOTS`` ahead of its stream's head, 0 to 4 cycles after
+       the head's message, with the head in the bank and in the write
+       buffer, in every slice
+   * - ``+test=reset_powerup``
+     - both resets asserted together from a forced power-up state (the front
+       end's request set over a held write, the core's acknowledge low), at
+       power-up and in later rounds with either reset released first, then
+       every register read and the counters checked
+
+Every run also holds each APB access made at the rated clocks, outside both
+resets from its setup cycle to its completion, to the completion bound of the
+interface specification (section APB3 port), and prints how many accesses it
+held and the cycles in which ``pready`` was seen high.
 
 The sign-off command then checks the testbench on RTL and netlists, coverage
 and mutants, equivalence, crossings, timing in both modes at both corners,

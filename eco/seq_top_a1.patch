@@ -67,7 +67,7 @@
    localparam int LINK_CREDITS = 10;
    localparam int LATENCY_LIMIT = 13;
  
-@@ -956,14 +956,14 @@
+@@ -1022,14 +1022,14 @@
      base = now;
    endtask
  

@@ -224,6 +224,21 @@ module seq_tb;
   longint apb_end_cycle = 0;
   realtime apb_ready_time = 0;
 
+  // APB completion bound, in pclk cycles after the setup cycle
+  localparam int READY_FIRST = 4;
+  localparam int READY_LAST = 5;
+  localparam real RATED_CLK_NS = 1.0 / 0.850;
+  localparam real RATED_PCLK_NS = 10.0;
+  int ready_checked = 0;
+  int ready_exempt = 0;
+  int ready_earliest = 0;
+  int ready_latest = 0;
+  real pclk_period_ns = 0.0;
+  realtime pclk_fall_time = 0;
+  longint reset_falls = 0;
+  int core_high_edges = 0;
+  int apb_high_edges = 0;
+
   // Far-edge judgements seen inside each slice
   int far_meets [6] = '{default: 0};
   int far_buffered_meets [6] = '{default: 0};
@@ -668,10 +683,40 @@ module seq_tb;
   // APB-domain checks
   always @(negedge pclk) begin
     pcycle++;
+    pclk_period_ns = $realtime - pclk_fall_time;
+    pclk_fall_time = $realtime;
     if (pcycle >= pfirst_low + 3 && pcycle <= pfirst_high + 1)
       if (pready !== 1'b0 || pslverr !== 1'b0 || prdata !== 32'h0)
         fail($sformatf("APB outputs are not quiet in APB reset (pready %b pslverr %b prdata 0x%08h)", pready, pslverr, prdata));
   end
+
+  // Count the edges since each reset was released. The core logic leaves reset at the fifth clk edge that samples
+  // rst_n high, and the APB front end at the third pclk edge that samples presetn high.
+  always @(posedge clk)
+    if (rst_n !== 1'b1)
+      core_high_edges = 0;
+    else if (core_high_edges < 5)
+      core_high_edges++;
+
+  always @(posedge pclk)
+    if (presetn !== 1'b1)
+      apb_high_edges = 0;
+    else if (apb_high_edges < 3)
+      apb_high_edges++;
+
+  always @(negedge rst_n or negedge presetn)
+    reset_falls++;
+
+  // Take a period within 1% as rated, because the bench rounds the rated clk period to 1.176 ns
+  function automatic bit near(real value, real rated);
+    return value > 0.99 * rated && value < 1.01 * rated;
+  endfunction
+
+  // Check for rated clocks with both domains out of reset
+  function automatic bit ready_bound_applies();
+    return near(period_ns, RATED_CLK_NS) && near(pclk_period_ns, RATED_PCLK_NS)
+           && rst_n === 1'b1 && core_high_edges == 5 && presetn === 1'b1 && apb_high_edges == 3;
+  endfunction
 
 `ifdef SEQ_TB_PROBES
   // Count the messages that a slice judges SLOTS ahead of their stream's expected number in the cycle in which that
@@ -749,6 +794,9 @@ module seq_tb;
   task automatic apb_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
                             output bit [31:0] rdata, output bit error, output bit done);
     int waited = 0;
+    int ready_cycle;
+    bit bounded;
+    longint falls;
 
     done = 0;
     rdata = 0;
@@ -764,6 +812,8 @@ module seq_tb;
     paddr <= addr;
     pwdata <= wdata;
     apb_start_cycle = cycle;
+    bounded = ready_bound_applies();
+    falls = reset_falls;
 
     // Access phase until pready
     @(negedge pclk);
@@ -791,6 +841,22 @@ module seq_tb;
     error = pslverr === 1'b1;
     done = 1;
     apb_end_cycle = cycle;
+
+    // Hold the access to the completion bound unless a reset fell during it. The setup cycle ends at the first
+    // pclk edge after the setup phase is driven, so pready seen at the negedge that follows is in cycle 1.
+    ready_cycle = waited + 1;
+    if (!bounded || reset_falls != falls) begin
+      ready_exempt++;
+    end else begin
+      if (ready_checked == 0 || ready_cycle < ready_earliest)
+        ready_earliest = ready_cycle;
+      if (ready_checked == 0 || ready_cycle > ready_latest)
+        ready_latest = ready_cycle;
+      ready_checked++;
+      if (ready_cycle < READY_FIRST || ready_cycle > READY_LAST)
+        fail($sformatf("APB %s of 0x%03h: pready high in pclk cycle %0d after the setup cycle, expected %0d or %0d",
+                       choose(write, "write", "read"), addr, ready_cycle, READY_FIRST, READY_LAST));
+    end
 
     // Note the rising pclk edge, half a period back, at which pready rose
     apb_ready_time = $realtime - 5.0;
@@ -3852,6 +3918,17 @@ module seq_tb;
 
     $display("run %s: %0d messages in, %0d out, %0d cycles", test_name, sent_total[0] + sent_total[1] + sent_total[2],
              egress_total[0] + egress_total[1] + egress_total[2], cycle);
+
+    // Report the APB completion bound
+    if (!near(period_ns, RATED_CLK_NS) || !near(pclk_period_ns, RATED_PCLK_NS))
+      $display("run %s: APB completion bound not checked, clk %.3f ns and pclk %.3f ns are not both rated", test_name,
+               period_ns, pclk_period_ns);
+    else if (ready_checked == 0)
+      fail($sformatf("no APB access was held to the completion bound, %0d exempt", ready_exempt));
+    else
+      $display("run %s: %0d APB accesses held to the completion bound, pready in cycles %0d to %0d, %0d exempt for a reset",
+               test_name, ready_checked, ready_earliest, ready_latest, ready_exempt);
+
     if (errors + model.errors == 0) begin
       $display("BENCH PASS");
     end else begin
