@@ -2037,7 +2037,9 @@ stand. Its runs are below.
        random, and finally 32 messages in each slice behind a stalled egress,
        where each pair must alternate while both slices hold more than nine
    * - ``+test=apb``
-     - register map, refused accesses, counters against events
+     - register map, refused accesses, back-to-back accesses with ``psel``
+       held high between them, at least one of which must complete in the
+       fifth ``pclk`` cycle, counters against events
    * - ``+test=reset_core``
      - ``rst_n`` alone at its minimum length, starting in each ``clk`` cycle
        of an APB read and of a write until the handshake is idle again, where

@@ -66,14 +66,56 @@ was held to the completion bound``.
 The gate-level runs used the final netlists of the working build, which equal
 those of ``signoff_clean_8``. No whole sign-off ran on this bench.
 
+Back-to-back accesses
+---------------------
+
+Every access above follows an idle ``pclk`` cycle and completes in cycle 4,
+so a cycle of extra delay in the crossing was caught only through the next
+access. The access task can now keep ``psel`` high after a completion and
+start the next setup phase in the following cycle, as APB3 allows, and
+``+test=apb`` adds four rounds of 16 such accesses (writes and read-backs of
+``RESTART_SEQ`` and ``GAP_TIMEOUT``, reads of ``ID``, ``REVISION``,
+``CTRL`` and ``RESTART``, and two refused accesses) with every response
+checked. A monitor at every ``pclk`` edge checks the bench's own driving:
+``penable`` only with ``psel``, stable address and data in the access
+phase, ``penable`` low after a completion, and ``psel`` held between
+back-to-back accesses. The run fails if no back-to-back access completes
+in cycle 5. The default path is unchanged, so every other run prints the
+same lines as before in both simulators::
+
+   apb: 60 back-to-back accesses held to the bound, pready in cycles 5 to 5, 60 in cycle 5
+   run apb: 295 APB accesses held to the completion bound, pready in cycles 4 to 5, 1 exempt for a reset
+
+In copies that were not kept, a flop that delays only the fall of the
+front end's acknowledge failed ``apb`` alone (``APB back-to-back read of
+0x00c: pready high in pclk cycle 6``), the stretch put back to idle cycles
+failed the cover, and ``psel`` dropped, ``penable`` left high or a late
+start each failed the monitor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, with back-to-back accesses
+     - result
+   * - ``make own-bench`` (both simulators)
+     - 13 passed, 0 failed
+   * - ``make own-bench-a1`` (A1's patched copy)
+     - 13 passed, 0 failed
+   * - sign-off ``--only design,bench,coverage,mutants,gatesim``, slice
+     - 5 passed, mutants 100%, lines 99.4%, branches 99.0%
+   * - the same, top
+     - 5 passed, mutants 100%, lines 99.7%, branches 99.2%
+   * - the same, A1's top
+     - 5 passed, mutants 100%, lines 99.7%, branches 99.2%
+
 Weaknesses
 ----------
 
-- The bench leaves an idle ``pclk`` cycle between accesses, so cycle 5 is
-  never seen. A single cycle of extra delay in the crossing moves an access
-  after an idle stretch from cycle 4 to 5, which the bound allows, and is
-  caught only through the next access. With no idle cycles (tried in a copy
-  of the bench, not kept) the design gave 4 to 5.
+- Back-to-back accesses complete in cycle 5 and accesses after an idle
+  cycle in cycle 4, so neither kind is seen at the other end of the bound.
+  No back-to-back access meets a reset or a counter event.
+- The monitor checks the bench's driving, not the port's outputs.
 - The exemptions follow the specification's release points, not the RTL. No
   access has its setup phase in the first cycle after the front end leaves
   reset.
+- ``make bench-random`` was not run on the back-to-back bench.

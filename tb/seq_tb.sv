@@ -224,6 +224,23 @@ module seq_tb;
   longint apb_end_cycle = 0;
   realtime apb_ready_time = 0;
 
+  // Back-to-back APB accesses
+  typedef struct {
+    bit write;
+    bit [11:0] addr;
+    bit [31:0] data;
+    bit refused;
+  } access_t;
+  bit apb_next_follows = 0;
+  bit apb_kept_selected = 0;
+  realtime apb_kept_time = 0;
+  int back_to_back_started = 0;
+  int back_to_back_setups = 0;
+  int back_to_back_checked = 0;
+  int back_to_back_earliest = 0;
+  int back_to_back_latest = 0;
+  int back_to_back_in_last = 0;
+
   // APB completion bound, in pclk cycles after the setup cycle
   localparam int READY_FIRST = 4;
   localparam int READY_LAST = 5;
@@ -690,6 +707,48 @@ module seq_tb;
         fail($sformatf("APB outputs are not quiet in APB reset (pready %b pslverr %b prdata 0x%08h)", pready, pslverr, prdata));
   end
 
+  // Check the bench's own APB driving at the edges at which the port samples it. After a completion the bus is
+  // either idle or in the setup phase of the next access, and after one that announced a back-to-back access it
+  // must be in that setup phase.
+  bit bus_setup = 0;
+  bit bus_waiting = 0;
+  bit bus_completed = 0;
+  bit bus_follows = 0;
+  logic [44:0] bus_request = 0;
+
+  always @(posedge pclk) begin
+    bit selected;
+    bit enabled;
+    selected = psel === 1'b1;
+    enabled = penable === 1'b1;
+    if (presetn !== 1'b1) begin
+      bus_setup = 0;
+      bus_waiting = 0;
+      bus_completed = 0;
+    end else begin
+      if (enabled && !selected)
+        fail("APB: penable high while psel is low");
+      if ((bus_setup || bus_waiting) && !(selected && enabled))
+        fail($sformatf("APB: psel and penable not both high in the access phase to 0x%03h", bus_request[43:32]));
+      else if ((bus_setup || bus_waiting) && {pwrite, paddr, pwdata} !== bus_request)
+        fail($sformatf("APB: paddr, pwrite or pwdata changed in the access phase to 0x%03h", bus_request[43:32]));
+      if (bus_completed && selected && enabled)
+        fail($sformatf("APB: penable still high in the cycle after the access to 0x%03h completed",
+                       bus_request[43:32]));
+      if (bus_completed && bus_follows) begin
+        if (!selected)
+          fail($sformatf("APB: psel dropped between back-to-back accesses after 0x%03h", bus_request[43:32]));
+        else if (!enabled)
+          back_to_back_setups++;
+      end
+      bus_setup = selected && !enabled;
+      bus_waiting = selected && enabled && pready !== 1'b1;
+      bus_completed = selected && enabled && pready === 1'b1;
+      bus_follows = apb_next_follows;
+      bus_request = {pwrite, paddr, pwdata};
+    end
+  end
+
   // Count the edges since each reset was released. The core logic leaves reset at the fifth clk edge that samples
   // rst_n high, and the APB front end at the third pclk edge that samples presetn high.
   always @(posedge clk)
@@ -790,20 +849,31 @@ module seq_tb;
   endtask
 `endif
 
-  // One APB3 access; done is 0 when an APB reset ended it
+  // One APB3 access; done is 0 when an APB reset ended it. With next_follows set, psel stays high after the access,
+  // and the caller must start the next access at once: its setup phase then takes the cycle after the completing one.
   task automatic apb_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
-                            output bit [31:0] rdata, output bit error, output bit done);
+                            output bit [31:0] rdata, output bit error, output bit done, input bit next_follows = 0);
     int waited = 0;
     int ready_cycle;
     bit bounded;
+    bit back_to_back;
     longint falls;
 
     done = 0;
     rdata = 0;
     error = 0;
-    @(negedge pclk);
-    while (!presetn)
+    back_to_back = apb_kept_selected;
+    if (back_to_back) begin
+      apb_kept_selected = 0;
+      back_to_back_started++;
+      if ($realtime != apb_kept_time)
+        fail($sformatf("APB access to 0x%03h started %.2f ns after the access that held psel for it", addr,
+                       $realtime - apb_kept_time));
+    end else begin
       @(negedge pclk);
+      while (!presetn)
+        @(negedge pclk);
+    end
 
     // Setup phase
     psel <= 1;
@@ -811,6 +881,7 @@ module seq_tb;
     pwrite <= write;
     paddr <= addr;
     pwdata <= wdata;
+    apb_next_follows = next_follows;
     apb_start_cycle = cycle;
     bounded = ready_bound_applies();
     falls = reset_falls;
@@ -854,18 +925,34 @@ module seq_tb;
         ready_latest = ready_cycle;
       ready_checked++;
       if (ready_cycle < READY_FIRST || ready_cycle > READY_LAST)
-        fail($sformatf("APB %s of 0x%03h: pready high in pclk cycle %0d after the setup cycle, expected %0d or %0d",
-                       choose(write, "write", "read"), addr, ready_cycle, READY_FIRST, READY_LAST));
+        fail($sformatf("APB %s%s of 0x%03h: pready high in pclk cycle %0d after the setup cycle, expected %0d or %0d",
+                       choose(back_to_back, "back-to-back ", ""), choose(write, "write", "read"), addr, ready_cycle,
+                       READY_FIRST, READY_LAST));
+      if (back_to_back) begin
+        if (back_to_back_checked == 0 || ready_cycle < back_to_back_earliest)
+          back_to_back_earliest = ready_cycle;
+        if (back_to_back_checked == 0 || ready_cycle > back_to_back_latest)
+          back_to_back_latest = ready_cycle;
+        back_to_back_checked++;
+        if (ready_cycle == READY_LAST)
+          back_to_back_in_last++;
+      end
     end
 
     // Note the rising pclk edge, half a period back, at which pready rose
     apb_ready_time = $realtime - 5.0;
 
+    // End the transfer, or keep psel high for the access that follows
     @(negedge pclk);
-    psel <= 0;
-    penable <= 0;
-    paddr <= rng.next();
-    pwdata <= rng.next();
+    if (next_follows && presetn) begin
+      apb_kept_selected = 1;
+      apb_kept_time = $realtime;
+    end else begin
+      psel <= 0;
+      penable <= 0;
+      paddr <= rng.next();
+      pwdata <= rng.next();
+    end
     if (pready !== 1'b0 && presetn)
       fail($sformatf("pready stays high after the access to 0x%03h", addr));
   endtask
@@ -3051,6 +3138,45 @@ module seq_tb;
                      model.view[stream].next_out, head + 2));
   endtask
 
+  // Add an access to a back-to-back list, with the data written or the data that a read must return
+  function automatic void add_access(ref access_t accesses [$], input bit write, input bit [11:0] addr,
+                                     input bit [31:0] data, input bit refused = 0);
+    access_t access;
+    access.write = write;
+    access.addr = addr;
+    access.data = data;
+    access.refused = refused;
+    accesses.push_back(access);
+  endfunction
+
+  // Issue accesses with no idle cycle between them and check every response
+  task automatic apb_back_to_back(access_t accesses [$], string where);
+    bit [31:0] rdata;
+    bit error;
+    bit done;
+    int started = back_to_back_started;
+    int setups = back_to_back_setups;
+
+    foreach (accesses[index]) begin
+      apb_access(accesses[index].write, accesses[index].addr, accesses[index].write ? accesses[index].data : 32'h0,
+                 rdata, error, done, index < accesses.size() - 1);
+      if (!done)
+        fail($sformatf("%s: back-to-back %s of 0x%03h did not complete", where,
+                       choose(accesses[index].write, "write", "read"), accesses[index].addr));
+      else if (error != accesses[index].refused)
+        fail($sformatf("%s: back-to-back %s of 0x%03h %s", where, choose(accesses[index].write, "write", "read"),
+                       accesses[index].addr, choose(error, "was refused", "was not refused")));
+      else if (!accesses[index].write && rdata != accesses[index].data)
+        fail($sformatf("%s: back-to-back read of 0x%03h returned 0x%08h, expected 0x%08h", where, accesses[index].addr,
+                       rdata, accesses[index].data));
+    end
+
+    // Check that every access after the first began in the cycle after a completion
+    if (back_to_back_started - started != accesses.size() - 1 || back_to_back_setups - setups != accesses.size() - 1)
+      fail($sformatf("%s: %0d back-to-back accesses started and %0d setup phases seen after a completion, expected %0d",
+                     where, back_to_back_started - started, back_to_back_setups - setups, accesses.size() - 1));
+  endtask
+
   task automatic run_apb();
     bit [11:0] counters [$];
     bit [11:0] unmapped [$] = '{12'h01C, 12'h020, 12'h0F0, 12'h0FC, 12'h160, 12'h16C, 12'h200, 12'h800, 12'hFFC};
@@ -3110,6 +3236,46 @@ module seq_tb;
     foreach (patterns[index]) begin
       reg_write(RESTART_SEQ, patterns[index]);
       reg_expect(RESTART_SEQ, patterns[index]);
+    end
+
+    // Back-to-back accesses, each setup phase in the cycle after the previous completion
+    $display("apb: back-to-back accesses");
+    for (int round = 0; round < 4; round++) begin
+      access_t accesses [$];
+      bit [31:0] seq_value;
+      bit [15:0] timeout_value;
+
+      seq_value = rng.next();
+      timeout_value = 16'(rng.next());
+      add_access(accesses, 1, RESTART_SEQ, seq_value);
+      add_access(accesses, 0, RESTART_SEQ, seq_value);
+      add_access(accesses, 1, GAP_TIMEOUT, {16'h0, timeout_value});
+      add_access(accesses, 0, ID, {16'h5E0A, 8'd6, 8'(streams)});
+      add_access(accesses, 0, GAP_TIMEOUT, {16'h0, timeout_value});
+      add_access(accesses, 1, RESTART_SEQ, ~seq_value);
+      add_access(accesses, 0, REVISION, FUNCTION_REVISION);
+      add_access(accesses, 0, RESTART_SEQ, ~seq_value);
+      add_access(accesses, 0, unmapped[round], 0, 1);
+      add_access(accesses, 1, ID, 32'hFFFF_FFFF, 1);
+      add_access(accesses, 0, CTRL, 1);
+      add_access(accesses, 0, RESTART, 0);
+      add_access(accesses, 1, GAP_TIMEOUT, 0);
+      add_access(accesses, 0, GAP_TIMEOUT, 0);
+      add_access(accesses, 1, RESTART_SEQ, 0);
+      add_access(accesses, 0, RESTART_SEQ, 0);
+      apb_back_to_back(accesses, $sformatf("apb: back-to-back round %0d", round));
+    end
+
+    // Require the bound's last cycle to be reached
+    if (!near(period_ns, RATED_CLK_NS) || !near(pclk_period_ns, RATED_PCLK_NS)) begin
+      $display("apb: back-to-back accesses not held to the completion bound at these clocks");
+    end else begin
+      if (back_to_back_checked > 0)
+        $display("apb: %0d back-to-back accesses held to the bound, pready in cycles %0d to %0d, %0d in cycle %0d",
+                 back_to_back_checked, back_to_back_earliest, back_to_back_latest, back_to_back_in_last, READY_LAST);
+      if (back_to_back_in_last == 0)
+        fail($sformatf("apb: no back-to-back access completed in pclk cycle %0d, %0d held to the completion bound",
+                       READY_LAST, back_to_back_checked));
     end
 
     // Refused accesses change nothing
