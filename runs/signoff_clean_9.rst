@@ -8,8 +8,8 @@ an empty folder, from 17:29 to 19:50 (141 minutes), and ended ``36 passed,
 testbench and the documents only: the bench holds APB accesses to the
 completion bound and issues some back to back (runs record APB completion
 bound in the testbench), and the interface specification and integration
-notes state the order of the resets at power-up. The machine ran nothing
-else after the first minute.
+notes state the order of the resets at power-up. ``make bench-random`` on
+the working copy shared the machine for a few minutes at the start.
 
 ::
 
