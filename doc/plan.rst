@@ -2045,7 +2045,10 @@ stand. Its runs are below.
        of an APB read and of a write until the handshake is idle again, where
        the access must be performed once, before or after the reset, and in
        mid-traffic with a write waiting across its release, initial credits
-       and an access in the first cycle after reset
+       and an access in the first cycle after reset, and once with the bus
+       idle after every RW register was written, where every register must
+       read its reset value and ``RESTART`` alone must restart a stream of
+       each slice at 0
    * - ``+test=reset_apb``
      - ``presetn`` alone at its minimum length, in each cycle of an access
    * - ``+test=reset_both``
@@ -2063,7 +2066,10 @@ stand. Its runs are below.
 Every run also holds each APB access made at the rated clocks, outside both
 resets from its setup cycle to its completion, to the completion bound of the
 interface specification (section APB3 port), and prints how many accesses it
-held and the cycles in which ``pready`` was seen high.
+held and the cycles in which ``pready`` was seen high. Every completed access
+must also return a known ``pslverr``, and every completed read a known
+``prdata``, so that the four-state simulator shows a register that leaves
+reset unknown.
 
 The sign-off command then checks the testbench on RTL and netlists, coverage
 and mutants, equivalence, crossings, timing in both modes at both corners,

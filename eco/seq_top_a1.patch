@@ -67,7 +67,7 @@
    localparam int LINK_CREDITS = 10;
    localparam int LATENCY_LIMIT = 13;
  
-@@ -1109,14 +1109,14 @@
+@@ -1127,14 +1127,14 @@
      base = now;
    endtask
  

@@ -849,6 +849,18 @@ module seq_tb;
   endtask
 `endif
 
+  // Name a register for messages
+  function automatic string register_name(bit [11:0] addr);
+    string names [7] = '{"ID", "CTRL", "GAP_TIMEOUT", "RESTART_SEQ", "RESTART", "UNKNOWN_DROPS", "REVISION"};
+    string counters [4] = '{"WINDOW_DROPS", "LATE_DROPS", "DUPLICATES", "RETRANSMITS"};
+
+    if (addr[11:2] < 7)
+      return names[addr[11:2]];
+    if (addr >= 12'h100 && addr < 12'h160)
+      return $sformatf("%s_%0d", counters[addr[3:2]], addr[7:4]);
+    return $sformatf("0x%03h", addr);
+  endfunction
+
   // One APB3 access; done is 0 when an APB reset ended it. With next_follows set, psel stays high after the access,
   // and the caller must start the next access at once: its setup phase then takes the cycle after the completing one.
   task automatic apb_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
@@ -912,6 +924,12 @@ module seq_tb;
     error = pslverr === 1'b1;
     done = 1;
     apb_end_cycle = cycle;
+
+    // Fail on an unknown response here, because the copies above read unknown bits as 0. APB3 leaves prdata of a
+    // write undefined, so only a read's data is held to it.
+    if ((!write && $isunknown(prdata)) || $isunknown(pslverr))
+      fail($sformatf("APB %s of %s completed with an unknown response (prdata 0x%08h, pslverr %b)",
+                     choose(write, "write", "read"), register_name(addr), prdata, pslverr));
 
     // Hold the access to the completion bound unless a reset fell during it. The setup cycle ends at the first
     // pclk edge after the setup phase is driven, so pready seen at the negedge that follows is in cycle 1.
@@ -3537,6 +3555,99 @@ module seq_tb;
              kind, offset + 1, performed_before, performed_after, ready_early);
   endtask
 
+  // Move every RW register off its reset value while traffic flows, then reset the core alone with the APB bus idle.
+  // Every register must then read its reset value, and a RESTART write without a new RESTART_SEQ must restart its
+  // stream at 0.
+  task automatic core_reset_values();
+    string where = "reset_core: reset values";
+    bit [31:0] start = 32'h9E37_79B9;
+    bit [15:0] timeout = 16'h8001;
+    bit [11:0] addresses [$];
+    bit [31:0] values [$];
+    bit [31:0] data;
+    int restarted [3];
+
+    // Write the RW registers and read them back
+    $display("%s: CTRL 0x00000000, GAP_TIMEOUT 0x%04h, RESTART_SEQ 0x%08h written while traffic flows", where, timeout,
+             start);
+    traffic = WORKLOAD;
+    reorder = 4;
+    wait_cycles(200);
+    reg_write(CTRL, 0);
+    reg_write(GAP_TIMEOUT, 32'(timeout));
+    reg_write(RESTART_SEQ, start);
+    reg_expect(CTRL, 0);
+    reg_expect(GAP_TIMEOUT, 32'(timeout));
+    reg_expect(RESTART_SEQ, start);
+
+    // Reset the core alone once the handshake is idle, and keep the links quiet after it
+    repeat (4)
+      @(posedge pclk);
+    traffic = IDLE;
+    core_reset(where);
+
+    // Read every register
+    addresses = '{ID, CTRL, GAP_TIMEOUT, RESTART_SEQ, RESTART, UNKNOWN_DROPS, REVISION};
+    values = '{{16'h5E0A, 8'd6, 8'(streams)}, 32'd1, 32'd0, 32'd0, 32'd0, 32'd0, FUNCTION_REVISION};
+    for (int slice = 0; slice < 6; slice++)
+      for (int counter = 0; counter < 4; counter++) begin
+        addresses.push_back(WINDOW_DROPS + 12'(slice * 16 + counter * 4));
+        values.push_back(0);
+      end
+    foreach (addresses[index]) begin
+      reg_read(addresses[index], data);
+      if (data != values[index])
+        fail($sformatf("%s: %s reads 0x%08h after a core reset alone, expected its reset value 0x%08h", where,
+                       register_name(addresses[index]), data, values[index]));
+    end
+    $display("%s: %0d registers read after the core reset", where, addresses.size());
+
+    // Restart a stream of each slice by RESTART alone, one row while the other row takes traffic
+    quiesce(where);
+    for (int row = 0; row < 2; row++) begin
+      for (int column = 0; column < 3; column++) begin
+        order_slices[column] = column + 3 * (1 - row);
+        restarted[column] = stream_of(column + 3 * row, (column + 3 * row + 1) % streams);
+      end
+      traffic = ORDER;
+      $display("%s: streams %0d %0d %0d restarted at 0 while slices %0d %0d %0d take traffic", where, restarted[0],
+               restarted[1], restarted[2], order_slices[0], order_slices[1], order_slices[2]);
+
+      // Move each stream on from where it stands
+      foreach (restarted[column]) begin
+        int stream = restarted[column];
+        for (int offset = 0; offset < 4; offset++)
+          push_message(offset % 3, stream, producer_next[stream] + offset);
+        producer_next[stream] += 4;
+      end
+      foreach (restarted[column])
+        wait_release(restarted[column], producer_next[restarted[column]] - 1, 2000, where);
+
+      // Restart each without writing RESTART_SEQ
+      foreach (restarted[column]) begin
+        model.restart_begin(restarted[column], 0, cycle);
+        reg_write(RESTART, restarted[column]);
+        model.restart_end(restarted[column]);
+      end
+
+      // Send a whole window of each from 0
+      for (int offset = 0; offset < slots; offset++)
+        foreach (restarted[column])
+          push_message((offset + column) % 3, restarted[column], offset);
+      foreach (restarted[column]) begin
+        int stream = restarted[column];
+        wait_release(stream, slots - 1, 2000, where);
+        if (model.view[stream].next_out != slots)
+          fail($sformatf("%s: stream %0d released up to 0x%08h after a restart by RESTART alone, expected 0x%08h", where,
+                         stream, model.view[stream].next_out, slots));
+        producer_next[stream] = slots;
+      end
+      traffic = IDLE;
+      quiesce(where);
+    end
+    order_slices = '{0, 1, 2};
+  endtask
+
   task automatic run_reset_core();
     bit [11:0] addr;
     bit [31:0] value;
@@ -3573,6 +3684,7 @@ module seq_tb;
       traffic = WORKLOAD;
       wait_cycles(200);
     end
+    core_reset_values();
     drain("reset_core");
     reg_write(GAP_TIMEOUT, 0);
     quiesce("reset_core");
