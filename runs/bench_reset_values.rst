@@ -110,12 +110,12 @@ the register then powers up unknown::
        the reset of ``RESTART_SEQ``
      - bench fails, 15 of 16 items, on ``reset_core``
 
-Not run
--------
+Whole sign-off and what was not run
+-----------------------------------
 
-Sign-off's mutants and gate-level runs were not run with this bench, nor
-was a whole sign-off. The gate-level runs also use the unknown-response
-check, and no netlist has been simulated with it yet. A1's sign-off bench
-was not run. The copies without the reset of ``GAP_TIMEOUT`` and
+Sign-off's mutants and gate-level runs, and a whole sign-off, ran with this
+bench in the clean rebuild ``signoff_clean_10`` and passed on every
+configuration (runs record Clean rebuild with the reset-value round in the
+bench). The copies without the reset of ``GAP_TIMEOUT`` and
 ``count_enable`` were only run through ``make bench`` and
 ``make bench-fourstate``.
